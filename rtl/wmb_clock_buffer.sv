@@ -1,0 +1,13 @@
+// Clock buffer for a generated clock
+
+module wmb_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_buf (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
