@@ -1,0 +1,1965 @@
+// Merge engine testbench
+
+module wmb_tb;
+
+  import wmb_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_SKEW_NS   = 1.0;
+  localparam int  RING_LATENCY   = 6;
+
+  // Bound on the time from taking a new age limit to the first write-back it causes; the interface gives none
+  localparam int  AGE_RESPONSE_CYCLES = 100;
+
+  // Run settings
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  int          entries;
+  longint      cycle_limit;
+  longint      stall_limit;
+
+  // Ports of the design
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [61:0]  scan_in;
+  wire  [61:0]  scan_out;
+  wire  [3:0]   scan_clk_out;
+  logic         noc_req_valid;
+  wire          noc_req_ready;
+  logic         noc_req_write;
+  logic [33:0]  noc_req_addr;
+  logic [11:0]  noc_req_tag;
+  logic [31:0]  noc_req_mask;
+  logic [255:0] noc_req_data;
+  wire          noc_rsp_valid;
+  logic         noc_rsp_ready;
+  wire  [11:0]  noc_rsp_tag;
+  wire  [255:0] noc_rsp_data;
+  wire  [7:0]   noc_rsp_status;
+  wire  [3:0]   da_req_valid;
+  wire  [3:0]   da_req_write;
+  wire  [28:0]  da_req_addr [4];
+  wire  [287:0] da_req_data [4];
+  wire  [3:0]   da_req_credit;
+  wire  [3:0]   da_rsp_valid;
+  wire  [287:0] da_rsp_data [4];
+  wire  [3:0]   da_rsp_credit;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  wire          ring_out_valid;
+  wire  [7:0]   ring_out_data;
+
+  wmb_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_clk_out   (scan_clk_out),
+    .noc_req_valid  (noc_req_valid),
+    .noc_req_ready  (noc_req_ready),
+    .noc_req_write  (noc_req_write),
+    .noc_req_addr   (noc_req_addr),
+    .noc_req_tag    (noc_req_tag),
+    .noc_req_mask   (noc_req_mask),
+    .noc_req_data   (noc_req_data),
+    .noc_rsp_valid  (noc_rsp_valid),
+    .noc_rsp_ready  (noc_rsp_ready),
+    .noc_rsp_tag    (noc_rsp_tag),
+    .noc_rsp_data   (noc_rsp_data),
+    .noc_rsp_status (noc_rsp_status),
+    .da0_req_valid  (da_req_valid[0]),
+    .da0_req_write  (da_req_write[0]),
+    .da0_req_addr   (da_req_addr[0]),
+    .da0_req_data   (da_req_data[0]),
+    .da0_req_credit (da_req_credit[0]),
+    .da0_rsp_valid  (da_rsp_valid[0]),
+    .da0_rsp_data   (da_rsp_data[0]),
+    .da0_rsp_credit (da_rsp_credit[0]),
+    .da1_req_valid  (da_req_valid[1]),
+    .da1_req_write  (da_req_write[1]),
+    .da1_req_addr   (da_req_addr[1]),
+    .da1_req_data   (da_req_data[1]),
+    .da1_req_credit (da_req_credit[1]),
+    .da1_rsp_valid  (da_rsp_valid[1]),
+    .da1_rsp_data   (da_rsp_data[1]),
+    .da1_rsp_credit (da_rsp_credit[1]),
+    .da2_req_valid  (da_req_valid[2]),
+    .da2_req_write  (da_req_write[2]),
+    .da2_req_addr   (da_req_addr[2]),
+    .da2_req_data   (da_req_data[2]),
+    .da2_req_credit (da_req_credit[2]),
+    .da2_rsp_valid  (da_rsp_valid[2]),
+    .da2_rsp_data   (da_rsp_data[2]),
+    .da2_rsp_credit (da_rsp_credit[2]),
+    .da3_req_valid  (da_req_valid[3]),
+    .da3_req_write  (da_req_write[3]),
+    .da3_req_addr   (da_req_addr[3]),
+    .da3_req_data   (da_req_data[3]),
+    .da3_req_credit (da_req_credit[3]),
+    .da3_rsp_valid  (da_rsp_valid[3]),
+    .da3_rsp_data   (da_rsp_data[3]),
+    .da3_rsp_credit (da_rsp_credit[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Data arrays
+  for (genvar b = 0; b < 4; b++) begin : g_array
+    wmb_array_model #(.BANK(b)) u_array (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .da_req_valid  (da_req_valid[b]),
+      .da_req_write  (da_req_write[b]),
+      .da_req_addr   (da_req_addr[b]),
+      .da_req_data   (da_req_data[b]),
+      .da_req_credit (da_req_credit[b]),
+      .da_rsp_valid  (da_rsp_valid[b]),
+      .da_rsp_data   (da_rsp_data[b]),
+      .da_rsp_credit (da_rsp_credit[b])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // NoC requests and responses
+
+  typedef struct {
+    bit           request;
+    bit           write;
+    logic [33:0]  addr;
+    logic [11:0]  tag;
+    logic [31:0]  mask;
+    logic [255:0] data;
+    bit           probe;
+  } item_t;
+
+  item_t        request_queue [$];
+  item_t        current;
+  bit           current_valid;
+  bit           current_done;
+
+  bit           tag_busy [4096];
+  bit           expect_pending [4096];
+  logic [255:0] expect_data [4096];
+  logic [7:0]   expect_status [4096];
+  longint       expect_accept [4096];
+  bit           expect_probe [4096];
+  sector_addr_t expect_sector [4096];
+  int           next_tag;
+  int           outstanding;
+
+  // Traffic generator
+  bit           generator_on;
+  int unsigned  gen_read_percent;
+  int unsigned  gen_idle_percent;
+  sector_addr_t gen_pool [$];
+
+  // Response backpressure
+  int unsigned  rsp_ready_percent;
+  longint       rsp_block_until;
+
+  // Core reset tracking
+  bit           core_in_reset;
+  int           core_release_edges;
+  bit           core_window;
+  bit           judge;
+  int           core_resets;
+
+  // Response hold check
+  bit           rsp_hold;
+  logic [11:0]  hold_tag;
+  logic [255:0] hold_data;
+  logic [7:0]   hold_status;
+  longint       rsp_first_cycle;
+
+  // Counts
+  longint       accepted_stores;
+  longint       accepted_reads;
+  longint       responses;
+  longint       last_progress;
+  bit           measure_on;
+  longint       measured_accepts;
+  longint       stall_cycles;
+  longint       reset_edge;
+  longint       probe_latency [$];
+  bit           sector_used [sector_addr_t];
+  bit           run_ended;
+
+  // Ring settings as written, for the final drain
+  int           age_setting [4];
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", core_cycle, test_name, message);
+  endfunction
+
+  // Evidence that a section reached the condition it is after
+  function automatic void note_pressure();
+    note($sformatf("NoC request port stalled %0d cycles; data arrays out of credits %0d %0d %0d %0d cycles; write-backs within 12 cycles of a store to their sector %0d",
+                   stall_cycles, array_starved[0], array_starved[1], array_starved[2], array_starved[3],
+                   array_hot_writebacks[0] + array_hot_writebacks[1] + array_hot_writebacks[2] + array_hot_writebacks[3]));
+    stall_cycles = 0;
+    for (int b = 0; b < 4; b++) begin
+      array_starved[b] = 0;
+      array_hot_writebacks[b] = 0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Random values
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[32*i +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] random_mask();
+    int unsigned kind;
+    logic [31:0] mask;
+    kind = $urandom_range(99);
+    if (kind < 8) begin
+      mask = '1;
+    end else if (kind < 22) begin
+      for (int w = 0; w < 4; w++) begin
+        mask[8*w +: 8] = $urandom_range(1) ? 8'hFF : 8'h00;
+      end
+    end else if (kind < 32) begin
+      mask = 32'(1) << $urandom_range(31);
+    end else if (kind < 35) begin
+      mask = '0;
+    end else begin
+      mask = $urandom;
+    end
+    return mask;
+  endfunction
+
+  // Partial mask that leaves every word with at least one byte unwritten
+  function automatic logic [31:0] partial_mask();
+    logic [31:0] mask;
+    mask = $urandom;
+    for (int w = 0; w < 4; w++) begin
+      if (mask[8*w +: 8] == 8'hFF) begin
+        mask[8*w + $urandom_range(7)] = 1'b0;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic sector_addr_t random_sector();
+    return sector_addr_t'($urandom);
+  endfunction
+
+  // A sector that no earlier request of this run has touched
+  function automatic sector_addr_t fresh_sector(int bank);
+    sector_addr_t sector;
+    do begin
+      sector = random_sector();
+      if (bank >= 0) begin
+        sector = sector_in_bank(sector, bank);
+      end
+    end while (sector_used.exists(sector) || ref_image.exists(sector) || array_image.exists(sector));
+    sector_used[sector] = 1'b1;
+    return sector;
+  endfunction
+
+  function automatic void make_pool(int count, int bank);
+    gen_pool.delete();
+    for (int i = 0; i < count; i++) begin
+      gen_pool.push_back(fresh_sector(bank < 0 ? -1 : bank));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Request items
+
+  function automatic int allocate_tag();
+    for (int tries = 0; tries < 4096; tries++) begin
+      next_tag = (next_tag + 1) % 4096;
+      if (!tag_busy[next_tag]) begin
+        tag_busy[next_tag] = 1'b1;
+        return next_tag;
+      end
+    end
+    fail("no free read tag");
+    return 0;
+  endfunction
+
+  function automatic item_t make_store(sector_addr_t sector, logic [31:0] mask, logic [255:0] data);
+    item_t item;
+    item.request = 1'b1;
+    item.write = 1'b1;
+    item.addr = {sector, 5'($urandom)};
+    item.tag = 12'($urandom);
+    item.mask = mask;
+    item.data = data;
+    item.probe = 1'b0;
+    sector_used[sector] = 1'b1;
+    return item;
+  endfunction
+
+  function automatic item_t make_read(sector_addr_t sector, bit probe);
+    item_t item;
+    item.request = 1'b1;
+    item.write = 1'b0;
+    item.addr = {sector, 5'($urandom)};
+    item.tag = 12'(allocate_tag());
+    item.mask = $urandom;
+    item.data = random_data();
+    item.probe = probe;
+    sector_used[sector] = 1'b1;
+    return item;
+  endfunction
+
+  function automatic item_t make_idle();
+    item_t item;
+    item.request = 1'b0;
+    item.write = 1'b0;
+    item.addr = '0;
+    item.tag = '0;
+    item.mask = '0;
+    item.data = '0;
+    item.probe = 1'b0;
+    return item;
+  endfunction
+
+  function automatic item_t generate_item();
+    sector_addr_t sector;
+    if (gen_pool.size() == 0 || $urandom_range(99) < gen_idle_percent) begin
+      return make_idle();
+    end
+    sector = gen_pool[$urandom_range(gen_pool.size() - 1)];
+    if ($urandom_range(99) < gen_read_percent) begin
+      return make_read(sector, 1'b0);
+    end
+    return make_store(sector, random_mask(), random_data());
+  endfunction
+
+  function automatic void push_store(sector_addr_t sector, logic [31:0] mask, logic [255:0] data);
+    request_queue.push_back(make_store(sector, mask, data));
+  endfunction
+
+  function automatic void push_read(sector_addr_t sector, bit probe = 1'b0);
+    request_queue.push_back(make_read(sector, probe));
+  endfunction
+
+  // Drop requests not yet presented, freeing their tags
+  function automatic void flush_requests();
+    foreach (request_queue[i]) begin
+      if (request_queue[i].request && !request_queue[i].write) begin
+        tag_busy[request_queue[i].tag] = 1'b0;
+      end
+    end
+    request_queue.delete();
+  endfunction
+
+  function automatic void push_idle(int count);
+    for (int i = 0; i < count; i++) begin
+      request_queue.push_back(make_idle());
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model at the NoC port
+
+  function automatic void accept(item_t item);
+    sector_addr_t sector;
+    logic [255:0] data;
+    logic [7:0]   status;
+    sector = item.addr[33:5];
+    last_progress = core_cycle;
+    if (measure_on) begin
+      measured_accepts++;
+    end
+    if (item.write) begin
+      accepted_stores++;
+      ref_store(sector, item.mask, item.data);
+      log_event(sector, "S", item.tag, item.mask);
+    end else begin
+      accepted_reads++;
+      ref_read(sector, data, status);
+      expect_pending[item.tag] = 1'b1;
+      expect_data[item.tag] = data;
+      expect_status[item.tag] = status;
+      expect_accept[item.tag] = core_cycle;
+      expect_probe[item.tag] = item.probe;
+      expect_sector[item.tag] = sector;
+      outstanding++;
+      log_event(sector, "R", item.tag, '0);
+    end
+  endfunction
+
+  function automatic void take_response();
+    logic [11:0] tag;
+    string       detail;
+    tag = noc_rsp_tag;
+    last_progress = core_cycle;
+    if ($isunknown(tag)) begin
+      fail("noc_rsp_tag is unknown");
+      return;
+    end
+    if (!expect_pending[tag]) begin
+      fail($sformatf("response with tag %h, which has no read outstanding", tag));
+      return;
+    end
+    if (noc_rsp_data !== expect_data[tag] || noc_rsp_status !== expect_status[tag]) begin
+      detail = $sformatf("read of sector %h (tag %h, accepted at cycle %0d) answered wrongly", expect_sector[tag],
+                         tag, expect_accept[tag]);
+      for (int w = 0; w < 4; w++) begin
+        detail = {detail, $sformatf("\n    word %0d: got %h status %b, expected %h status %b", w,
+                  noc_rsp_data[64*w +: 64], noc_rsp_status[2*w +: 2], expect_data[tag][64*w +: 64],
+                  expect_status[tag][2*w +: 2])};
+      end
+      fail({detail, log_text(expect_sector[tag])});
+    end
+    if (expect_probe[tag]) begin
+      probe_latency.push_back(rsp_first_cycle - expect_accept[tag]);
+    end
+    log_event(expect_sector[tag], "A", tag, '0);
+    expect_pending[tag] = 1'b0;
+    tag_busy[tag] = 1'b0;
+    outstanding--;
+    responses++;
+  endfunction
+
+  // Reads in flight are dropped and the image is taken again from the data arrays
+  function automatic void on_core_reset();
+    int dropped;
+    dropped = 0;
+    for (int t = 0; t < 4096; t++) begin
+      if (expect_pending[t]) begin
+        expect_pending[t] = 1'b0;
+        tag_busy[t] = 1'b0;
+        dropped++;
+      end
+    end
+    outstanding = 0;
+    rsp_hold = 1'b0;
+    ref_resync();
+    core_resets++;
+    note($sformatf("core reset asserted, %0d reads dropped, data-array requests held: %0d %0d %0d %0d", dropped,
+                   array_pending[0], array_pending[1], array_pending[2], array_pending[3]));
+  endfunction
+
+  function automatic void check_quiet_in_reset();
+    string when;
+    if (!rst_n) begin
+      when = $sformatf("edge %0d after rst_n fell", core_cycle - reset_edge + 1);
+    end else begin
+      when = $sformatf("synchronizer cycle %0d after rst_n rose", core_release_edges);
+    end
+    if (noc_req_ready !== 1'b0) begin
+      fail($sformatf("noc_req_ready is %b in the core reset (%s)", noc_req_ready, when));
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (da_req_valid[b] !== 1'b0) begin
+        fail($sformatf("da%0d_req_valid is %b in the core reset (%s)", b, da_req_valid[b], when));
+      end
+      if (da_rsp_credit[b] !== 1'b0) begin
+        fail($sformatf("da%0d_rsp_credit is %b in the core reset (%s)", b, da_rsp_credit[b], when));
+      end
+    end
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown(noc_req_ready)) fail("noc_req_ready is unknown");
+    if ($isunknown(noc_rsp_valid)) fail("noc_rsp_valid is unknown");
+    if ($isunknown(da_req_valid)) fail("a da_req_valid is unknown");
+    if ($isunknown(da_rsp_credit)) fail("a da_rsp_credit is unknown");
+    if (scan_clk_out !== 4'b0000) fail("scan_clk_out is not 0 in functional mode");
+  endfunction
+
+  function automatic void check_response();
+    if (!judge || core_window) begin
+      rsp_hold = 1'b0;
+      return;
+    end
+    if (rsp_hold) begin
+      if (noc_rsp_valid !== 1'b1 || noc_rsp_tag !== hold_tag || noc_rsp_data !== hold_data ||
+          noc_rsp_status !== hold_status) begin
+        fail($sformatf("response with tag %h changed before it was accepted", hold_tag));
+      end
+    end
+    if (noc_rsp_valid === 1'b1) begin
+      if (!rsp_hold) begin
+        rsp_first_cycle = core_cycle;
+      end
+      if (noc_rsp_ready) begin
+        take_response();
+        rsp_hold = 1'b0;
+      end else begin
+        rsp_hold = 1'b1;
+        hold_tag = noc_rsp_tag;
+        hold_data = noc_rsp_data;
+        hold_status = noc_rsp_status;
+      end
+    end else begin
+      rsp_hold = 1'b0;
+    end
+  endfunction
+
+  function automatic void drive_request();
+    if (!current_valid || current_done) begin
+      current_done = 1'b0;
+      if (request_queue.size() > 0) begin
+        current = request_queue.pop_front();
+        current_valid = 1'b1;
+      end else if (generator_on) begin
+        current = generate_item();
+        current_valid = 1'b1;
+      end else begin
+        current_valid = 1'b0;
+      end
+    end
+    if (current_valid && current.request) begin
+      noc_req_valid = 1'b1;
+      noc_req_write = current.write;
+      noc_req_addr = current.addr;
+      noc_req_tag = current.tag;
+      noc_req_mask = current.mask;
+      noc_req_data = current.data;
+    end else begin
+      noc_req_valid = 1'b0;
+      noc_req_write = 1'($urandom);
+      noc_req_addr = {2'($urandom), 32'($urandom)};
+      noc_req_tag = 12'($urandom);
+      noc_req_mask = $urandom;
+      noc_req_data = {8{32'($urandom)}};
+    end
+  endfunction
+
+  function automatic void drive_response_ready();
+    if (!rst_n || core_release_edges < 2 || core_cycle < rsp_block_until) begin
+      noc_rsp_ready = 1'b0;
+    end else begin
+      noc_rsp_ready = ($urandom_range(99) < rsp_ready_percent);
+    end
+  endfunction
+
+  // Sample at the edge, drive just after it
+  always @(posedge clk) begin : core_port
+    logic valid_before;
+    logic ready_before;
+    core_cycle++;
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        reset_edge = core_cycle;
+        if (core_cycle > 2) begin
+          on_core_reset();
+        end
+      end
+      core_in_reset = 1'b1;
+      core_release_edges = 0;
+    end else begin
+      core_in_reset = 1'b0;
+      if (core_release_edges < 3) begin
+        core_release_edges++;
+      end
+    end
+    core_window = !rst_n || core_release_edges < 3;
+    judge = core_cycle > 2;
+
+    if (judge) begin
+      if (core_window) begin
+        check_quiet_in_reset();
+      end else begin
+        check_known();
+      end
+    end
+
+    if (judge && !core_window && noc_req_valid && noc_req_ready === 1'b0) begin
+      stall_cycles++;
+    end
+
+    // Request handshake
+    if (current_valid && !current_done) begin
+      if (!current.request) begin
+        current_done = 1'b1;
+      end else if (judge && noc_req_ready === 1'b1) begin
+        if (!core_window) begin
+          accept(current);
+          current_done = 1'b1;
+        end
+      end
+    end
+
+    check_response();
+
+    #(drive_skew_ns);
+    valid_before = noc_req_valid;
+    ready_before = noc_req_ready;
+    drive_request();
+    drive_response_ready();
+
+    // noc_req_ready must not follow noc_req_valid within the cycle
+    if (judge && !core_window && rst_n && noc_req_valid !== valid_before) begin
+      #(drive_skew_ns / 10.0);
+      if (noc_req_ready !== ready_before) begin
+        fail($sformatf("noc_req_ready changed from %b to %b when noc_req_valid changed within the cycle", ready_before,
+                       noc_req_ready));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register ring
+
+  typedef struct {
+    logic [7:0]  header;
+    logic [15:0] data;
+    longint      first_edge;
+  } frame_t;
+
+  logic [9:0] ring_tx [$];
+  longint     ring_tx_edges [$];
+  frame_t     ring_rx [$];
+  int         ring_expected;
+  longint     ring_cycle;
+  int         ring_release_edges;
+  int         ring_rx_bytes;
+  frame_t     ring_partial;
+  int         ring_resets;
+  longint     last_sent_edge;
+  longint     ring_edge_cycle [256];
+
+  always @(posedge ring_clk) begin : ring_port
+    logic [9:0] next;
+    ring_cycle++;
+    ring_edge_cycle[ring_cycle % 256] = core_cycle;
+    if (!ring_rst_n) begin
+      if (ring_release_edges >= 3 && ring_cycle > 2) begin
+        ring_resets++;
+        note("ring reset asserted");
+      end
+      ring_release_edges = 0;
+      ring_rx_bytes = 0;
+      ring_expected = 0;
+      ring_tx_edges.delete();
+    end else if (ring_release_edges < 3) begin
+      ring_release_edges++;
+    end
+
+    // Collect frames at ring_out
+    if (ring_cycle > 2) begin
+      if (!ring_rst_n) begin
+        if (ring_out_valid !== 1'b0) begin
+          fail("ring_out_valid is not 0 while ring_rst_n is asserted");
+        end
+      end else if ($isunknown(ring_out_valid)) begin
+        fail("ring_out_valid is unknown");
+      end else if (ring_out_valid) begin
+        case (ring_rx_bytes)
+          0: begin
+            ring_partial.header = ring_out_data;
+            ring_partial.first_edge = ring_cycle;
+          end
+          1: ring_partial.data[7:0] = ring_out_data;
+          default: ring_partial.data[15:8] = ring_out_data;
+        endcase
+        ring_rx_bytes++;
+        if (ring_rx_bytes == 3) begin
+          ring_rx_bytes = 0;
+          if (ring_expected == 0) begin
+            fail($sformatf("ring_out carried a frame that was not sent or was dropped: header %h data %h",
+                           ring_partial.header, ring_partial.data));
+          end else begin
+            ring_expected--;
+            ring_rx.push_back(ring_partial);
+          end
+        end
+      end else if (ring_rx_bytes != 0) begin
+        fail("ring_out frame shorter than three bytes");
+        ring_rx_bytes = 0;
+      end
+    end
+
+    #(RING_SKEW_NS);
+    if (ring_tx.size() > 0) begin
+      next = ring_tx.pop_front();
+    end else begin
+      next = {2'b00, 8'($urandom)};
+    end
+    if (next[9]) begin
+      ring_tx_edges.push_back(ring_cycle + 1);
+    end
+    ring_in_valid = next[8];
+    ring_in_data = next[7:0];
+  end
+
+  function automatic logic [7:0] ring_header(bit write, int node, int register);
+    return {1'b0, write, 3'(node), 3'(register)};
+  endfunction
+
+  // Queue one frame; record asks for its arrival to be timed
+  function automatic void ring_send(logic [7:0] header, logic [15:0] data, bit record);
+    ring_tx.push_back({record, 1'b1, header});
+    ring_tx.push_back({2'b01, data[7:0]});
+    ring_tx.push_back({2'b01, data[15:8]});
+    ring_tx.push_back({2'b00, 8'($urandom)});
+    if (record) begin
+      ring_expected++;
+    end
+  endfunction
+
+  task automatic ring_collect(output frame_t result, output bit received);
+    longint sent_edge;
+    received = 1'b0;
+    while (ring_tx_edges.size() == 0) begin
+      @(posedge ring_clk);
+    end
+    sent_edge = ring_tx_edges.pop_front();
+    last_sent_edge = sent_edge;
+    for (int i = 0; i < 40 && !received; i++) begin
+      if (ring_rx.size() > 0) begin
+        result = ring_rx.pop_front();
+        received = 1'b1;
+      end else begin
+        @(posedge ring_clk);
+      end
+    end
+    if (!received) begin
+      fail($sformatf("ring frame sent at ring cycle %0d never left ring_out", sent_edge));
+    end else if (result.first_edge != sent_edge + RING_LATENCY) begin
+      fail($sformatf("ring frame took %0d ring cycles from ring_in to ring_out, expected %0d",
+                     result.first_edge - sent_edge, RING_LATENCY));
+    end
+  endtask
+
+  task automatic ring_transfer(input logic [7:0] header, input logic [15:0] data, output frame_t result);
+    bit received;
+    ring_send(header, data, 1'b1);
+    ring_collect(result, received);
+    if (!received) begin
+      result.header = 8'h00;
+      result.data = 16'h0000;
+    end
+  endtask
+
+  task automatic ring_read(input int node, input int register, output logic [15:0] value);
+    frame_t result;
+    logic [7:0] header;
+    header = ring_header(1'b0, node, register);
+    ring_transfer(header, 16'($urandom), result);
+    if (result.header !== (header | 8'h80)) begin
+      fail($sformatf("ring read of node %0d register %0d not claimed: header out %h", node, register, result.header));
+    end
+    value = result.data;
+  endtask
+
+  task automatic ring_write(input int node, input int register, input logic [15:0] value);
+    frame_t result;
+    logic [7:0] header;
+    header = ring_header(1'b1, node, register);
+    ring_transfer(header, value, result);
+    if (result.header !== (header | 8'h80) || result.data !== value) begin
+      fail($sformatf("ring write of node %0d register %0d not claimed: frame out %h %h", node, register,
+                     result.header, result.data));
+    end
+    if (node >= 1 && node <= 4 && register == 1) begin
+      age_setting[node - 1] = value;
+    end
+  endtask
+
+  task automatic ring_expect(input int node, input int register, input logic [15:0] expected, input string name);
+    logic [15:0] value;
+    ring_read(node, register, value);
+    if (value !== expected) begin
+      fail($sformatf("ring register %s of node %0d reads %h, expected %h", name, node, value, expected));
+    end
+  endtask
+
+  // A frame that no node may claim leaves exactly as it entered
+  task automatic ring_expect_unchanged(input logic [7:0] header, input logic [15:0] data, input string reason);
+    frame_t result;
+    ring_transfer(header, data, result);
+    if (result.header !== header || result.data !== data) begin
+      fail($sformatf("ring frame %h %h changed to %h %h (%s)", header, data, result.header, result.data, reason));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (request_queue.size() > 0 || (current_valid && !current_done)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_answered();
+    wait_sent();
+    while (outstanding > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic set_latency(int latency, int credit_delay);
+    for (int b = 0; b < 4; b++) begin
+      array_latency[b] = latency;
+      array_credit_delay[b] = credit_delay;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b0;
+  endtask
+
+  // Release mid-cycle and return at the edge after which the first cycle out of reset begins
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    note("core reset ends, next cycle is the first out of reset");
+  endtask
+
+  task automatic ring_reset_assert();
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.4);
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset_release();
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.4);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    for (int b = 0; b < 4; b++) begin
+      age_setting[b] = 8;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // End of a run
+
+  function automatic void end_run();
+    if (run_ended) begin
+      return;
+    end
+    run_ended = 1'b1;
+    $display("[%0d] %s: stores %0d, reads %0d, responses %0d, fills %0d, write-backs %0d, core resets %0d, ring resets %0d",
+             core_cycle, test_name, accepted_stores, accepted_reads, responses,
+             array_reads[0] + array_reads[1] + array_reads[2] + array_reads[3],
+             array_writes[0] + array_writes[1] + array_writes[2] + array_writes[3], core_resets, ring_resets);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    longint start;
+    longint quiet;
+    longint last_request;
+    int     max_age;
+    int     mismatches;
+    int     compared;
+    logic [15:0] value;
+
+    note("draining");
+    generator_on = 1'b0;
+    rsp_block_until = 0;
+    rsp_ready_percent = 100;
+    wait_answered();
+
+    // Age limits back to a short value so that every entry is written back
+    for (int b = 0; b < 4; b++) begin
+      if (age_setting[b] > 16) begin
+        ring_write(b + 1, 1, 16'd8);
+      end
+    end
+    max_age = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (age_setting[b] > max_age) max_age = age_setting[b];
+    end
+    quiet = 16 * max_age + 300;
+
+    // Wait for the age-limit write-backs
+    start = core_cycle;
+    forever begin
+      @(posedge clk);
+      last_request = 0;
+      for (int b = 0; b < 4; b++) begin
+        if (array_last_request[b] > last_request) last_request = array_last_request[b];
+      end
+      if (array_pending[0] + array_pending[1] + array_pending[2] + array_pending[3] == 0 &&
+          core_cycle - last_request > quiet && core_cycle - start > quiet) begin
+        break;
+      end
+      if (core_cycle - start > 60000) begin
+        fail("data-array traffic did not stop after the last request");
+        break;
+      end
+    end
+
+    // Compare every touched sector with the reference image
+    mismatches = 0;
+    compared = 0;
+    foreach (ref_image[sector]) begin
+      compared++;
+      if (array_peek(sector) !== ref_image[sector]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail({$sformatf("data array holds sector %h as %s, reference %s", sector, sector_text(array_peek(sector)),
+                          sector_text(ref_image[sector])), log_text(sector)});
+        end
+      end
+    end
+    note($sformatf("compared %0d sectors of the data arrays with the reference image, %0d differ", compared,
+                   mismatches));
+
+    // Every entry written back
+    for (int b = 0; b < 4; b++) begin
+      ring_read(b + 1, 4, value);
+      if (value !== 16'd0) begin
+        fail($sformatf("bank %0d OCCUPANCY reads %0d after every entry aged out", b, value));
+      end
+    end
+
+    if (outstanding != 0) begin
+      fail($sformatf("%0d reads never answered", outstanding));
+    end
+    end_run();
+  endtask
+
+  // Watchdog
+  always @(posedge clk) begin : watchdog
+    if (!run_ended) begin
+      if (core_cycle > cycle_limit) begin
+        fail($sformatf("run passed its limit of %0d cycles", cycle_limit));
+        end_run();
+      end
+      if (core_window || !((current_valid && current.request) || outstanding > 0)) begin
+        last_progress = core_cycle;
+      end else if (core_cycle - last_progress > stall_limit) begin
+        fail($sformatf("no request accepted and no response for %0d cycles, %0d reads outstanding", stall_limit,
+                       outstanding));
+        end_run();
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Throughput under sustained masked stores
+  task automatic test_workload();
+    real throughput;
+    longint window;
+    set_latency(6, 0);
+    make_pool(2048, -1);
+    gen_read_percent = 10;
+    gen_idle_percent = 0;
+    note("sustained stores with some reads, valid held high");
+    generator_on = 1'b1;
+    wait_cycles(800);
+    window = 4000;
+    measured_accepts = 0;
+    measure_on = 1'b1;
+    wait_cycles(int'(window));
+    measure_on = 1'b0;
+    throughput = 32.0 * real'(measured_accepts) / (real'(window) * period_ns);
+    note($sformatf("%0d requests accepted in %0d cycles", measured_accepts, window));
+    $display("FIGURE throughput_gbps %0.2f", throughput);
+    note_pressure();
+    generator_on = 1'b0;
+  endtask
+
+  // Latency of a buffer read hit, folds, reads behind stores, reads across a fill merge
+  task automatic test_read_hit();
+    sector_addr_t x;
+    sector_addr_t y;
+    sector_addr_t other;
+    longint worst;
+
+    note("read-hit latency");
+    set_latency(8, 0);
+    probe_latency.delete();
+    for (int b = 0; b < 4; b++) begin
+      x = fresh_sector(b);
+      push_store(x, '1, random_data());
+      wait_answered();
+      wait_cycles(30);
+      push_read(x, 1'b1);
+      wait_answered();
+      wait_cycles(10);
+      y = fresh_sector(b);
+      push_store(y, partial_mask(), random_data());
+      wait_answered();
+      wait_cycles(60);
+      push_read(y, 1'b1);
+      wait_answered();
+      wait_cycles(10);
+    end
+    worst = 0;
+    foreach (probe_latency[i]) begin
+      note($sformatf("read hit %0d answered %0d cycles after acceptance", i, probe_latency[i]));
+      if (probe_latency[i] > worst) worst = probe_latency[i];
+    end
+    if (probe_latency.size() != 8) begin
+      fail("a read-hit probe was not answered");
+    end
+    $display("FIGURE read_hit_cycles %0d", worst);
+    if (worst > 12) begin
+      fail($sformatf("read hit took %0d cycles, the interface allows 12", worst));
+    end
+
+    note("back-to-back folds into one sector");
+    for (int rep = 0; rep < 8; rep++) begin
+      x = fresh_sector(rep % 4);
+      if (rep % 2 == 1) begin
+        push_store(x, '1, random_data());
+        wait_answered();
+        wait_cycles(20);
+      end
+      for (int k = 0; k < 2 + rep; k++) begin
+        push_store(x, random_mask(), random_data());
+      end
+      push_read(x);
+      y = fresh_sector(rep % 4);
+      other = fresh_sector(rep % 4);
+      for (int k = 0; k < 5; k++) begin
+        push_store(y, random_mask(), random_data());
+        push_store(other, random_mask(), random_data());
+      end
+      push_read(y);
+      push_read(other);
+      for (int k = 0; k < 4; k++) begin
+        push_store(x, random_mask(), random_data());
+        push_read(x);
+      end
+      wait_answered();
+      wait_cycles(20);
+    end
+
+    note("reads one to three cycles behind stores");
+    for (int state = 0; state < 3; state++) begin
+      set_latency(state == 1 ? 30 : 8, 0);
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int filler = 0; filler < 4; filler++) begin
+          int bank;
+          bank = (gap + filler) % 4;
+          x = fresh_sector(bank);
+          y = fresh_sector(bank);
+          other = fresh_sector((bank + 1) % 4);
+          // state 0: entry absent, 1: entry waiting for its fill, 2: entry filled
+          if (state == 1) begin
+            push_store(x, partial_mask(), random_data());
+          end else if (state == 2) begin
+            push_store(x, '1, random_data());
+            push_store(y, '1, random_data());
+            wait_answered();
+            wait_cycles(20);
+          end
+          push_store(x, random_mask(), random_data());
+          for (int g = 1; g < gap; g++) begin
+            case (filler)
+              0: push_idle(1);
+              1: push_store(y, random_mask(), random_data());
+              2: push_read(y);
+              default: push_store(other, random_mask(), random_data());
+            endcase
+          end
+          push_read(x);
+          push_store(x, random_mask(), random_data());
+          push_read(x);
+          wait_answered();
+          wait_cycles(5);
+        end
+      end
+    end
+
+    note("reads timed across a fill merge");
+    set_latency(16, 0);
+    for (int d = 1; d <= 48; d++) begin
+      x = fresh_sector(d % 4);
+      push_store(x, partial_mask(), random_data());
+      push_idle(d - 1);
+      push_read(x);
+      if (d % 2 == 1) begin
+        push_store(x, random_mask(), random_data());
+        push_read(x);
+      end
+      wait_answered();
+      wait_cycles(4);
+    end
+  endtask
+
+  // Write-backs at the high-water mark, store-read-store, several reads on one fill
+  task automatic test_ordering();
+    sector_addr_t x;
+    sector_addr_t y;
+
+    note("store stream to sectors at a high-water mark of 3");
+    set_latency(8, 0);
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'd3);
+    end
+    gen_pool.delete();
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 6; i++) begin
+        gen_pool.push_back(fresh_sector(b));
+      end
+    end
+    gen_read_percent = 15;
+    gen_idle_percent = 0;
+    generator_on = 1'b1;
+    wait_cycles(2500);
+    generator_on = 1'b0;
+    wait_answered();
+    note_pressure();
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'(entries - 8));
+    end
+
+    note("store stream to one bank at the default high-water mark");
+    make_pool(90, 0);
+    gen_read_percent = 10;
+    generator_on = 1'b1;
+    wait_cycles(2500);
+    generator_on = 1'b0;
+    wait_answered();
+    note_pressure();
+
+    note("store, read, store with a slow fill");
+    set_latency(60, 0);
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      x = fresh_sector(pattern % 4);
+      y = fresh_sector((pattern + 1) % 4);
+      case (pattern)
+        0: begin
+          push_store(x, partial_mask(), random_data());
+          push_read(x);
+          push_store(x, partial_mask(), random_data());
+        end
+        1: begin
+          push_store(x, partial_mask(), random_data());
+          push_idle(1);
+          push_read(x);
+          push_idle(2);
+          push_store(x, partial_mask(), random_data());
+        end
+        2: begin
+          for (int k = 0; k < 4; k++) begin
+            push_store(x, partial_mask(), random_data());
+            push_read(x);
+          end
+        end
+        3: begin
+          push_store(x, partial_mask(), random_data());
+          push_read(x);
+          push_store(x, '1, random_data());
+          push_read(x);
+        end
+        4: begin
+          push_store(x, partial_mask(), random_data());
+          push_read(x);
+          push_store(y, partial_mask(), random_data());
+          push_store(x, partial_mask(), random_data());
+          push_read(y);
+          push_read(x);
+        end
+        5: begin
+          push_store(x, 32'h00FF00FF, random_data());
+          push_read(x);
+          push_store(x, 32'hFF00FF00, random_data());
+        end
+        6: begin
+          push_store(x, partial_mask(), random_data());
+          push_read(x);
+          push_read(x);
+          push_store(x, partial_mask(), random_data());
+          push_read(x);
+          push_store(x, partial_mask(), random_data());
+        end
+        default: begin
+          push_store(x, 32'h0000_0001, random_data());
+          push_read(x);
+          push_store(x, 32'h0000_0001, random_data());
+          push_idle(20);
+          push_store(x, 32'h0000_0003, random_data());
+          push_read(x);
+        end
+      endcase
+      wait_answered();
+      wait_cycles(150);
+      push_read(x);
+      push_read(y);
+      wait_answered();
+    end
+
+    note("several reads waiting on one unfilled entry, store swept across the fill");
+    set_latency(40, 0);
+    for (int d = 0; d <= 64; d += 2) begin
+      x = fresh_sector(d % 4);
+      push_store(x, partial_mask(), random_data());
+      push_read(x);
+      push_read(x);
+      push_read(x);
+      push_idle(d);
+      push_store(x, partial_mask(), random_data());
+      push_read(x);
+      push_store(x, partial_mask(), random_data());
+      wait_answered();
+      wait_cycles(4);
+    end
+
+    note("each waiting read needs exactly the stores before it");
+    for (int rep = 0; rep < 4; rep++) begin
+      x = fresh_sector(rep);
+      push_store(x, partial_mask(), random_data());
+      for (int k = 0; k < 5; k++) begin
+        push_read(x);
+        push_store(x, partial_mask(), random_data());
+      end
+      push_read(x);
+      wait_answered();
+      x = fresh_sector(rep);
+      push_store(x, partial_mask(), random_data());
+      for (int k = 0; k < 11; k++) begin
+        push_read(x);
+      end
+      push_store(x, partial_mask(), random_data());
+      push_read(x);
+      wait_answered();
+    end
+    set_latency(8, 0);
+  endtask
+
+  // Full buffer, full pending table, response backpressure, slow data-array credits
+  task automatic test_resources();
+    sector_addr_t sectors [$];
+    sector_addr_t x;
+    logic [15:0]  value;
+
+    note("pending-read table full behind slow fills in bank 0");
+    set_latency(8, 0);
+    array_latency[0] = 100;
+    sectors.delete();
+    for (int i = 0; i < 12; i++) begin
+      sectors.push_back(fresh_sector(0));
+      push_store(sectors[i], partial_mask(), random_data());
+    end
+    for (int i = 0; i < 12; i++) begin
+      push_read(sectors[i]);
+      push_read(sectors[11 - i]);
+    end
+    x = fresh_sector(0);
+    push_store(x, partial_mask(), random_data());
+    for (int i = 0; i < 10; i++) begin
+      push_read(x);
+    end
+    for (int b = 1; b < 4; b++) begin
+      push_read(fresh_sector(b));
+      push_store(fresh_sector(b), random_mask(), random_data());
+    end
+    wait_answered();
+    note_pressure();
+
+    note("buffer full in bank 1, data array returning request credits slowly");
+    set_latency(8, 0);
+    array_latency[1] = 20;
+    array_credit_delay[1] = 60;
+    sectors.delete();
+    for (int i = 0; i < 150; i++) begin
+      sectors.push_back(fresh_sector(1));
+      push_store(sectors[i], partial_mask(), random_data());
+      if (i % 10 == 9) begin
+        push_read(sectors[i - 5]);
+      end
+    end
+    for (int i = 0; i < 20; i++) begin
+      push_read(sectors[$urandom_range(149)]);
+      push_store(fresh_sector(i % 4), random_mask(), random_data());
+    end
+    wait_cycles(300);
+    ring_read(2, 4, value);
+    note($sformatf("bank 1 OCCUPANCY reads %0d while its stores wait", value));
+    if (value > 16'(entries)) begin
+      fail($sformatf("bank 1 OCCUPANCY reads %0d, more than its %0d entries", value, entries));
+    end
+    wait_answered();
+    note_pressure();
+
+    note("NoC response port held off");
+    set_latency(8, 0);
+    make_pool(64, -1);
+    rsp_block_until = core_cycle + 600;
+    gen_read_percent = 50;
+    gen_idle_percent = 10;
+    generator_on = 1'b1;
+    wait_cycles(1000);
+    rsp_ready_percent = 25;
+    wait_cycles(1000);
+    generator_on = 1'b0;
+    wait_answered();
+    note_pressure();
+    rsp_ready_percent = 100;
+
+    note("no data-array credits for long stretches, high-water mark 4");
+    set_latency(10, 150);
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'd4);
+    end
+    sectors.delete();
+    for (int i = 0; i < 120; i++) begin
+      sectors.push_back(fresh_sector(i % 4));
+      push_store(sectors[i], partial_mask(), random_data());
+      if (i % 4 == 3) begin
+        push_read(sectors[$urandom_range(i)]);
+        push_read(fresh_sector(i % 4));
+      end
+    end
+    wait_answered();
+    note_pressure();
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'(entries - 8));
+    end
+
+    note("random latencies, credit delays and response backpressure");
+    for (int b = 0; b < 4; b++) begin
+      array_latency[b] = $urandom_range(50, 1);
+      array_credit_delay[b] = $urandom_range(40);
+    end
+    make_pool(64, -1);
+    gen_read_percent = 35;
+    gen_idle_percent = 5;
+    rsp_ready_percent = 40;
+    generator_on = 1'b1;
+    wait_cycles(3000);
+    generator_on = 1'b0;
+    wait_answered();
+    note_pressure();
+    rsp_ready_percent = 100;
+    set_latency(8, 0);
+  endtask
+
+  // Error injection, poison, and the error counters
+  task automatic test_ecc();
+    int          pair_first [$];
+    int          pair_second [$];
+    sector_addr_t x;
+    sector_addr_t poisoned [$];
+    int          poisoned_word [$];
+    int          word;
+    int          a;
+    int          b2;
+    int          corrected_count [4];
+    int          poisoned_count [4];
+    logic [15:0] value;
+    logic [31:0] mask;
+    logic [71:0] flips;
+
+    // Every double error whose syndrome is the poison pattern
+    for (int i = 0; i < 72; i++) begin
+      for (int j = i + 1; j < 72; j++) begin
+        if ((column_table[i] ^ column_table[j]) == POISON) begin
+          pair_first.push_back(i);
+          pair_second.push_back(j);
+        end
+      end
+    end
+    note($sformatf("%0d double errors have syndrome %h", pair_first.size(), POISON));
+    if (pair_first.size() != 29) begin
+      fail($sformatf("expected 29 bit pairs with syndrome %h, found %0d", POISON, pair_first.size()));
+    end
+
+    note("read misses of single, double and poison-syndrome errors");
+    set_latency(8, 0);
+    for (int position = 0; position < 72; position++) begin
+      x = fresh_sector(position % 4);
+      array_inject(x, position % 4, 72'(1) << position);
+      push_read(x);
+    end
+    foreach (pair_first[k]) begin
+      x = fresh_sector(k % 4);
+      array_inject(x, (k / 4) % 4, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
+      push_read(x);
+    end
+    for (int k = 0; k < 16; k++) begin
+      a = $urandom_range(71);
+      do b2 = $urandom_range(71); while (b2 == a);
+      x = fresh_sector(k % 4);
+      array_inject(x, k % 4, (72'(1) << a) | (72'(1) << b2));
+      push_read(x);
+    end
+    wait_answered();
+
+    note("error counters after fills");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 2, 16'h0000);
+      ring_write(b + 1, 3, 16'h0000);
+      corrected_count[b] = 0;
+      poisoned_count[b] = 0;
+    end
+    for (int k = 0; k < 40; k++) begin
+      int bank;
+      bank = k % 4;
+      x = fresh_sector(bank);
+      for (int w = 0; w < 4; w++) begin
+        case ($urandom_range(3))
+          0: begin
+            array_inject(x, w, 72'(1) << $urandom_range(71));
+            corrected_count[bank]++;
+          end
+          1: begin
+            a = $urandom_range(71);
+            do b2 = $urandom_range(71); while (b2 == a);
+            array_inject(x, w, (72'(1) << a) | (72'(1) << b2));
+            poisoned_count[bank]++;
+          end
+          2: begin
+            a = $urandom_range(pair_first.size() - 1);
+            array_inject(x, w, (72'(1) << pair_first[a]) | (72'(1) << pair_second[a]));
+            poisoned_count[bank]++;
+          end
+          default: ;
+        endcase
+      end
+      push_store(x, partial_mask(), random_data());
+      push_read(x);
+    end
+    wait_answered();
+    wait_cycles(100);
+    wait_ring_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      ring_expect(b + 1, 2, 16'(corrected_count[b]), "CORRECTED");
+      ring_expect(b + 1, 3, 16'(poisoned_count[b]), "POISONED");
+      ring_write(b + 1, 2, 16'h1234);
+      ring_write(b + 1, 3, 16'h1234);
+    end
+    wait_ring_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      ring_expect(b + 1, 2, 16'h0000, "CORRECTED after a write");
+      ring_expect(b + 1, 3, 16'h0000, "POISONED after a write");
+    end
+
+    note("full-word store over a poisoned word before its write-back");
+    foreach (pair_first[k]) begin
+      x = fresh_sector(k % 4);
+      word = k % 4;
+      array_inject(x, word, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
+      mask = partial_mask();
+      push_store(x, mask, random_data());
+      push_read(x);
+      mask = '0;
+      mask[8*word +: 8] = 8'hFF;
+      push_store(x, mask, random_data());
+      push_read(x);
+    end
+    wait_answered();
+
+    note("poisoned words written back, then a full-word store over each");
+    poisoned.delete();
+    poisoned_word.delete();
+    foreach (pair_first[k]) begin
+      x = fresh_sector(k % 4);
+      word = (k + 1) % 4;
+      array_inject(x, word, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
+      mask = partial_mask();
+      push_store(x, mask, random_data());
+      poisoned.push_back(x);
+      poisoned_word.push_back(word);
+    end
+    wait_answered();
+    wait_cycles(16 * age_setting[0] + 300);
+    foreach (poisoned[k]) begin
+      if (array_peek(poisoned[k]) !== ref_peek(poisoned[k])) begin
+        fail($sformatf("poisoned sector %h written back as %s, reference %s", poisoned[k],
+                       sector_text(array_peek(poisoned[k])), sector_text(ref_peek(poisoned[k]))));
+      end
+    end
+    foreach (poisoned[k]) begin
+      push_read(poisoned[k]);
+      mask = '0;
+      mask[8*poisoned_word[k] +: 8] = 8'hFF;
+      push_store(poisoned[k], mask, random_data());
+      push_read(poisoned[k]);
+    end
+    wait_answered();
+
+    note("read misses of single errors and the CORRECTED counter");
+    wait_ring_cycles(20);
+    ring_write(1, 2, 16'h0000);
+    for (int k = 0; k < 6; k++) begin
+      x = fresh_sector(0);
+      array_inject(x, k % 4, 72'(1) << $urandom_range(71));
+      push_read(x);
+    end
+    wait_answered();
+    wait_ring_cycles(20);
+    ring_read(1, 2, value);
+    note($sformatf("bank 0 CORRECTED reads %0d after 6 corrected read misses (not judged)", value));
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    sector_addr_t error_sectors [$];
+    sector_addr_t resident [$];
+    logic [15:0] value;
+    frame_t      result;
+
+    note("configuration before the core reset");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'(20 + b));
+      ring_write(b + 1, 1, 16'(3 + b));
+    end
+    ring_write(0, 0, 16'hBEEF);
+
+    // Counters made nonzero by fills of sectors never touched again
+    set_latency(8, 0);
+    for (int k = 0; k < 8; k++) begin
+      error_sectors.push_back(fresh_sector(k % 4));
+      array_inject(error_sectors[k], k % 4, 72'(1) << $urandom_range(71));
+      push_store(error_sectors[k], partial_mask(), random_data());
+    end
+    wait_answered();
+    wait_cycles(50);
+    wait_ring_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      ring_read(b + 1, 2, value);
+      if (value == 16'd0) begin
+        fail($sformatf("bank %0d CORRECTED reads 0 after two corrected fills", b));
+      end
+    end
+
+    note("traffic with fills and write-backs in flight");
+    set_latency(30, 5);
+    make_pool(200, -1);
+    gen_read_percent = 25;
+    gen_idle_percent = 0;
+    generator_on = 1'b1;
+    wait_cycles(700);
+    core_reset_assert();
+    note("core reset asserted in mid-traffic");
+
+    // Frames pass unchanged while the core domain is in reset
+    wait_ring_cycles(3);
+    ring_expect_unchanged(ring_header(1'b0, 1, 0), 16'h5A5A, "node 1 with its core domain in reset");
+    ring_expect_unchanged(ring_header(1'b1, 0, 0), 16'h1357, "node 0 with its core domain in reset");
+    wait_ring_cycles(2);
+
+    // The NoC port keeps its request waiting through the reset
+    resident = gen_pool;
+    core_reset_release();
+    for (int i = 0; i < 6; i++) begin
+      request_queue.push_front(make_read(resident[i], 1'b0));
+      request_queue.push_front(make_store(resident[i + 6], random_mask(), random_data()));
+    end
+    wait_cycles(500);
+    generator_on = 1'b0;
+    wait_answered();
+
+    note("configuration and counters after the core reset");
+    wait_ring_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      ring_expect(b + 1, 0, 16'(20 + b), "HIGH_WATER kept through a core reset");
+      ring_expect(b + 1, 1, 16'(3 + b), "AGE_LIMIT kept through a core reset");
+      ring_expect(b + 1, 2, 16'h0000, "CORRECTED after a core reset");
+      ring_expect(b + 1, 3, 16'h0000, "POISONED after a core reset");
+    end
+    ring_expect(0, 0, 16'hBEEF, "SCRATCH kept through a core reset");
+
+    note("second core reset with responses held off and a burst of reads");
+    set_latency(25, 10);
+    rsp_block_until = core_cycle + 100000;
+    for (int i = 0; i < 40; i++) begin
+      push_store(resident[i], partial_mask(), random_data());
+      push_read(resident[i + 40]);
+    end
+    wait_cycles(150);
+    core_reset_assert();
+    wait_cycles(40);
+    rsp_block_until = 0;
+    core_reset_release();
+    flush_requests();
+    push_read(resident[0]);
+    push_store(resident[0], partial_mask(), random_data());
+    push_read(resident[0]);
+    for (int i = 1; i < 60; i++) begin
+      push_read(resident[i]);
+    end
+    wait_answered();
+    generator_on = 1'b1;
+    wait_cycles(400);
+    generator_on = 1'b0;
+    set_latency(8, 0);
+  endtask
+
+  // Ring registers and a ring reset alone in mid-traffic
+  task automatic test_ring();
+    logic [15:0] value;
+    frame_t      result;
+    frame_t      results [$];
+    logic [7:0]  headers [$];
+    bit          received;
+    sector_addr_t sectors [$];
+    int          writes_before;
+    longint      update_cycle;
+    int          occupancy_before;
+    int          distinct;
+
+    note("registers of node 0");
+    ring_expect(0, 1, 16'h574D, "ID");
+    ring_write(0, 1, 16'h1234);
+    ring_expect(0, 1, 16'h574D, "ID after a write");
+    ring_expect(0, 0, 16'h0000, "SCRATCH at reset");
+    ring_write(0, 0, 16'hA5C3);
+    ring_expect(0, 0, 16'hA5C3, "SCRATCH");
+    ring_expect(0, 2, 16'h0000, "QUEUE when idle");
+
+    note("registers of nodes 1 to 4");
+    for (int b = 0; b < 4; b++) begin
+      ring_expect(b + 1, 5, 16'(entries), "ENTRIES");
+      ring_expect(b + 1, 0, 16'(entries - 8), "HIGH_WATER at reset");
+      ring_expect(b + 1, 1, 16'd8, "AGE_LIMIT at reset");
+      ring_expect(b + 1, 2, 16'd0, "CORRECTED at reset");
+      ring_expect(b + 1, 3, 16'd0, "POISONED at reset");
+      ring_expect(b + 1, 4, 16'd0, "OCCUPANCY at reset");
+      ring_write(b + 1, 5, 16'h0003);
+      ring_expect(b + 1, 5, 16'(entries), "ENTRIES after a write");
+      ring_write(b + 1, 4, 16'h0007);
+      ring_expect(b + 1, 4, 16'd0, "OCCUPANCY after a write");
+    end
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'(10 + b));
+      ring_write(b + 1, 1, 16'(200 + b));
+    end
+    for (int b = 0; b < 4; b++) begin
+      ring_expect(b + 1, 0, 16'(10 + b), "HIGH_WATER");
+      ring_expect(b + 1, 1, 16'(200 + b), "AGE_LIMIT");
+    end
+
+    note("frames no node claims");
+    for (int node = 5; node < 8; node++) begin
+      ring_expect_unchanged(ring_header(1'b0, node, 0), 16'(node * 4097), "no such node");
+      ring_expect_unchanged(ring_header(1'b1, node, 1), 16'(node * 257), "no such node");
+    end
+    ring_expect_unchanged(8'h80 | ring_header(1'b0, 1, 0), 16'hC0DE, "done already set");
+    ring_expect_unchanged(8'h80 | ring_header(1'b1, 2, 0), 16'h0001, "done already set");
+    ring_expect(2, 0, 16'd11, "HIGH_WATER after a frame marked done");
+
+    note("frames back to back with one idle cycle");
+    headers.delete();
+    for (int b = 0; b < 4; b++) begin
+      headers.push_back(ring_header(1'b0, b + 1, 0));
+      ring_send(headers[b], 16'hFFFF, 1'b1);
+    end
+    headers.push_back(ring_header(1'b0, 0, 1));
+    ring_send(headers[4], 16'hFFFF, 1'b1);
+    for (int k = 0; k < 5; k++) begin
+      ring_collect(result, received);
+      if (received && (result.header !== (headers[k] | 8'h80) ||
+                       result.data !== ((k == 4) ? 16'h574D : 16'(10 + k)))) begin
+        fail($sformatf("pipelined ring frame %0d came out as %h %h", k, result.header, result.data));
+      end
+    end
+
+    note("high-water mark 10 with write-backs by age held off");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 1, 16'hFFFF);
+    end
+    ring_write(3, 0, 16'd10);
+    set_latency(8, 0);
+    wait_cycles(20);
+    ring_read(3, 4, value);
+    occupancy_before = value;
+    writes_before = array_writes[2];
+    sectors.delete();
+    for (int i = 0; i < 30; i++) begin
+      sectors.push_back(fresh_sector(2));
+      push_store(sectors[i], partial_mask(), random_data());
+    end
+    wait_answered();
+    wait_cycles(400);
+    wait_ring_cycles(20);
+    ring_read(3, 4, value);
+    distinct = occupancy_before + 30 - (array_writes[2] - writes_before);
+    note($sformatf("bank 2 OCCUPANCY %0d, stored sectors 30, write-backs %0d", value, array_writes[2] - writes_before));
+    if (value !== 16'(distinct)) begin
+      fail($sformatf("bank 2 OCCUPANCY reads %0d, but it held %0d entries, 30 sectors were stored and %0d written back",
+                     value, occupancy_before, array_writes[2] - writes_before));
+    end
+    if (value >= 16'd10) begin
+      fail($sformatf("bank 2 OCCUPANCY stays at %0d, at or above its high-water mark of 10", value));
+    end
+    if (value == 16'd0) begin
+      fail("bank 2 wrote back every entry below its high-water mark with an age limit of 0xFFFF");
+    end
+
+    // The entries have been idle far longer than 16 cycles, so an age limit of 1 starts write-backs
+    note("age limit lowered under idle entries");
+    array_first_write[2] = 0;
+    ring_write(3, 1, 16'd1);
+    update_cycle = ring_edge_cycle[(last_sent_edge + 5) % 256];
+    wait_cycles(200);
+    if (array_first_write[2] == 0) begin
+      fail("no write-back after the age limit of bank 2 was lowered to 1 under idle entries");
+    end else begin
+      note($sformatf("first write-back %0d core cycles after AGE_LIMIT reached node 3",
+                     array_first_write[2] - update_cycle));
+      if (array_first_write[2] < update_cycle || array_first_write[2] - update_cycle > 8 + AGE_RESPONSE_CYCLES) begin
+        fail($sformatf("bank 2 began its write-backs %0d core cycles after its age limit was lowered, expected %0d at most",
+                       array_first_write[2] - update_cycle, 8 + AGE_RESPONSE_CYCLES));
+      end
+    end
+
+    note("QUEUE while a bank is stalled");
+    array_latency[3] = 400;
+    for (int i = 0; i < 40; i++) begin
+      push_read(fresh_sector(3));
+    end
+    wait_cycles(200);
+    ring_read(0, 2, value);
+    note($sformatf("QUEUE reads %0d with bank 3 stalled", value));
+    if (value == 16'd0 || value > 16'd64) begin
+      fail($sformatf("QUEUE reads %0d while requests wait for a stalled bank", value));
+    end
+    wait_answered();
+    array_latency[3] = 8;
+
+    note("ring reset alone in mid-traffic");
+    make_pool(160, -1);
+    gen_read_percent = 20;
+    gen_idle_percent = 0;
+    generator_on = 1'b1;
+    wait_cycles(300);
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'd6);
+    end
+    wait_cycles(200);
+    ring_send(ring_header(1'b0, 2, 4), 16'h0000, 1'b1);
+    wait_ring_cycles(2);
+    ring_reset_assert();
+    ring_send(ring_header(1'b1, 0, 0), 16'h5A5A, 1'b0);
+    wait_ring_cycles(5);
+    ring_reset_release();
+    note("ring reset ends, next ring cycle is the first out of reset");
+    ring_expect(1, 0, 16'(entries - 8), "HIGH_WATER right after a ring reset");
+    for (int b = 0; b < 4; b++) begin
+      ring_expect(b + 1, 0, 16'(entries - 8), "HIGH_WATER after a ring reset");
+      ring_expect(b + 1, 1, 16'd8, "AGE_LIMIT after a ring reset");
+    end
+    ring_expect(0, 0, 16'h0000, "SCRATCH after a ring reset");
+    wait_cycles(300);
+    generator_on = 1'b0;
+    wait_answered();
+  endtask
+
+  // Random traffic over a small set of sectors
+  task automatic test_random();
+    int rounds;
+    set_latency(8, 0);
+    for (int b = 0; b < 4; b++) begin
+      array_latency[b] = $urandom_range(40, 1);
+      array_credit_delay[b] = $urandom_range(3) == 0 ? $urandom_range(30) : 0;
+      ring_write(b + 1, 0, 16'($urandom_range(entries, 2)));
+      ring_write(b + 1, 1, 16'($urandom_range(8, 1)));
+    end
+    rounds = 6;
+    for (int round = 0; round < rounds; round++) begin
+      make_pool(8 << (round % 4), $urandom_range(1) ? -1 : $urandom_range(3));
+      for (int k = 0; k < 4; k++) begin
+        array_inject(gen_pool[$urandom_range(gen_pool.size() - 1)], $urandom_range(3), 72'(1) << $urandom_range(71));
+      end
+      gen_read_percent = $urandom_range(60, 10);
+      gen_idle_percent = $urandom_range(40);
+      rsp_ready_percent = ($urandom_range(2) == 0) ? $urandom_range(100, 20) : 100;
+      note($sformatf("round %0d: %0d sectors, reads %0d%%, idle %0d%%, response ready %0d%%", round,
+                     gen_pool.size(), gen_read_percent, gen_idle_percent, rsp_ready_percent));
+      generator_on = 1'b1;
+      wait_cycles(1500);
+      generator_on = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        array_latency[b] = $urandom_range(40, 1);
+      end
+    end
+    wait_answered();
+    rsp_ready_percent = 100;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run
+
+  task automatic run_core_clock();
+    real high_ns;
+    real low_ns;
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  endtask
+
+  // The ring clock starts off the core clock's edges, as the two are asynchronous
+  task automatic run_ring_clock();
+    #(3.7);
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
+    end
+  endtask
+
+  initial begin : run
+    logic [15:0] value;
+    sector_addr_t first;
+
+    // Settings
+    build_tables();
+    self_check();
+    period_ns = 0.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    begin
+      real requested;
+      requested = 0.8333;
+      void'($value$plusargs("period_ns=%f", requested));
+      drive_skew_ns = requested * 0.15;
+      period_ns = requested;
+    end
+    void'($urandom(seed));
+    cycle_limit = 60000;
+    stall_limit = 8000;
+
+    // Bench state
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    noc_req_valid = 1'b0;
+    noc_req_write = 1'b0;
+    noc_req_addr = '0;
+    noc_req_tag = '0;
+    noc_req_mask = '0;
+    noc_req_data = '0;
+    noc_rsp_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    request_queue.delete();
+    current_valid = 1'b0;
+    current_done = 1'b0;
+    for (int t = 0; t < 4096; t++) begin
+      tag_busy[t] = 1'b0;
+      expect_pending[t] = 1'b0;
+      expect_probe[t] = 1'b0;
+    end
+    next_tag = 0;
+    outstanding = 0;
+    generator_on = 1'b0;
+    gen_read_percent = 10;
+    gen_idle_percent = 0;
+    gen_pool.delete();
+    rsp_ready_percent = 100;
+    rsp_block_until = 0;
+    core_in_reset = 1'b1;
+    core_release_edges = 0;
+    core_window = 1'b1;
+    judge = 1'b0;
+    core_resets = 0;
+    rsp_hold = 1'b0;
+    rsp_first_cycle = 0;
+    accepted_stores = 0;
+    accepted_reads = 0;
+    responses = 0;
+    last_progress = 0;
+    measure_on = 1'b0;
+    measured_accepts = 0;
+    stall_cycles = 0;
+    reset_edge = 0;
+    probe_latency.delete();
+    sector_used.delete();
+    run_ended = 1'b0;
+    ring_tx.delete();
+    ring_tx_edges.delete();
+    ring_rx.delete();
+    ring_expected = 0;
+    ring_cycle = 0;
+    ring_release_edges = 0;
+    ring_rx_bytes = 0;
+    ring_resets = 0;
+    last_sent_edge = 0;
+    for (int i = 0; i < 256; i++) begin
+      ring_edge_cycle[i] = 0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      age_setting[b] = 8;
+    end
+    entries = 64;
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    $display("[0] %s: seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    fork
+      run_core_clock();
+      run_ring_clock();
+    join_none
+
+    // Requests wait at the NoC port through the reset
+    first = fresh_sector(-1);
+    push_store(first, random_mask(), random_data());
+    push_read(first);
+    repeat (24) @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    while (ring_cycle < 5) @(posedge ring_clk);
+    ring_reset_release();
+    wait_ring_cycles(4);
+    ring_expect(0, 1, 16'h574D, "ID");
+    ring_read(1, 5, value);
+    entries = value;
+    note($sformatf("%0d merge entries a bank", entries));
+    if (entries < 40 || entries > 64) begin
+      fail($sformatf("ENTRIES reads %0d, outside 40 to 64", entries));
+      entries = 64;
+    end
+    wait_answered();
+    note_pressure();
+
+    case (test_name)
+      "workload":   test_workload();
+      "read_hit":   test_read_hit();
+      "ordering":   test_ordering();
+      "resources":  test_resources();
+      "ecc":        test_ecc();
+      "core_reset": test_core_reset();
+      "ring":       test_ring();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
