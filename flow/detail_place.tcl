@@ -1,0 +1,23 @@
+# Repair and detailed placement
+
+source $::env(FLOW_DIR)/load.tcl
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# Buffer the scan enable too, whose case analysis would otherwise keep it off the repair
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source $flow_dir/report.tcl
+
+run_hook detail_place
+write_db $results/6_detail.odb
+write_def $results/6_detail.def
+write_verilog $results/6_detail.v

@@ -1,0 +1,67 @@
+# Top level floorplan
+
+source $::env(FLOW_DIR)/load.tcl
+source $flow_dir/memory_row.tcl
+
+# Take the partition size from its abstract
+set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+
+# Size the die for the partitions in a row, channels on the placement grid, and the strip below them
+set places {}
+set x 0.0
+foreach name $partitions {
+  lappend places $x
+  set x [expr {ceil(($x + $partition_width + $partition_channel) / $partition_grid - 1e-6) * $partition_grid}]
+}
+set die_width [expr {[lindex $places end] + $partition_width}]
+set row_pair 0.54
+set strip [expr {ceil($strip_height / $row_pair - 1e-6) * $row_pair}]
+set die_height [expr {$strip + $partition_height}]
+puts [format "partitions %.3f x %.3f um, die %.3f x %.3f um, strip %.3f um" \
+  $partition_width $partition_height $die_width $die_height $strip]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Place the partitions flush with the north edge, bank 0 in the west
+set previous ""
+foreach name $partitions x $places {
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($strip * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set channel [expr {$previous eq "" ? 0.0 : $x - $previous - $partition_width}]
+  puts [format "partition %s at %.3f %.3f, channel to the west %.3f um" $name $x $strip $channel]
+  set previous $x
+}
+
+# Queue memories in a row at the centre of the strip, under the partitions, pin channels to the west
+set memories [memories_by_slot $macro_slots]
+set master [[lindex $memories 0] getMaster]
+set width [um [$master getWidth]]
+set height [um [$master getHeight]]
+if {$memory_channel < $macro_pin_channel} {
+  error "memory channels of $memory_channel um are under $macro_pin_channel um"
+}
+set row_width [expr {[llength $memories] * ($width + $memory_channel)}]
+set x [expr {($die_width - $row_width) / 2 + $memory_channel}]
+set y [expr {$strip - $memory_top_gap - $height}]
+set index 0
+foreach inst $memories {
+  lassign [place_memory $inst [expr {$x + $index * ($width + $memory_channel)}] $y [lindex [dict keys $macro_slots] $index]] \
+    placed_x placed_y
+  incr index
+}
+puts [format "memories: row from %.3f to %.3f um, wiring band of %.3f um below" \
+  [expr {$x - $memory_channel}] [expr {$x - $memory_channel + $row_width}] $placed_y]
+
+# Taps, with rows kept clear around partitions and memories
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+run_hook floorplan
+write_db $results/1_floorplan.odb
