@@ -1,0 +1,156 @@
+Cunner-WMB integration notes
+============================
+
+Cunner-WMB is the partial-write merge engine of one L2 slice, and the chip
+has one in each slice. It takes one 32-byte sector request a cycle from the
+NoC at 1.2 GHz, folds masked stores into whole sectors under a (72,64)
+SEC-DED code, and keeps the slice's L2 data array up to date through four
+data-array ports. You place it as one hardened block, ``wmb_top``, which
+holds four ``wmb_bank`` partitions. Its ports and ring registers are given in
+the interface document (``interface.rst``), and its design in the plan
+(``plan.rst``).
+
+Deliverables
+------------
+
+The hand-off views below are built from the block's repository by its
+Makefile.
+
+=============================================  ===================  ===================
+View                                           Level                State
+=============================================  ===================  ===================
+GDS                                            wmb_bank, wmb_top    not yet delivered
+layout database                                wmb_bank, wmb_top    not yet delivered
+LEF abstract                                   wmb_bank             not yet delivered
+Liberty timing model, one for each corner      wmb_bank             not yet delivered
+netlist                                        wmb_bank, wmb_top    not yet delivered
+SPEF                                           wmb_bank, wmb_top    not yet delivered
+SDC for ``func`` and ``shift``                 wmb_bank, wmb_top    not yet delivered
+chain and phase description                    wmb_bank, wmb_top    not yet delivered
+static IR maps, functional and shift workload  wmb_bank, wmb_top    not yet delivered
+=============================================  ===================  ===================
+
+No view has been delivered yet. The RTL is still being written, and neither
+level has been synthesized or placed. The outline, pin positions, chain
+lengths, power and IR figures below are either estimates from the plan or
+not yet known, as each paragraph says. The block is not signed off.
+
+Placement
+---------
+
+The block is a row of four partitions along its north edge, bank 0 in the
+west, with 10 um channels between them, and a strip of shared logic about
+46 um tall below them. The estimated die is 641 x 122 um. It is derived from
+the planned cell counts in the plan, section *Main sizes*, and will be fixed
+from the first placement and frozen with the RTL.
+
+The data-array ports ``da0_`` to ``da3_`` are on the north edge, each over
+its own partition and flush with the die edge, so that each data-array bank
+can abut the block there. The NoC request and response ports are in the
+middle of the south edge. The positions of the clock, reset, ring and test
+pins are not yet set, and will be given by the LEF abstract.
+
+========================================  ===========  ============
+Ports                                     Input delay  Output delay
+========================================  ===========  ============
+``noc_req_``, ``noc_rsp_``                450 ps       450 ps
+``da0_`` to ``da3_``                      330 ps       330 ps
+``ring_in_``, ``ring_out_`` (ring_clk)    4 ns         4 ns
+``scan_in``, ``scan_out`` (shift)         1.6 ns       1.6 ns
+========================================  ===========  ============
+
+The block is timed with these external delays, so your side of each path
+must fit within them. The NoC budget allows for a distant router, and the
+data-array budget assumes banks that abut the north edge.
+
+Routing over the block
+----------------------
+
+The partitions route on M1 to M6 and the strip on M1 to M7. One third of the
+M6 tracks over each partition is left free for your fill and eviction buses
+between the NoC and the data array. These are horizontal bands between the
+block's M6 power straps, about 400 of the 1,194 M6 tracks over each
+partition by the estimate. The LEF abstract shows no obstruction in the
+bands, and their positions come with it. Over the strip and the channels,
+M1 to M7 belong to the block.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. M8 and M9 carry power from bumps on a
+50 um grid, the first 25 um from the die's south-west corner, with VDD and
+VSS alternating as a checkerboard. On the estimated die that is 13 columns
+of two bumps, 13 for VDD and 13 for VSS. The block's own M8 and M9 mesh and
+its M7 straps take the current from the bumps to the partitions.
+
+The block is allowed 3% static drop on each rail at 1.25 times its workload
+power, shared as 1.0% in the partitions and 2.0% in the strip. Your drop
+from the supply to the bumps is outside that. The power has not been
+measured yet. The 26 SRAMs are counted at 1.2 mW each in functional mode
+(31.2 mW) and 0.1 mW in shift mode (2.6 mW). Note that random data shifting
+through every chain may draw more than functional traffic, so the shift IR
+map is delivered as well as the functional one.
+
+Clocks and resets
+-----------------
+
+==============  ==========================  ============================
+Port            Functional mode             Shift mode
+==============  ==========================  ============================
+``clk``         1.2 GHz                     1.0 GHz
+``ring_clk``    100 MHz                     not used
+``rst_n``       core reset, active low      deasserted
+``ring_rst_n``  ring reset, active low      deasserted
+``scan_mode``   0                           1
+``scan_en``     0                           1
+==============  ==========================  ============================
+
+``ring_clk`` is asynchronous to ``clk``, and you need not relate them. The
+data-array ports are synchronous to ``clk`` and the data array must take the
+same clock, with its port registers on the same edge as the block's. The
+block delivers each partition's clock pin early by that partition's
+insertion delay, so all its port registers see the edge together.
+
+Both resets may be asserted at any time and are released inside the block
+through two-flop synchronizers on their own clocks. ``scan_mode`` must be
+static in each mode.
+
+Two points need care from the chip:
+
+- The data array's side of each ``da<k>_`` port must be reset by the same
+  core reset and leave reset no later than the block does. The block sends
+  no data-array request while its core reset is asserted.
+- A core reset drops every store still held in the merge buffers. If the
+  data must survive, stop the traffic first and wait until the ``OCCUPANCY``
+  register of every bank reads 0, which takes about ``AGE_LIMIT`` x 16 core
+  cycles after the last store.
+
+A ring reset alone returns the configuration registers to their defaults and
+leaves the core running. The register ring itself (frames, node numbers and
+registers) is described in the interface document, section *Register ring*.
+
+Scan access
+-----------
+
+The block has 62 scan chains. For shift, set ``scan_mode`` and ``scan_en`` to
+1 and run ``clk`` at 1.0 GHz. The block divides it into four 250 MHz shift
+clocks a quarter period apart, one for each partition, to spread the shift
+current. The divider starts at the first ``clk`` edge after ``scan_mode``
+rises, so you learn the phases only from ``scan_clk_out[3:0]``, which
+forwards the four shift clocks (all four are 0 in functional mode).
+
+Time each scan bit against the forwarded clock of its phase. Inputs are
+sampled at its rising edge, and outputs change after it.
+
+==============================  ====================  ===============
+Scan bits                       Chains                Phase
+==============================  ====================  ===============
+``14*i`` to ``14*i + 13``       partition ``i``       scan_clk_out[i]
+56 to 61                        the strip's logic     scan_clk_out[0]
+==============================  ====================  ===============
+
+Chains invert, because the scan flop has only an inverting output. Each
+partition chain has a head and a tail register in the strip, so you see it
+two bits longer than it is inside the partition. The chain and phase
+description gives the length, polarity and flop order of each chain. It is
+not yet delivered, and the chain lengths are not yet known.

@@ -1,0 +1,715 @@
+Cunner-WMB plan
+===============
+
+Cunner-WMB is the partial-write merge engine of one L2 slice. It accepts one
+32-byte sector request a cycle from the NoC at 1.2 GHz, which is 38.4 GB/s and
+matches the HBM3E pseudo-channel behind the slice. It keeps each 64-bit word
+under a (72,64) SEC-DED code, folds masked stores into whole sectors, and
+writes the sectors back to the L2 data array with correct check bits.
+
+The block is built in ASAP7 as two hardened levels. ``wmb_bank`` is placed
+four times, as ``u_bank0`` to ``u_bank3``, and ``wmb_top`` holds the four
+partitions and the logic that they share. Together they come to about 115,000
+placed cells and 26 SRAMs. The names of levels, instances, clocks, modes and
+port prefixes used here are the ones in the sign-off limits, so you must not
+change them.
+
+This document is the specification of the design, its floorplan and its
+clocking, with the derivation of the main sizes. What you see at the ports and
+ring registers is specified in the interface document (``interface.rst``).
+
+Data flow
+---------
+
+A request enters ``wmb_top`` at the NoC port in the middle of the south edge.
+The top writes it into its request queue, computes its bank from the sector
+address, and sends the head of the queue on one request bus that all four
+partitions see. Only the partition whose ``req_valid`` is set takes it.
+
+In the partition, the sector is looked up in the CAM. A store that misses
+allocates a merge entry and, unless it writes all 32 bytes, fetches the old
+sector from the data array. The returned sector is checked and corrected by
+the syndrome unit and merged under the written-byte mask. Stores that hit fold
+into their entry. Entries are written back to the data array as whole coded
+sectors. A read that hits a filled entry is answered from the merge buffer, and
+a read that misses is sent to the data array and answered through the
+syndrome unit. Responses go south to the top, which merges them onto the NoC
+response port.
+
+The request address is a byte address. A request covers the aligned sector
+``addr[33:5]`` and ignores ``addr[4:0]``. Stores are posted. Reads carry a tag
+and are answered in any order between tags.
+
+Units
+-----
+
+========  ===================  ==========================================================
+Level     Unit                 Function
+========  ===================  ==========================================================
+wmb_top   ingress              NoC request registers, ``noc_req_ready`` from free queue entries
+wmb_top   request queue        64 entries in six SRAMs, in arrival order, bank number kept per entry
+wmb_top   dispatch             bank hash, request credits for each bank, the broadcast request bus
+wmb_top   response merge       a merge stage for banks 0 and 1, one for banks 2 and 3, a centre arbiter, the NoC response register
+wmb_top   ring node 0          top registers and the ring path to the partitions
+wmb_top   test control         shift clock divider, clock muxes, scan head and tail registers
+wmb_bank  input                south-edge request registers, four-entry request FIFO, request credits
+wmb_bank  sector CAM           ``ENTRIES`` sector addresses with state and age, lookup against entries and operations in flight
+wmb_bank  merge buffer         five SRAMs and their port arbitration
+wmb_bank  syndrome unit        syndrome, single-bit correction, double-error detection and poison
+wmb_bank  fold unit            byte merge and incremental check bits, with the one-cycle bypass
+wmb_bank  read forwarding      buffer hits, pending-read table, response register and credits
+wmb_bank  data-array ports     ordered request queue, request and response credits, outstanding-read FIFO
+wmb_bank  ring nodes 1 to 4    configuration registers and error counters
+========  ===================  ==========================================================
+
+``ENTRIES`` is the sizing parameter of the partition. It is 64 as planned and
+may be set from 40 to 64. You set it after the first synthesis, so that a
+partition comes nearest 25,000 cells. The merge buffer SRAMs stay 64 deep
+whatever ``ENTRIES`` is.
+
+Code
+----
+
+Each word carries eight check bits of a Hsiao (72,64) code, so a sector is
+288 bits on the data-array bus. The parity-check matrix, the poison pattern
+``P`` and the status of each syndrome are given in the interface document,
+section *Sector code*.
+
+A word with an uncorrectable error is poisoned by setting its check bits to
+``code(data) ^ P``, where ``data`` is the word as received. Its syndrome is
+then exactly ``P``, which always decodes as uncorrectable. A store into a
+filled entry updates the check bits incrementally, as ``check_old ^
+code(data_old ^ data_new)``, so a partial store keeps the poison. A store that
+writes all eight bytes of a word sets that word's check bits to
+``code(data_new)`` and clears its poison, filled entry or not. A store that
+writes all 32 bytes of a new entry therefore needs no fill. The per-word poison
+flags in the CAM change only together with the check bits.
+
+Bank pipeline
+-------------
+
+SRAM outputs go straight into registers, and SRAM inputs are driven from
+registers. Each partition port is driven by a register or goes straight into
+one, so no path crosses a partition boundary through logic.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+B0     input registers at the south edge, then the request FIFO (bypassed when empty)
+B1     one operation enters, CAM compare against valid entries and the operations in B2 to B4, hit index registered
+B2     SRAM read of the entry, allocation and data-array requests decided
+B3     SRAM output registers
+B4     fold or fill merge through the bypass mux, SRAM write registers, response register
+=====  ==========================================================================
+
+Nothing stalls from B1 on. The resources that an operation may need are
+therefore reserved before it enters B1, and a reservation that the lookup
+shows to be unneeded is released in B2.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 30 32
+
+   * - Operation
+     - Source
+     - Reserved before B1
+     - Work
+   * - store
+     - FIFO head
+     - a free entry and a data-array request slot
+     - folds into its entry, or allocates one and requests a fill
+   * - read
+     - FIFO head
+     - a pending-read slot, a response credit and a data-array request slot
+     - answered at B4, waits in the pending-read table, or is sent to the data array
+   * - fill merge
+     - syndrome unit
+     - nothing (the store that allocated the entry held the slot)
+     - merges the corrected sector under the unwritten bytes and answers the first pending read
+   * - read-miss answer
+     - syndrome unit
+     - nothing (the read holds its credit)
+     - loads the response register
+   * - pending-read answer
+     - pending-read table
+     - nothing (the read holds its credit)
+     - reads the filled entry through the bypass and loads the response register
+   * - write-back
+     - write-back selection
+     - one data-array request slot, or two when a fill is held behind the entry
+     - reads the entry through the bypass and queues the sector
+
+The request FIFO has four entries, one for each request credit that the top
+holds for the bank. A credit is returned when a request leaves the FIFO for
+B1.
+
+Priority in B1
+~~~~~~~~~~~~~~
+
+One operation enters B1 a cycle, in this order:
+
+1. Pending-read answers. After a fill merge enters B1, one answer follows in
+   each of the next cycles for every further read waiting on that entry. The
+   fill merge itself answers the first of them.
+2. A fill merge, read-miss answer or write-back that has waited four cycles.
+3. The FIFO head, once the resources it may need are reserved.
+4. Any other waiting fill merge, read-miss answer or write-back.
+
+The order between operations of one class is free. The pending-read table
+has eight slots, so a fill is followed by at most seven answers.
+
+Lookup
+~~~~~~
+
+B1 compares the sector against the valid entries and against the operations
+in B2 to B4, fill merges included. The outcome is acted on in B2, and a closed
+entry counts as no entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Request
+     - Entry found
+     - Action
+   * - store
+     - none
+     - allocate an entry and request a fill, unless all 32 bytes are written
+   * - store
+     - open and filled
+     - fold at B4
+   * - store
+     - open, unfilled, no pending reads
+     - fold the bytes and the written-byte mask at B4, and let the fill merge later under the unwritten bytes
+   * - store
+     - open, unfilled, with pending reads
+     - close the entry and allocate a new one, whose fill is held until the closed entry's write-back is queued
+   * - read
+     - none
+     - read miss, so request the sector from the data array and answer through the syndrome unit
+   * - read
+     - filled, or with its fill merge in B2 to B4
+     - hit, answered at B4 through the bypass
+   * - read
+     - open and unfilled
+     - take a pending-read slot and wait for the fill
+
+A store that finds only a closed entry therefore allocates a new one. It
+entered B1 after the closed entry's write-back, so its fill leaves behind that
+write-back. A read that finds only a closed entry is a miss, and its request
+leaves behind the write-back too, so the array answers it with the written
+sector.
+
+Fold and bypass
+~~~~~~~~~~~~~~~
+
+The fold is the one loop that cannot be pipelined. An operation whose entry
+was updated in the cycle before takes the data and check bits from the fold
+output register through the bypass mux, in the same cycle. Each older
+operation on the same entry that is still between B2 and the SRAM write is
+bypassed the same way, newest first. Read hits, write-backs, fill merges and
+pending-read answers all read through this bypass, so each of them sees all
+older stores.
+
+The depth of the bypass follows from the stage table. An operation reads the
+SRAM at the end of B2 and writes it one cycle after B4, and a read at the same
+edge as a write returns the old word. The operations that were in B4 one, two
+and three cycles earlier have not yet reached the SRAM, so the bypass holds
+three fold results.
+
+Fills and pending reads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Fills and read misses from the data array pass through the syndrome unit in
+two registered stages (syndrome, then correction and poison) and then enter
+B1. The response path holds four sectors between the ``da_rsp_`` port and B1
+(the input register, the two syndrome stages and one waiting register). It
+may hold them while B1 is busy, and it returns a data-array response credit
+when a response enters B1.
+
+A read that meets an unfilled entry waits in the pending-read table. The fill
+merge answers the first waiting read at B4, and the pending-read answers of
+the next cycles answer the others, so each read sees exactly the stores that
+came before it. Because these answers take B1 ahead of all else, no store can
+fold into the entry between the fill and the last answer.
+
+A store that meets an unfilled entry with pending reads closes that entry and
+opens a new one, because the waiting reads must not see it. A closed entry is
+written back as soon as it is filled.
+
+Write-backs
+~~~~~~~~~~~
+
+An entry is written back when it is filled and the occupancy has reached the
+high-water mark (ring register ``HIGH_WATER``) or the entry has been idle for
+the age limit (``AGE_LIMIT``). The write-back is an operation from B1, so it
+reads the entry through the bypass and carries all stores that entered B1
+before it. The entry is closed for lookups from the cycle the write-back
+enters B1, and it is freed when the write-back leaves B4.
+
+An entry opened behind a closed, unfilled entry is not chosen for write-back
+until the closed entry's write-back has been queued, even when stores have
+written all of it. Otherwise the older sector would reach the array last and
+overwrite the newer one.
+
+Data-array request queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests to the data array leave from one ordered queue, one a cycle whenever
+a request credit is available. A store, a read or a write-back enters B1 only
+with a slot of this queue reserved, and the slot takes its place at the tail
+of the queue in that cycle. The request is written into its slot when it is
+decided (in B2, or in B4 for the sector of a write-back), and a slot that the
+lookup shows to be unneeded is taken out. Requests therefore leave in the
+order in which their operations entered B1, and a read miss can never pass
+the write-back of its sector. Write-backs keep their 288-bit sector in the
+queue, because the entry is freed when the write-back leaves B4.
+
+A fill that is held for a closed entry keeps no slot while it waits. The
+write-back that it waits for reserves two slots when it enters B1, and the
+held fill takes the second, directly behind it. Held fills can thus not take
+all slots from the write-backs that they wait for. The depth of the
+queue is set with the bank RTL and counts in the flop total of the
+partition.
+
+Memories
+--------
+
+Each of the 26 memories is the kit's ``fakeregfile_64x64`` (1R1W, 64 words of
+64 bits, bit write mask, 8.36 x 28 um, all signal pins on the west edge on
+M4), used through the wrapper ``wmb_sram_64x64``. The simulation model in
+``macros/`` is written for the project, because the kit's model has other
+ports. A read of the word being written in the same cycle returns the old
+word, and the design does not rely on it. Both SRAM clocks are the level's
+core clock, and in shift mode ``scan_mode`` holds the SRAMs idle.
+
+========  =====  ==================================================
+Level     SRAMs  Contents of one row
+========  =====  ==================================================
+wmb_top   4      data words 0 to 3
+wmb_top   1      byte mask, tag, store flag and bank number
+wmb_top   1      sector address
+wmb_bank  4      data words 0 to 3
+wmb_bank  1      check bits of the four words and the written-byte mask
+========  =====  ==================================================
+
+Entry state (valid, filled, closed, age and per-word poison) is kept in
+registers in the CAM.
+
+Floorplan
+---------
+
+The four partitions sit in a row along the north edge of the die, bank 0 in
+the west, with 10 um channels between them. The top strip runs below them
+across the whole width, and the NoC ports are placed in the middle of its
+south edge. The six queue SRAMs stand at the centre of the strip, between the
+two halves of the dispatch and response logic.
+
+Each partition is twice as wide as it is tall. Its ``da_`` pins are on the
+north edge, flush with the die's north edge, and all its other pins are on
+the south edge. The five SRAMs stand in one row across the middle of the
+partition, each with a logic channel of at least 10 um on its pin side. The
+request registers and the CAM lie along the south edge, the syndrome unit and
+the data-array port logic along the north edge. The 288-bit buses run south
+to north on M5 and M3, because M6 runs east to west in this kit.
+
+Partitions route on M1 to M6 and the top on M1 to M7. The chip keeps one third
+of the M6 tracks over each partition for its own fill and eviction buses
+between the NoC and the data array. You keep that third free as horizontal
+bands between the M6 power straps, and the partition's abstract shows no
+obstruction there. Over a partition 76.4 um tall that is about 400 of its
+1,194 M6 tracks.
+
+The partitions' power grid has M2 rails and M5 and M6 straps, with the supply
+pins on M6. M5 straps cross the SRAMs' M4 supply stripes. The top adds M7
+straps that land on the partitions' M6 pins, and an M8 and M9 mesh fed from
+bumps on a 50 um grid. The first bump is 25 um from the die's south-west
+corner, and VDD and VSS alternate as a checkerboard.
+
+Clocks, modes and resets
+------------------------
+
+=========================  =====  ==========  =============================================
+Clock                      Mode   Period      Source
+=========================  =====  ==========  =============================================
+clk                        func   0.8333 ns   port ``clk``
+ring_clk                   func   10 ns       port ``ring_clk``, asynchronous to ``clk``
+clk                        shift  1.0 ns      port ``clk``
+shift_clk0 to shift_clk3   shift  4.0 ns      divider in the top, rising 0, 1, 2 and 3 ns after a ``clk`` edge
+=========================  =====  ==========  =============================================
+
+The two modes are ``func`` and ``shift``. In shift mode ``scan_mode`` and
+``scan_en`` are 1, and ``ring_clk`` is not used by the logic.
+
+Shift clocks
+~~~~~~~~~~~~
+
+A two-flop Johnson counter on ``clk`` makes the four phases. Its flops ``q0``
+and ``q1`` have a synchronous reset while ``scan_mode`` is 0, and then run as
+``q0 <= ~q1`` and ``q1 <= q0``. The phases are ``shift_clk0 = q0``,
+``shift_clk1 = q1``, ``shift_clk2 = ~q0`` and ``shift_clk3 = ~q1``. Each leaves
+the counter through a ``wmb_clock_buffer`` instance, and its generated clock
+is defined on that buffer's output.
+
+============================  ====  ====  ==================
+``clk`` edge with scan_mode   q0    q1    phase that rises
+============================  ====  ====  ==================
+held in reset                 0     0     none
+1                             1     0     shift_clk0
+2                             1     1     shift_clk1
+3                             0     1     shift_clk2
+4                             0     0     shift_clk3
+5                             1     0     shift_clk0
+============================  ====  ====  ==================
+
+Note that ``shift_clk2`` and ``shift_clk3`` are 1 while the counter is held,
+and their first edge after ``scan_mode`` rises is a falling one.
+
+Clock muxes
+~~~~~~~~~~~
+
+A ``wmb_clock_mux`` selects between the functional clock and the shift clock,
+with ``scan_mode`` as its select. There are ten of them in the top.
+
+======================  ==============  ==============
+Mux drives              func input      shift input
+======================  ==============  ==============
+``u_bank<i>.clk``       clk             shift_clk<i>
+``u_bank<i>.ring_clk``  ring_clk        shift_clk<i>
+top core flops          clk             shift_clk0
+top ring flops          ring_clk        shift_clk0
+======================  ==============  ==============
+
+In shift mode both clock pins of partition ``i`` therefore carry
+``shift_clk<i>``. At the partition level, both clock ports are 4.0 ns clocks
+of one phase in shift mode. The select is static in each mode, so the AND-OR
+cell in the wrapper does not glitch in operation.
+
+The slot of partition ``i`` is ``i`` ns after the edge of ``shift_clk0`` at
+the top's registers. The top balances the four phase nets so that each
+register of a partition sees its edge within 150 ps of its slot. The core and
+ring flops of one partition are reached through separate muxes and trees, so
+their edges may differ by up to 2 x 150 ps. In functional mode the top's
+clock tree delivers each partition's ``clk`` pin early by that partition's
+insertion delay, so that its registers and the top's see the same edge.
+
+Forwarded shift clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_clk_out[3:0]`` forwards the four phases to the tester, because the
+counter starts at the first ``clk`` edge after ``scan_mode`` rises, which the
+tester cannot know. The scan ports of each chain are timed against the
+forwarded copy of its phase. The forwarded copies must be 0 in functional
+mode. The counter is held at ``q0 = q1 = 0`` there, which makes phases 2 and
+3 equal to 1, so the forwarded copies are gated with ``scan_mode``.
+
+Resets
+~~~~~~
+
+Each level has two reset inputs, ``rst_n`` for the core domain and
+``ring_rst_n`` for the ring domain. Both assert asynchronously and are
+released through a two-flop ``wmb_reset_sync`` on their own clock in each
+level. All other flops have a synchronous reset, so that they can be scan
+flops. ``wmb_clock_gate`` passes the clock while the level's synchronized
+reset is asserted, so that a synchronous reset reaches gated registers.
+
+While ``rst_n`` is asserted and until its synchronizer releases, no port of
+the core domain accepts a transfer and no data-array request is sent. The
+ring node passes ring frames unchanged while its core is in reset. A ring
+reset alone returns the configuration to its defaults and leaves the core
+running. A core reset alone drops the requests in the top's queue, the stores
+in the merge buffers and the unanswered reads. The visible effects of each reset
+are listed in the interface document, section *Resets*.
+
+The top and the partitions synchronize the same ``rst_n`` separately, so
+their releases can differ by one cycle. The first request reaches a partition
+at least four cycles after the top leaves reset (the queue is in between), so
+the partition is always out of reset when it arrives. The data array's side
+of the ``da_`` ports is reset by the same core reset and leaves reset no
+later than the partition.
+
+Test
+----
+
+Every flop is a scan flop except the two divider flops, the reset
+synchronizer flops, and the scan head and tail registers of the top. The flow
+swaps flops to ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitches the
+chains by location after a first global placement. ``SDFHx1`` has only a QN
+output, so chains invert. Clock gates are ``ICGx1`` behind ``wmb_clock_gate``,
+with the test enable on ``scan_en``. In the RTL, ``scan_in`` is not read and
+``scan_out`` is tied to 0.
+
+A partition has 14 chains and the top's logic has 6, each planned at 600
+flops or fewer against the limit of 650. The top's ``scan_in`` and
+``scan_out`` are 62 bits wide.
+
+===============================  ==================================  ===============
+Top scan bit                     Chain                               Shift clock
+===============================  ==================================  ===============
+``14*i + j``, j from 0 to 12     chain ``j`` of ``u_bank<i>``, core  shift_clk<i>
+``14*i + 13``                    chain 13 of ``u_bank<i>``, ring     shift_clk<i>
+56 to 60                         top core chains                     shift_clk0
+61                               top ring chain                      shift_clk0
+===============================  ==================================  ===============
+
+Chains 0 to 12 of a partition hold only flops clocked from its ``clk`` pin,
+and chain 13 only flops clocked from its ``ring_clk`` pin. Core and ring
+flops never share a chain, because the two pins are driven through separate
+muxes and trees in the top and their edges may differ by up to 300 ps in
+shift mode. A link from one to the other would see that skew, which neither
+level's timing models, and could lose a bit. The top's core and ring flops
+are kept apart for the same reason.
+
+Each partition chain has a head and a tail register in the top strip. The
+head register takes ``scan_in[14*i+j]`` and drives ``u_bank<i>.scan_in[j]``.
+The tail register takes ``u_bank<i>.scan_out[j]`` and drives
+``scan_out[14*i+j]``. Both are plain flops, never swapped to scan flops, and
+are clocked by the mux output that drives the partition pin of that chain
+(``clk`` for chains 0 to 12, ``ring_clk`` for chain 13). Each path from a
+top scan port into a partition chain, and back out, thus starts and ends at a
+register on that chain's phase in the top, and the scan ports are timed
+against that phase. From the tester's side each partition chain is two bits
+longer than inside the partition.
+
+A chain never leaves its level or its phase, so none needs a lockup latch.
+One that had to cross phases would get a ``DLLx1`` latch. The chain and phase
+description, which is a hand-off view, lists each chain with its level,
+phase, scan ports, length, flop order and polarity, and the flops left out of
+scan with their reason.
+
+Main sizes
+----------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition core is sized for 50% utilization, counting cells, tap cells and
+SRAMs over the core area. Until the first placement, the estimates below
+stand in for the placed area.
+
+==========================  =================================  ==========
+Content                     Estimate                           Area, um2
+==========================  =================================  ==========
+scan flops                  8,000 at 0.38 um2                  3,040
+other cells                 17,000 at 0.09 um2                 1,530
+SRAMs                       5 at 8.36 x 28 um                  1,170
+tap cells                   8 a row in 283 rows, 0.029 um2     66
+total                                                          5,806
+==========================  =================================  ==========
+
+With ``A`` the placed area of cells and taps plus the SRAM area, and the
+partition twice as wide as tall, the core is::
+
+    core area = A / 0.50
+    H = sqrt(core area / 2)    rounded up to whole rows of 0.270 um
+    W = 2 * H                  rounded up to whole sites of 0.054 um
+
+From the estimate, ``H`` is 283 rows (76.41 um) and ``W`` is 152.82 um, which
+gives 49.7% utilization. When the first placement reports its area, put it
+into ``A`` and fix the outline from it. If the floorplan keeps a margin
+between the die and the core, add it on each side. The five SRAMs with their
+10 um channels take 92 um of the 152.8 um width.
+
+Top outline
+~~~~~~~~~~~
+
+The die is four partitions and three 10 um channels wide, and one partition
+plus the strip tall. From the estimate that is 4 x 152.82 + 3 x 10 = 641.3 um
+by 76.41 + 46 = 122.4 um. The channels stay within the 12 um limit.
+
+The strip is sized by its wiring, not by its cells. Its 15,000 cells at the
+partition's mean cell area (0.18 um2) come to about 2,700 um2 and its six
+SRAMs to 1,400 um2, about 14% of the 29,500 um2 of the strip.
+
+Strip height
+~~~~~~~~~~~~
+
+At the centre line, each half of the strip carries the request bus (332 wires,
+330 shared bits and a valid for each of its two banks), one merged response
+bus (278 wires), and the credits and ring, about 630 wires in all.
+
+The six queue SRAMs at the centre block M1 to M4, so over them only M6 runs
+east to west. At the M6 pitch of 64 nm the 28 um of SRAM height holds 437
+tracks, of which about 264 (60%) are free for signals. That leaves about 370
+wires for a band beside the SRAM row. In that band M4 (48 nm pitch,
+20.8 tracks per um) and M6 (15.6 tracks per um) run east to west. At the same
+60% free share they give 22 free tracks per micron, so the band is
+370 / 22 = 17 um.
+
+The strip is therefore 28 + 17 = 45 um of wiring, and is planned at 46 um,
+which keeps about one micron (22 tracks) in hand. The first global route of
+the top checks it at the SRAM row.
+
+Scan chains
+~~~~~~~~~~~
+
+The registers named in this plan come to about 6,600 flops at 64 entries,
+and about 8,000 with the request FIFO (four entries of 330 bits). The ring
+domain of a partition (ring node, configuration registers and sampled
+counters) is about 150 of these.
+
+====================================  =============  =====================
+Chains                                Flops          Flops a chain
+====================================  =============  =====================
+13 core chains of a partition         about 7,850    about 604
+1 ring chain of a partition           about 150      about 150
+====================================  =============  =====================
+
+At 64 entries the core chains sit at the planned 600 flops and below the
+limit of 650, which allows about 8,450 core flops. You fix the number of
+chains at the first synthesis, as ``ceil(core flops / 600)`` core chains
+(13 at least) and one ring chain, and it may only rise after that. Note that
+each slot of the data-array request queue that holds a write-back adds about
+320 flops, and that a lower ``ENTRIES`` removes CAM flops. Both are settled
+by the first synthesis.
+
+The top's five core chains carry about 3,000 flops at 600 a chain. The top also
+needs storage for the sixteen responses that the banks' response credits
+stand for (four for each bank, 277 bits each, about 4,400 flops), so if they
+are held in flops the top needs more core chains than planned. Any rise
+changes the width of the top's ``scan_in`` and ``scan_out``.
+
+Credits
+~~~~~~~
+
+A credit loop is the number of cycles from the use of a credit to the first
+cycle in which the same credit can be used again. One sender can use a
+receiver at full rate when it holds at least as many credits as the loop is
+long.
+
+Requests to a bank (four credits). The top puts a request on the bus in cycle
+``n``, and B0 takes it at the end of that cycle. With the FIFO empty it enters
+B1 in cycle ``n+1`` and the credit register is loaded at its end. The pulse
+reaches the top's counter at the end of cycle ``n+2``, and in cycle ``n+3``
+the top can load the next request for that bank, which is on the bus in cycle
+``n+4``. The loop is four cycles, so four credits let one bank take a request
+every cycle. In-order dispatch from the queue head then does not wait on a
+credit, whatever the sequence of banks, as long as each bank drains its FIFO.
+With random banks each bank sees a quarter of the requests, and even when
+every store misses its B1 carries about 0.75 operations a cycle (the request,
+its fill and its write-back). With one credit per bank, the design review
+found 0.61 to 0.80 sectors a cycle.
+
+Responses to the top (four credits per bank). A read reserves its response
+credit when it enters B1, three cycles before B4 loads the response register.
+With the top returning the credit when the response leaves its slot, the loop
+is about seven cycles, so one bank can answer four reads in seven cycles and
+the four banks together about 2.3 a cycle. The NoC response port takes one a
+cycle, so the banks are not the limit.
+
+Data-array requests (eight credits). A partition sends at most one request a
+cycle. With registers at both ends of the port, the loop is about four cycles
+when the array returns a credit as soon as it takes a request. Eight credits
+keep one request a cycle flowing while the array holds each request up to
+four cycles longer, and they absorb the burst of write-backs at the
+high-water mark. The mean demand at full rate with random sectors is about
+0.5 a cycle for each bank (one fill and one write-back for each store miss).
+
+Data-array responses (four credits). The four credits are the four sector
+registers between the port and B1. The loop from a response at the port to
+its credit at the array is about six cycles, so a partition takes up to 0.67
+responses a cycle against a mean need of about 0.25 fills a cycle plus read
+misses.
+
+Budgets at the partition's south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's top-facing ports (``req_``, ``rsp_`` and their credits) are
+timed from a register at each end and one repeated wire of at most 350 um
+between them, which covers the broadcast from the queue to the farthest bank.
+At SS a launching flop drives the wire after about 90 ps, and 350 um of
+M4 or M5 in five repeated segments of about 42 ps takes about 210 ps. With the
+5% derate the top's share is about 315 ps. The partition's share, a register
+close to the pin, is under 150 ps.
+
+========================  ===========  ==========
+Partition ports           Input delay  Output delay
+========================  ===========  ==========
+``req_``, ``rsp_credit``  0.40 ns      none
+``rsp_``, ``req_credit``  none         0.40 ns
+ring ports                4.0 ns       4.0 ns
+scan ports (shift)        1.6 ns       1.6 ns
+========================  ===========  ==========
+
+With 0.40 ns outside the partition, 0.833 - 0.40 - 0.025 = 0.41 ns is left
+inside. The top keeps about 85 ps in hand and the partition more than
+250 ps. Minimum delays are 0, because the top delivers each partition's clock
+pin early by its insertion delay. The ``da_`` budgets are the specification's
+330 ps. The first top placement checks the whole path. If it fails, a
+register in each half of the strip is the fallback, which spends one cycle of
+latency.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop on each rail at 1.25 times each
+workload's power, in functional mode (full-rate masked stores) and in shift
+mode (random data shifting through all chains). A cell in a partition sees
+the top's drop at its partition's pins plus the partition's own, so the limit
+is shared as 1.0% in the partition and 2.0% in the top. The top takes the
+larger share because its grid carries the current of all four partitions
+from the bumps to their M6 pins.
+
+Static drop is linear in current, so the sign-off limits at the measured
+workload power are these shares divided by 1.25:
+
+=========  ================  ==================
+Level      At 1.25 x power   At measured power
+=========  ================  ==================
+wmb_bank   1.0%              0.8%
+wmb_top    2.0%              1.6%
+sum        3.0%              2.4%
+=========  ================  ==================
+
+SRAMs count 1.2 mW each in functional mode and 0.1 mW in shift mode, which is
+31.2 mW and 2.6 mW for the 26 of them.
+
+Read-hit latency
+~~~~~~~~~~~~~~~~
+
+The target is 12 cycles from acceptance at the NoC port to
+``noc_rsp_valid``, without contention. Cycle 0 is the cycle in which
+``noc_req_valid`` and ``noc_req_ready`` are both 1, and each row gives the
+register loaded, or the SRAM access made, at the end of that cycle.
+
+=====  ===========================================================
+Cycle  At the end of the cycle
+=====  ===========================================================
+0      NoC input register
+1      queue SRAM write
+2      queue SRAM read
+3      queue output register, which drives the request bus
+4      B0 input register of the bank (request FIFO empty)
+5      B1, hit index
+6      B2, merge buffer SRAM read
+7      B3, SRAM output registers
+8      B4, response register
+9      half merge register
+10     NoC response register
+=====  ===========================================================
+
+``noc_rsp_valid`` is first 1 in cycle 11, so a read hit takes 11 cycles and
+one cycle is spare. Spend it only where a timing report shows the need. The
+fallback register for the request broadcast would take it, and the read hit
+would then take exactly 12 cycles.
+
+Protocol models
+---------------
+
+The ordering of stores, reads, fills and write-backs in the partition is
+checked on two small protocol models. They are described below, with what
+they found and what had to be decided.
+
+.. include:: models.rst
+
+Ports and timing
+----------------
+
+The ports and ring registers of both levels, the outcome of requests that
+meet, and the effect of each reset are given in the interface document
+(``interface.rst``). The clocks, budgets and exceptions of each level and mode
+are given in the constraints document (``constraints.rst``), with the reason
+for each exception.
