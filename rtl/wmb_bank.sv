@@ -1,7 +1,7 @@
 // Merge engine bank partition
 
 module wmb_bank #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 40
 ) (
   // clocks and resets
   input  logic         clk,
@@ -13,8 +13,8 @@ module wmb_bank #(
   // test
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [13:0]  scan_in,
-  output logic [13:0]  scan_out,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
 
   // requests from the top
   input  logic         req_valid,

@@ -10,8 +10,8 @@ module wmb_top (
   // test
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [61:0]  scan_in,
-  output logic [61:0]  scan_out,
+  input  logic [74:0]  scan_in,
+  output logic [74:0]  scan_out,
   output logic [3:0]   scan_clk_out,
 
   // NoC requests
@@ -84,10 +84,9 @@ module wmb_top (
   logic         ring_rst_n_sync;
   logic [3:0]   bank_clk;
   logic [3:0]   bank_ring_clk;
-  logic [55:0]  bank_scan_in;
-  logic [55:0]  bank_scan_out;
+  logic [63:0]  bank_scan_in;
+  logic [63:0]  bank_scan_out;
 
-  logic         accept;
   logic         room_if_idle;
   logic         room_if_accept;
   logic         request_valid;
@@ -185,7 +184,6 @@ module wmb_top (
     .noc_req_data    (noc_req_data),
     .room_if_idle    (room_if_idle),
     .room_if_accept  (room_if_accept),
-    .accept          (accept),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_sector  (request_sector),
@@ -205,7 +203,6 @@ module wmb_top (
     .clk                (core_clk),
     .rst_n_sync         (core_rst_n_sync),
     .scan_mode          (scan_mode),
-    .accept             (accept),
     .room_if_idle       (room_if_idle),
     .room_if_accept     (room_if_accept),
     .request_valid      (request_valid),
@@ -335,8 +332,8 @@ module wmb_top (
     .ring_node_id   (3'd1),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[13:0]),
-    .scan_out       (bank_scan_out[13:0]),
+    .scan_in        (bank_scan_in[15:0]),
+    .scan_out       (bank_scan_out[15:0]),
     .req_valid      (req_valid[0]),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -372,8 +369,8 @@ module wmb_top (
     .ring_node_id   (3'd2),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[27:14]),
-    .scan_out       (bank_scan_out[27:14]),
+    .scan_in        (bank_scan_in[31:16]),
+    .scan_out       (bank_scan_out[31:16]),
     .req_valid      (req_valid[1]),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -409,8 +406,8 @@ module wmb_top (
     .ring_node_id   (3'd3),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[41:28]),
-    .scan_out       (bank_scan_out[41:28]),
+    .scan_in        (bank_scan_in[47:32]),
+    .scan_out       (bank_scan_out[47:32]),
     .req_valid      (req_valid[2]),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -446,8 +443,8 @@ module wmb_top (
     .ring_node_id   (3'd4),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[55:42]),
-    .scan_out       (bank_scan_out[55:42]),
+    .scan_in        (bank_scan_in[63:48]),
+    .scan_out       (bank_scan_out[63:48]),
     .req_valid      (req_valid[3]),
     .req_write      (req_write),
     .req_addr       (req_addr),

@@ -5,9 +5,9 @@ module wmb_top_test (
   input  logic        ring_clk,
   input  logic        scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [61:0] scan_in,
+  input  logic [74:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [61:0] scan_out,
+  output logic [74:0] scan_out,
   output logic [3:0]  scan_clk_out,
 
   // clocks of the top's own flops
@@ -17,8 +17,8 @@ module wmb_top_test (
   // clock and chain pins of the partitions
   output logic [3:0]  bank_clk,
   output logic [3:0]  bank_ring_clk,
-  output logic [55:0] bank_scan_in,
-  input  logic [55:0] bank_scan_out
+  output logic [63:0] bank_scan_in,
+  input  logic [63:0] bank_scan_out
 );
 
   logic       divider_q0;
@@ -67,7 +67,29 @@ module wmb_top_test (
 
   // Forward the shift clocks. Phases 2 and 3 are high while the divider is
   // cleared, so scan_mode holds every forwarded clock at 0 in functional mode.
-  assign scan_clk_out = shift_clk & {4{scan_mode}};
+  wmb_clock_and u_scan_clk0_and (
+    .clk_in  (shift_clk[0]),
+    .enable  (scan_mode),
+    .clk_out (scan_clk_out[0])
+  );
+
+  wmb_clock_and u_scan_clk1_and (
+    .clk_in  (shift_clk[1]),
+    .enable  (scan_mode),
+    .clk_out (scan_clk_out[1])
+  );
+
+  wmb_clock_and u_scan_clk2_and (
+    .clk_in  (shift_clk[2]),
+    .enable  (scan_mode),
+    .clk_out (scan_clk_out[2])
+  );
+
+  wmb_clock_and u_scan_clk3_and (
+    .clk_in  (shift_clk[3]),
+    .enable  (scan_mode),
+    .clk_out (scan_clk_out[3])
+  );
 
   // Select clocks of the top's own flops
   wmb_clock_mux u_core_clk_mux (
@@ -148,41 +170,41 @@ module wmb_top_test (
   wmb_top_scan_link u_bank0_scan_link (
     .core_clk  (bank_clk[0]),
     .ring_clk  (bank_ring_clk[0]),
-    .chain_in  (scan_in[13:0]),
-    .head      (bank_scan_in[13:0]),
-    .tail      (bank_scan_out[13:0]),
-    .chain_out (scan_out[13:0])
+    .chain_in  (scan_in[15:0]),
+    .head      (bank_scan_in[15:0]),
+    .tail      (bank_scan_out[15:0]),
+    .chain_out (scan_out[15:0])
   );
 
   wmb_top_scan_link u_bank1_scan_link (
     .core_clk  (bank_clk[1]),
     .ring_clk  (bank_ring_clk[1]),
-    .chain_in  (scan_in[27:14]),
-    .head      (bank_scan_in[27:14]),
-    .tail      (bank_scan_out[27:14]),
-    .chain_out (scan_out[27:14])
+    .chain_in  (scan_in[31:16]),
+    .head      (bank_scan_in[31:16]),
+    .tail      (bank_scan_out[31:16]),
+    .chain_out (scan_out[31:16])
   );
 
   wmb_top_scan_link u_bank2_scan_link (
     .core_clk  (bank_clk[2]),
     .ring_clk  (bank_ring_clk[2]),
-    .chain_in  (scan_in[41:28]),
-    .head      (bank_scan_in[41:28]),
-    .tail      (bank_scan_out[41:28]),
-    .chain_out (scan_out[41:28])
+    .chain_in  (scan_in[47:32]),
+    .head      (bank_scan_in[47:32]),
+    .tail      (bank_scan_out[47:32]),
+    .chain_out (scan_out[47:32])
   );
 
   wmb_top_scan_link u_bank3_scan_link (
     .core_clk  (bank_clk[3]),
     .ring_clk  (bank_ring_clk[3]),
-    .chain_in  (scan_in[55:42]),
-    .head      (bank_scan_in[55:42]),
-    .tail      (bank_scan_out[55:42]),
-    .chain_out (scan_out[55:42])
+    .chain_in  (scan_in[63:48]),
+    .head      (bank_scan_in[63:48]),
+    .tail      (bank_scan_out[63:48]),
+    .chain_out (scan_out[63:48])
   );
 
   // Leave the top's own chains to the layout flow, which stitches them
-  // between scan_in[61:56] and scan_out[61:56].
-  assign scan_out[61:56] = 6'd0;
+  // between scan_in[74:64] and scan_out[74:64].
+  assign scan_out[74:64] = 11'd0;
 
 endmodule
