@@ -3,7 +3,7 @@
 MODEL_DIR := $(ROOT)/model
 MODEL_BUILD := $(BUILD)/model
 MODEL_RUN := bash $(MODEL_DIR)/run_model.sh
-MODEL_THREADS := 2
+MODEL_THREADS := 4
 
 # Set to a variant name to run a broken variant, which must then fail
 PIPELINE_VARIANT ?= FIXED

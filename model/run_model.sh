@@ -1,14 +1,11 @@
 #!/bin/bash
 # Protocol model run
-#
-# run_model.sh MODEL.m VARIANT EXPECT OUTDIR THREADS
-#   VARIANT  FIXED, or the name of a variant constant in the model
-#   EXPECT   pass, or a text that the failure line must contain
 
 set -u -o pipefail
 
-model=$1
+model=$(cd "$(dirname "$1")" 2> /dev/null && pwd)/$(basename "$1")
 variant=$2
+# The expected result is pass, or the property that the failure must name.
 expect=$3
 outdir=$4
 threads=$5
@@ -64,7 +61,7 @@ if ! gcc -std=c11 -O2 -mcx16 -o $name $name.c -lpthread > $name.gcc.log 2>&1; th
   exit 1
 fi
 
-# explore
+# explore the states
 echo "model $name: exploring with $threads threads, limit ${limit} s"
 start=$(date +%s)
 timeout $limit ./$name > $name.log 2>&1
@@ -87,7 +84,8 @@ if [ "$expect" = pass ]; then
   python3 "$here/trace.py" $name.log
   exit 1
 fi
-if [ $status -eq 1 ] && [ -n "$failure" ] && [[ "$failure" == *"$expect"* ]]; then
+# Match the property prefix, or the verifier's own deadlock line
+if [ $status -eq 1 ] && [[ "$failure" == *"$expect:"* || "$failure" == "$expect" ]]; then
   echo "PASS $name fails as expected: $failure (${summary}, ${seconds} s)"
   python3 "$here/trace.py" $name.log | sed 's/^/  /'
   exit 0

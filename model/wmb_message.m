@@ -14,7 +14,7 @@ const
   STORES : 3;
   STORES_1 : 1;
 
-  -- Broken variants for the negative runs; the build sets VARIANT.
+  -- Broken variants, chosen by the build through VARIANT
   VARIANT : 0;
   NO_ANSWER_OP : 1;
   NO_CLOSE : 2;
@@ -113,7 +113,7 @@ var
   array_rsp_count : 0..DA_RSP_CREDITS;
   memory : array [sector_t] of version_t;
 
--- Helpers
+-- Common functions
 
 function Budget(s : sector_t) : version_t;
 begin
@@ -175,8 +175,8 @@ begin
   return answer_left > 0 & VARIANT != NO_ANSWER_OP;
 end;
 
--- Queue a data-array request; only the variant without reservation can
--- find the queue full, and the request is then lost
+-- Queue a data-array request. Only the variant without reservation can find
+-- the queue full, and it then loses the request.
 procedure Queue_add(r : da_request_t);
 begin
   if queue_count < QUEUE_SLOTS then
@@ -224,8 +224,8 @@ begin
   assert done "message: answer with no waiting read";
 end;
 
--- Credit pulses are taken in the cycle they are sent, and a pulse that
--- would pass the reset count is an unexpected message
+-- Count a credit pulse in the cycle it is sent. A pulse that would pass the
+-- reset count is an unexpected message.
 procedure Request_credit();
 begin
   assert req_credits < REQ_CREDITS "message: request credit beyond the reset count";
@@ -416,7 +416,7 @@ begin
 
   if q.write then
     if hit & !lines[e].filled & Waiting(e) > 0 & VARIANT != NO_CLOSE then
-      -- close the entry for its waiting reads and open another
+      -- close the entry, open another
       lines[e].closed := true;
       for f : entry_t do
         if !lines[f].valid then
@@ -499,7 +499,7 @@ begin
   assert reads_count > 0 "message: data-array response without a read";
   m := array_rsp[0];
   if reads_out[0].kind = FILL_REQ then
-    -- merge the fill and answer the first waiting read
+    -- merge the fill
     e := reads_out[0].entry;
     assert lines[e].valid & !lines[e].filled & lines[e].sector = reads_out[0].sector
       "message: unexpected fill data";
@@ -625,7 +625,7 @@ begin
   da_credits := da_credits + 1;
 end;
 
--- Properties
+-- Checked properties
 
 invariant "ownership: one live entry per sector"
   forall s : sector_t do
@@ -644,7 +644,7 @@ invariant "ownership: a waiting read holds a valid entry"
 invariant "data: the array holds every store once the bank is empty"
   Quiet() -> forall s : sector_t do memory[s] = stores[s] end;
 
--- Reach the limits
+-- Reach every limit
 cover "top waits for a request credit" top_count = TOP_SLOTS & req_credits = 0;
 cover "request FIFO full" fifo_count = REQ_CREDITS;
 cover "all response credits in use" rsp_credits = 0 & top_rsp_count = RSP_CREDITS;

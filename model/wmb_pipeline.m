@@ -10,7 +10,7 @@ const
   DA_RSP_SLOTS : 2;
   STORES : 3;
 
-  -- Broken variants for the negative runs; the build sets VARIANT.
+  -- Broken variants, chosen by the build through VARIANT
   VARIANT : 0;
   NO_ANSWER_OP : 1;
   WB_NO_BYPASS : 2;
@@ -40,7 +40,7 @@ type
   entry_t : 0..ENTRIES-1;
   version_t : 0..STORES;
 
-  -- Sector data as the version of the last store it holds
+  -- Sector data is the version of the last store that it holds.
   data_t : record
     bad : boolean;
     whole : boolean;
@@ -138,7 +138,7 @@ var
   memory : array [sector_t] of version_t;
   ready : array [0..PICK_WB+ENTRIES-1] of boolean;
 
--- Data helpers
+-- Data functions
 
 function Garbage() : data_t;
 var d : data_t;
@@ -196,7 +196,7 @@ begin
   return k = STORE_FOLD | k = READ_HIT | k = FILL | k = ANSWER | k = WRITE_BACK;
 end;
 
--- Bypass of a result to an operation that read its entry before the write
+-- Bypass to older reads
 function Bypassed(o : op_t; behind : 1..3) : boolean;
 begin
   if VARIANT = WB_NO_BYPASS & o.kind = WRITE_BACK then
@@ -208,7 +208,7 @@ begin
   return true;
 end;
 
--- Table and queue helpers
+-- Table and queue functions
 
 function Waiting(e : entry_t) : 0..PENDING_SLOTS;
 var n : 0..PENDING_SLOTS;
@@ -282,7 +282,7 @@ begin
   return queue_count + booked + n <= QUEUE_SLOTS;
 end;
 
--- Slots hold their place in the queue from B1
+-- Slots take their place in the queue from B1
 function Positional() : boolean;
 begin
   return VARIANT != QUEUE_AT_DECISION;
@@ -325,7 +325,7 @@ begin
   return 0;
 end;
 
--- Fill a reserved slot, or queue the request where slots are not reserved
+-- Fill a reserved slot
 procedure Place(n : 1..QUEUE_SLOTS; r : da_request_t);
 begin
   if Positional() then
@@ -338,8 +338,8 @@ begin
   end;
 end;
 
--- Drop a request that holds no slot; only the variant without
--- reservation gets here
+-- Drop a request that holds no slot. Only the variant without reservation
+-- gets here.
 procedure Resolve(n : 1..QUEUE_SLOTS; have : boolean; r : da_request_t);
 begin
   if have then
@@ -471,8 +471,8 @@ begin
   return (c < PICK_WB ? 0 : c - PICK_WB);
 end;
 
--- Keep the B1 choices of the next cycle, a function of the state, to
--- speed up the rule guards
+-- Keep the B1 choices of the next cycle in the state, because computing
+-- them in every rule guard is slow.
 procedure Update_ready();
 begin
   for c : 0..PICK_WB+ENTRIES-1 do
@@ -482,8 +482,8 @@ end;
 
 -- One clock cycle
 
--- Arrival codes: 1 to 3 are a partial store, a full store and a read of
--- sector 0, 4 and 5 a partial store and a read of sector 1.
+-- Arrival codes 1 to 3 are a partial store, a full store and a read of
+-- sector 0, and code 4 is a partial store of sector 1.
 function Arrival_sector(a : 1..ARRIVALS) : sector_t;
 begin
   return (a <= 3 ? 0 : 1);
@@ -622,7 +622,7 @@ begin
       & p2.entry = nb.entry;
   end;
 
-  -- B2 reads the SRAM, with the write register ahead of it
+  -- read the SRAM in B2
   if p2.valid & Reads_entry(p2.kind) then
     if wreg.valid & wreg.entry = p2.entry & Bypassed(p2, 3) then
       cover "read hit takes the write register in B2" p2.kind = READ_HIT;
@@ -633,7 +633,7 @@ begin
     end;
   end;
 
-  -- data array takes its oldest request
+  -- take the oldest array request
   if array_go then
     r := array_list[0];
     s := r.sector;
@@ -670,19 +670,19 @@ begin
     end;
   end;
 
-  -- bank sends its oldest request
+  -- send the oldest queued request
   if queue_count > 0 & queue[0].kind != SLOT & array_room then
     array_list[array_count] := queue[0];
     array_count := array_count + 1;
     Queue_remove(0);
   end;
 
-  -- write register lands in the SRAM
+  -- write the SRAM
   if wreg.valid & lines[wreg.entry].valid then
     sram[wreg.entry] := wreg.data;
   end;
 
-  -- B4
+  -- finish the B4 operation
   undefine result;
   result.valid := false;
   answer := false;
@@ -767,7 +767,7 @@ begin
     end;
   end;
 
-  -- bypass the result to the operations behind on its entry
+  -- bypass the fold result
   if result.valid then
     if p3.valid & Reads_entry(p3.kind) & p3.entry = result.entry & Bypassed(p3, 1) then
       cover "read hit takes a result one cycle old" p3.kind = READ_HIT;
@@ -782,7 +782,7 @@ begin
   end;
   wreg := result;
 
-  -- B2 allocates and decides its data-array request
+  -- allocate and decide in B2
   n3 := 0;
   if p3.valid then
     n3 := p3.slots;
@@ -837,7 +837,7 @@ begin
     end;
   end;
 
-  -- B1 takes its operation
+  -- enter B1
   if nb.valid then
     switch nb.kind
     case STORE_FOLD, STORE_NEW:
@@ -902,7 +902,7 @@ begin
   if !p3.valid then undefine p3; p3.valid := false; end;
   if !p2.valid then undefine p2; p2.valid := false; end;
 
-  -- new request at the FIFO head
+  -- offer a new request
   if arrive > 0 then
     head.valid := true;
     head.sector := Arrival_sector(arrive);
@@ -931,7 +931,7 @@ begin
   return stores[s] + (head.valid & head.write & head.sector = s ? 1 : 0) < Budget(s);
 end;
 
--- Bank empty and idle
+-- Check for an empty bank
 function Quiet() : boolean;
 begin
   return !head.valid & !p2.valid & !p3.valid & !p4.valid
@@ -993,7 +993,7 @@ end;
 end;
 end;
 
--- Properties
+-- Checked properties
 
 invariant "ownership: one live entry per sector"
   forall s : sector_t do
