@@ -84,19 +84,25 @@ module wmb_bank #(
 
   assign core_in_reset = ~core_ready_ring;
 
-  // Hold every transfer off from the moment a reset asserts; the registers behind
-  // these ports clear only at the next clock edge
-  logic request_credit;
-  logic response_valid;
+  // Gate the data-array valid and credit from a synchronizer of their own
+  logic port_rst_n_sync;
+
+  wmb_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (port_rst_n_sync)
+  );
+
+  // Timing exception: da_req_valid and da_rsp_credit leave through an AND with
+  // the synchronized reset, because the data array must see neither from the
+  // moment rst_n asserts and their registers clear only at the next edge. The
+  // other outputs come straight from registers, since the top drops what they
+  // carry at that edge under the same reset.
   logic array_request_valid;
   logic array_response_credit;
-  logic ring_valid;
 
-  assign req_credit     = request_credit & rst_n_sync;
-  assign rsp_valid      = response_valid & rst_n_sync;
-  assign da_req_valid   = array_request_valid & rst_n_sync;
-  assign da_rsp_credit  = array_response_credit & rst_n_sync;
-  assign ring_out_valid = ring_valid & ring_rst_n_sync;
+  assign da_req_valid  = array_request_valid & port_rst_n_sync;
+  assign da_rsp_credit = array_response_credit & port_rst_n_sync;
 
   // Scan chains are stitched in layout
   logic scan_unused;
@@ -126,7 +132,7 @@ module wmb_bank #(
     .req_tag      (req_tag),
     .req_mask     (req_mask),
     .req_data     (req_data),
-    .req_credit   (request_credit),
+    .req_credit   (req_credit),
     .head_valid   (head_valid),
     .head_write   (head_write),
     .head_addr    (head_addr),
@@ -150,8 +156,8 @@ module wmb_bank #(
   logic [INDEX_WIDTH-1:0] hit_index;
   logic                   fill_take;
   logic [INDEX_WIDTH-1:0] fill_index;
-  logic                   writeback_take;
-  logic [INDEX_WIDTH-1:0] writeback_index;
+  logic                   candidate_take;
+  logic                   fill_writeback;
   logic                   allocate;
   logic [28:0]            allocate_addr;
   logic                   allocate_filled;
@@ -204,8 +210,8 @@ module wmb_bank #(
     .hit_index           (hit_index),
     .fill_take           (fill_take),
     .fill_index          (fill_index),
-    .writeback_take      (writeback_take),
-    .writeback_index     (writeback_index),
+    .candidate_take      (candidate_take),
+    .fill_writeback      (fill_writeback),
     .allocate            (allocate),
     .allocate_addr       (allocate_addr),
     .allocate_filled     (allocate_filled),
@@ -312,8 +318,8 @@ module wmb_bank #(
     .address              (address),
     .fill_take            (fill_take),
     .fill_index           (fill_index),
-    .writeback_take       (writeback_take),
-    .writeback_index      (writeback_index),
+    .candidate_take       (candidate_take),
+    .fill_writeback       (fill_writeback),
     .allocate             (allocate),
     .allocate_addr        (allocate_addr),
     .allocate_filled      (allocate_filled),
@@ -376,9 +382,11 @@ module wmb_bank #(
   );
 
   // Merge buffer
-  logic [255:0] memory_data;
-  logic [31:0]  memory_check;
-  logic [31:0]  memory_mask;
+  logic [255:0]           memory_data;
+  logic [31:0]            memory_check;
+  logic [31:0]            memory_mask;
+  logic                   memory_write;
+  logic [INDEX_WIDTH-1:0] memory_index;
 
   wmb_bank_merge_buffer u_merge_buffer (
     .clk              (clk),
@@ -390,8 +398,8 @@ module wmb_bank #(
     .read_data        (memory_data),
     .read_check       (memory_check),
     .read_mask        (memory_mask),
-    .write_enable     (fold_valid),
-    .write_index      (fold_index),
+    .write_enable     (memory_write),
+    .write_index      (memory_index),
     .write_data       (fold_data),
     .write_check      (fold_check),
     .write_mask       (fold_mask)
@@ -498,7 +506,9 @@ module wmb_bank #(
     .fold_data          (fold_data),
     .fold_check         (fold_check),
     .fold_mask          (fold_mask),
-    .fold_poison        (fold_poison)
+    .fold_poison        (fold_poison),
+    .memory_write       (memory_write),
+    .memory_index       (memory_index)
   );
 
   // Write-back sector from the fold output register, check bits above data in each word
@@ -524,7 +534,7 @@ module wmb_bank #(
     .array_corrected     (fill_corrected),
     .credit_take         (credit_take),
     .credit_available    (credit_available),
-    .rsp_valid           (response_valid),
+    .rsp_valid           (rsp_valid),
     .rsp_tag             (rsp_tag),
     .rsp_data            (rsp_data),
     .rsp_status          (rsp_status),
@@ -575,6 +585,9 @@ module wmb_bank #(
   logic [15:0] reg_wdata;
   logic [15:0] reg_rdata;
 
+  // Timing exception: ring_in_valid and ring_in_data pass the node's frame
+  // decode before its registers, because a node adds one ring cycle and an
+  // input register would add a second. ring_node_id is a strap from the top.
   wmb_ring_node u_ring_node (
     .ring_clk        (ring_clk),
     .ring_rst_n_sync (ring_rst_n_sync),
@@ -582,7 +595,7 @@ module wmb_bank #(
     .node_id         (ring_node_id),
     .in_valid        (ring_in_valid),
     .in_data         (ring_in_data),
-    .out_valid       (ring_valid),
+    .out_valid       (ring_out_valid),
     .out_data        (ring_out_data),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

@@ -238,17 +238,23 @@ module wmb_bank_array_port
   logic [SLOTS-1:0][287:0] slot_data;
   logic [SLOTS-1:0][12:0]  slot_meta_store;
   logic [SLOTS-1:0]        slot_ready;
-  logic [1:0]              write_pointer;
+  logic [1:0]              write_slot;
   logic [1:0]              issue_pointer;
-  logic                    accept;
+  logic [2:0]              slot_count;
+  logic [2:0]              slots_used;
 
-  assign accept = da_rsp_valid & rst_n_sync;
+  // Count the response that landed at the last edge with the slots in use
+  assign write_slot = arrived_id + 2'(arrived);
+  assign slots_used = slot_count + 3'(arrived);
 
+  // Write the next free slot straight from the port in every cycle, valid or
+  // not, so that the write enable comes from registers alone. Slots are freed in
+  // the order they fill, and one in use is written only when all four are.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_enable;
     logic slot_clk;
 
-    assign slot_enable = accept & (write_pointer == 2'(slot));
+    assign slot_enable = (write_slot == 2'(slot)) & (slots_used != 3'd4);
 
     wmb_clock_gate u_gate (
       .clk        (clk),
@@ -267,20 +273,22 @@ module wmb_bank_array_port
     assign slot_data[slot] = stored_data;
   end
 
-  // Tag each response with the read it answers one cycle after it lands
+  // Register the valid straight from the port, and tag each response with the
+  // read it answers one cycle after it lands. The reset keeps a response that
+  // arrives during the core reset out.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      write_pointer <= '0;
       issue_pointer <= '0;
       arrived       <= 1'b0;
       arrived_id    <= '0;
+      slot_count    <= '0;
       slot_ready    <= '0;
       da_rsp_credit <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 2'(accept);
       issue_pointer <= issue_pointer + 2'(slot_take);
-      arrived       <= accept;
-      arrived_id    <= write_pointer;
+      arrived       <= da_rsp_valid;
+      arrived_id    <= write_slot;
+      slot_count    <= slots_used - 3'(slot_release);
       da_rsp_credit <= slot_release;
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (arrived & (arrived_id == 2'(slot))) begin
@@ -298,17 +306,6 @@ module wmb_bank_array_port
     end
   end
 
-  // Count the slots in use, for the check below
-  logic [2:0] slot_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      slot_count <= '0;
-    end else begin
-      slot_count <= slot_count + 3'(accept) - 3'(slot_release);
-    end
-  end
-
   assign slot_valid = slot_ready[issue_pointer];
   assign slot_meta  = slot_meta_store[issue_pointer];
   assign slot_id    = issue_pointer;
@@ -322,7 +319,7 @@ module wmb_bank_array_port
     else $error("data-array request queue overflow");
   assert property (@(posedge clk) disable iff (!rst_n_sync) writeback_data_valid |-> (|arrival))
     else $error("write-back data found no queue entry");
-  assert property (@(posedge clk) disable iff (!rst_n_sync) accept |-> slot_count != 3'd4)
+  assert property (@(posedge clk) disable iff (!rst_n_sync) da_rsp_valid |-> slots_used != 3'd4)
     else $error("data-array response without a free slot");
 
 endmodule

@@ -25,8 +25,8 @@ module wmb_bank_cam
   // B1 operations on known entries
   input  logic                   fill_take,
   input  logic [INDEX_WIDTH-1:0] fill_index,
-  input  logic                   writeback_take,
-  input  logic [INDEX_WIDTH-1:0] writeback_index,
+  input  logic                   candidate_take,
+  input  logic                   fill_writeback,
 
   // B2 decisions
   input  logic                   allocate,
@@ -96,14 +96,19 @@ module wmb_bank_cam
   logic [ROWS-1:0]            poison_select;
 
   logic [ROWS-1:0]            may_update;
+  logic [ROWS-1:0]            free_select;
+  logic                       writeback_take;
   logic [16:0]                epoch_count;
   logic                       tick;
 
-  // Decode the entry of each update
-  assign allocate_select  = decode(free_index) & {ROWS{allocate}};
+  // Decode the entry of each update. The write-back's two sources are decoded
+  // apart, so that their late take signals meet only in the last gate.
+  assign writeback_take   = candidate_take | fill_writeback;
+  assign allocate_select  = free_select & {ROWS{allocate}};
   assign close_select     = decode(close_index) & {ROWS{close}};
   assign fill_select      = decode(fill_index) & {ROWS{fill_take}};
-  assign writeback_select = decode(writeback_index) & {ROWS{writeback_take}};
+  assign writeback_select = (decode(writeback_candidate) & {ROWS{candidate_take}})
+                          | (decode(fill_index) & {ROWS{fill_writeback}});
   assign pending_select   = decode(pending_index) & {ROWS{pending_set}};
   assign touch_select     = decode(touch_index) & {ROWS{touch}};
   assign shadow_select    = decode(shadow_index) & {ROWS{shadow}};
@@ -112,7 +117,7 @@ module wmb_bank_cam
 
   // Open the state clock of every entry that an update may touch this cycle; the
   // exact selects above decide what is written
-  assign may_update = ({ROWS{gate_lookup}} & (decode(free_index) | decode(hit_index) | decode(gate_ahead_index)))
+  assign may_update = ({ROWS{gate_lookup}} & (free_select | decode(hit_index) | decode(gate_ahead_index)))
                     | ({ROWS{gate_slot}} & decode(gate_slot_index))
                     | ({ROWS{writeback_valid}} & decode(writeback_candidate))
                     | release_select
@@ -123,11 +128,23 @@ module wmb_bank_cam
   // back at most one epoch later.
   localparam logic [3:0] EPOCHS = 4'd8;
 
+  // Hold the last count of an epoch in a register, so that the count is
+  // compared with it directly. A limit of zero ticks every cycle.
+  logic [16:0] epoch_last;
+
+  always_ff @(posedge clk) begin
+    if (age_limit == 16'd0) begin
+      epoch_last <= '0;
+    end else begin
+      epoch_last <= {age_limit - 16'd1, 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       epoch_count <= '0;
       tick        <= 1'b0;
-    end else if ((epoch_count + 17'd1) >= {age_limit, 1'b0}) begin
+    end else if (epoch_count >= epoch_last) begin
       epoch_count <= '0;
       tick        <= 1'b1;
     end else begin
@@ -277,19 +294,29 @@ module wmb_bank_cam
   );
 
   wmb_bank_first_one #(.WIDTH(ROWS)) u_second_free (
-    .request (available & ~decode(free_index)),
+    .request (available & ~free_select),
     .grant   (second_free),
     .any     (second_unused)
   );
 
-  // Keep the next free entry ready for an allocation in B2
+  // Keep the next free entry ready for an allocation in B2, one-hot for the
+  // search and encoded for the rest, both from the same choice
+  logic [INDEX_WIDTH-1:0] first_free_index;
+  logic [INDEX_WIDTH-1:0] second_free_index;
+
+  assign first_free_index  = encode(first_free);
+  assign second_free_index = encode(second_free);
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      free_index <= '0;
+      free_select <= ROWS'(1);
+      free_index  <= '0;
     end else if (allocate) begin
-      free_index <= encode(second_free);
+      free_select <= second_free;
+      free_index  <= second_free_index;
     end else begin
-      free_index <= encode(first_free);
+      free_select <= first_free;
+      free_index  <= first_free_index;
     end
   end
 
@@ -309,7 +336,6 @@ module wmb_bank_cam
   logic [ROWS-1:0] closed_eligible;
   logic [ROWS-1:0] eligible_grant;
   logic [ROWS-1:0] closed_grant;
-  logic [ROWS-1:0] writeback_grant;
   logic            eligible_any;
   logic            closed_any;
 
@@ -335,7 +361,12 @@ module wmb_bank_cam
     .any     (closed_any)
   );
 
-  assign writeback_grant = closed_any ? closed_grant : eligible_grant;
+  // Encode both grants before choosing, to keep the choice out of the encoder
+  logic [INDEX_WIDTH-1:0] closed_index;
+  logic [INDEX_WIDTH-1:0] eligible_index;
+
+  assign closed_index   = encode(closed_grant);
+  assign eligible_index = encode(eligible_grant);
 
   // Register the candidate; a taken one is not offered again the next cycle
   always_ff @(posedge clk) begin
@@ -347,7 +378,7 @@ module wmb_bank_cam
   end
 
   always_ff @(posedge clk) begin
-    writeback_candidate <= encode(writeback_grant);
+    writeback_candidate <= closed_any ? closed_index : eligible_index;
   end
 
   // Closed flag of the entry of a fill entering B1

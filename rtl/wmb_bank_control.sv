@@ -39,8 +39,8 @@ module wmb_bank_control
   // CAM updates
   output logic                   fill_take,
   output logic [INDEX_WIDTH-1:0] fill_index,
-  output logic                   writeback_take,
-  output logic [INDEX_WIDTH-1:0] writeback_index,
+  output logic                   candidate_take,
+  output logic                   fill_writeback,
   output logic                   allocate,
   output logic [28:0]            allocate_addr,
   output logic                   allocate_filled,
@@ -274,7 +274,6 @@ module wmb_bank_control
   // A fill that merges at the high-water mark, or into a closed entry, is also its
   // entry's write-back when the request queue has room for it. A store in B2 that
   // reopens the same entry this cycle adds a held fill, so count one for it.
-  logic fill_writeback;
   logic fill_held;
 
   assign query_index    = slot_entry;
@@ -286,8 +285,7 @@ module wmb_bank_control
   assign slot_take       = take_slot;
   assign fill_take       = take_slot & slot_fill;
   assign fill_index      = slot_entry;
-  assign writeback_take  = take_writeback | fill_writeback;
-  assign writeback_index = take_writeback ? writeback_candidate : slot_entry;
+  assign candidate_take  = take_writeback;
   assign credit_take     = head_take & ~head_write;
 
   // Merge buffer read for B2

@@ -51,7 +51,11 @@ module wmb_bank_fold
   output logic [255:0]           fold_data,
   output logic [31:0]            fold_check,
   output logic [31:0]            fold_mask,
-  output logic [3:0]             fold_poison
+  output logic [3:0]             fold_poison,
+
+  // copy of the write enable and entry for the merge buffer's pins
+  output logic                   memory_write,
+  output logic [INDEX_WIDTH-1:0] memory_index
 );
 
   // Store data through B3 and B4
@@ -244,20 +248,25 @@ module wmb_bank_fold
     .gated_clk  (fold_clk)
   );
 
+  // Drive the memory pins from copies of the valid and entry registers, to keep
+  // their load off the bypass compares and the CAM's poison write
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      fold_valid <= 1'b0;
+      fold_valid   <= 1'b0;
+      memory_write <= 1'b0;
     end else begin
-      fold_valid <= stage4_writes;
+      fold_valid   <= stage4_writes;
+      memory_write <= stage4_writes;
     end
   end
 
   always_ff @(posedge fold_clk) begin
-    fold_index  <= stage4_index;
-    fold_data   <= new_data;
-    fold_check  <= new_check;
-    fold_mask   <= new_mask;
-    fold_poison <= new_poison;
+    fold_index   <= stage4_index;
+    memory_index <= stage4_index;
+    fold_data    <= new_data;
+    fold_check   <= new_check;
+    fold_mask    <= new_mask;
+    fold_poison  <= new_poison;
   end
 
 endmodule

@@ -32,10 +32,13 @@ module wmb_bank_request_fifo (
   localparam int SLOTS = 4;
 
   logic [1:0]   write_pointer;
+  logic [1:0]   landing_slot;
   logic [1:0]   issue_pointer;
   logic [3:0]   issue_select;
+  logic [3:0]   address_select;
   logic [2:0]   waiting_count;
-  logic         accept;
+  logic [2:0]   waiting;
+  logic         arrived;
 
   logic [SLOTS-1:0]         slot_write;
   logic [SLOTS-1:0][28:0]   slot_addr;
@@ -43,34 +46,50 @@ module wmb_bank_request_fifo (
   logic [SLOTS-1:0][31:0]   slot_mask;
   logic [SLOTS-1:0][255:0]  slot_data;
 
-  // Take nothing while the core is in reset
-  assign accept = req_valid & rst_n_sync;
+  // Register the valid straight from the port; the reset keeps a request that
+  // arrives during the core reset out
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= req_valid;
+    end
+  end
+
+  // Count the request that landed at the last edge with those before it
+  assign landing_slot = write_pointer + 2'(arrived);
+  assign waiting      = waiting_count + 3'(arrived);
 
   // Pointers and occupancy
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      write_pointer <= '0;
-      issue_pointer <= '0;
-      issue_select  <= 4'b0001;
-      waiting_count <= '0;
-      req_credit    <= 1'b0;
+      write_pointer  <= '0;
+      issue_pointer  <= '0;
+      issue_select   <= 4'b0001;
+      address_select <= 4'b0001;
+      waiting_count  <= '0;
+      req_credit     <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 2'(accept);
-      issue_pointer <= issue_pointer + 2'(head_take);
+      write_pointer  <= landing_slot;
+      issue_pointer  <= issue_pointer + 2'(head_take);
       if (head_take) begin
-        issue_select <= {issue_select[2:0], issue_select[3]};
+        issue_select   <= {issue_select[2:0], issue_select[3]};
+        address_select <= {address_select[2:0], address_select[3]};
       end
-      waiting_count <= waiting_count + 3'(accept) - 3'(head_take);
-      req_credit    <= head_take;
+      waiting_count  <= waiting - 3'(head_take);
+      req_credit     <= head_take;
     end
   end
 
-  // Write each slot straight from the port on its own gated clock
+  // Write the next free slot straight from the port in every cycle, valid or
+  // not, so that the write enable comes from registers alone. A slot is free
+  // unless all four wait, and the slot that B2 reads is written at the earliest
+  // at the end of that read.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_enable;
     logic slot_clk;
 
-    assign slot_enable = accept & (write_pointer == 2'(slot));
+    assign slot_enable = (landing_slot == 2'(slot)) & (waiting != 3'd4);
 
     wmb_clock_gate u_gate (
       .clk        (clk),
@@ -101,19 +120,20 @@ module wmb_bank_request_fifo (
     assign slot_data[slot]  = stored_data;
   end
 
-  // Head of the queue for B1; a one-hot select keeps the mux in front of the CAM short
+  // Head of the queue for B1. A one-hot select keeps the mux in front of the CAM
+  // short, and the sector has a copy of its own to halve the select's load.
   always_comb begin
     head_write = 1'b0;
     head_addr  = '0;
     head_mask  = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       head_write = head_write | (slot_write[slot] & issue_select[slot]);
-      head_addr  = head_addr | (slot_addr[slot] & {29{issue_select[slot]}});
+      head_addr  = head_addr | (slot_addr[slot] & {29{address_select[slot]}});
       head_mask  = head_mask | (slot_mask[slot] & {32{issue_select[slot]}});
     end
   end
 
-  assign head_valid = waiting_count != 3'd0;
+  assign head_valid = waiting != 3'd0;
   assign head_slot  = issue_pointer;
 
   // Slot contents for B2. The credit went back when the request left for B1; the
@@ -124,7 +144,7 @@ module wmb_bank_request_fifo (
   assign read_data = slot_data[read_slot];
 
   // Check that the top never sends without a free slot
-  assert property (@(posedge clk) disable iff (!rst_n_sync) accept |-> waiting_count != 3'd4)
+  assert property (@(posedge clk) disable iff (!rst_n_sync) req_valid |-> waiting != 3'd4)
     else $error("request without a free slot");
 
 endmodule
