@@ -17,6 +17,7 @@
     "rtl/wmb_bank_ring_registers.sv",
     "rtl/wmb_bank_status.sv",
     "rtl/wmb_bank_syndrome.sv",
+    "rtl/wmb_clock_and.sv",
     "rtl/wmb_clock_buffer.sv",
     "rtl/wmb_clock_gate.sv",
     "rtl/wmb_clock_mux.sv",

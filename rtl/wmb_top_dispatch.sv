@@ -69,7 +69,6 @@ module wmb_top_dispatch (
   end
 
   // The bus register holds one request until its partition has a credit
-  assign dispatched = |req_valid;
   assign bus_free = ~bus_valid | dispatched;
   assign head_taken = bus_free & head_valid;
   assign stalled = bus_valid & ~dispatched;
@@ -91,6 +90,16 @@ module wmb_top_dispatch (
     end else begin
       bus_valid <= bus_valid_next;
       req_valid <= req_valid_next;
+    end
+  end
+
+  // Keep a copy of any req_valid at the queue, away from the long wires to
+  // the partition pins
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      dispatched <= 1'b0;
+    end else begin
+      dispatched <= |req_valid_next;
     end
   end
 
@@ -120,6 +129,7 @@ module wmb_top_dispatch (
         assert (!(req_valid[k] && credit_count[k] == 3'd0));
       end
       assert ((req_valid & (req_valid - 4'd1)) == 4'd0);
+      assert (dispatched == (|req_valid));
     end
   end
 

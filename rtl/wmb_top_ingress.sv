@@ -17,10 +17,10 @@ module wmb_top_ingress (
   input  logic [31:0]  noc_req_mask,
   input  logic [255:0] noc_req_data,
 
-  // free queue entries after this cycle's read, without and with an acceptance
+  // free queue entries after this cycle's read, without and with a request
+  // accepted in this cycle
   input  logic         room_if_idle,
   input  logic         room_if_accept,
-  output logic         accept,
 
   // accepted request, one cycle later
   output logic         request_valid,
@@ -32,37 +32,47 @@ module wmb_top_ingress (
 );
 
   logic ready_q;
+  logic offered;
+  logic valid_in;
   logic request_clk;
 
   // Drop ready as soon as rst_n asserts. The gate comes from a synchronizer
   // of its own, which clears at once and drives nothing else, so this output
   // stays one gate behind its registers.
   assign noc_req_ready = ready_q & port_rst_n_sync;
-  assign accept = noc_req_valid & noc_req_ready;
 
-  // Register ready from the room left after this cycle
+  // Register ready from the room left after this cycle. Whether the request
+  // offered now is taken is known only a cycle later, so ready assumes it is.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       ready_q <= 1'b0;
-    end else if (accept) begin
+    end else if (noc_req_ready) begin
       ready_q <= room_if_accept;
     end else begin
       ready_q <= room_if_idle;
     end
   end
 
+  // Register the valid pin every cycle, with no logic in front
+  always_ff @(posedge clk) begin
+    valid_in <= noc_req_valid;
+  end
+
+  // Remember whether ready was offered at the same edge
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      request_valid <= 1'b0;
+      offered <= 1'b0;
     end else begin
-      request_valid <= accept;
+      offered <= noc_req_ready;
     end
   end
 
-  // Capture the fields of an accepted request
+  assign request_valid = valid_in & offered;
+
+  // Capture the request pins whenever ready is offered
   wmb_clock_gate u_request_gate (
     .clk        (clk),
-    .enable     (accept),
+    .enable     (noc_req_ready),
     .scan_en    (scan_en),
     .rst_n_sync (rst_n_sync),
     .gated_clk  (request_clk)

@@ -5,8 +5,7 @@ module wmb_top_queue (
   input  logic         rst_n_sync,
   input  logic         scan_mode,
 
-  // acceptance at the NoC port and room for the next one
-  input  logic         accept,
+  // room for the next request at the NoC port
   output logic         room_if_idle,
   output logic         room_if_accept,
 
@@ -38,6 +37,9 @@ module wmb_top_queue (
   logic [5:0]  write_pointer;
   logic [5:0]  read_pointer;
   logic [6:0]  occupancy;
+  logic [6:0]  held;
+  logic        count_up;
+  logic        count_down;
   logic [6:0]  remaining;
   logic        read_enable;
   logic        memory_read;
@@ -45,7 +47,8 @@ module wmb_top_queue (
   logic        head_valid_next;
   logic        read_next;
   logic [6:0]  level;
-  logic [6:0]  level_after_dispatch;
+  logic        level_up;
+  logic        level_down;
   logic [63:0] control_write;
   logic [63:0] sector_write;
 
@@ -155,22 +158,27 @@ module wmb_top_queue (
     end
   end
 
-  // Count requests accepted and not yet read, including the one at the
-  // ingress register. An entry is free again only after its read, so a write
-  // never meets a read of the same row.
+  // Count requests accepted and not yet read. The register takes in a
+  // request a cycle after its acceptance, and held adds the one at the
+  // ingress register. An entry is free again only after its read, so a
+  // write never meets a read of the same row.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       occupancy <= 7'd0;
-    end else if (accept) begin
-      occupancy <= remaining + 7'd1;
     end else begin
       occupancy <= remaining;
     end
   end
 
-  assign remaining = occupancy - {6'd0, read_enable};
-  assign room_if_idle = ~remaining[6];
-  assign room_if_accept = ~remaining[6] & (remaining[5:0] != 6'd63);
+  assign count_up = request_valid & ~read_enable;
+  assign count_down = read_enable & ~request_valid;
+  assign held = occupancy + {6'd0, request_valid};
+  assign remaining = occupancy + {{6{count_down}}, count_up | count_down};
+
+  // Compare the count after this cycle with the last entries directly from
+  // the register, without waiting for the sum
+  assign room_if_idle = count_down | (count_up ? (occupancy < 7'd63) : (occupancy < 7'd64));
+  assign room_if_accept = count_down ? (occupancy < 7'd64) : (count_up ? (occupancy < 7'd62) : (occupancy < 7'd63));
 
   // The memory outputs hold a read row until dispatch takes it
   assign head_valid_next = read_enable | (head_valid & ~head_taken);
@@ -185,7 +193,7 @@ module wmb_top_queue (
 
   // Read the next row once it is written, and only when the row now at the
   // outputs will have moved into the bus register by the end of the read
-  assign read_next = (occupancy > {6'd0, read_enable}) & (~head_valid_next | dispatch_free_next);
+  assign read_next = (held > {6'd0, read_enable}) & (~head_valid_next | dispatch_free_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -195,16 +203,23 @@ module wmb_top_queue (
     end
   end
 
-  // Count requests held in the top, from acceptance to dispatch
-  assign level_after_dispatch = level - {6'd0, dispatched};
+  // Count requests held in the top, from the ingress register to dispatch.
+  // The count only feeds the ring, so its step is registered first.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      level_up   <= 1'b0;
+      level_down <= 1'b0;
+    end else begin
+      level_up   <= request_valid & ~dispatched;
+      level_down <= dispatched & ~request_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       level <= 7'd0;
-    end else if (accept) begin
-      level <= level_after_dispatch + 7'd1;
     end else begin
-      level <= level_after_dispatch;
+      level <= level + {{6{level_down}}, level_up | level_down};
     end
   end
 
@@ -221,8 +236,8 @@ module wmb_top_queue (
   // Check that no row is overwritten before it is read
   always_ff @(posedge clk) begin
     if (rst_n_sync) begin
-      assert (occupancy <= 7'd64);
-      assert (!(read_enable && occupancy == 7'd0));
+      assert (held <= 7'd64);
+      assert (!(read_enable && held == 7'd0));
     end
   end
 

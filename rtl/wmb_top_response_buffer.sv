@@ -21,6 +21,7 @@ module wmb_top_response_buffer (
   logic         landing_valid;
   logic         landing_held;
   logic         landing_full;
+  logic         landing_free;
   logic         landing_clk;
   logic [275:0] landing;
   logic [275:0] slot_head [3];
@@ -37,17 +38,20 @@ module wmb_top_response_buffer (
 
   // The landing register and three slots hold the four responses that the
   // partition may send under its credits. The landing register keeps its
-  // response only while the slots are full, and the partition then has no
-  // credit left, so no response arrives in that cycle.
+  // response while the slots are full, also in a cycle that pops one, so
+  // that the slot enables do not wait for the centre arbiter. The partition
+  // then has no credit left, and a credit returned by the pop brings no
+  // response before the held one has moved on in the next cycle.
   assign landing_full = landing_valid | landing_held;
   assign stored_any = stored[0];
   assign stored_all = stored[2];
   assign pop_stored = pop & stored_any;
-  assign hold = landing_full & stored_all & ~pop;
+  assign hold = landing_full & stored_all;
+  assign landing_free = landing_full & ~stored_all;
 
   // A landed response leaves at once when nothing older is stored,
   // otherwise it moves into the next free slot
-  assign enqueue = landing_full & ~(pop & ~stored_any) & ~hold;
+  assign enqueue = landing_free & ~(pop & ~stored_any);
 
   // Capture the valid pin every cycle, with no logic in front
   always_ff @(posedge clk) begin
@@ -101,12 +105,13 @@ module wmb_top_response_buffer (
     end
   end
 
-  // Move the landed response into the slot at the write pointer. With all
-  // slots full this is the slot being read out in the same cycle.
+  // Copy the landed response into the free slot at the write pointer. The
+  // copy is also made when the response leaves at once, and the pointer then
+  // stays, so the enable needs no pop from the centre arbiter.
   for (genvar k = 0; k < 3; k++) begin : gen_slot
     wmb_clock_gate u_slot_gate (
       .clk        (clk),
-      .enable     (enqueue & write_slot[k]),
+      .enable     (landing_free & write_slot[k]),
       .scan_en    (scan_en),
       .rst_n_sync (rst_n_sync),
       .gated_clk  (slot_clk[k])
