@@ -19,3 +19,4 @@ help:
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
+-include scripts/targets.mk

@@ -1,0 +1,206 @@
+Cunner-WMB sign-off scripts
+===========================
+
+The sign-off command judges most of what Cunner-WMB must meet, but not every
+target of the specification. The scripts described here measure the rest on
+the layouts of both levels: utilization and channels, the SLVT share and the
+hold buffer area, chain lengths, the shift clock slots of the partitions,
+flat timing across the hierarchy, static IR drop at 1.25 times each
+workload's power, and a shift of random data through every scan chain.
+
+Each script is a make target in ``scripts/targets.mk``. It prints every
+figure as a line ``FIGURE name value``, then a ``PASS`` or ``FAIL`` line for
+each limit, and exits with a non-zero status on any miss. A script that
+cannot read its input, or cannot find what it measures in it, also fails.
+It never passes for want of data. Each target keeps its whole output in
+``build/targets/NAME.log``. ``make targets`` runs them all, and
+``make -k targets`` goes on past a failing one.
+
+Targets and limits
+------------------
+
+The limits are the specification's, and each is written once, in the script
+that judges it.
+
+=========================  ==================================================  ========================================
+Target                     Measures                                            Limit
+=========================  ==================================================  ========================================
+``targets-area-bank``      cells, taps and macros over the partition's core    50%, passed from 45 to 55%
+``targets-area-top``       gap between neighbouring partitions in the top      at most 12 um
+``targets-cells-bank``     SLVT share of the partition's standard cells, and   SLVT at most 35% of instances, hold
+                           the area of its hold buffers                        buffers under 8% of the cell area
+``targets-cells-top``      the same for the top's own standard cells           the same
+``targets-chains-bank``    flops in each partition chain                       at most 650 (600 planned)
+``targets-chains-top``     flops in each top chain, a partition chain counted  at most 650 (600 planned)
+                           with its head and tail register
+``targets-slot``           each partition's shift edge against its slot, at    within 150 ps
+                           SS and FF
+``targets-flat-timing``    setup and hold WNS and TNS of the flat design,      no negative slack
+                           modes ``func`` and ``shift``, corners SS and FF
+``targets-ir``             static drop of each rail times 1.25, for each       partition 1.0%, top 2.0%, their sum 3.0%
+                           level and workload
+``targets-scan-bank``      length and polarity of each partition chain, by     as the chain description gives them
+                           simulation
+=========================  ==================================================  ========================================
+
+Utilization and channels
+------------------------
+
+``scripts/area_targets.tcl`` reads the level's layout of its last stage, a
+DEF with the kit's LEFs or a database through the router. At the partition
+it adds the area of standard cells, tap cells and SRAMs and divides it by the
+core area. Fill and decap cells do not count. The
+specification gives 50% without a tolerance, so the script passes 45 to
+55%. At the top it reads the partition abstract, sorts ``u_bank0`` to
+``u_bank3`` from west to east, and measures the gap between each pair of
+neighbours.
+
+SLVT share and hold buffers
+---------------------------
+
+``scripts/cell_targets.tcl`` counts each level's own standard cells by
+threshold voltage (suffixes ``_R``, ``_L`` and ``_SL``). Taps, fill, SRAMs
+and partitions are left out, so the top's figure covers the top's own cells
+only. Hold repair names every buffer that it inserts ``hold`` followed by a
+number, and the script takes the cells that match ``^hold[0-9]+$``
+(``TARGET_HOLD_PATTERN``) as hold buffers. A layout without any such cell
+fails, because it comes before hold repair. Note that a buffer inserted by
+hand in an ECO counts only if it is named the same way.
+
+Chain lengths
+-------------
+
+``scripts/chain_targets.tcl`` reads the chain description that the layout
+writes beside its scan-stitched database (``scan_chains.txt``). It checks
+that every chain lists as many flops as its length, and judges each chain.
+At the top, the partition chain ``16*i+j`` is chain ``j`` of ``u_bank<i>``
+with the head and tail register of ``u_test.u_bank<i>_scan_link`` added, so
+it is two flops longer. The script finds both registers among the top's
+excluded registers and fails if either is missing.
+
+Shift clock slots
+-----------------
+
+``scripts/slot_targets.tcl`` runs in the router (``TARGETS_TIMING_TOOL``),
+once per corner, with the top's last database, its shift-mode constraints
+and the partition's timing model of that corner. It first looks for a clock
+tree: unless some scan flop of the top is clocked through a buffer, it fails
+with ``no clock tree``. The phase-0 edge is the mean arrival of
+``shift_clk0`` at the top's own registers. The edge of each partition is the
+arrival of ``shift_clk<i>`` at its ``clk`` and ``ring_clk`` pins, plus the
+partition's own clock tree latency, which the model gives as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of that pin. The slot
+error is that edge less the phase-0 edge less ``i`` ns, taken for early and
+for late arrivals, and the larger of the two is judged. A model with no
+latency fails too, because it comes from a partition without a tree.
+
+By default the top's parasitics are estimated from the placement with clock
+wires on M5, as the flow estimates them. For the sign-off figure, run it on
+the final database with ``SLOT_PARASITICS=extracted``, which reads the SPEF
+of the top's sign-off run.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top's final netlist over the
+partition's final netlist, so that no timing model stands in for the
+partitions. It reads the top's SPEF, then the partition's SPEF once for each
+instance (``read_spef -path u_bank<i>``), and the top's constraints of the
+mode. Each mode and corner runs in a session of its own. It fails if any
+driver lacks parasitics, and prints setup and hold WNS and TNS. The netlists
+and SPEF are those that the sign-off runs write under
+``build/signoff/<level>/layout/final.v`` and
+``build/signoff/<level>/parasitics/<corner>.spef``.
+
+IR drop at 1.25 times the power
+-------------------------------
+
+Static drop is linear in current, so ``scripts/ir_targets.py`` takes the
+drop of each rail from a sign-off report (the items ``drop/VDD`` and
+``drop/VSS`` of the check ``ir``) and multiplies it by 1.25. It checks that
+the report's power comes from the workload's own mode, then holds the
+partition to 1.0%, the top to 2.0%, and their sum on each rail to 3.0%.
+``IR_REPORTS`` lists one report for each workload and level as
+``workload:level:path``. The functional workload comes from the levels' own
+sign-off runs. The shift workload needs a run of each level whose power
+comes from the shift mode, by default under ``build/signoff/wmb_bank-shift``
+and ``build/signoff/wmb_top-shift``.
+
+Scan shift simulation
+---------------------
+
+The bench ``tb/scan/scan_shift_tb.sv`` holds the partition netlist in shift
+mode (``scan_mode`` and ``scan_en`` at 1, both clock pins on one 4 ns clock),
+drives a random bit into every ``scan_in`` each cycle and records every
+``scan_out``. It then finds, for each chain, the delay at which the output
+repeats the input, plain or inverted, and compares it with the chain's length
+and inversions in the description. A chain whose output repeats no input
+fails. The simulator is Verilator.
+
+``tb/scan/scan_prepare.py`` writes the chain list for the bench and the cell
+models. The gates are the kit's RVT models, with a copy of each module for
+LVT and SLVT, since the kit ships RVT models only. The registers, the clock
+gate and the lockup latch are the bench's own (``tb/scan/scan_cells.v``).
+The kit builds its registers from primitives, whose outputs change in the
+same region as the clock tree's gates, and a chain of them shifts several
+flops in one edge in a zero-delay simulation.
+
+The netlist is the partition's final netlist once the layout writes it
+(``12_final.v``), and the scan-stitched one (``5_stitch.v``) until then.
+
+Bad inputs
+----------
+
+``make targets-bad`` runs each script on an input that it must reject, and
+passes only if every script fails for the reason that the input was made to
+show.
+
+===============  ========================================================  ==========================
+Script           Bad input                                                 Expected failure
+===============  ========================================================  ==========================
+utilization      ``tests/cases/targets_crowded_bank.def``, 82% used        ``utilization_pct``
+channels         ``tests/cases/targets_wide_channels.def``, a 15 um        channel ``u_bank1-u_bank2``
+                 channel, with ``targets_partition.lef``
+SLVT share       ``targets_crowded_bank.def``, 6 of 14 cells in SLVT       ``slvt_pct``
+hold buffers     ``targets_crowded_bank.def``, 31% of the area in          ``hold_buffer_area_pct``
+                 ``hold<N>`` buffers
+chain lengths    a description written at run time, chain 1 of 651 flops   chain 1
+shift slots      ``targets_crowded_bank.def``, clock pins on the port net  ``no clock tree``
+flat timing      a partition netlist that does not exist                   cannot read
+IR drop          ``tests/cases/targets_ir_report.json``, 1.0% on VDD       partition VDD
+scan shift       a copy of the netlist made at run time, with chain 3's    chain 3
+                 flop 100 fed a constant
+===============  ========================================================  ==========================
+
+Results
+-------
+
+The figures below come from the layouts that exist as this is written. The
+partition is placed but has no clock tree yet, and the top has no layout of
+its own past scan stitching, so most targets cannot be judged on final data.
+
+=======================  ==========================================  ==========  ==========================================
+Target                   Figure                                      Verdict     Measured on
+=======================  ==========================================  ==========  ==========================================
+partition utilization    54.89%                                      pass        partition after global route
+                                                                                 (``9_groute.odb``)
+partition SLVT share     6.29% of 38,536 instances                   pass        the same
+partition hold buffers   5.05% of the cell area (4,036 buffers)      pass        the same
+partition chains         15 chains of 585 flops, 1 of 122            pass        ``scan_chains.txt`` of the partition
+partition scan shift     16 chains of the described length and       pass        ``5_stitch.v``, seed 1
+                         polarity
+top channels             11.34 um, all three                         pass        top after scan stitching (``5_stitch.def``)
+top SLVT share           12.63% of 13,610 instances                  pass        the same
+top hold buffers         no hold buffer                              fail        the same, before hold repair
+top chains               own 575 at most, partition chains 587       pass        ``scan_chains.txt`` of that top run
+shift clock slots        not measured                                fail        that top has no clock tree
+flat timing              not measured                                fail        no final netlist or SPEF at either level
+IR drop at 1.25 times    not measured                                fail        no sign-off report at either level
+=======================  ==========================================  ==========  ==========================================
+
+The top figures come from a run of the flow through scan stitching, whose
+detailed placement then stopped with DPL-0036, so they are early figures of
+a top that is not yet placed legally. The partition figures will move as
+its routing and repair go on. Scan shift has been run on the stitched
+netlist only, not on the final one, and no scan shift bench of the top (the
+partitions' chains through their head and tail registers) exists yet.

@@ -1,0 +1,195 @@
+# Targets that the sign-off command does not measure
+
+ROOT ?= $(CURDIR)
+BUILD ?= $(ROOT)/build
+BANK_RESULTS ?= $(BUILD)/wmb_bank/pnr
+TOP_RESULTS ?= $(BUILD)/wmb_top/pnr
+TARGETS_BUILD := $(BUILD)/targets
+TARGETS_CASES := $(ROOT)/tests/cases
+TARGETS_PYTHON ?= python3
+
+# The layout reader needs none of the router's own commands. The timing scripts read the router's
+# databases, so they run in the router, by its variable.
+TARGETS_LAYOUT_TOOL ?= openroad -no_splash -no_init -exit
+TARGETS_TIMING_TOOL ?= $(PNR)
+
+# Last stage's layout of a results folder, by stage number, else the final stage's name. A database
+# needs the router to read it.
+last_stage = $(or $(shell ls $(1)/[0-9]*_*.def $(1)/[0-9]*_*.odb 2>/dev/null | sort -V | tail -1),$(1)/12_final.def)
+layout_tool = $(if $(filter %.odb,$(1)),$(TARGETS_TIMING_TOOL),$(TARGETS_LAYOUT_TOOL))
+
+# Layouts and chain descriptions
+BANK_TARGET_LAYOUT ?= $(call last_stage,$(BANK_RESULTS))
+TOP_TARGET_LAYOUT ?= $(call last_stage,$(TOP_RESULTS))
+BANK_TARGET_LEF ?= $(BANK_RESULTS)/views/wmb_bank.lef
+BANK_CHAINS ?= $(BANK_RESULTS)/scan_chains.txt
+TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
+
+# Hold repair names each buffer it inserts hold<N>
+TARGET_HOLD_PATTERN := ^hold[0-9]+$$
+
+# Final netlists and parasitics, as the sign-off runs write them
+SIGNOFF_OUT ?= $(BUILD)/signoff
+BANK_FINAL_NETLIST ?= $(SIGNOFF_OUT)/wmb_bank/layout/final.v
+TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/wmb_top/layout/final.v
+BANK_FINAL_SPEF = $(SIGNOFF_OUT)/wmb_bank/parasitics/$(1).spef
+TOP_FINAL_SPEF = $(SIGNOFF_OUT)/wmb_top/parasitics/$(1).spef
+BANK_MODEL = $(BANK_RESULTS)/views/wmb_bank_$(1).lib
+TOP_SHIFT_SDC ?= $(ROOT)/constraints/wmb_top.shift.sdc
+TOP_MODE_SDC = $(ROOT)/constraints/wmb_top.$(1).sdc
+TARGET_CORNERS := SS FF
+TARGET_MODES := func shift
+
+# Parasitics of the top for the slots: estimated from the placement with clock wires on M5, as the flow
+# estimates them, or extracted, from the top's sign-off run
+SLOT_PARASITICS ?= estimated
+SLOT_CLOCK_WIRE_LAYER := M5
+TOP_SLOT_SPEF = $(if $(filter extracted,$(SLOT_PARASITICS)),$(call TOP_FINAL_SPEF,$(1)))
+
+# Sign-off reports of each workload: func from the levels' own runs, shift from runs with the shift workload
+IR_REPORTS ?= func:wmb_bank:$(SIGNOFF_OUT)/wmb_bank/report.json \
+              func:wmb_top:$(SIGNOFF_OUT)/wmb_top/report.json \
+              shift:wmb_bank:$(SIGNOFF_OUT)/wmb_bank-shift/report.json \
+              shift:wmb_top:$(SIGNOFF_OUT)/wmb_top-shift/report.json
+
+# Scan shift bench
+SCAN_BUILD := $(TARGETS_BUILD)/scan
+SCAN_NETLIST ?= $(firstword $(wildcard $(BANK_RESULTS)/12_final.v) $(BANK_RESULTS)/5_stitch.v)
+SCAN_RUN ?= $(SCAN_BUILD)/wmb_bank
+SCAN_SEED ?= 1
+SCAN_THREADS ?= 4
+# Compile the bench without optimization: it shifts a few hundred cycles, and the build is the long part
+SCAN_VERILATOR ?= verilator --binary --timing -j $(SCAN_THREADS) --build-jobs $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+                  --timescale 1ns/1ps --top-module scan_shift_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+SCAN_CELLS := $(SCAN_BUILD)/cells.v
+SCAN_MACROS := $(ROOT)/macros/fakeregfile_64x64.v
+SCAN_BENCH := $(ROOT)/tb/scan/scan_shift_tb.sv
+SCAN_PREPARE := $(TARGETS_PYTHON) $(ROOT)/tb/scan/scan_prepare.py
+# Cut chain 3 after its first hundred flops for the bad netlist
+SCAN_BREAK := 3 100
+
+.PHONY: targets targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
+        targets-chains-top targets-slot targets-flat-timing targets-ir targets-scan-bank targets-bad
+
+targets: targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
+         targets-chains-top targets-slot targets-flat-timing targets-ir targets-scan-bank
+
+# Lines of a script's own, shown as it runs. The log keeps the tools' messages too.
+TARGET_PROGRESS := ^(FIGURE|PASS|FAIL|reading|loading|counting|measuring|finding|estimating|clock tree|u_bank|[a-zA-Z ]+: pass|[a-zA-Z ]+: [0-9]+ failed)
+
+# Run a target script, its output kept in a log. $(1) log name, $(2) variables, $(3) command
+define run_target
+	@mkdir -p $(TARGETS_BUILD)
+	@echo "=== $(1)"
+	@set -o pipefail; { env FLOW_HOME=$(FLOW_HOME) $(2) $(3) 2>&1 | tee $(TARGETS_BUILD)/$(1).log \
+	  | grep -E --line-buffered '$(TARGET_PROGRESS)'; } \
+	  || { echo "$(1) failed, see $(TARGETS_BUILD)/$(1).log"; exit 1; }
+endef
+
+# Utilization of the partition, channels between the partitions
+targets-area-bank:
+	$(call run_target,area-bank,TARGET_LEVEL=wmb_bank TARGET_LAYOUT=$(BANK_TARGET_LAYOUT),$(call layout_tool,$(BANK_TARGET_LAYOUT)) $(ROOT)/scripts/area_targets.tcl)
+
+targets-area-top:
+	$(call run_target,area-top,TARGET_LEVEL=wmb_top TARGET_LAYOUT=$(TOP_TARGET_LAYOUT) TARGET_BLOCK_LEFS=$(BANK_TARGET_LEF),$(call layout_tool,$(TOP_TARGET_LAYOUT)) $(ROOT)/scripts/area_targets.tcl)
+
+# SLVT share and hold buffer area of each level
+targets-cells-bank:
+	$(call run_target,cells-bank,TARGET_LEVEL=wmb_bank TARGET_LAYOUT=$(BANK_TARGET_LAYOUT) TARGET_HOLD_PATTERN='$(TARGET_HOLD_PATTERN)',$(call layout_tool,$(BANK_TARGET_LAYOUT)) $(ROOT)/scripts/cell_targets.tcl)
+
+targets-cells-top:
+	$(call run_target,cells-top,TARGET_LEVEL=wmb_top TARGET_LAYOUT=$(TOP_TARGET_LAYOUT) TARGET_BLOCK_LEFS=$(BANK_TARGET_LEF) TARGET_HOLD_PATTERN='$(TARGET_HOLD_PATTERN)',$(call layout_tool,$(TOP_TARGET_LAYOUT)) $(ROOT)/scripts/cell_targets.tcl)
+
+# Chain lengths of each level
+targets-chains-bank:
+	$(call run_target,chains-bank,TARGET_LEVEL=wmb_bank TARGET_PARTITION_CHAINS=$(BANK_CHAINS),tclsh $(ROOT)/scripts/chain_targets.tcl)
+
+targets-chains-top:
+	$(call run_target,chains-top,TARGET_LEVEL=wmb_top TARGET_PARTITION_CHAINS=$(BANK_CHAINS) TARGET_TOP_CHAINS=$(TOP_CHAINS),tclsh $(ROOT)/scripts/chain_targets.tcl)
+
+# Shift clock slots at the slow and the fast corner, each in a session of its own
+targets-slot:
+	@failed=0; for corner in $(TARGET_CORNERS); do \
+	  $(MAKE) --no-print-directory targets-slot-corner TARGET_CORNER=$$corner || failed=1; \
+	done; exit $$failed
+
+.PHONY: targets-slot-corner
+targets-slot-corner:
+	$(call run_target,slot-$(TARGET_CORNER),TARGET_CORNER=$(TARGET_CORNER) TARGET_LAYOUT=$(TOP_TARGET_LAYOUT) TARGET_SDC=$(TOP_SHIFT_SDC) \
+	  TARGET_PARTITION_LIB=$(call BANK_MODEL,$(TARGET_CORNER)) TARGET_BLOCK_LEFS=$(BANK_TARGET_LEF) \
+	  TARGET_SPEF=$(call TOP_SLOT_SPEF,$(TARGET_CORNER)) TARGET_CLOCK_WIRE_LAYER=$(SLOT_CLOCK_WIRE_LAYER),$(TARGETS_TIMING_TOOL) $(ROOT)/scripts/slot_targets.tcl)
+
+# Flat timing of both levels, every mode at both corners, each in a session of its own
+targets-flat-timing:
+	@failed=0; for corner in $(TARGET_CORNERS); do for mode in $(TARGET_MODES); do \
+	  $(MAKE) --no-print-directory targets-flat-timing-run TARGET_CORNER=$$corner TARGET_MODE=$$mode || failed=1; \
+	done; done; exit $$failed
+
+.PHONY: targets-flat-timing-run
+targets-flat-timing-run:
+	$(call run_target,flat-$(TARGET_MODE)-$(TARGET_CORNER),TARGET_CORNER=$(TARGET_CORNER) TARGET_MODE=$(TARGET_MODE) \
+	  TARGET_TOP_NETLIST=$(TOP_FINAL_NETLIST) TARGET_TOP_SPEF=$(call TOP_FINAL_SPEF,$(TARGET_CORNER)) \
+	  TARGET_PARTITION_NETLIST=$(BANK_FINAL_NETLIST) TARGET_PARTITION_SPEF=$(call BANK_FINAL_SPEF,$(TARGET_CORNER)) \
+	  TARGET_SDC=$(call TOP_MODE_SDC,$(TARGET_MODE)),$(TARGETS_TIMING_TOOL) $(ROOT)/scripts/flat_timing.tcl)
+
+# Static IR at 1.25 times each workload's power
+targets-ir:
+	$(call run_target,ir,,$(TARGETS_PYTHON) $(ROOT)/scripts/ir_targets.py $(IR_REPORTS))
+
+# Scan shift through every chain of a partition netlist. $(1) netlist, $(2) chain description, $(3) build folder
+define scan_shift
+	@mkdir -p $(3)
+	@test -s $(1) || { echo "FAIL scan: cannot read $(1)"; exit 1; }
+	@$(SCAN_PREPARE) chains $(2) $(3)/chains.txt
+	@echo "scan: building the bench on $(1) in $(3)/obj"
+	@$(SCAN_VERILATOR) -Mdir $(3)/obj $(SCAN_CELLS) $(SCAN_MACROS) $(1) $(SCAN_BENCH) > $(3)/build.log 2>&1 \
+	  || { tail -20 $(3)/build.log; echo "FAIL scan: the bench did not build, see $(3)/build.log"; exit 1; }
+	@set -o pipefail; $(3)/obj/Vscan_shift_tb +chains=$(3)/chains.txt +seed=$(SCAN_SEED) 2>&1 | tee $(3)/run.log \
+	  | grep -v '^- '
+	@grep -q '^SCAN PASS' $(3)/run.log
+endef
+
+$(SCAN_CELLS): $(ROOT)/tb/scan/scan_prepare.py $(ROOT)/tb/scan/scan_cells.v
+	@mkdir -p $(dir $@)
+	@$(SCAN_PREPARE) models $(FLOW_HOME)/platforms/asap7 $(ROOT)/tb/scan/scan_cells.v $@
+
+targets-scan-bank: $(SCAN_CELLS)
+	@echo "=== scan-bank"
+	$(call scan_shift,$(SCAN_NETLIST),$(BANK_CHAINS),$(SCAN_RUN))
+
+# Each script must reject a bad input, for the reason that it was made to show
+define expect_reject
+	@echo "=== bad input: $(1)"
+	@if $(MAKE) --no-print-directory $(2) > $(TARGETS_BUILD)/bad-$(1).log 2>&1; then \
+	  cat $(TARGETS_BUILD)/bad-$(1).log; echo "FAIL $(1): the bad input passed"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(TARGETS_BUILD)/bad-$(1).log | head -5
+	@grep -qE '$(3)' $(TARGETS_BUILD)/bad-$(1).log || { echo "FAIL $(1): rejected, but not for '$(3)'"; exit 1; }
+	@echo "rejected, as expected"
+endef
+
+# Write a chain description whose chain 1 holds 651 flops, one over the limit
+$(TARGETS_BUILD)/chains_long.txt: $(ROOT)/scripts/targets.mk
+	@mkdir -p $(dir $@)
+	@awk 'BEGIN { \
+	  print "level wmb_bank"; print "scan_cell SDFHx1_ASAP7_75t_R"; print "chains 2"; \
+	  for (chain = 0; chain < 2; chain++) { count = 600 + 51 * chain; \
+	    printf "chain %d clock clk phase shift_clk0 scan_in {scan_in[%d]} scan_out {scan_out[%d]} length %d inversions %d\n", \
+	      chain, chain, chain, count, count } \
+	  for (chain = 0; chain < 2; chain++) for (position = 0; position < 600 + 51 * chain; position++) \
+	    printf "flop %d %d {u_chain%d.flop[%d]} %s\n", chain, position, chain, position, position % 2 ? "inverted" : "true" }' > $@
+
+targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt
+	@mkdir -p $(TARGETS_BUILD)
+	$(call expect_reject,utilization,targets-area-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL utilization_pct)
+	$(call expect_reject,channels,targets-area-top TOP_TARGET_LAYOUT=$(TARGETS_CASES)/targets_wide_channels.def BANK_TARGET_LEF=$(TARGETS_CASES)/targets_partition.lef,^FAIL channel u_bank1-u_bank2)
+	$(call expect_reject,slvt,targets-cells-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL slvt_pct)
+	$(call expect_reject,hold-buffers,targets-cells-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL hold_buffer_area_pct)
+	$(call expect_reject,chains,targets-chains-bank BANK_CHAINS=$(TARGETS_BUILD)/chains_long.txt,^FAIL chain_length wmb_bank chain 1 )
+	$(call expect_reject,slot,targets-slot-corner TARGET_CORNER=SS TOP_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,no clock tree)
+	$(call expect_reject,flat-timing,targets-flat-timing-run TARGET_CORNER=SS TARGET_MODE=func BANK_FINAL_NETLIST=$(TARGETS_BUILD)/missing/wmb_bank.v,cannot read)
+	$(call expect_reject,ir,targets-ir IR_REPORTS='func:wmb_bank:$(TARGETS_CASES)/targets_ir_report.json func:wmb_top:$(TARGETS_CASES)/targets_ir_report.json',^FAIL ir func wmb_bank VDD)
+	@mkdir -p $(SCAN_BUILD)/broken
+	@$(SCAN_PREPARE) break $(SCAN_NETLIST) $(BANK_CHAINS) $(SCAN_BREAK) $(SCAN_BUILD)/broken/wmb_bank.v
+	$(call expect_reject,scan,targets-scan-bank SCAN_NETLIST=$(SCAN_BUILD)/broken/wmb_bank.v SCAN_RUN=$(SCAN_BUILD)/broken,^FAIL scan chain $(firstword $(SCAN_BREAK)):)
+	@echo "targets-bad: every script rejected its bad input"
