@@ -61,7 +61,7 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # Keep the clock cells that the wrappers place, also always-enabled gates
 set clock_cells {}
-foreach pattern {*.u_icg *.u_buf *.u_mux *.u_select_inv} {
+foreach pattern {*.u_icg *.u_buf *.u_and *.u_mux *.u_select_inv} {
   lappend clock_cells {*}[get_cells -quiet $pattern]
 }
 if {[llength $clock_cells] > 0} {

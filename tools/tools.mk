@@ -13,6 +13,7 @@ EQCHECK := eqcheck
 EQCHECK_THREADS := 4
 EQCHECK_WALL_S := 1800
 SIGNOFF := signoff
+TARGETS_TIMING_TOOL := laypnr -no_splash -threads 4 -exit
 SIGNOFF_CORES := 4
 
 # Sizing override of the partition; empty keeps the RTL's default
@@ -31,7 +32,7 @@ design_files = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.
 
 .PHONY: synth synth-bank synth-top eqcheck-bank early early-bank early-top signoff-function \
         signoff-function-bank signoff-function-top ci-function-bank ci-function-top ci-eqcheck-bank \
-        ci-early-bank ci-early-top
+        ci-early-bank ci-early-top ci-install
 
 synth: synth-bank synth-top
 synth-bank: $(BANK_SYNTH)/wmb_bank.v
@@ -64,13 +65,16 @@ $(TOP_SYNTH)/wmb_top.v: $(ROOT)/design.json $(RTL_FILES) $(TOP_SDC) $(ROOT)/tool
 	  rm -f $@; echo "the constraints did not read cleanly, see $(TOP_SYNTH)/synth.log"; exit 1; fi
 	@grep -E '^synthesis: top|FLOW-04[02]' $(TOP_SYNTH)/synth.log
 
-# Equivalence of the partition's netlist and its RTL. The flow's last netlist
-# stands in for the synthesized one once the flow has written it.
-EQCHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/wmb_bank/pnr/5_stitch.v) $(BANK_SYNTH)/wmb_bank.v)
+# Equivalence of the partition's netlist and its RTL. The flow's stitched
+# netlist stands in for the synthesized one once the flow has written it.
+EQCHECK_NETLIST ?=
+EQCHECK_STITCHED := $(BUILD)/wmb_bank/pnr/5_stitch.v
 
 eqcheck-bank: $(BANK_SYNTH)/wmb_bank.v
+	@netlist="$(EQCHECK_NETLIST)"; \
+	if [ -z "$$netlist" ]; then netlist=$$(ls $(EQCHECK_STITCHED) 2>/dev/null || echo $(BANK_SYNTH)/wmb_bank.v); fi; \
 	cd $(ROOT) && SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) \
-	  tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(BANK_SYNTH)/stages $(BUILD)/eqcheck/wmb_bank
+	  tools/eqcheck/run.sh $$netlist $(BANK_SYNTH)/stages $(BUILD)/eqcheck/wmb_bank
 
 # Early sign-off: constraints and taps on the placed layout, else on the
 # netlist. The top reads the partition's timing views, which the flow writes.
@@ -84,15 +88,50 @@ early-top: $(if $(filter %.v,$(EARLY_TOP)),$(TOP_SYNTH)/wmb_top.v) views-bank
 	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP) --out build/signoff-early/wmb_top
 
 # Sign-off of the sources and the testbench
-signoff-function: signoff-function-bank signoff-function-top
+signoff-function:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-function-bank || status=1; \
+	$(MAKE) --no-print-directory signoff-function-top || status=1; \
+	exit $$status
 signoff-function-bank:
 	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function/wmb_bank
 signoff-function-top:
 	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function/wmb_top
 
 # Continuous integration
+CI_EQCHECK_WALL_S := 900
+CI_TOOLS := gatesyn laypnr eqcheck signoff verilator openroad
+CI_APT_PACKAGES := make g++ python3 coreutils diffutils gzip sed grep
+
+# Install the system packages that the steps call, then look for the tools,
+# which come with the machine and can't be installed from a package
+ci-install:
+	@missing=""; \
+	for package in $(CI_APT_PACKAGES); do \
+	  dpkg-query -W -f='$${Status}' $$package 2>/dev/null | grep -q 'ok installed' || missing="$$missing $$package"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  echo "ci-install: installing$$missing"; \
+	  apt-get update -qq > /dev/null && \
+	  DEBIAN_FRONTEND=noninteractive apt-get install -y -qq --no-install-recommends $$missing > /dev/null || \
+	  { echo "ci-install: apt-get failed for$$missing"; exit 1; }; \
+	else \
+	  echo "ci-install: system packages present"; \
+	fi
+	@absent=""; \
+	for tool in $(CI_TOOLS); do \
+	  if command -v $$tool > /dev/null; then echo "ci-install: $$tool at $$(command -v $$tool)"; else absent="$$absent $$tool"; fi; \
+	done; \
+	if [ -n "$$absent" ]; then echo "ci-install: missing on PATH:$$absent"; exit 1; fi
+	@test -d "$(FLOW_HOME)/platforms/asap7/lib/NLDM" || { echo "ci-install: FLOW_HOME does not hold the asap7 platform"; exit 1; }
+	@test -f /opt/signoff/sdc.tcl || { echo "ci-install: /opt/signoff/sdc.tcl, which the constraints source, is missing"; exit 1; }
+
 ci-function-bank: signoff-function-bank
 ci-function-top: signoff-function-top
-ci-eqcheck-bank: eqcheck-bank
+ci-eqcheck-bank:
+	@test -f $(EQCHECK_STITCHED) || { echo "no stitched netlist $(EQCHECK_STITCHED): run make ci-place-bank first"; exit 1; }
+	$(MAKE) eqcheck-bank EQCHECK_NETLIST=$(EQCHECK_STITCHED) EQCHECK_WALL_S=$(CI_EQCHECK_WALL_S)
 ci-early-bank: early-bank
-ci-early-top: early-top
+# CI places the partition only through stitching, so its views come from there
+ci-early-top:
+	$(MAKE) early-top BANK_VIEW_DB=$(BUILD)/wmb_bank/pnr/5_stitch.odb

@@ -23,6 +23,16 @@ for path in "$netlist" "$stages"; do
   fi
 done
 
+# Refuse a netlist built before a change of its sources, whose difference
+# would be the change and not the flow's
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("'"$root"'/designs/wmb_bank.json"))["files"]))')
+for source in "${sources[@]}"; do
+  if [ "$root/$source" -nt "$netlist" ]; then
+    echo "eqcheck: $source is newer than $netlist; rebuild the netlist first"
+    exit 1
+  fi
+done
+
 # Work in the real folder, with the inputs one folder below it
 mkdir -p "$work"
 work=$(realpath "$work")
@@ -43,7 +53,6 @@ libs+=("$lib_dir/fakeregfile_64x64.lib")
 
 # Write the reference without the scan outputs, which layout rewires
 echo "eqcheck: reference of wmb_bank"
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("designs/wmb_bank.json"))["files"]))')
 lib_words=()
 for lib in "${libs[@]}"; do
   lib_words+=(--lib "$lib")
@@ -64,13 +73,34 @@ quoted=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@LIBS@|${quoted%, }|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
   tools/eqcheck/wmb_bank.yaml > "$work/job.yaml"
 
-# Run; only exit 0 is a proof
+# Run; only exit 0 is a proof. The time-out stops a run that overstays its
+# own budget, and counts as no answer.
 echo "eqcheck: $netlist against the RTL in $work"
 cd "$work"
 set +e
-"${EQCHECK:-eqcheck}" --config job.yaml > eqcheck.log 2>&1
+timeout --kill-after=60 $((wall + 300)) "${EQCHECK:-eqcheck}" --config job.yaml > eqcheck.log 2>&1
 code=$?
 set -e
 tail -8 eqcheck.log
+if [ $code -eq 124 ] || [ $code -eq 137 ]; then
+  echo "eqcheck: stopped after $((wall + 300)) s without a verdict"
+  exit 2
+fi
+
+# Accept a proof only where the candidate lost no cells but its tap, filler
+# and decap cells, which have no logic
+if [ $code -eq 0 ]; then
+  taps=$(grep -cE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_' in/netlist.v || true)
+  dropped=$(grep -o 'instances dropped: [0-9]* in the golden, [0-9]* in the candidate' eqcheck.log | tail -1 | tr -cd '0-9 ' | xargs)
+  if [ -z "$dropped" ]; then
+    dropped="0 0"
+  fi
+  read -r golden_dropped candidate_dropped <<< "$dropped"
+  if [ "$golden_dropped" -ne 0 ] || [ "$candidate_dropped" -ne "$taps" ]; then
+    echo "eqcheck: $golden_dropped reference and $candidate_dropped netlist instances were dropped, against $taps physical cells"
+    exit 1
+  fi
+  echo "eqcheck: $candidate_dropped physical cells dropped from the netlist, nothing else"
+fi
 echo "eqcheck: exit $code"
 exit $code
