@@ -34,8 +34,8 @@ set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set chain 0} {$chain < 62} {incr chain} {
-  if {$chain == 61 || ($chain < 56 && $chain % 14 == 13)} {
+for {set chain 0} {$chain < 75} {incr chain} {
+  if {$chain == 74 || ($chain < 64 && $chain % 16 == 15)} {
     lappend ring_scan_in "scan_in\[$chain\]"
     lappend ring_scan_out "scan_out\[$chain\]"
   } else {

@@ -36,6 +36,7 @@
     "top": "wmb_tb",
     "instance": "dut.u_bank0",
     "files": [
+      "rtl/wmb_clock_and.sv",
       "rtl/wmb_clock_buffer.sv",
       "rtl/wmb_clock_mux.sv",
       "rtl/wmb_top.sv",

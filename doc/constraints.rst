@@ -46,8 +46,13 @@ The two flops of the Johnson counter divide ``clk`` by four. The generated
 clocks are defined on the buffer behind the counter rather than on the flops,
 because a clock on a divider's own output stops the clock tree builder. Edge
 numbers count the edges of ``clk``, so phase ``i`` rises ``i`` ns after phase 0.
-The forwarded clocks (``scan_clk_out0`` to ``scan_clk_out3``) are generated
-clocks on the output ports, with the phase buffer as source. In functional
+The four phases exist only inside the top, so a tester can't see where
+their edges fall. The top therefore forwards each phase on its own output,
+``scan_clk_out[i]``, through an AND gate (``u_test.u_scan_clk<i>_and``) that
+``scan_mode`` enables, and the scan ports are timed against the forwarded
+copies. The forwarded clocks (``scan_clk_out0`` to ``scan_clk_out3``) are
+generated clocks on the output ports, with the phase buffer as source, so
+their latency includes the AND gate and the wire to the pin. In functional
 mode the clock muxes pass ``clk`` and ``ring_clk``, and ``scan_clk_out`` is a
 constant 0, so no shift clock is defined there.
 
@@ -113,9 +118,9 @@ partition's own phase.
 ==================================================  =====  ======  ======
 Ports of ``wmb_bank``                               Mode   Input   Output
 ==================================================  =====  ======  ======
-``req_*``, ``rsp_*``, core chains 0 to 12           func   550     500
+``req_*``, ``rsp_*``, core chains 0 to 14           func   550     500
 ``ring_in_*``, ``ring_out_*``, ``ring_node_id``     func   4000    4000
-ring chain 13                                       func   4000    4000
+ring chain 15                                       func   4000    4000
 ``da_*``                                            func   330     330
 ``req_*``, ``rsp_*``, ring ports                    shift  3400    3400
 ``scan_in``, ``scan_out``                           shift  1600    1600
@@ -135,8 +140,9 @@ Ports of ``wmb_top``              Mode   Clock                Input  Output
 ``da0_*`` to ``da3_*``            func   ``clk``              330    330
 ``ring_in_*``, ``ring_out_*``     func   ``ring_clk``         4000   4000
 core chains                       func   ``clk``              333    333
-ring chains (13, 27, 41, 55, 61)  func   ``ring_clk``         4000   4000
-``scan_in``, ``scan_out``         shift  ``scan_clk_out<i>``  1600   1600
+ring chains (15, 31, 47, 63, 74)  func   ``ring_clk``         4000   4000
+bits 16i to 16i+15                shift  ``scan_clk_out<i>``  1600   1600
+bits 64 to 74                     shift  ``scan_clk_out0``    1600   1600
 ``noc_*``, ring ports             shift  ``shift_clk0``       1600   1600
 ``da<i>_*``                       shift  ``shift_clk<i>``     1600   1600
 ================================  =====  ===================  =====  ======
@@ -144,11 +150,25 @@ ring chains (13, 27, 41, 55, 61)  func   ``ring_clk``         4000   4000
 The NoC, data-array, ring and shift-mode scan budgets are those of the
 specification. Ports that carry no traffic in a mode are still timed, against
 the clock of the registers they meet, at 40% of its period, the share of the
-scan budget. Chain ``14 * i + j`` belongs to partition ``i``, and chains 56 to
-61 to the top. In shift mode each scan port is timed against the forwarded
-clock of its phase, as the tester sees it: inputs may change up to 1.6 ns after
-the rising edge of ``scan_clk_out[i]``, and outputs are valid 1.6 ns before the
-next one.
+scan budget.
+
+The top's ``scan_in`` and ``scan_out`` are 75 bits wide. Bit ``16 * i + j``
+carries chain ``j`` of partition ``i``, bits 64 to 73 carry the top's core
+chains 0 to 9, and bit 74 carries the top's ring chain. In each partition,
+chains 0 to 14 hold the core flops and chain 15 the ring flops, because the
+two clock pins of a partition come through separate muxes and trees. Every
+partition chain starts and ends at a head and a tail register in the top
+(``u_test.u_bank<i>_scan_link``), clocked by the muxed clock of its chain, so
+no chain crosses a phase or a tree.
+
+In shift mode each scan bit is timed against the forwarded clock of its phase,
+as the tester sees it. The 16 bits of partition ``i`` are timed against
+``scan_clk_out[i]``, and the top's own 11 bits against ``scan_clk_out[0]``,
+because the top's core and ring flops both shift on phase 0. Inputs may change
+up to 1.6 ns after the rising edge of the forwarded clock, and outputs are
+valid 1.6 ns before its next rising edge. In functional mode the scan ports are
+held still and timed against ``clk`` (core chains) or ``ring_clk`` (ring
+chains), at 40% of the period.
 
 Drivers and loads
 -----------------
@@ -173,7 +193,7 @@ Exception                                               Files      Reason
 ``set_max_delay`` from ``rst_n`` and ``ring_rst_n``     all        asynchronous assertion, synchronized release
 ``set_false_path -hold`` from both resets               all        removal is covered by the synchronizer
 generated clocks on the phase buffers                   top shift  the divider's four phases
-generated clocks on ``scan_clk_out``                    top shift  the forwarded phases of the scan ports
+generated clocks on ``scan_clk_out``                    top shift  the forwarded phases, which time the scan ports
 ======================================================  =========  ===================================================
 
 Every ``set_max_delay`` is 833 ps with ``-ignore_clock_latency``, one core
