@@ -31,6 +31,11 @@ module wmb_top_half_merge (
   logic [275:0] odd_candidate;
   logic         pick_odd;
   logic         odd_last;
+  logic         offered;
+  logic         merged_valid;
+  logic         merged_load;
+  logic         merged_clk;
+  logic [275:0] merged;
 
   wmb_top_response_buffer u_even_buffer (
     .clk             (clk),
@@ -43,7 +48,7 @@ module wmb_top_half_merge (
     .rsp_credit      (even_rsp_credit),
     .candidate_valid (even_valid),
     .candidate       (even_candidate),
-    .pop             (take & ~pick_odd)
+    .pop             (merged_load & ~pick_odd)
   );
 
   wmb_top_response_buffer u_odd_buffer (
@@ -57,7 +62,7 @@ module wmb_top_half_merge (
     .rsp_credit      (odd_rsp_credit),
     .candidate_valid (odd_valid),
     .candidate       (odd_candidate),
-    .pop             (take & pick_odd)
+    .pop             (merged_load & pick_odd)
   );
 
   // Alternate between the two partitions when both have a response
@@ -66,12 +71,45 @@ module wmb_top_half_merge (
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       odd_last <= 1'b0;
-    end else if (take) begin
+    end else if (merged_load) begin
       odd_last <= pick_odd;
     end
   end
 
-  assign candidate_valid = even_valid | odd_valid;
-  assign candidate = pick_odd ? odd_candidate : even_candidate;
+  // Load the merged register when it is empty or the centre takes it. Only
+  // this register's outputs run to the centre, so the buffers can stay under
+  // their partitions.
+  assign offered = even_valid | odd_valid;
+  assign merged_load = offered & (~merged_valid | take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      merged_valid <= 1'b0;
+    end else begin
+      merged_valid <= offered | (merged_valid & ~take);
+    end
+  end
+
+  wmb_clock_gate u_merged_gate (
+    .clk        (clk),
+    .enable     (merged_load),
+    .scan_en    (scan_en),
+    .rst_n_sync (rst_n_sync),
+    .gated_clk  (merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
+    merged <= pick_odd ? odd_candidate : even_candidate;
+  end
+
+  assign candidate_valid = merged_valid;
+  assign candidate = merged;
+
+  // Check that the centre takes only a held response
+  always_ff @(posedge clk) begin
+    if (rst_n_sync) begin
+      assert (!(take && !merged_valid));
+    end
+  end
 
 endmodule

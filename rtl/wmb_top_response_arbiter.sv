@@ -5,7 +5,7 @@ module wmb_top_response_arbiter (
   input  logic         rst_n_sync,
   input  logic         scan_en,
 
-  // merged responses of banks 0 and 1 (west) and banks 2 and 3 (east)
+  // merge registers of banks 0 and 1 (west) and banks 2 and 3 (east)
   input  logic         west_valid,
   input  logic [275:0] west_candidate,
   output logic         west_take,

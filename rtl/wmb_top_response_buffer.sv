@@ -39,7 +39,7 @@ module wmb_top_response_buffer (
   // The landing register and three slots hold the four responses that the
   // partition may send under its credits. The landing register keeps its
   // response while the slots are full, also in a cycle that pops one, so
-  // that the slot enables do not wait for the centre arbiter. The partition
+  // that the slot enables do not wait for the pop. The partition
   // then has no credit left, and a credit returned by the pop brings no
   // response before the held one has moved on in the next cycle.
   assign landing_full = landing_valid | landing_held;
@@ -107,7 +107,7 @@ module wmb_top_response_buffer (
 
   // Copy the landed response into the free slot at the write pointer. The
   // copy is also made when the response leaves at once, and the pointer then
-  // stays, so the enable needs no pop from the centre arbiter.
+  // stays, so the enable needs no pop from the merge.
   for (genvar k = 0; k < 3; k++) begin : gen_slot
     wmb_clock_gate u_slot_gate (
       .clk        (clk),
