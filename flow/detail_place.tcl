@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/load.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# Put a buffer on each port, where the level's settings name the cell
+if {[info exists port_buffer_cell]} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+}
+
 # Buffer the scan enable too, whose case analysis would otherwise keep it off the repair
 unset_case_analysis [get_ports $scan_enable]
 repair_design

@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 ROOT ?= $(CURDIR)
 BUILD ?= $(ROOT)/build
@@ -7,17 +7,22 @@ ifndef PNR
 include $(ROOT)/tools/pnr.mk
 endif
 PICTURE_TOOL ?= openroad -no_splash -exit
+PYTHON_EXE ?= python3
 
 BANK_NETLIST ?= $(BUILD)/wmb_bank/synth/wmb_bank.v
 BANK_SDC ?= $(ROOT)/constraints/wmb_bank.func.sdc
+BANK_SHIFT_SDC ?= $(ROOT)/constraints/wmb_bank.shift.sdc
 BANK_RESULTS ?= $(BUILD)/wmb_bank/pnr
 TOP_NETLIST ?= $(BUILD)/wmb_top/synth/wmb_top.v
 TOP_SDC ?= $(ROOT)/constraints/wmb_top.func.sdc
+TOP_SHIFT_SDC ?= $(ROOT)/constraints/wmb_top.shift.sdc
 TOP_RESULTS ?= $(BUILD)/wmb_top/pnr
 
 FLOW_COMMON := $(FLOW)/load.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: floorplan-bank place-bank global-bank views-bank floorplan-top place-top global-top route-top place images ci-place-bank FORCE
+.PHONY: floorplan-bank place-bank cts-bank groute-bank route-bank final-bank gds-bank lef-bank lib-bank spef-bank sdc-bank \
+        netlist-bank handoff-bank global-bank views-bank image-bank image-top floorplan-top place-top global-top congestion-top \
+        cts-top groute-top route-top final-top gds-top place images ci-place-bank FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite a stage's input sums only when their content changes, so that dates never rerun a stage.
@@ -32,15 +37,17 @@ endef
 # $(5) more variables
 define run_stage
 	cd $(1) && env FLOW_DIR=$(FLOW) LEVEL=$(2) RESULTS=$(1) HOOKS=$(PNR_HOOKS) PNR_THREADS=$(PNR_THREADS) \
-	  NETLIST=$(NETLIST_$(2)) SDC=$(SDC_$(2)) BLOCK_VIEWS=$(BANK_RESULTS)/views $(if $(4),DB_IN=$(4)) $(5) \
+	  NETLIST=$(NETLIST_$(2)) SDC=$(SDC_$(2)) MODE_SDCS="$(MODE_SDCS_$(2))" BLOCK_VIEWS=$(BANK_RESULTS)/views $(if $(4),DB_IN=$(4)) $(5) \
 	  $(PNR) $(FLOW)/$(3).tcl > $(1)/$(3)$(if $(5),_$(subst =,_,$(firstword $(5)))).log 2>&1 \
 	  || { tail -20 $(1)/$(3)$(if $(5),_$(subst =,_,$(firstword $(5)))).log; exit 1; }
 endef
 
 NETLIST_wmb_bank = $(BANK_NETLIST)
 SDC_wmb_bank = $(BANK_SDC)
+MODE_SDCS_wmb_bank = func $(BANK_SDC) shift $(BANK_SHIFT_SDC)
 NETLIST_wmb_top = $(TOP_NETLIST)
 SDC_wmb_top = $(TOP_SDC)
+MODE_SDCS_wmb_top = func $(TOP_SDC) shift $(TOP_SHIFT_SDC)
 
 # Stages of one level. $(1) level, $(2) results folder, $(3) settings, $(4) short name, $(5) more inputs
 define level_stages
@@ -74,14 +81,51 @@ $(eval $(call level_stages,wmb_bank,$(BANK_RESULTS),$(FLOW)/settings/wmb_bank.tc
 TOP_BLOCK_VIEWS = $(BANK_RESULTS)/views/wmb_bank.lef $(BANK_RESULTS)/views/wmb_bank_SS.lib
 $(eval $(call level_stages,wmb_top,$(TOP_RESULTS),$(FLOW)/settings/wmb_top.tcl,top,$(TOP_BLOCK_VIEWS)))
 
-# Partition views for the top, each timing model from a run with its corner alone loaded
+# Stages from the clock tree to the final database, timed in every mode. $(1) results folder, $(2) level,
+# $(3) database, $(4) stage script, $(5) previous database, $(6) more inputs
+define routed_stage
+$(1)/$(3).sum: $(1)/$(5).odb FORCE
+	$$(call write_sums,$$@,$(FLOW)/$(4).tcl $(FLOW_COMMON) $(FLOW)/settings/$(2).tcl $$(filter-out func shift,$$(MODE_SDCS_$(2))) $(6) $(1)/$(5).odb,$(PNR))
+$(1)/$(3).odb: $(1)/$(3).sum
+	$$(call run_stage,$(1),$(2),$(4),$(1)/$(5).odb)
+endef
+
+$(eval $(call routed_stage,$(BANK_RESULTS),wmb_bank,7_cts,clock_tree,6_detail))
+$(eval $(call routed_stage,$(BANK_RESULTS),wmb_bank,8_cts_repair,clock_repair,7_cts,$(FLOW)/report.tcl))
+$(eval $(call routed_stage,$(BANK_RESULTS),wmb_bank,9_groute,route_global,8_cts_repair))
+$(eval $(call routed_stage,$(BANK_RESULTS),wmb_bank,10_droute,route_detail,9_groute))
+$(eval $(call routed_stage,$(BANK_RESULTS),wmb_bank,11_route_repair,route_repair,10_droute,$(FLOW)/extract.tcl))
+$(eval $(call routed_stage,$(BANK_RESULTS),wmb_bank,12_final,final,11_route_repair,$(FLOW)/report.tcl $(FLOW)/extract.tcl))
+
+# Partition views for the top and the hand-off, each timing model and SPEF from a session with its corner
+# alone loaded. Set BANK_VIEW_DB to the placed database for an early abstract.
 VIEW_CORNERS := SS FF TT
-$(BANK_RESULTS)/views/wmb_bank.sum: $(BANK_RESULTS)/6_detail.odb FORCE
-	$(call write_sums,$@,$(FLOW)/views.tcl $(FLOW_COMMON) $(FLOW)/settings/wmb_bank.tcl $(BANK_SDC) $(BANK_RESULTS)/6_detail.odb,$(PNR))
-$(BANK_RESULTS)/views/wmb_bank.lef: $(BANK_RESULTS)/views/wmb_bank.sum
-	$(call run_stage,$(BANK_RESULTS),wmb_bank,views,$(BANK_RESULTS)/6_detail.odb,VIEW=lef)
-$(BANK_RESULTS)/views/wmb_bank_%.lib: $(BANK_RESULTS)/views/wmb_bank.sum
-	$(call run_stage,$(BANK_RESULTS),wmb_bank,views,$(BANK_RESULTS)/6_detail.odb,VIEW=$* CORNER=$*)
+VIEW_MODES := func shift
+BANK_VIEW_DB ?= $(BANK_RESULTS)/12_final.odb
+BANK_VIEWS := $(BANK_RESULTS)/views
+$(BANK_VIEWS)/wmb_bank.sum: $(BANK_VIEW_DB) FORCE
+	$(call write_sums,$@,$(FLOW)/views.tcl $(FLOW)/extract.tcl $(FLOW_COMMON) $(FLOW)/settings/wmb_bank.tcl $(BANK_SDC) $(BANK_SHIFT_SDC) $(BANK_VIEW_DB),$(PNR))
+$(BANK_VIEWS)/wmb_bank.lef: $(BANK_VIEWS)/wmb_bank.sum
+	$(call run_stage,$(BANK_RESULTS),wmb_bank,views,$(BANK_VIEW_DB),VIEW=lef)
+$(BANK_VIEWS)/wmb_bank_%.lib: $(BANK_VIEWS)/wmb_bank.sum
+	$(call run_stage,$(BANK_RESULTS),wmb_bank,views,$(BANK_VIEW_DB),VIEW=$* CORNER=$*)
+$(BANK_VIEWS)/wmb_bank_%.spef: $(BANK_VIEWS)/wmb_bank_%.lib
+	@test -s $@ || { echo "no SPEF beside $<"; exit 1; }
+$(BANK_VIEWS)/wmb_bank.%.sdc: $(BANK_VIEWS)/wmb_bank.sum
+	$(call run_stage,$(BANK_RESULTS),wmb_bank,views,$(BANK_VIEW_DB),VIEW=$*)
+$(BANK_VIEWS)/wmb_bank.v: $(BANK_RESULTS)/12_final.odb
+	@mkdir -p $(BANK_VIEWS)
+	cp $(BANK_RESULTS)/12_final.v $@
+
+# GDS by the layout viewer's stream merge. The memory model has no layout, so its cell may stay empty.
+BANK_GDS := $(BANK_RESULTS)/wmb_bank.gds
+GDS_ALLOW_EMPTY := fakeregfile_.*
+$(BANK_RESULTS)/gds.sum: $(BANK_RESULTS)/12_final.odb FORCE
+	$(call write_sums,$@,$(FLOW)/gds.py $(BANK_RESULTS)/12_final.def,$(PYTHON_EXE) $(GDS_ALLOW_EMPTY))
+$(BANK_GDS): $(BANK_RESULTS)/gds.sum
+	cd $(BANK_RESULTS) && GDS_DEF=$(BANK_RESULTS)/12_final.def GDS_OUT=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) $(FLOW)/gds.py > $(BANK_RESULTS)/gds.log 2>&1 \
+	  || { tail -20 $(BANK_RESULTS)/gds.log; exit 1; }
 
 # First global route of the top, for the strip's congestion at the memory row
 $(TOP_RESULTS)/7_route.sum: $(TOP_RESULTS)/6_detail.odb FORCE
@@ -89,14 +133,49 @@ $(TOP_RESULTS)/7_route.sum: $(TOP_RESULTS)/6_detail.odb FORCE
 $(TOP_RESULTS)/7_route.odb: $(TOP_RESULTS)/7_route.sum
 	$(call run_stage,$(TOP_RESULTS),wmb_top,global_route,$(TOP_RESULTS)/6_detail.odb)
 
+# Top stages from the clock tree to the final database, timed with the partition's views of every corner
+TOP_CORNER_VIEWS = $(BANK_RESULTS)/views/wmb_bank.lef $(VIEW_CORNERS:%=$(BANK_RESULTS)/views/wmb_bank_%.lib)
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,7_cts,clock_tree,6_detail,$(FLOW)/memory_row.tcl $(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,8_cts_repair,clock_repair,7_cts,$(FLOW)/top_clocks.tcl $(FLOW)/report.tcl $(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,9_groute,route_global,8_cts_repair,$(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,10_droute,route_detail,9_groute,$(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_route_repair,route_repair,10_droute,$(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,12_final,final,11_route_repair,$(FLOW)/report.tcl $(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
+
+# Top GDS, with the partition's own GDS in place of its abstract
+TOP_GDS := $(TOP_RESULTS)/wmb_top.gds
+$(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/12_final.odb $(BANK_GDS) FORCE
+	$(call write_sums,$@,$(FLOW)/gds.py $(TOP_RESULTS)/12_final.def $(BANK_GDS) $(BANK_VIEWS)/wmb_bank.lef,$(PYTHON_EXE) $(GDS_ALLOW_EMPTY))
+$(TOP_GDS): $(TOP_RESULTS)/gds.sum
+	cd $(TOP_RESULTS) && GDS_DEF=$(TOP_RESULTS)/12_final.def GDS_OUT=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	  GDS_BLOCK_LEFS=$(BANK_VIEWS)/wmb_bank.lef GDS_BLOCKS=$(BANK_GDS) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) $(FLOW)/gds.py > $(TOP_RESULTS)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_RESULTS)/gds.log; exit 1; }
+
 floorplan-bank: $(BANK_RESULTS)/1_floorplan.odb
 global-bank: $(BANK_RESULTS)/4_global.odb
 place-bank: $(BANK_RESULTS)/6_detail.odb
-views-bank: $(BANK_RESULTS)/views/wmb_bank.lef $(VIEW_CORNERS:%=$(BANK_RESULTS)/views/wmb_bank_%.lib)
+cts-bank: $(BANK_RESULTS)/8_cts_repair.odb
+groute-bank: $(BANK_RESULTS)/9_groute.odb
+route-bank: $(BANK_RESULTS)/11_route_repair.odb
+final-bank: $(BANK_RESULTS)/12_final.odb
+gds-bank: $(BANK_GDS)
+lef-bank: $(BANK_VIEWS)/wmb_bank.lef
+lib-bank: $(VIEW_CORNERS:%=$(BANK_VIEWS)/wmb_bank_%.lib)
+spef-bank: $(VIEW_CORNERS:%=$(BANK_VIEWS)/wmb_bank_%.spef)
+sdc-bank: $(VIEW_MODES:%=$(BANK_VIEWS)/wmb_bank.%.sdc)
+netlist-bank: $(BANK_VIEWS)/wmb_bank.v
+views-bank: lef-bank lib-bank
+handoff-bank: gds-bank lef-bank lib-bank spef-bank sdc-bank netlist-bank
 floorplan-top: $(TOP_RESULTS)/1_floorplan.odb
 global-top: $(TOP_RESULTS)/4_global.odb
 place-top: views-bank $(TOP_RESULTS)/6_detail.odb
-route-top: $(TOP_RESULTS)/7_route.odb
+congestion-top: $(TOP_RESULTS)/7_route.odb
+cts-top: $(TOP_RESULTS)/8_cts_repair.odb
+groute-top: $(TOP_RESULTS)/9_groute.odb
+route-top: $(TOP_RESULTS)/11_route_repair.odb
+final-top: $(TOP_RESULTS)/12_final.odb
+gds-top: $(TOP_GDS)
 place: place-bank place-top
 
 # CI takes the partition through global placement and chain stitching
@@ -109,6 +188,10 @@ define picture
 	  || { tail -5 $(dir $(1))picture.log; exit 1; }
 endef
 
-images: $(BANK_RESULTS)/6_detail.odb $(TOP_RESULTS)/6_detail.odb
-	$(call picture,$(BANK_RESULTS)/6_detail.def,$(ROOT)/doc/img/wmb_bank.png,,Layers/M1 Layers/M2 Layers/M3 Layers/M4 Nets/Power Nets/Ground,700)
-	$(call picture,$(TOP_RESULTS)/6_detail.def,$(ROOT)/doc/img/wmb_top.png,$(BANK_RESULTS)/views/wmb_bank.lef,Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Nets/Power Nets/Ground,900)
+images: image-bank image-top
+
+image-bank: $(BANK_RESULTS)/12_final.odb
+	$(call picture,$(BANK_RESULTS)/12_final.def,$(ROOT)/doc/img/wmb_bank.png,,Nets/Signal Nets/Power Nets/Ground,600)
+
+image-top: $(TOP_RESULTS)/12_final.odb
+	$(call picture,$(TOP_RESULTS)/12_final.def,$(ROOT)/doc/img/wmb_top.png,$(BANK_RESULTS)/views/wmb_bank.lef,Nets/Signal Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Nets/Power Nets/Ground,900)

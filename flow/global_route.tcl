@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 set reports $results/reports
 file mkdir $reports
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+file delete $reports/congestion.rpt
 global_route -verbose -allow_congestion -congestion_report_file $reports/congestion.rpt
 report_wire_length -summary -global_route
 
@@ -27,8 +28,16 @@ set outside 0
 set overflow_inside 0
 set overflow_outside 0
 set overflow 0
-set file [open $reports/congestion.rpt r]
-foreach line [split [read $file] "\n"] {
+# The router writes the report only when some gcell is over capacity
+if {[file exists $reports/congestion.rpt]} {
+  set file [open $reports/congestion.rpt r]
+  set text [read $file]
+  close $file
+} else {
+  puts "no congestion report: no gcell over capacity"
+  set text ""
+}
+foreach line [split $text "\n"] {
   regexp {congestion:([0-9]+)} $line -> overflow
   if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
     if {$x2 * $dbu >= $low_x && $x1 * $dbu <= $high_x && $y1 * $dbu <= $high_y} {
@@ -40,7 +49,6 @@ foreach line [split [read $file] "\n"] {
     }
   }
 }
-close $file
 puts [format "FIGURE congestion_memory_row %d gcells over by %d tracks at x %.1f to %.1f um under y %.1f um" \
   $inside $overflow_inside [expr {$low_x / double($dbu)}] [expr {$high_x / double($dbu)}] [expr {$high_y / double($dbu)}]]
 puts [format "FIGURE congestion_elsewhere %d gcells over by %d tracks" $outside $overflow_outside]

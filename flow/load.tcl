@@ -13,26 +13,44 @@ if {[info exists ::env(CORNER)]} {
 set_thread_count $::env(PNR_THREADS)
 
 # Pick library files of one corner
-set lib_dir $platform/lib/NLDM
-set corner_libs {}
-foreach flavor $vt_flavors {
-  set vt [dict get {R RVT L LVT SL SLVT} $flavor]
-  foreach pattern [list AO_${vt}_${corner}_nldm_* INVBUF_${vt}_${corner}_nldm_* OA_${vt}_${corner}_nldm_* \
-                        SEQ_${vt}_${corner}_nldm_* SIMPLE_${vt}_${corner}_nldm_211120*] {
-    lappend corner_libs {*}[glob $lib_dir/asap7sc7p5t_$pattern]
+proc corner_library_files {corner} {
+  set files {}
+  foreach flavor $::vt_flavors {
+    set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+    foreach pattern [list AO_${vt}_${corner}_nldm_* INVBUF_${vt}_${corner}_nldm_* OA_${vt}_${corner}_nldm_* \
+                          SEQ_${vt}_${corner}_nldm_* SIMPLE_${vt}_${corner}_nldm_211120*] {
+      lappend files {*}[glob $::lib_dir/asap7sc7p5t_$pattern]
+    }
   }
+  lappend files $::lib_dir/fakeregfile_64x64.lib
+  if {[info exists ::blocks]} {
+    foreach block_name $::blocks {
+      lappend files $::env(BLOCK_VIEWS)/${block_name}_$corner.lib
+    }
+  }
+  return $files
 }
-lappend corner_libs $lib_dir/fakeregfile_64x64.lib
-set block_libs {}
-if {[info exists blocks]} {
-  foreach block_name $blocks {
-    lappend block_libs $::env(BLOCK_VIEWS)/${block_name}_$corner.lib
+set lib_dir $platform/lib/NLDM
+set corner_libs [corner_library_files $corner]
+
+# Read every corner of the stage's scenes. The first corner is read last, because a command that names
+# no scene takes the delays of the last library read.
+if {[info exists use_scenes]} {
+  set scene_corners $timing_corners
+  set scene_libs [dict create]
+  foreach scene_corner $scene_corners {
+    dict set scene_libs $scene_corner [corner_library_files $scene_corner]
   }
+  set corner_libs {}
+  foreach scene_corner [lreverse $scene_corners] {
+    lappend corner_libs {*}[dict get $scene_libs $scene_corner]
+  }
+  set skip_sdc 1
 }
 
 # Read the libraries, then the netlist or the previous stage
 if {[info exists ::env(DB_IN)]} {
-  foreach lib [concat $corner_libs $block_libs] {
+  foreach lib $corner_libs {
     read_liberty $lib
   }
   read_db $::env(DB_IN)
@@ -47,7 +65,7 @@ if {[info exists ::env(DB_IN)]} {
       read_lef $::env(BLOCK_VIEWS)/$block_name.lef
     }
   }
-  foreach lib [concat $corner_libs $block_libs] {
+  foreach lib $corner_libs {
     read_liberty $lib
   }
   read_verilog $::env(NETLIST)
@@ -60,6 +78,9 @@ if {![info exists skip_sdc]} {
 }
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 if {[info exists ::env(DB_IN)]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
@@ -72,6 +93,69 @@ foreach inst [$block getInsts] {
   foreach pattern $keep_cells {
     if {[string match $pattern [$inst getName]]} {
       $inst setDoNotTouch 1
+    }
+  }
+}
+
+# Keep repairs off the nets that the settings name, such as ports that join a partition pin by abutment
+if {[info exists keep_nets]} {
+  foreach net [$block getNets] {
+    foreach pattern $keep_nets {
+      if {[string match $pattern [$net getName]]} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# Margin and options of setup repair once hold cells stand, which the level's settings may change
+if {![info exists route_setup_margin]} {
+  set route_setup_margin $setup_margin
+}
+if {![info exists route_hold_margin]} {
+  set route_hold_margin $hold_margin
+}
+set late_setup_options {}
+if {[info exists setup_keeps_buffers] && $setup_keeps_buffers} {
+  lappend late_setup_options -skip_buffer_removal -skip_size_down
+}
+
+# Time each mode of MODE_SDCS at each corner of the stage, with the tree built. Call after the wires are
+# estimated or extracted, and estimate again after it, because the loads of the constraints come later.
+proc read_scenes {} {
+  set ::clock_tree_built 1
+  set modes $::env(MODE_SDCS)
+  dict for {mode path} $modes {
+    set_mode $mode
+  }
+  dict for {mode path} $modes {
+    foreach scene_corner $::scene_corners {
+      define_scene ${mode}_$scene_corner -mode $mode -liberty [dict get $::scene_libs $scene_corner]
+    }
+  }
+  dict for {mode path} $modes {
+    read_sdc -mode $mode $path
+  }
+  set_mode [lindex [dict keys $modes] 0]
+  puts "scenes: [join [lmap scene [sta::scenes] {$scene name}] {, }]"
+}
+
+# Report the worst setup and hold slack of each scene, and the sum and count of failing ends
+proc report_scene_slacks {} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach {side check} {max setup min hold} {
+      set worst 1e9
+      foreach path [find_timing_paths -scenes $name -path_delay $side -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -scenes $name -path_delay $side -group_path_count 100000 -endpoint_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      puts [format "FIGURE %s_%s wns_ps %.1f tns_ps %.1f failing %d" $check $name $worst $total $failing]
     }
   }
 }

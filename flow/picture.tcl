@@ -11,9 +11,9 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Leave out taps, signal wires and what the level names
+# Leave out taps and fill, and what the level names
 set options {}
-foreach item [concat {Nets/Signal Instances/Physical/*} $::env(PICTURE_HIDE)] {
+foreach item [concat {Instances/Physical/*} $::env(PICTURE_HIDE)] {
   lappend options -display_option [list $item false]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -1,6 +1,9 @@
 # Placement report
 
 set reports $results/reports
+if {[info exists report_stage]} {
+  set reports $reports/$report_stage
+}
 file mkdir $reports
 
 # Count area and utilization over the core
@@ -11,11 +14,14 @@ set tap_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
+set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } elseif {[string match CORE_WELLTAP [$master getType]] || [string match ENDCAP* [$master getType]]} {
     set tap_area [expr {$tap_area + $area}]
   } else {
@@ -23,6 +29,9 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} {
       incr slvt
+    }
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
     }
   }
 }
@@ -35,6 +44,7 @@ puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
 puts [format "FIGURE core_area_um2 %.1f" $core_area]
 puts [format "FIGURE utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts [format "FIGURE slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts [format "FIGURE hold_buffer_pct %.1f" [expr {100.0 * $hold_area / $cell_area}]]
 
 # Report setup at the slow corner
 set wns [sta::worst_slack -max]

@@ -39,7 +39,8 @@ foreach name $partitions x $places {
   set previous $x
 }
 
-# Queue memories in a row at the centre of the strip, under the partitions, pin channels to the west
+# Queue memories in a row at the centre of the strip's south edge, pin channels to the west. The row
+# takes M1 to M4 from the strip, so it stands where the east-west buses have the whole band above it.
 set memories [memories_by_slot $macro_slots]
 set master [[lindex $memories 0] getMaster]
 set width [um [$master getWidth]]
@@ -49,15 +50,24 @@ if {$memory_channel < $macro_pin_channel} {
 }
 set row_width [expr {[llength $memories] * ($width + $memory_channel)}]
 set x [expr {($die_width - $row_width) / 2 + $memory_channel}]
-set y [expr {$strip - $memory_top_gap - $height}]
+set y [expr {$core_margin + $memory_edge_gap}]
 set index 0
 foreach inst $memories {
-  lassign [place_memory $inst [expr {$x + $index * ($width + $memory_channel)}] $y [lindex [dict keys $macro_slots] $index]] \
-    placed_x placed_y
+  set slot_x [expr {$x + $index * ($width + $memory_channel)}]
+  lassign [place_memory $inst $slot_x $y [lindex [dict keys $macro_slots] $index]] placed_x placed_y
   incr index
 }
-puts [format "memories: row from %.3f to %.3f um, wiring band of %.3f um below" \
-  [expr {$x - $memory_channel}] [expr {$x - $memory_channel + $row_width}] $placed_y]
+puts [format "memories: row from %.3f to %.3f um, wiring band of %.3f um above it" \
+  [expr {$x - $memory_channel}] [expr {$x - $memory_channel + $row_width}] [expr {$strip - $placed_y - $height}]]
+
+# Keep the placer out of the rows under the partitions' pin edge, where the buses turn into the pins.
+# The blockage is soft, so that taps stand there and legalization may still use it.
+set clearance [expr {round($partition_edge_clearance * $dbu)}]
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $clearance}] [$box xMax] [$box yMin]]
+  $blockage setSoft
+}
 
 # Taps, with rows kept clear around partitions and memories
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -51,5 +51,13 @@ add_pdn_connect -grid memory -layers {M5 M6}
 
 pdngen
 
+# Keep the top's wires off the M6 bands over the partitions, which the chip keeps for its own buses
+set keepout_layer [[ord::get_db_tech] findLayer $partition_keepout_layer]
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $keepout_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+puts "grid: $partition_keepout_layer kept free of the top's wires over [llength $partitions] partitions"
+
 run_hook grid
 write_db $results/3_grid.odb

@@ -1,6 +1,6 @@
-# Partition abstract and timing views
+# Partition abstract, timing views, parasitics and constraints
 
-# Leave the constraints to the timing models, which read a copy of their own
+# Leave the constraints to the views, which read a copy of their own
 if {$::env(VIEW) ne "lef"} {
   set skip_sdc 1
 }
@@ -9,6 +9,32 @@ source $::env(FLOW_DIR)/load.tcl
 set views $results/views
 file mkdir $views
 set view $::env(VIEW)
+
+# Find whether the database is routed and its tree built
+set routed 0
+set tree_built 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+  }
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    set tree_built 1
+  }
+  if {$routed && $tree_built} {
+    break
+  }
+}
+puts "views: [expr {$routed ? "routed" : "placed"}] database, clock tree [expr {$tree_built ? "built" : "not built"}]"
+
+# Take wire values from extraction on a routed database, else from the placement
+source $flow_dir/extract.tcl
+proc time_wires {} {
+  if {$::routed} {
+    extract_for_timing $::views/$::level.$::view.spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 if {$view eq "lef"} {
   # Find the keep-out bands, then take them out so that the abstract shows those tracks free
@@ -51,8 +77,16 @@ if {$view eq "lef"} {
   puts -nonewline $file $lef
   close $file
   puts "abstract: $path, $keepout_layer free in [llength $bands] bands"
+} elseif {[dict exists $::env(MODE_SDCS) $view]} {
+  # Write a mode's constraints as the layout resolves them, port budgets against its clock arrival
+  set ::clock_tree_built $tree_built
+  time_wires
+  read_sdc [dict get $::env(MODE_SDCS) $view]
+  write_sdc -digits 4 $views/$level.$view.sdc
+  file delete $views/$level.$view.spef
+  puts "constraints: $views/$level.$view.sdc"
 } else {
-  # Time the placed partition without the driving cells of the slow library
+  # Time the partition at one corner without the driving cells of the slow library
   set file [open $::env(SDC) r]
   set text [string map {"\\\n" " "} [read $file]]
   close $file
@@ -64,8 +98,16 @@ if {$view eq "lef"} {
     }
   }
   close $file
+  set ::clock_tree_built $tree_built
+  time_wires
   read_sdc $model_sdc
-  estimate_parasitics -placement
+  time_wires
+
+  # Keep the corner's parasitics beside its model; extraction has one rule set for every corner
+  if {$routed} {
+    file rename -force $views/$level.$view.spef $views/${level}_$view.spef
+    puts "parasitics: $views/${level}_$view.spef"
+  }
   write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
   puts "timing model: $views/${level}_$view.lib"
 }

@@ -73,7 +73,7 @@ unit plans.
 Equivalence
 -----------
 
-The synthesized partition is equal to its RTL: eqcheck ends with
+The synthesized partition is equal to its RTL: the equivalence checker ends with
 ``Verdict: EQUIVALENT (exit 0)`` in mode ``replace``, with ``scan_en`` held at
 0 and the five SRAMs compared at their pins, in under a minute. The same job
 on a copy of the netlist with one ``AND2x2`` turned into an ``OR2x2`` ends with

@@ -10,7 +10,7 @@ set keep_cells {*.u_icg}
 set utilization 0.50
 set aspect_ratio 2.0
 # Placed cell area over the netlist's, from the first placement
-set area_growth 1.03
+set area_growth 1.044
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -63,8 +63,8 @@ set scan_port_in scan_in
 set scan_port_out scan_out
 set clock_through {ICGx*_ASAP7_75t_* CLK}
 set scan_chains {
-  clk      {0 1 2 3 4 5 6 7 8 9 10 11 12}
-  ring_clk {13}
+  clk      {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+  ring_clk {15}
 }
 set scan_max_length 650
 set scan_phase "shift_clk<i> of u_bank<i>"
@@ -92,4 +92,29 @@ set max_routing_layer M6
 set min_clock_layer M4
 set place_density 0.60
 set place_routability 0
+# One buffer at each port, where the hold delay of the port's loads can be added once
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set setup_margin 20.0
+
+# Clock tree
+set clock_wire_layer M5
+# SLVT buffers take the insertion delay from about 300 to 255 ps, and the derates' share of skew with it
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_skew 40.0
+set macro_clock_pins {rclk wclk}
+
+# Repair after the tree, both modes at the slow and fast corners
+set timing_corners {SS FF}
+set hold_margin 6.0
+# Inputs feed several registers each, so their hold delay goes behind the port buffer
+set input_hold_cell BUFx2_ASAP7_75t_R
+set input_hold_rounds 8
+set input_hold_setup_room 60.0
+
+# Routing
+# Horizontal wires cross the memory row on M6 alone, which the keep-out bands already thin, so M6 keeps less in reserve
+set route_adjustments {M2 0.20 M3 0.20 M4 0.20 M5 0.20 M6 0.10}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -4,7 +4,9 @@
 set corner SS
 set vt_flavors {R L SL}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set keep_cells {*.u_icg *.u_phase?_buffer.u_buf *_clk_mux.u_mux *_clk_mux.u_select_inv}
+set keep_cells {*.u_icg *.u_phase?_buffer.u_buf *_clk_mux.u_mux *_clk_mux.u_select_inv *.u_scan_clk?_and.u_and}
+# Data-array ports join the partitions' north pins by abutment, with no room for a cell between
+set keep_nets {da0_* da1_* da2_* da3_*}
 set blocks {wmb_bank}
 
 # Floorplan
@@ -12,7 +14,8 @@ set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
 set partition_channel 10.0
 # Put partition pins on the M3 to M7 tracks and the site grid
 set partition_grid 1.728
-set strip_height 46.0
+# Strip for the queue SRAM row and a band of 38 um above it, for the 1,000 to 1,150 nets that cross the centre
+set strip_height 68.0
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -22,8 +25,8 @@ set macro_halo 2.0
 set macro_grid {0.432 2.16}
 set macro_master_name fakeregfile_64x64
 set macro_pin_channel 10.0
-set memory_channel 12.0
-set memory_top_gap 0.54
+set memory_channel 14.0
+set memory_edge_gap 0.54
 
 # Queue memories from west to east
 set macro_slots {
@@ -35,13 +38,16 @@ set macro_slots {
   data3   {*u_queue.u_data3.*}
 }
 
+# Rows under the partitions' pin edge kept free for the wires into the pins
+set partition_edge_clearance 9.0
+
 # Pins
 set pin_layer M5
 set pin_layer_horizontal M4
 set middle_pins {noc_*}
 set middle_width 220.0
 set partition_pin_prefix da_
-set scan_chain_width 14
+set scan_chain_width 16
 
 # Power grid
 set rail_width 0.018
@@ -55,6 +61,8 @@ set mesh_width 1.6
 set mesh_spacing 2.4
 set sram_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set supply_pin_layer M9
+# Routing layer whose free bands over the partitions belong to the chip
+set partition_keepout_layer M6
 
 # Scan
 set scan_cell SDFHx1_ASAP7_75t_R
@@ -64,8 +72,8 @@ set scan_port_in scan_in
 set scan_port_out scan_out
 set clock_through {ICGx*_ASAP7_75t_* CLK AO22x*_ASAP7_75t_* A1}
 set scan_chains {
-  clk      {56 57 58 59 60}
-  ring_clk {61}
+  clk      {64 65 66 67 68 69 70 71 72 73}
+  ring_clk {74}
 }
 set scan_max_length 650
 set scan_phase shift_clk0
@@ -88,9 +96,63 @@ set report_paths_to {
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set place_density 0.35
+# Spread the strip's cells thin, because its wires, not its cells, fill it
+set place_density 0.18
 set place_routability 1
 set setup_margin 20.0
 
 # Global route
 set route_adjustment 0.25
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_skew 40.0
+set macro_clock_pins {rclk wclk}
+
+# Clock balancing after the tree, at the first timing corner: partition pins early by the partition's own
+# tree, phases on their slots, forwarded shift clocks with their chain heads
+set clock_balance top_clocks.tcl
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_delay_step 10.0
+set clock_delay_max_cells 60
+set clock_sample_size 200
+set clock_port clk
+set divider_registers {u_test.divider_q*}
+set memory_clock_lead 30.0
+set partition_clock_lead 8.0
+set clock_mux_shift_pin B1
+set clock_muxes {
+  core    {clk u_test.u_core_clk_mux.u_mux  ring_clk u_test.u_ring_clk_mux.u_mux}
+  u_bank0 {clk u_test.u_bank0_clk_mux.u_mux ring_clk u_test.u_bank0_ring_clk_mux.u_mux}
+  u_bank1 {clk u_test.u_bank1_clk_mux.u_mux ring_clk u_test.u_bank1_ring_clk_mux.u_mux}
+  u_bank2 {clk u_test.u_bank2_clk_mux.u_mux ring_clk u_test.u_bank2_ring_clk_mux.u_mux}
+  u_bank3 {clk u_test.u_bank3_clk_mux.u_mux ring_clk u_test.u_bank3_ring_clk_mux.u_mux}
+}
+set ring_registers {u_ring*}
+set scan_clock_gate u_test.u_scan_clk%d_and.u_and
+set scan_clock_gate_pin A
+set scan_clock_port {scan_clk_out[%d]}
+set scan_link_pattern {u_test.u_bank%d_scan_link.*}
+
+# Repair after the tree, both modes at the slow and fast corners
+set timing_corners {SS FF}
+set hold_margin 6.0
+# Delay cells for hold repair, which give about twice the delay of a buffer for the area
+set hold_cells {HB*xp67_ASAP7_75t_*}
+# Setup repair after the hold repair keeps the buffers and sizes no cell down, because it otherwise strips
+# the hold cells or slows their paths' neighbours and hold repair then adds thousands more
+set setup_keeps_buffers 1
+set input_hold_cell BUFx2_ASAP7_75t_R
+set input_hold_rounds 8
+set input_hold_setup_room 60.0
+
+# Routing. Repair on the global routes mends only what misses, because a margin swaps thousands of cells
+# to faster ones and hold repair then pads their neighbours.
+set route_setup_margin 0.0
+set route_hold_margin 0.0
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
