@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of a stage. Slack is at SS in the functional mode, in
 picoseconds. Synthesis gives two slacks: the estimate of the layout that
-synthesis builds for (FLOW-040), and the worst path of its own report, timed
+synthesis builds for, and the worst path of its own report, timed
 with ideal clocks and without the buffers it leaves to the layout. Hold is not
 timed before the clock tree. The records beside this file tell what each run
 decided.

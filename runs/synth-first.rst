@@ -17,7 +17,7 @@ Reset synchronizer flops  4             8
 SRAMs                     5             6
 Cell area (um2)           5,422         2,273
 SLVT share                0%            0%
-FLOW-040 slack (ps)       -107          +2
+Estimate slack (ps)       -107          +2
 Report WNS (ps)           -61.6         -203.1
 ========================  ============  ===========
 
@@ -46,7 +46,7 @@ chain. The chain counts, and with them the widths of ``scan_in`` and
 Timing
 ------
 
-The partition's FLOW-040 miss is on the outputs that the synchronized core
+The partition's estimated miss is on the outputs that the synchronized core
 reset gates (``req_credit``, ``rsp_valid``)::
 
     Path from u_core_reset_sync.rst_n_sync$_DFF_PN0_/QN to req_credit:
@@ -73,12 +73,11 @@ unit plans.
 Equivalence
 -----------
 
-The synthesized partition is equal to its RTL: the equivalence checker ends with
-``Verdict: EQUIVALENT (exit 0)`` in mode ``replace``, with ``scan_en`` held at
-0 and the five SRAMs compared at their pins, in under a minute. The same job
-on a copy of the netlist with one ``AND2x2`` turned into an ``OR2x2`` ends with
-``NOT-EQUIVALENT (exit 1)``, and so did the layout's stitched netlist of an
-older RTL.
+The equivalence checker proves the synthesized partition equal to its RTL,
+with ``scan_en`` held at 0 and the five SRAMs compared at their pins, in under
+a minute. The same job fails on a copy of the netlist with one ``AND2x2``
+turned into an ``OR2x2``, and on the layout's stitched netlist of an older
+RTL. The checker's own log lines are kept in ``tools/README.rst``.
 
 Not checked here: hold, the shift mode (synthesis reads the functional
 constraints only), and the top's paths into and out of the partition, which is

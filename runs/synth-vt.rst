@@ -6,7 +6,7 @@ voltages, at medium effort, on the RTL of its first working state. The choice
 stands for both levels.
 
 ===============  ============  ===========  ==========  =====  =====  =====
-Flavours         FLOW-040      Report WNS   Cells       RVT    LVT    SLVT
+Flavours         Estimate      Report WNS   Cells       RVT    LVT    SLVT
 ===============  ============  ===========  ==========  =====  =====  =====
 RVT              missed by 30  -102.2       27,928      100%   0%     0%
 RVT, LVT         met, +3       -37.5        28,430      89%    12%    0%
