@@ -9,6 +9,9 @@ SYNTH_THREADS := 4
 SYNTH_EFFORT := high
 SYNTH_VTS := R L
 SIM_POPPY := poppy sim --threads 4 --timescale 1ns/1ps
+# Four-state simulation of a file list and a top, and the lines that the simulator prints of its own
+sim_four_state = $(SIM_POPPY) -f $(1) --top $(2)
+SIM_OWN_LINES := ^poppy:
 EQCHECK := eqcheck
 EQCHECK_THREADS := 4
 EQCHECK_WALL_S := 1800
@@ -30,8 +33,8 @@ RTL_FILES := $(wildcard $(ROOT)/rtl/*.sv)
 # Source lists as the design descriptions give them
 design_files = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)
 
-.PHONY: synth synth-bank synth-top eqcheck-bank early early-bank early-top signoff-function \
-        signoff-function-bank signoff-function-top ci-function-bank ci-function-top ci-eqcheck-bank \
+.PHONY: synth synth-bank synth-top equivalence-bank early early-bank early-top signoff-function \
+        signoff-function-bank signoff-function-top ci-function-bank ci-function-top ci-equivalence-bank \
         ci-early-bank ci-early-top ci-install
 
 synth: synth-bank synth-top
@@ -70,7 +73,7 @@ $(TOP_SYNTH)/wmb_top.v: $(ROOT)/design.json $(RTL_FILES) $(TOP_SDC) $(ROOT)/tool
 EQCHECK_NETLIST ?=
 EQCHECK_STITCHED := $(BUILD)/wmb_bank/pnr/5_stitch.v
 
-eqcheck-bank: $(BANK_SYNTH)/wmb_bank.v
+equivalence-bank: $(BANK_SYNTH)/wmb_bank.v
 	@netlist="$(EQCHECK_NETLIST)"; \
 	if [ -z "$$netlist" ]; then netlist=$$(ls $(EQCHECK_STITCHED) 2>/dev/null || echo $(BANK_SYNTH)/wmb_bank.v); fi; \
 	cd $(ROOT) && SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) \
@@ -128,9 +131,9 @@ ci-install:
 
 ci-function-bank: signoff-function-bank
 ci-function-top: signoff-function-top
-ci-eqcheck-bank:
+ci-equivalence-bank:
 	@test -f $(EQCHECK_STITCHED) || { echo "no stitched netlist $(EQCHECK_STITCHED): run make ci-place-bank first"; exit 1; }
-	$(MAKE) eqcheck-bank EQCHECK_NETLIST=$(EQCHECK_STITCHED) EQCHECK_WALL_S=$(CI_EQCHECK_WALL_S)
+	$(MAKE) equivalence-bank EQCHECK_NETLIST=$(EQCHECK_STITCHED) EQCHECK_WALL_S=$(CI_EQCHECK_WALL_S)
 ci-early-bank: early-bank
 # CI places the partition only through stitching, so its views come from there
 ci-early-top:
