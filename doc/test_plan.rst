@@ -27,7 +27,8 @@ reference model          A memory image of 288-bit coded sectors. Every store
 data-array models        One per bank (``tb/wmb_array_model.sv``). Eight request
                          slots and four response slots as in the credit table,
                          requests taken and finished in order, a latency and a
-                         credit-return delay that each test sets, and an image
+                         credit-return delay that each test sets, a window in
+                         which it returns no request credit at all, and an image
                          into which tests inject errors. A write-back updates the
                          image when it is taken, and a read takes its data then.
 NoC driver               Directed sequences and a random generator with a sector
@@ -53,8 +54,10 @@ final checks             After the traffic the age limits are set back to 8, the
 
 The clock period is taken from ``+period_ns`` (0.8333 ns when it is absent)
 and ``ring_clk`` runs at 10 ns, off the core clock's edges. Inputs change just
-after a rising edge and outputs are sampled at the edge. ``scan_mode``,
-``scan_en`` and ``scan_in`` are held at 0.
+after a rising edge and outputs are sampled at the edge. ``scan_in`` is held
+at 0, and ``scan_mode`` and ``scan_en`` too, except in the last section of
+``test=core_reset``, which checks the forwarded shift clocks with both resets
+asserted.
 
 Checks in every run
 -------------------
@@ -66,8 +69,14 @@ These hold in every run, whatever it drives:
   or an answer to a dropped read fails.
 - ``noc_rsp_valid``, tag, data and status stay unchanged until accepted.
 - Each write-back must equal one state that the accepted stores gave its
-  sector, never older than the state of that sector's previous write-back. A
-  write-back that loses, tears or reorders stores fails when it is sent.
+  sector. A write-back that loses or tears stores fails when it is sent, with
+  the message "matches no state".
+- Write-backs of one sector must reach its data array in the order of the
+  states they carry. A write-back that carries an older state than the
+  sector's previous write-back fails with the message "write-back order of
+  sector", and the final checks fail again on the count of such write-backs.
+  This is the check for two entries of one sector written back in the wrong
+  order (R17).
 - A data-array request is sent only with a request credit, goes to the port
   of its sector's bank, and ``da_rsp_credit`` never returns more slots than
   the array has used.
@@ -81,7 +90,12 @@ These hold in every run, whatever it drives:
   ``ring_out_`` exactly six ring cycles after it entered, whole, and only if
   it was sent and not dropped by a ring reset.
 - Outside reset no valid, ready or credit output is unknown, and
-  ``scan_clk_out`` is 0.
+  ``scan_clk_out`` is 0 in functional mode.
+
+Every error line names the section of the run in which it was found, in
+brackets after the cycle (for example ``ERROR cycle 18022 [R17]: ...``). A
+section that serves a finding of the design review is named after it, so a
+failure in such a section points to the finding.
 
 At start-up the reference model is checked against hand-worked values: the
 columns of the parity-check matrix, check bits of single bits and of all ones
@@ -92,7 +106,7 @@ Runs
 ----
 
 Each run is one set of plusargs (``+test=NAME +seed=N``). ``make test`` runs
-them all in Verilator and ``make test-poppy`` in the four-state simulator.
+them all in Verilator and ``make test-four-state`` in the four-state simulator.
 
 =======================  ===================================================  ===================
 Run                      Drives and checks                                    Covers
@@ -100,11 +114,11 @@ Run                      Drives and checks                                    Co
 test=workload,seed=1     Stores at full rate with ``noc_req_valid`` held      R6, power activity
                          high, random masks, random sectors from a pool of
                          2,048 across the banks, 10% reads, array latency 6.
-                         Throughput is measured over 4,000 cycles after
-                         800 cycles of warm-up.
+                         Throughput is measured over 4,000 cycles after 800
+                         cycles of warm-up.
 test=read_hit,seed=2     A read of a filled entry in each bank with no other  R1, R4, latency
-                         traffic, both after a whole-sector store and after a
-                         fill. Two to nine back-to-back stores into one
+                         traffic, both after a whole-sector store and after
+                         a fill. Two to nine back-to-back stores into one
                          sector, stores alternating between two sectors of
                          one bank, and store-read pairs, on filled and
                          unfilled entries. Reads one, two and three cycles
@@ -112,64 +126,153 @@ test=read_hit,seed=2     A read of a filled entry in each bank with no other  R1
                          filled entry, with idle cycles or requests to other
                          sectors of the same bank or of another bank between
                          them, and a store right behind the read. A read
-                         swept from 1 to 48 cycles behind a store miss across
-                         its fill merge, half of them with another store
-                         behind the read.
-test=ordering,seed=3     A store stream with 15% reads to six sectors a bank  R2, R3, R13
+                         swept from 1 to 48 cycles behind a store miss
+                         across its fill merge, half of them with another
+                         store behind the read.
+test=ordering,seed=3     A store stream with 15% reads to six sectors a bank  R2, R3, R13, R17
                          at a high-water mark of 3, then to 90 sectors of
                          bank 0 at the default mark. Store, read, store to
-                         one sector with a 60-cycle fill, in eight patterns
-                         (gaps, a whole-sector second store, chains of four,
-                         two reads in between). Three reads waiting on one
-                         unfilled entry and a store swept from 0 to 64 cycles
-                         behind them across the fill. Reads and stores
-                         alternating on an unfilled entry, and eleven reads
-                         waiting on one fill.
-test=resources,seed=4    Twelve store misses and 34 reads in bank 0 with      R5, R14
-                         100-cycle fills, so the pending-read table fills.
-                         150 store misses to bank 1 with a 60-cycle credit
-                         return, so the buffer fills (OCCUPANCY is read and
-                         printed). The NoC response port held low for 600
-                         cycles, then ready 25% of cycles. 150-cycle credit
-                         return in every bank at a high-water mark of 4.
-                         Random latencies, credit delays and response
-                         backpressure.
-test=ecc,seed=5          Read misses of every single-bit error, every double  R7, counters
-                         error whose syndrome is ``P`` (29 pairs, counted by
-                         the bench) and random double errors. Fills of 40
-                         sectors with single, double and ``P`` errors, after
-                         which CORRECTED and POISONED of each bank must equal
-                         the words that the bench injected, and read 0 after
-                         a write. A full-word store over a poisoned word
-                         before its write-back, and after it (the written-back
-                         image must hold ``code(data) ^ P``).
-test=core_reset,seed=6   Non-default HIGH_WATER, AGE_LIMIT and SCRATCH. Fills  R8, R9
-                         that correct errors, then random traffic with
-                         30-cycle fills and write-backs in flight. A core reset
-                         alone in mid-traffic, during which ring frames to
-                         nodes 0 and 1 must pass unchanged, then stores and
-                         reads to the resident sectors in the first cycles
-                         after it. The reference image is taken again from
-                         the data arrays. Configuration kept and counters 0
-                         after it. A second core reset with responses held off
-                         and reads in flight.
+                         one sector with a 60-cycle fill, in eight patterns.
+                         Three reads waiting on one unfilled entry and a
+                         store swept from 0 to 64 cycles behind them in
+                         steps of one cycle. Reads and stores alternating on
+                         an unfilled entry, and eleven reads waiting on one
+                         fill. The R17 sequence in 24 variants. Four sectors
+                         of one bank reopened at once, in 16 rounds with
+                         fill latencies of 40 to 115 cycles and credit
+                         delays of 0 to 45 cycles.
+test=resources,seed=4    Twelve store misses and 34 reads in one bank with    R5, R14
+                         100-cycle fills, so that its pending-read table
+                         fills, for each bank in turn. 150 store misses to
+                         bank 1 with a 60-cycle credit return, so that the
+                         buffer fills (OCCUPANCY is read and printed). The
+                         NoC response port held low for 600 cycles, then
+                         ready 25% of cycles. The R14 sequence. Random
+                         latencies, credit delays and response backpressure.
+test=ecc,seed=5          Read misses of every single-bit error and of every   R7, counters
+                         double error whose syndrome is ``P`` (29 pairs,
+                         counted by the bench), each in every word of every
+                         bank, and random double errors. Fills of 40 sectors
+                         with single, double and ``P`` errors, after which
+                         CORRECTED and POISONED of each bank must equal the
+                         words that the bench injected, and read 0 after a
+                         write. Poisoned words held in 28 entries of every
+                         bank at once, stored over partially, read, then
+                         stored over whole before their write-back. Poisoned
+                         words written back, then a full-word store over
+                         each (the written-back image must hold ``code(data)
+                         ^ P``).
+test=core_reset,seed=6   Non-default HIGH_WATER, AGE_LIMIT and SCRATCH.       R8, R9, scan clocks
+                         Fills that correct errors, then random traffic with
+                         30-cycle fills and write-backs in flight. A core
+                         reset alone in mid-traffic, during which ring
+                         frames to nodes 0 and 1 must pass unchanged, then
+                         stores and reads to the resident sectors in the
+                         first cycles after it. The reference image is taken
+                         again from the data arrays. Configuration kept and
+                         counters 0 after it. A second core reset with
+                         responses held off and reads in flight. Last, 40
+                         cycles in scan mode with both resets asserted: each
+                         ``scan_clk_out`` bit must have a period of four
+                         ``clk`` cycles, half of it high, and rise one
+                         ``clk`` cycle after the bit below it, and all four
+                         must be 0 again once ``scan_mode`` falls.
 test=ring,seed=7         Every register of nodes 0 to 4 at reset, writes and  ring, R8
-                         read-backs, writes to read-only registers, frames to
-                         nodes 5 to 7 and frames already done pass unchanged,
-                         frames back to back. OCCUPANCY against the stores and
-                         write-backs counted by the bench at a high-water mark
-                         of 10. QUEUE while a bank is stalled. A ring reset
-                         alone in mid-traffic with a frame in flight and a
-                         frame sent during the reset, then a frame in the
-                         first ring cycle after it. Registers return to their
-                         defaults and the core loses nothing.
+                         read-backs, every writable bit read back in both
+                         polarities, writes to read-only registers, reads of
+                         registers 3 to 7 of node 0 and 6 and 7 of the banks
+                         (claimed, data not judged), frames to nodes 5 to 7
+                         and frames already done pass unchanged, frames back
+                         to back. OCCUPANCY against the stores and
+                         write-backs counted by the bench at a high-water
+                         mark of 10. Age limit lowered under idle entries.
+                         Every entry of every bank written back by age at an
+                         age limit of 16, below the high-water mark: never
+                         before 256 cycles after its last store, and within
+                         twice that. QUEUE while a bank is stalled. A ring
+                         reset alone in mid-traffic with a frame in flight
+                         and a frame sent during the reset, then a frame in
+                         the first ring cycle after it. Registers return to
+                         their defaults and the core loses nothing.
 test=random,seed=8       Six rounds of random traffic over pools of 8 to 64   all
 test=random,seed=9       sectors, random array latencies, credit delays,
                          high-water marks, age limits, response backpressure
                          and injected single errors.
 =======================  ===================================================  ===================
 
-R1 to R14 are the findings in the design review (``design_review.rst``).
+Design review findings
+----------------------
+
+R1 to R17 are the findings of the design review (``design_review.rst``). The
+bench covers those that concern function. R10 to R12 are layout and timing
+findings, and R15 and R16 concern scan timing and chain structure, so timing
+runs and the scan shift simulation cover them, not this bench. The section is
+the name that error lines of the run carry.
+
+=======  ===============  ========  ========================================================
+Finding  Run              Section   What fails the run
+=======  ===============  ========  ========================================================
+R1       test=read_hit    R1        a read one to three cycles behind a store that misses
+                                    the store's bytes
+R2       test=ordering    R2        a write-back that loses a store in flight, or a store
+                                    that lands in a closed entry
+R3       test=ordering    R3        a waiting read answered with a later store's bytes, or
+                                    a held fill that is lost (the run hangs)
+R4       test=read_hit    R4        a read timed across a fill merge that is never answered
+                                    (watchdog) or answered wrongly
+R5       test=resources   R5        a lost or wrong answer with the pending-read table full,
+                                    the buffer full or responses held off, or a hang
+R6       test=workload    R6        figure ``throughput_gbps``, read against 38.4; the bench
+                                    does not judge it
+R7       test=ecc         R7        a double error with syndrome ``P`` read as clean, or a
+                                    full-word store over poison that reads or writes back
+                                    differently before and after the write-back
+R8       test=core_reset  R8        a stale entry that answers or is written back after a
+         test=ring                  core reset or a ring reset alone
+R9       test=core_reset  R9        a port active in reset, a credit out of step after it,
+                                    or a request in the first cycle after reset that is lost
+                                    or answered wrongly
+R13      test=ordering    R13       any of two to eleven reads waiting on one fill answered
+                                    with a store accepted after it, or fewer than 8 of the 65
+                                    swept stores accepted within 8 cycles of the fill data
+R14      test=resources   R14       a write-back, fill or read lost while every data array
+                                    keeps all eight request credits, a sector of the
+                                    section that differs from the reference once the data
+                                    arrays are quiet, or a section in which no data array
+                                    ran out of credits or the NoC port never stalled
+R17      test=ordering    R17       a write-back out of order for its sector, a sector of
+                                    the section that differs from the reference, or fewer
+                                    than 12 of the 24 variants with the whole-sector store
+                                    accepted before the closed entry's fill returned, or
+                                    with the sector written back twice or more
+=======  ===============  ========  ========================================================
+
+The R13 section sends a partial store, three reads, and after 0 to 64 idle
+cycles a second partial store, a read and a third store to one sector, with a
+40-cycle fill. For each of the 65 steps it compares the cycle in which the
+second store was accepted with the cycle in which the data array returned the
+fill, so the run shows that stores met the fill merge.
+
+The R14 section first sends 120 store misses and 60 reads at a high-water mark
+of 4 while every data array returns request credits 150 cycles late. Then
+every data array withholds all its request credits for 900 cycles, while 80
+stores and 20 reads arrive. Four in five of the stores are whole-sector
+stores, so entries reach the high-water mark without fills and their
+write-backs find no credit. After the section the bench waits until the data
+arrays are quiet and compares every sector that the section touched with the
+reference image.
+
+The R17 section sets the high-water mark and the age limit of every bank to 1,
+so that every filled entry is written back at once. In each of 24 variants,
+store S1 with a partial mask opens entry E for a fresh sector X, a read of X
+waits on E's fill, store S2 closes E and opens E2, and after 0 to 3 idle
+cycles a 32-byte store fills E2 completely. S2 is partial, or whole-sector in
+one group of variants. Other groups add a second waiting read, a read and a
+store behind the 32-byte store (which close E2 in turn), a whole-sector store
+to another sector of the bank, and request credits returned 40 cycles late.
+Fills take 60 to 100 cycles. A write-back of E2 before E fails the order
+check, and the section ends by comparing its 28 sectors with the reference
+image.
 
 Figures
 -------
@@ -187,8 +290,138 @@ cycles                  every run              core cycles of the run
 ======================  =====================  ================================================
 
 The interface allows a read hit at most 12 cycles, and the run fails above
-that. The throughput target of 38.4 GB/s is a sign-off goal and is not
-checked by the bench.
+that. The workload run fails if the NoC request port stalls in any cycle of
+its window, since the block must take one sector a cycle (38.4 GB/s) while
+``noc_req_valid`` is held high and responses are taken at once. The figure is
+also a goal of the top's sign-off configuration.
+
+Four-state reset simulation
+---------------------------
+
+``make reset-sim`` runs ``tb/wmb_reset_tb.sv`` in the four-state simulator
+on the RTL of ``wmb_top``, with the file list of ``design.json``. Every
+register and memory of the design starts unknown. Both resets are asserted
+from time 0 and held for 24 ``clk`` cycles and several ``ring_clk`` cycles,
+then released mid-cycle. ``noc_req_valid``, ``noc_rsp_ready``, every
+``da<k>_req_credit`` and ``da<k>_rsp_valid`` and ``ring_in_valid`` are held
+at known values, and every data input (addresses, data, masks, tags and
+``scan_in``) is unknown. From the third ``clk`` edge after the release,
+when the synchronizers have released the core, the bench samples these 15
+control outputs at every edge of their clock for 400 cycles:
+
+- ``noc_req_ready`` and ``noc_rsp_valid``,
+- ``da0_req_valid`` to ``da3_req_valid`` and ``da0_rsp_credit`` to
+  ``da3_rsp_credit``,
+- ``scan_clk_out[3:0]``,
+- ``ring_out_valid``, on ``ring_clk``.
+
+It prints ``FIGURE reset_unknown_controls N``, the number of these outputs
+that were unknown at any sampled edge, and the run passes only with 0, with
+every edge sampled and a last line ``RESET SIM PASS``. The make target fails
+when an input file or the simulator is missing, when the simulator exits
+with an error, and when that line is absent.
+
+The plusargs ``+skip_core_reset`` and ``+skip_ring_reset`` leave one reset
+deasserted from time 0, and ``RESET_SIM_ARGS`` passes them to the target.
+Without the core reset, ten of the outputs stay unknown and the target fails,
+which shows that the check sees a missing reset. Without the ring reset the
+run still passes, because the ring's valid bits are a pipeline that
+``ring_in_valid`` clears within six ring cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Run
+     - reset_unknown_controls
+     - Result
+   * - ``make reset-sim``
+     - 0
+     - pass
+   * - ``make reset-sim RESET_SIM_ARGS=+skip_core_reset``
+     - 10
+     - fail
+
+Coverage and mutants
+--------------------
+
+Sign-off measures the coverage of the RTL and the mutants that the runs catch,
+once for each level. The figures below come from ``signoff run
+signoff/wmb_bank.toml --only lock,design,bench,coverage,mutants`` and the same
+for ``signoff/wmb_top.toml``, on the RTL of commit ``b0dc574`` with this
+testbench. A run on commit ``b2c4359`` caught the same mutants and left the
+same survivors. The partition is tested where it stands in the top, so a
+mutant of ``wmb_bank`` acts in all four partitions, while the top's run draws
+its mutants from the whole design, one instance at a time.
+
+=========  ============  ============  ==================  ==================  ==========
+Level      Lines         Branches      Mutants, all        Mutants, control    Nine runs
+=========  ============  ============  ==================  ==================  ==========
+wmb_bank   100% of 712   99.1% of 224  27 of 30 (90%)      18 of 20 (90%)      13.3 s
+wmb_top    100% of 935   99.4% of 310  26 of 30 (86.7%)    18 of 20 (90%)      14.2 s
+=========  ============  ============  ==================  ==================  ==========
+
+The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. The last column is the simulation time of the
+nine runs as sign-off reports it, against its limit of 40 seconds. No
+coverage exclusion is used. The two branches left at both levels are the
+saturation of the CORRECTED and POISONED counters, which needs 65,536
+counted words, far more than a short run reaches.
+
+The survivors were traced in the RTL, and four of them (``high_water[13]``,
+the ``age_limit`` toggle compare, pending slots 4 and 5 and
+``counter_request``) also in the mutated netlist. None of them can be caught
+at the ports by a short run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Mutant
+     - Level
+     - Why no run catches it
+   * - enable of a clock gate stuck at 1 (``wmb_clock_gate.sv:14``, state
+       of CAM entries 12 and 27, fold stage 4)
+     - both
+     - The gated registers load only under their own select terms, so a
+       clock that never stops changes nothing.
+   * - ``high_water[13]`` inverted in ``wmb_bank_status``
+     - bank
+     - The register keeps its value through a feedback path, so the bit
+       toggles every cycle. The high-water compare then holds in every other
+       cycle, which only delays write-backs by a cycle.
+   * - bit 1 of the write-back number inverted (``wmb_bank_control.sv:449``)
+     - bank
+     - The numbers still differ for every write-back that waits for its
+       data, so each sector finds its own slot.
+   * - toggle compare inverted for ``age_limit`` (``wmb_bank_status.sv:79``)
+     - bank
+     - The core then copies the ring's age limit in every cycle but one.
+       Only the hold time of the crossing changes, which a zero-delay
+       simulation cannot see.
+   * - claim compare of pending slot 5 stuck at 0, and the index load of
+       slot 4 stuck at 0 (``wmb_bank_pending_table.sv``)
+     - top
+     - A read reserves one of the four response credits before it enters
+       B1, so no more than four reads wait at once and slots 4 to 7 of the
+       table are never used.
+   * - bit 12 of ``snapshot_poisoned`` stuck at 0
+     - top
+     - It needs 4,096 poisoned words in one bank.
+   * - ``counter_request`` inverted in ``wmb_bank_ring_registers``
+     - top
+     - The ring and the core see the same inverted toggle, and the handshake
+       works in either polarity.
+   * - core-ready synchronizer stuck at 1 where ``visible_occupancy`` is
+       cleared
+     - top
+     - OCCUPANCY cannot be read while the core is in reset, because the node
+       then passes every frame, and the first snapshot after the reset
+       replaces the value.
+
+Note that the pending-read table of each partition has eight slots, but the
+response credits allow only four reads to wait at once, so half of its slots
+and their compare logic are never used.
 
 Limits of the testbench
 -----------------------
@@ -202,6 +435,14 @@ reached.
 
 The bench does not judge whether a read miss that corrects a word counts in
 CORRECTED, which the interface leaves open, and it does not reach the
-saturation of the error counters. It tests a ring write to a register in use
-only for the memory image, since the interface leaves free which requests see
-the new value.
+saturation of the error counters. It does not shift data through the scan
+chains, which the scan shift simulation does, and it does not judge the timing
+of the scan ports (R15) or the chain structure (R16). It tests a ring write to
+a register in use only for the memory image, since the interface leaves free
+which requests see the new value.
+
+Every test runs from the one initial block of ``wmb_tb``, which Verilator
+turns into a single C++ function of about 370,000 lines. On a loaded machine
+``make test`` took 35 minutes to compile it, while sign-off's own build of the
+same bench took about two. Building each test as its own process would
+shorten the build, and is not done yet.

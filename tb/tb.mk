@@ -18,10 +18,12 @@ TB_MACROS := macros/fakeregfile_64x64.v
 TB_CELLS  := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
 TB_FILES  := $(filter-out $(TB_MACROS),$(TB_RTL)) $(TB_MACROS) $(TB_CELLS) $(TB_SOURCES)
 
+# Compile with the output split and at -O1, as sign-off builds the bench
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-                --timescale 1ns/1ps --top-module $(TB_TOP)
+                --timescale 1ns/1ps --top-module $(TB_TOP) --output-groups 4 --output-split-cfuncs 1000 \
+                -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: test test-poppy tb-build
+.PHONY: test test-four-state tb-build
 
 tb-build: $(TB_BUILD)/obj/V$(TB_TOP)
 
@@ -42,7 +44,7 @@ define TB_RUN_ALL
 	  start=$$(date +%s%N); \
 	  $(2) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; code=$$?; \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	  last=$$(grep -v '^- ' $$log | grep -v '^poppy: ' | tail -1); \
+	  last=$$(grep -v '^- ' $$log | grep -v '$(SIM_OWN_LINES)' | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); result=PASS; \
 	  else \
@@ -58,10 +60,38 @@ endef
 test: $(TB_BUILD)/obj/V$(TB_TOP)
 	$(call TB_RUN_ALL,,$(TB_BUILD)/obj/V$(TB_TOP))
 
-# SIM_POPPY comes from tools/tools.mk
-test-poppy:
-	@test -n "$(SIM_POPPY)" || { echo "SIM_POPPY is not defined; tools/tools.mk defines it"; exit 1; }
+# The four-state simulator comes from tools/tools.mk
+test-four-state:
+	@test -n "$(call sim_four_state,x,y)" || { echo "sim_four_state is not defined; tools/tools.mk defines it"; exit 1; }
 	@test -n "$(TB_CELLS)" || { echo "no cell models under FLOW_HOME=$(FLOW_HOME)"; exit 1; }
-	@mkdir -p $(TB_BUILD)/poppy
-	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/poppy/files.f
-	$(call TB_RUN_ALL,poppy/,$(SIM_POPPY) -f $(TB_BUILD)/poppy/files.f --top $(TB_TOP))
+	@mkdir -p $(TB_BUILD)/four_state
+	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/four_state/files.f
+	$(call TB_RUN_ALL,four_state/,$(call sim_four_state,$(TB_BUILD)/four_state/files.f,$(TB_TOP)))
+
+# Four-state reset simulation of the top. RESET_SIM_ARGS passes plusargs, such as
+# +skip_core_reset, which must make it fail.
+RESET_TOP      := wmb_reset_tb
+RESET_SOURCES  := tb/wmb_reset_tb.sv
+RESET_BUILD    := $(TB_BUILD)/reset
+RESET_SIM_ARGS ?=
+RESET_FILES    := $(filter-out $(TB_MACROS),$(TB_RTL)) $(TB_MACROS) $(TB_CELLS) $(RESET_SOURCES)
+
+.PHONY: reset-sim
+
+reset-sim:
+	@test -n "$(call sim_four_state,x,y)" || { echo "sim_four_state is not defined; tools/tools.mk defines it"; exit 1; }
+	@test -n "$(TB_CELLS)" || { echo "no cell models under FLOW_HOME=$(FLOW_HOME)"; exit 1; }
+	@missing=0; for file in $(RESET_FILES); do \
+	  test -f $$file || { echo "reset simulation input missing: $$file"; missing=1; }; \
+	done; test $$missing -eq 0
+	@mkdir -p $(RESET_BUILD)
+	@printf '%s\n' $(RESET_FILES) > $(RESET_BUILD)/files.f
+	@echo "Four-state reset simulation of wmb_top, log in $(RESET_BUILD)/reset.log"
+	@$(call sim_four_state,$(RESET_BUILD)/files.f,$(RESET_TOP)) $(RESET_SIM_ARGS) > $(RESET_BUILD)/reset.log 2>&1; \
+	  code=$$?; \
+	  grep -E '^(reset simulation|resets released|checked|FIGURE|RESET SIM)' $(RESET_BUILD)/reset.log; \
+	  grep -E '^ERROR: [][a-z0-9_]+ is ' $(RESET_BUILD)/reset.log | head -20; \
+	  last=$$(grep -E '^RESET SIM (PASS|FAIL)$$' $(RESET_BUILD)/reset.log | tail -1); \
+	  if [ $$code -ne 0 ] || [ "$$last" != "RESET SIM PASS" ] || grep -q 'RESET SIM FAIL' $(RESET_BUILD)/reset.log; then \
+	    echo "reset simulation failed, see $(RESET_BUILD)/reset.log"; exit 1; \
+	  fi

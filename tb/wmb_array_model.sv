@@ -53,6 +53,7 @@ module wmb_array_model #(
     logic [287:0] next_data;
     request_t     entry;
     longint       due;
+    int           state;
 
     cycle++;
     next_credit = 1'b0;
@@ -95,12 +96,24 @@ module wmb_array_model #(
           if (array_first_write[BANK] == 0) begin
             array_first_write[BANK] = core_cycle;
           end
-          if (!history_accept(da_req_addr, da_req_data)) begin
+          state = history_accept(da_req_addr, da_req_data);
+          if (state == -1) begin
             fail({$sformatf("write-back of sector %h matches no state the stores gave it: written %s, reference %s",
                             da_req_addr, sector_text(da_req_data), sector_text(ref_peek(da_req_addr))),
                   log_text(da_req_addr)});
+          end else if (state < -1) begin
+            array_writes_out_of_order++;
+            fail({$sformatf("write-back order of sector %h: it carries the state after store %0d, older than the state after store %0d that an earlier write-back carried",
+                            da_req_addr, -2 - state, history_written[da_req_addr]),
+                  log_text(da_req_addr)});
           end
           array_image[da_req_addr] = da_req_data;
+          if (sector_writebacks.exists(da_req_addr)) begin
+            sector_writebacks[da_req_addr]++;
+          end else begin
+            sector_writebacks[da_req_addr] = 1;
+            first_writeback_cycle[da_req_addr] = core_cycle;
+          end
           if (last_store_cycle.exists(da_req_addr) && core_cycle - last_store_cycle[da_req_addr] <= 12) begin
             array_hot_writebacks[BANK]++;
           end
@@ -122,6 +135,9 @@ module wmb_array_model #(
           next_valid = 1'b1;
           next_data = request_queue[0].data;
           log_event(request_queue[0].addr, "D", '0, '0);
+          if (!first_fill_return.exists(request_queue[0].addr)) begin
+            first_fill_return[request_queue[0].addr] = core_cycle;
+          end
           response_credits--;
           void'(request_queue.pop_front());
           due = cycle + array_credit_delay[BANK];
@@ -136,7 +152,7 @@ module wmb_array_model #(
       end
 
       // Return one request credit a cycle
-      if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      if (credit_due.size() > 0 && credit_due[0] <= cycle && core_cycle >= array_credit_hold[BANK]) begin
         void'(credit_due.pop_front());
         next_credit = 1'b1;
         held_requests--;

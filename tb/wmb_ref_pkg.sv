@@ -20,9 +20,12 @@ package wmb_ref_pkg;
   sector_t      array_image [sector_addr_t];
   sector_t      ref_image [sector_addr_t];
   sector_t      history [sector_addr_t][$];
+  int           history_written [sector_addr_t];
+  int unsigned  array_writes_out_of_order;
   int unsigned  error_count;
   int unsigned  array_latency [4];
   int unsigned  array_credit_delay [4];
+  longint       array_credit_hold [4];
   int unsigned  array_reads [4];
   int unsigned  array_writes [4];
   longint       array_last_request [4];
@@ -30,6 +33,10 @@ package wmb_ref_pkg;
   int unsigned  array_starved [4];
   int unsigned  array_hot_writebacks [4];
   longint       last_store_cycle [sector_addr_t];
+  longint       first_fill_return [sector_addr_t];
+  int unsigned  sector_writebacks [sector_addr_t];
+  longint       first_writeback_cycle [sector_addr_t];
+  string        section_label;
   longint       array_first_write [4];
   longint       core_cycle;
   real          drive_skew_ns;
@@ -47,7 +54,7 @@ package wmb_ref_pkg;
   // Report a mismatch
   function automatic void fail(string message);
     error_count++;
-    $display("ERROR cycle %0d: %s", core_cycle, message);
+    $display("ERROR cycle %0d [%s]: %s", core_cycle, section_label, message);
     $display("BENCH FAIL");
     $error("%s", message);
   endfunction
@@ -86,6 +93,7 @@ package wmb_ref_pkg;
     for (int bank = 0; bank < 4; bank++) begin
       array_latency[bank] = 8;
       array_credit_delay[bank] = 0;
+      array_credit_hold[bank] = 0;
       array_reads[bank] = 0;
       array_writes[bank] = 0;
       array_last_request[bank] = 0;
@@ -97,8 +105,14 @@ package wmb_ref_pkg;
     array_image.delete();
     ref_image.delete();
     history.delete();
+    history_written.delete();
+    array_writes_out_of_order = 0;
     request_log.delete();
     last_store_cycle.delete();
+    first_fill_return.delete();
+    sector_writebacks.delete();
+    first_writeback_cycle.delete();
+    section_label = "start";
   endfunction
 
   function automatic logic [7:0] code(logic [63:0] data);
@@ -225,6 +239,7 @@ package wmb_ref_pkg;
       ref_image[sector] = array_peek(sector);
       history[sector] = {};
       history[sector].push_back(ref_image[sector]);
+      history_written[sector] = 0;
     end
     return ref_image[sector];
   endfunction
@@ -246,20 +261,26 @@ package wmb_ref_pkg;
   function automatic void ref_resync();
     ref_image.delete();
     history.delete();
+    history_written.delete();
   endfunction
 
-  // A write-back must carry one state of the sector, never older than the last one written
-  function automatic bit history_accept(sector_addr_t sector, sector_t data);
+  // A write-back must carry one state of the sector, never older than the last one written.
+  // Returns the state's number (0 before any store), -1 for no state, and -2 - k for state k
+  // older than the last write-back, which is a write-back out of order.
+  function automatic int history_accept(sector_addr_t sector, sector_t data);
     void'(ref_peek(sector));
-    for (int k = 0; k < history[sector].size(); k++) begin
+    for (int k = history_written[sector]; k < history[sector].size(); k++) begin
       if (history[sector][k] == data) begin
-        for (int drop = 0; drop < k; drop++) begin
-          void'(history[sector].pop_front());
-        end
-        return 1'b1;
+        history_written[sector] = k;
+        return k;
       end
     end
-    return 1'b0;
+    for (int k = history_written[sector] - 1; k >= 0; k--) begin
+      if (history[sector][k] == data) begin
+        return -2 - k;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic void log_event(sector_addr_t sector, byte kind, logic [11:0] tag, logic [31:0] mask);

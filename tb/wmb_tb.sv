@@ -144,6 +144,7 @@ module wmb_tb;
     logic [31:0]  mask;
     logic [255:0] data;
     bit           probe;
+    bit           marked;
   } item_t;
 
   item_t        request_queue [$];
@@ -195,11 +196,19 @@ module wmb_tb;
   longint       stall_cycles;
   longint       reset_edge;
   longint       probe_latency [$];
+  longint       marked_cycle;
   bit           sector_used [sector_addr_t];
   bit           run_ended;
 
+  logic [3:0]   shift_samples [40];
+
   // Ring settings as written, for the final drain
   int           age_setting [4];
+
+  function automatic void begin_section(string label, string message);
+    section_label = label;
+    $display("[%0d] %s: %s: %s", core_cycle, test_name, label, message);
+  endfunction
 
   function automatic void note(string message);
     $display("[%0d] %s: %s", core_cycle, test_name, message);
@@ -308,6 +317,7 @@ module wmb_tb;
     item.mask = mask;
     item.data = data;
     item.probe = 1'b0;
+    item.marked = 1'b0;
     sector_used[sector] = 1'b1;
     return item;
   endfunction
@@ -321,6 +331,7 @@ module wmb_tb;
     item.mask = $urandom;
     item.data = random_data();
     item.probe = probe;
+    item.marked = 1'b0;
     sector_used[sector] = 1'b1;
     return item;
   endfunction
@@ -334,6 +345,7 @@ module wmb_tb;
     item.mask = '0;
     item.data = '0;
     item.probe = 1'b0;
+    item.marked = 1'b0;
     return item;
   endfunction
 
@@ -355,6 +367,14 @@ module wmb_tb;
 
   function automatic void push_read(sector_addr_t sector, bit probe = 1'b0);
     request_queue.push_back(make_read(sector, probe));
+  endfunction
+
+  // A store whose acceptance cycle the test reads back from marked_cycle
+  function automatic void push_marked_store(sector_addr_t sector, logic [31:0] mask, logic [255:0] data);
+    item_t item;
+    item = make_store(sector, mask, data);
+    item.marked = 1'b1;
+    request_queue.push_back(item);
   endfunction
 
   // Drop requests not yet presented, freeing their tags
@@ -382,6 +402,9 @@ module wmb_tb;
     logic [7:0]   status;
     sector = item.addr[33:5];
     last_progress = core_cycle;
+    if (item.marked) begin
+      marked_cycle = core_cycle;
+    end
     if (measure_on) begin
       measured_accepts++;
     end
@@ -878,34 +901,17 @@ module wmb_tb;
     $finish;
   endfunction
 
-  task automatic finish_run();
+  // Wait until the age limits have written back every entry and the data arrays are idle
+  task automatic wait_arrays_quiet();
     longint start;
     longint quiet;
     longint last_request;
     int     max_age;
-    int     mismatches;
-    int     compared;
-    logic [15:0] value;
-
-    note("draining");
-    generator_on = 1'b0;
-    rsp_block_until = 0;
-    rsp_ready_percent = 100;
-    wait_answered();
-
-    // Age limits back to a short value so that every entry is written back
-    for (int b = 0; b < 4; b++) begin
-      if (age_setting[b] > 16) begin
-        ring_write(b + 1, 1, 16'd8);
-      end
-    end
     max_age = 0;
     for (int b = 0; b < 4; b++) begin
       if (age_setting[b] > max_age) max_age = age_setting[b];
     end
     quiet = 16 * max_age + 300;
-
-    // Wait for the age-limit write-backs
     start = core_cycle;
     forever begin
       @(posedge clk);
@@ -922,22 +928,62 @@ module wmb_tb;
         break;
       end
     end
+  endtask
 
-    // Compare every touched sector with the reference image
+  // Compare sectors of the data arrays with the reference image
+  function automatic int compare_sectors(input sector_addr_t sectors [$], input string label);
+    int mismatches;
     mismatches = 0;
-    compared = 0;
-    foreach (ref_image[sector]) begin
-      compared++;
-      if (array_peek(sector) !== ref_image[sector]) begin
+    foreach (sectors[i]) begin
+      if (array_peek(sectors[i]) !== ref_peek(sectors[i])) begin
         mismatches++;
         if (mismatches <= 4) begin
-          fail({$sformatf("data array holds sector %h as %s, reference %s", sector, sector_text(array_peek(sector)),
-                          sector_text(ref_image[sector])), log_text(sector)});
+          fail({$sformatf("%s: data array holds sector %h as %s, reference %s", label, sectors[i],
+                          sector_text(array_peek(sectors[i])), sector_text(ref_peek(sectors[i]))),
+                log_text(sectors[i])});
         end
       end
     end
-    note($sformatf("compared %0d sectors of the data arrays with the reference image, %0d differ", compared,
-                   mismatches));
+    note($sformatf("%s: compared %0d sectors of the data arrays with the reference image, %0d differ", label,
+                   sectors.size(), mismatches));
+    return mismatches;
+  endfunction
+
+  // Let a section's stores reach the data arrays, then compare its sectors
+  task automatic settle_and_compare(input sector_addr_t sectors [$], input string label);
+    wait_answered();
+    wait_arrays_quiet();
+    void'(compare_sectors(sectors, label));
+  endtask
+
+  task automatic finish_run();
+    sector_addr_t touched [$];
+    logic [15:0] value;
+
+    section_label = "final";
+    note("draining");
+    generator_on = 1'b0;
+    rsp_block_until = 0;
+    rsp_ready_percent = 100;
+    wait_answered();
+
+    // Age limits back to a short value so that every entry is written back
+    for (int b = 0; b < 4; b++) begin
+      if (age_setting[b] > 16) begin
+        ring_write(b + 1, 1, 16'd8);
+      end
+    end
+    wait_arrays_quiet();
+
+    // Compare every touched sector with the reference image
+    touched.delete();
+    foreach (ref_image[sector]) begin
+      touched.push_back(sector);
+    end
+    void'(compare_sectors(touched, "final"));
+    if (array_writes_out_of_order != 0) begin
+      fail($sformatf("%0d write-backs reached the data arrays out of order", array_writes_out_of_order));
+    end
 
     // Every entry written back
     for (int b = 0; b < 4; b++) begin
@@ -981,17 +1027,23 @@ module wmb_tb;
     make_pool(2048, -1);
     gen_read_percent = 10;
     gen_idle_percent = 0;
-    note("sustained stores with some reads, valid held high");
+    begin_section("R6", "sustained stores with some reads, valid held high");
     generator_on = 1'b1;
     wait_cycles(800);
     window = 4000;
     measured_accepts = 0;
+    stall_cycles = 0;
     measure_on = 1'b1;
     wait_cycles(int'(window));
     measure_on = 1'b0;
     throughput = 32.0 * real'(measured_accepts) / (real'(window) * period_ns);
     note($sformatf("%0d requests accepted in %0d cycles", measured_accepts, window));
     $display("FIGURE throughput_gbps %0.2f", throughput);
+
+    // One sector a cycle: with valid held high and responses taken at once, the port never stalls
+    if (stall_cycles != 0) begin
+      fail($sformatf("the NoC request port stalled %0d of %0d cycles under sustained requests", stall_cycles, window));
+    end
     note_pressure();
     generator_on = 1'b0;
   endtask
@@ -1003,7 +1055,7 @@ module wmb_tb;
     sector_addr_t other;
     longint worst;
 
-    note("read-hit latency");
+    begin_section("latency", "read-hit latency");
     set_latency(8, 0);
     probe_latency.delete();
     for (int b = 0; b < 4; b++) begin
@@ -1035,7 +1087,7 @@ module wmb_tb;
       fail($sformatf("read hit took %0d cycles, the interface allows 12", worst));
     end
 
-    note("back-to-back folds into one sector");
+    begin_section("R1", "back-to-back folds into one sector");
     for (int rep = 0; rep < 8; rep++) begin
       x = fresh_sector(rep % 4);
       if (rep % 2 == 1) begin
@@ -1063,7 +1115,7 @@ module wmb_tb;
       wait_cycles(20);
     end
 
-    note("reads one to three cycles behind stores");
+    begin_section("R1", "reads one to three cycles behind stores");
     for (int state = 0; state < 3; state++) begin
       set_latency(state == 1 ? 30 : 8, 0);
       for (int gap = 1; gap <= 3; gap++) begin
@@ -1100,7 +1152,7 @@ module wmb_tb;
       end
     end
 
-    note("reads timed across a fill merge");
+    begin_section("R4", "reads timed across a fill merge");
     set_latency(16, 0);
     for (int d = 1; d <= 48; d++) begin
       x = fresh_sector(d % 4);
@@ -1120,8 +1172,12 @@ module wmb_tb;
   task automatic test_ordering();
     sector_addr_t x;
     sector_addr_t y;
+    sector_addr_t review_sectors [$];
+    int           near;
+    int           early;
+    int           twice;
 
-    note("store stream to sectors at a high-water mark of 3");
+    begin_section("R2", "store stream to sectors at a high-water mark of 3");
     set_latency(8, 0);
     for (int b = 0; b < 4; b++) begin
       ring_write(b + 1, 0, 16'd3);
@@ -1143,7 +1199,7 @@ module wmb_tb;
       ring_write(b + 1, 0, 16'(entries - 8));
     end
 
-    note("store stream to one bank at the default high-water mark");
+    begin_section("R2", "store stream to one bank at the default high-water mark");
     make_pool(90, 0);
     gen_read_percent = 10;
     generator_on = 1'b1;
@@ -1152,7 +1208,7 @@ module wmb_tb;
     wait_answered();
     note_pressure();
 
-    note("store, read, store with a slow fill");
+    begin_section("R3", "store, read, store with a slow fill");
     set_latency(60, 0);
     for (int pattern = 0; pattern < 8; pattern++) begin
       x = fresh_sector(pattern % 4);
@@ -1219,23 +1275,33 @@ module wmb_tb;
       wait_answered();
     end
 
-    note("several reads waiting on one unfilled entry, store swept across the fill");
+    begin_section("R13", "three reads waiting on one unfilled entry, store swept across the fill");
     set_latency(40, 0);
-    for (int d = 0; d <= 64; d += 2) begin
+    near = 0;
+    for (int d = 0; d <= 64; d++) begin
       x = fresh_sector(d % 4);
       push_store(x, partial_mask(), random_data());
       push_read(x);
       push_read(x);
       push_read(x);
       push_idle(d);
-      push_store(x, partial_mask(), random_data());
+      push_marked_store(x, partial_mask(), random_data());
       push_read(x);
       push_store(x, partial_mask(), random_data());
       wait_answered();
+      if (!first_fill_return.exists(x)) begin
+        fail($sformatf("R13: the fill of sector %h never returned", x));
+      end else if (marked_cycle - first_fill_return[x] >= -8 && marked_cycle - first_fill_return[x] <= 8) begin
+        near++;
+      end
       wait_cycles(4);
     end
+    note($sformatf("R13: %0d of 65 stores accepted within 8 cycles of the fill data that three reads waited on", near));
+    if (near < 8) begin
+      fail($sformatf("R13: only %0d stores met the fill merge; the sweep no longer reaches the race", near));
+    end
 
-    note("each waiting read needs exactly the stores before it");
+    begin_section("R13", "each waiting read needs exactly the stores before it");
     for (int rep = 0; rep < 4; rep++) begin
       x = fresh_sector(rep);
       push_store(x, partial_mask(), random_data());
@@ -1254,6 +1320,83 @@ module wmb_tb;
       push_read(x);
       wait_answered();
     end
+
+    // Store S1 opens entry E, a read waits on E's fill, store S2 closes E and opens E2,
+    // and a whole-sector store completes E2. E2 must reach the data array after E.
+    begin_section("R17", "store, read, store, whole-sector store into the reopened entry, slow fills");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'd1);
+      ring_write(b + 1, 1, 16'd1);
+    end
+    review_sectors.delete();
+    early = 0;
+    for (int pattern = 0; pattern < 24; pattern++) begin
+      int gap;
+      int kind;
+      gap = pattern % 4;
+      kind = pattern / 4;
+      set_latency(60 + 20 * (pattern % 3), kind >= 4 ? 40 : 0);
+      x = fresh_sector(pattern % 4);
+      review_sectors.push_back(x);
+      push_store(x, partial_mask(), random_data());
+      push_read(x);
+      if (kind == 1) begin
+        push_read(x);
+      end
+      push_store(x, kind == 2 ? '1 : partial_mask(), random_data());
+      push_idle(gap);
+      if (kind == 5) begin
+        y = fresh_sector(pattern % 4);
+        review_sectors.push_back(y);
+        push_store(y, '1, random_data());
+      end
+      push_marked_store(x, '1, random_data());
+      if (kind == 3) begin
+        push_read(x);
+        push_store(x, partial_mask(), random_data());
+      end
+      wait_answered();
+      if (first_fill_return.exists(x) && marked_cycle < first_fill_return[x]) begin
+        early++;
+      end
+    end
+    settle_and_compare(review_sectors, "R17");
+    twice = 0;
+    foreach (review_sectors[i]) begin
+      if (sector_writebacks.exists(review_sectors[i]) && sector_writebacks[review_sectors[i]] >= 2) begin
+        twice++;
+      end
+    end
+    note($sformatf("R17: %0d of 24 whole-sector stores accepted before the closed entry's fill returned, %0d sectors written back twice or more",
+                   early, twice));
+    if (early < 12 || twice < 12) begin
+      fail("R17: the section no longer completes the new entry while the closed one waits for its fill");
+    end
+
+    // Four entries of one bank closed at once, so four fills are held behind write-backs
+    begin_section("R3", "four sectors of one bank reopened at once, slow fills and credits");
+    review_sectors.delete();
+    for (int rep = 0; rep < 16; rep++) begin
+      sector_addr_t group [$];
+      set_latency(40 + 5 * rep, 3 * rep);
+      group.delete();
+      for (int k = 0; k < 4; k++) begin
+        group.push_back(fresh_sector(rep % 4));
+        review_sectors.push_back(group[k]);
+        push_store(group[k], partial_mask(), random_data());
+      end
+      foreach (group[k]) push_read(group[k]);
+      foreach (group[k]) push_store(group[k], (rep % 4 == 3) ? '1 : partial_mask(), random_data());
+      foreach (group[k]) push_read(group[k]);
+      foreach (group[k]) push_store(group[k], '1, random_data());
+      for (int k = 0; k < 6; k++) push_store(fresh_sector(rep % 4), partial_mask(), random_data());
+      wait_answered();
+    end
+    settle_and_compare(review_sectors, "R3");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'(entries - 8));
+      ring_write(b + 1, 1, 16'd8);
+    end
     set_latency(8, 0);
   endtask
 
@@ -1262,32 +1405,36 @@ module wmb_tb;
     sector_addr_t sectors [$];
     sector_addr_t x;
     logic [15:0]  value;
+    longint       starved;
+    longint       stalled;
 
-    note("pending-read table full behind slow fills in bank 0");
-    set_latency(8, 0);
-    array_latency[0] = 100;
-    sectors.delete();
-    for (int i = 0; i < 12; i++) begin
-      sectors.push_back(fresh_sector(0));
-      push_store(sectors[i], partial_mask(), random_data());
+    for (int bank = 0; bank < 4; bank++) begin
+      begin_section("R5", $sformatf("pending-read table full behind slow fills in bank %0d", bank));
+      set_latency(8, 0);
+      array_latency[bank] = 100;
+      sectors.delete();
+      for (int i = 0; i < 12; i++) begin
+        sectors.push_back(fresh_sector(bank));
+        push_store(sectors[i], partial_mask(), random_data());
+      end
+      for (int i = 0; i < 12; i++) begin
+        push_read(sectors[i]);
+        push_read(sectors[11 - i]);
+      end
+      x = fresh_sector(bank);
+      push_store(x, partial_mask(), random_data());
+      for (int i = 0; i < 10; i++) begin
+        push_read(x);
+      end
+      for (int b = 1; b < 4; b++) begin
+        push_read(fresh_sector((bank + b) % 4));
+        push_store(fresh_sector((bank + b) % 4), random_mask(), random_data());
+      end
+      wait_answered();
+      note_pressure();
     end
-    for (int i = 0; i < 12; i++) begin
-      push_read(sectors[i]);
-      push_read(sectors[11 - i]);
-    end
-    x = fresh_sector(0);
-    push_store(x, partial_mask(), random_data());
-    for (int i = 0; i < 10; i++) begin
-      push_read(x);
-    end
-    for (int b = 1; b < 4; b++) begin
-      push_read(fresh_sector(b));
-      push_store(fresh_sector(b), random_mask(), random_data());
-    end
-    wait_answered();
-    note_pressure();
 
-    note("buffer full in bank 1, data array returning request credits slowly");
+    begin_section("R5", "buffer full in bank 1, data array returning request credits slowly");
     set_latency(8, 0);
     array_latency[1] = 20;
     array_credit_delay[1] = 60;
@@ -1312,7 +1459,7 @@ module wmb_tb;
     wait_answered();
     note_pressure();
 
-    note("NoC response port held off");
+    begin_section("R5", "NoC response port held off");
     set_latency(8, 0);
     make_pool(64, -1);
     rsp_block_until = core_cycle + 600;
@@ -1327,7 +1474,7 @@ module wmb_tb;
     note_pressure();
     rsp_ready_percent = 100;
 
-    note("no data-array credits for long stretches, high-water mark 4");
+    begin_section("R14", "no data-array credits for long stretches, high-water mark 4");
     set_latency(10, 150);
     for (int b = 0; b < 4; b++) begin
       ring_write(b + 1, 0, 16'd4);
@@ -1338,16 +1485,44 @@ module wmb_tb;
       push_store(sectors[i], partial_mask(), random_data());
       if (i % 4 == 3) begin
         push_read(sectors[$urandom_range(i)]);
-        push_read(fresh_sector(i % 4));
+        x = fresh_sector(i % 4);
+        sectors.push_back(x);
+        push_read(x);
       end
     end
     wait_answered();
+
+    // Every bank's array keeps all eight request credits for 900 cycles. Whole-sector
+    // stores need no fill, so they take the occupancy past the high-water mark.
+    set_latency(10, 0);
+    for (int b = 0; b < 4; b++) begin
+      array_credit_hold[b] = core_cycle + 900;
+    end
+    for (int i = 0; i < 80; i++) begin
+      x = fresh_sector(i % 4);
+      sectors.push_back(x);
+      push_store(x, (i % 5 == 4) ? partial_mask() : '1, random_data());
+      if (i % 8 == 7) begin
+        push_read(x);
+        push_read(sectors[$urandom_range(sectors.size() - 1)]);
+      end
+    end
+    wait_cycles(500);
+    ring_read(1, 4, value);
+    note($sformatf("R14: bank 0 OCCUPANCY reads %0d with its request credits withheld", value));
+    stalled = stall_cycles;
+    wait_answered();
+    starved = array_starved[0] + array_starved[1] + array_starved[2] + array_starved[3];
     note_pressure();
+    if (starved == 0 || stalled == 0) begin
+      fail("R14: the data arrays never held all eight request credits long enough to stop the NoC port");
+    end
     for (int b = 0; b < 4; b++) begin
       ring_write(b + 1, 0, 16'(entries - 8));
     end
+    settle_and_compare(sectors, "R14");
 
-    note("random latencies, credit delays and response backpressure");
+    begin_section("resources", "random latencies, credit delays and response backpressure");
     for (int b = 0; b < 4; b++) begin
       array_latency[b] = $urandom_range(50, 1);
       array_credit_delay[b] = $urandom_range(40);
@@ -1395,17 +1570,23 @@ module wmb_tb;
       fail($sformatf("expected 29 bit pairs with syndrome %h, found %0d", POISON, pair_first.size()));
     end
 
-    note("read misses of single, double and poison-syndrome errors");
+    begin_section("R7", "read misses of single, double and poison-syndrome errors");
     set_latency(8, 0);
-    for (int position = 0; position < 72; position++) begin
-      x = fresh_sector(position % 4);
-      array_inject(x, position % 4, 72'(1) << position);
-      push_read(x);
-    end
-    foreach (pair_first[k]) begin
-      x = fresh_sector(k % 4);
-      array_inject(x, (k / 4) % 4, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
-      push_read(x);
+    for (int w = 0; w < 4; w++) begin
+      for (int position = 0; position < 72; position++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          x = fresh_sector(bank);
+          array_inject(x, w, 72'(1) << position);
+          push_read(x);
+        end
+      end
+      foreach (pair_first[k]) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          x = fresh_sector(bank);
+          array_inject(x, w, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
+          push_read(x);
+        end
+      end
     end
     for (int k = 0; k < 16; k++) begin
       a = $urandom_range(71);
@@ -1416,7 +1597,7 @@ module wmb_tb;
     end
     wait_answered();
 
-    note("error counters after fills");
+    begin_section("counters", "error counters after fills");
     for (int b = 0; b < 4; b++) begin
       ring_write(b + 1, 2, 16'h0000);
       ring_write(b + 1, 3, 16'h0000);
@@ -1465,22 +1646,64 @@ module wmb_tb;
       ring_expect(b + 1, 3, 16'h0000, "POISONED after a write");
     end
 
-    note("full-word store over a poisoned word before its write-back");
-    foreach (pair_first[k]) begin
-      x = fresh_sector(k % 4);
-      word = k % 4;
-      array_inject(x, word, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
-      mask = partial_mask();
-      push_store(x, mask, random_data());
-      push_read(x);
+    // Poisoned words held in 28 entries of every bank at once, so most entries carry poison flags
+    begin_section("R7", "full-word store over a poisoned word before its write-back");
+    poisoned.delete();
+    poisoned_word.delete();
+    for (int k = 0; k < 28; k++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        x = fresh_sector(bank);
+        word = (k + bank) % 4;
+        array_inject(x, word, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
+        push_store(x, partial_mask(), random_data());
+        poisoned.push_back(x);
+        poisoned_word.push_back(word);
+      end
+    end
+    foreach (poisoned[k]) begin
+      push_read(poisoned[k]);
+      push_store(poisoned[k], partial_mask(), random_data());
+    end
+    foreach (poisoned[k]) begin
+      push_read(poisoned[k]);
       mask = '0;
-      mask[8*word +: 8] = 8'hFF;
-      push_store(x, mask, random_data());
-      push_read(x);
+      mask[8*poisoned_word[k] +: 8] = 8'hFF;
+      push_store(poisoned[k], mask, random_data());
+      push_read(poisoned[k]);
     end
     wait_answered();
 
-    note("poisoned words written back, then a full-word store over each");
+    // A word stored whole into an unfilled entry sheds the uncorrectable error that its fill
+    // brings. Fills are slow, so 28 entries of every bank wait at once.
+    begin_section("R7", "full-word stores into 28 unfilled entries a bank over uncorrectable words");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 1, 16'd100);
+    end
+    wait_arrays_quiet();
+    set_latency(150, 0);
+    poisoned.delete();
+    for (int k = 0; k < 28; k++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        x = fresh_sector(bank);
+        word = (k + bank) % 4;
+        array_inject(x, word, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
+        array_inject(x, (word + 1) % 4, (72'(1) << pair_first[28 - k]) | (72'(1) << pair_second[28 - k]));
+        mask = partial_mask();
+        mask[8*word +: 8] = 8'hFF;
+        push_store(x, mask, random_data());
+        poisoned.push_back(x);
+      end
+    end
+    foreach (poisoned[k]) begin
+      push_read(poisoned[k]);
+    end
+    wait_answered();
+    set_latency(8, 0);
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 1, 16'd8);
+    end
+
+    begin_section("R7", "poisoned words written back, then a full-word store over each");
     poisoned.delete();
     poisoned_word.delete();
     foreach (pair_first[k]) begin
@@ -1509,7 +1732,7 @@ module wmb_tb;
     end
     wait_answered();
 
-    note("read misses of single errors and the CORRECTED counter");
+    begin_section("counters", "read misses of single errors and the CORRECTED counter");
     wait_ring_cycles(20);
     ring_write(1, 2, 16'h0000);
     for (int k = 0; k < 6; k++) begin
@@ -1530,7 +1753,7 @@ module wmb_tb;
     logic [15:0] value;
     frame_t      result;
 
-    note("configuration before the core reset");
+    begin_section("R8", "configuration before the core reset");
     for (int b = 0; b < 4; b++) begin
       ring_write(b + 1, 0, 16'(20 + b));
       ring_write(b + 1, 1, 16'(3 + b));
@@ -1554,7 +1777,7 @@ module wmb_tb;
       end
     end
 
-    note("traffic with fills and write-backs in flight");
+    begin_section("R9", "traffic with fills and write-backs in flight, core reset alone");
     set_latency(30, 5);
     make_pool(200, -1);
     gen_read_percent = 25;
@@ -1591,7 +1814,7 @@ module wmb_tb;
     end
     ring_expect(0, 0, 16'hBEEF, "SCRATCH kept through a core reset");
 
-    note("second core reset with responses held off and a burst of reads");
+    begin_section("R9", "second core reset with responses held off and a burst of reads");
     set_latency(25, 10);
     rsp_block_until = core_cycle + 100000;
     for (int i = 0; i < 40; i++) begin
@@ -1614,8 +1837,75 @@ module wmb_tb;
     generator_on = 1'b1;
     wait_cycles(400);
     generator_on = 1'b0;
+    wait_answered();
+
+    // Shift clocks at scan_clk_out, with both domains held in reset so that no state is shifted
+    begin_section("scan", "shift clocks forwarded in scan mode, both resets asserted");
+    set_latency(8, 0);
+    fork
+      core_reset_assert();
+      ring_reset_assert();
+    join
+    wait_cycles(4);
+    @(posedge clk);
+    #(drive_skew_ns);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      @(negedge clk);
+      shift_samples[n] = scan_clk_out;
+    end
+    @(posedge clk);
+    #(drive_skew_ns);
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    @(negedge clk);
+    if (scan_clk_out !== 4'b0000) begin
+      fail($sformatf("scan_clk_out is %b after scan_mode fell", scan_clk_out));
+    end
+    check_shift_clocks();
+    fork
+      core_reset_release();
+      ring_reset_release();
+    join
+    note("scan mode left and both resets released");
+    make_pool(64, -1);
+    gen_read_percent = 30;
+    generator_on = 1'b1;
+    wait_cycles(300);
+    generator_on = 1'b0;
     set_latency(8, 0);
   endtask
+
+  // Each forwarded shift clock has a period of four clk cycles, half of it high, and
+  // phase i rises one clk cycle after phase i - 1. The first four cycles are skipped
+  // while the divider starts.
+  function automatic void check_shift_clocks();
+    int ones;
+    int bad;
+    bad = 0;
+    ones = 0;
+    for (int n = 4; n < 40; n++) begin
+      if ($isunknown(shift_samples[n])) begin
+        bad++;
+        continue;
+      end
+      if (n < 8) ones += shift_samples[n][0];
+      for (int i = 0; i < 4; i++) begin
+        if (shift_samples[n][i] !== shift_samples[n - 4][i] || shift_samples[n][i] !== shift_samples[n - i][0]) begin
+          bad++;
+        end
+      end
+    end
+    if (bad != 0 || ones != 2) begin
+      fail($sformatf("scan_clk_out does not carry four shift clocks a clk cycle apart (%0d faults), first samples %b %b %b %b %b %b %b %b",
+                     bad, shift_samples[4], shift_samples[5], shift_samples[6], shift_samples[7], shift_samples[8],
+                     shift_samples[9], shift_samples[10], shift_samples[11]));
+    end else begin
+      note($sformatf("scan_clk_out carries four shift clocks, phase i one clk cycle after phase i - 1: %b %b %b %b",
+                     shift_samples[4], shift_samples[5], shift_samples[6], shift_samples[7]));
+    end
+  endfunction
 
   // Ring registers and a ring reset alone in mid-traffic
   task automatic test_ring();
@@ -1629,8 +1919,10 @@ module wmb_tb;
     longint      update_cycle;
     int          occupancy_before;
     int          distinct;
+    int          early;
+    int          late;
 
-    note("registers of node 0");
+    begin_section("ring", "registers of node 0");
     ring_expect(0, 1, 16'h574D, "ID");
     ring_write(0, 1, 16'h1234);
     ring_expect(0, 1, 16'h574D, "ID after a write");
@@ -1652,6 +1944,20 @@ module wmb_tb;
       ring_write(b + 1, 4, 16'h0007);
       ring_expect(b + 1, 4, 16'd0, "OCCUPANCY after a write");
     end
+    note("every bit of the writable registers in both polarities");
+    for (int node = 0; node < 5; node++) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        if (node == 0) begin
+          ring_write(0, 0, polarity ? 16'h5AA5 : 16'hA55A);
+          ring_expect(0, 0, polarity ? 16'h5AA5 : 16'hA55A, "SCRATCH pattern");
+        end else begin
+          ring_write(node, 0, polarity ? 16'hA55A : 16'h5AA5);
+          ring_write(node, 1, polarity ? 16'h5AA5 : 16'hA55A);
+          ring_expect(node, 0, polarity ? 16'hA55A : 16'h5AA5, "HIGH_WATER pattern");
+          ring_expect(node, 1, polarity ? 16'h5AA5 : 16'hA55A, "AGE_LIMIT pattern");
+        end
+      end
+    end
     for (int b = 0; b < 4; b++) begin
       ring_write(b + 1, 0, 16'(10 + b));
       ring_write(b + 1, 1, 16'(200 + b));
@@ -1670,6 +1976,13 @@ module wmb_tb;
     ring_expect_unchanged(8'h80 | ring_header(1'b1, 2, 0), 16'h0001, "done already set");
     ring_expect(2, 0, 16'd11, "HIGH_WATER after a frame marked done");
 
+    // Registers the interface does not list are claimed; their data is not judged
+    for (int node = 0; node < 5; node++) begin
+      for (int register = (node == 0) ? 3 : 6; register < 8; register++) begin
+        ring_read(node, register, value);
+      end
+    end
+
     note("frames back to back with one idle cycle");
     headers.delete();
     for (int b = 0; b < 4; b++) begin
@@ -1686,7 +1999,7 @@ module wmb_tb;
       end
     end
 
-    note("high-water mark 10 with write-backs by age held off");
+    begin_section("ring", "high-water mark 10 with write-backs by age held off");
     for (int b = 0; b < 4; b++) begin
       ring_write(b + 1, 1, 16'hFFFF);
     end
@@ -1735,6 +2048,49 @@ module wmb_tb;
       end
     end
 
+    // Below the high-water mark an entry leaves only by age: never before it has been
+    // idle for AGE_LIMIT x 16 cycles. Every entry of every bank takes part.
+    note("write-backs by age of every entry, age limit 16");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 1, 16'd1);
+    end
+    wait_arrays_quiet();
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'd100);
+      ring_write(b + 1, 1, 16'd16);
+    end
+    sectors.delete();
+    for (int i = 0; i < 4 * entries; i++) begin
+      sectors.push_back(fresh_sector(i % 4));
+      push_store(sectors[i], (i % 3 == 0) ? partial_mask() : '1, random_data());
+    end
+    wait_answered();
+    wait_cycles(2 * 16 * 16 + 200);
+    early = 0;
+    late = 0;
+    foreach (sectors[i]) begin
+      if (!first_writeback_cycle.exists(sectors[i])) begin
+        late++;
+      end else if (first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]] < 16 * 16) begin
+        early++;
+        if (early <= 4) begin
+          fail($sformatf("sector %h written back %0d cycles after its store, before the age limit of 256 cycles",
+                         sectors[i], first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]]));
+        end
+      end else if (first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]] > 2 * 16 * 16 + 100) begin
+        late++;
+      end
+    end
+    note($sformatf("%0d sectors in %0d entries a bank: %0d written back before the age limit, %0d not within twice it",
+                   sectors.size(), entries, early, late));
+    if (late != 0) begin
+      fail($sformatf("%0d sectors not written back within twice the age limit", late));
+    end
+    for (int b = 0; b < 4; b++) begin
+      ring_write(b + 1, 0, 16'(entries - 8));
+      ring_write(b + 1, 1, 16'd8);
+    end
+
     note("QUEUE while a bank is stalled");
     array_latency[3] = 400;
     for (int i = 0; i < 40; i++) begin
@@ -1749,7 +2105,7 @@ module wmb_tb;
     wait_answered();
     array_latency[3] = 8;
 
-    note("ring reset alone in mid-traffic");
+    begin_section("R8", "ring reset alone in mid-traffic");
     make_pool(160, -1);
     gen_read_percent = 20;
     gen_idle_percent = 0;
@@ -1948,6 +2304,7 @@ module wmb_tb;
     wait_answered();
     note_pressure();
 
+    section_label = test_name;
     case (test_name)
       "workload":   test_workload();
       "read_hit":   test_read_hit();
