@@ -90,7 +90,25 @@ Bank pipeline
 
 SRAM outputs go straight into registers, and SRAM inputs are driven from
 registers. Each partition port is driven by a register or goes straight into
-one, so no path crosses a partition boundary through logic.
+one, so no path crosses a partition boundary through logic. The exceptions
+are few and deliberate, and apply to the top's NoC ports too.
+
+======================================  ===================================================================
+Port                                    Logic at the port, and why
+======================================  ===================================================================
+``da_req_valid``, ``da_rsp_credit``     AND with a small synchronized core reset, so that nothing reaches
+                                        the data array from the edge at which ``rst_n`` asserts
+``noc_req_ready``                       AND with the top's synchronized core reset, for the same reason
+``noc_rsp_ready``                       into the response valid and slot enables, because a valid and
+                                        ready sender must act on ready at the same edge
+``ring_in_valid``, ``ring_in_data``     into the ring node's decode, because each node adds exactly one
+                                        ``ring_clk`` cycle at 10 ns
+``ring_node_id``, ``scan_mode``,        static in each mode, or reset inputs into their synchronizers
+``scan_en``, ``rst_n``, ``ring_rst_n``
+======================================  ===================================================================
+
+The reset ANDs take their reset from a second ``wmb_reset_sync`` of low
+fanout, which is kept out of scan like the other reset synchronizers.
 
 =====  ==========================================================================
 Stage  Work
@@ -159,7 +177,11 @@ One operation enters B1 a cycle, in this order:
 4. Any other waiting fill merge, read-miss answer or write-back.
 
 The order between operations of one class is free. The pending-read table
-has eight slots, so a fill is followed by at most seven answers.
+has four slots, so a fill is followed by at most three answers. Eight were
+planned at first, but a read reserves a response credit before it enters B1 and holds it
+until its answer leaves B4, and the top gives each partition four response
+credits, so no more than four reads can ever wait. The other four slots could
+never fill, and were removed.
 
 Lookup
 ~~~~~~
@@ -442,21 +464,21 @@ output, so chains invert. Clock gates are ``ICGx1`` behind ``wmb_clock_gate``,
 with the test enable on ``scan_en``. In the RTL, ``scan_in`` is not read and
 ``scan_out`` is tied to 0.
 
-A partition has 14 chains and the top's logic has 6, each planned at 600
+A partition has 16 chains and the top's own logic has 11, each planned at 600
 flops or fewer against the limit of 650. The top's ``scan_in`` and
-``scan_out`` are 62 bits wide.
+``scan_out`` are 75 bits wide.
 
 ===============================  ==================================  ===============
 Top scan bit                     Chain                               Shift clock
 ===============================  ==================================  ===============
-``14*i + j``, j from 0 to 12     chain ``j`` of ``u_bank<i>``, core  shift_clk<i>
-``14*i + 13``                    chain 13 of ``u_bank<i>``, ring     shift_clk<i>
-56 to 60                         top core chains                     shift_clk0
-61                               top ring chain                      shift_clk0
+``16*i + j``, j from 0 to 14     chain ``j`` of ``u_bank<i>``, core  shift_clk<i>
+``16*i + 15``                    chain 15 of ``u_bank<i>``, ring     shift_clk<i>
+64 to 73                         top core chains                     shift_clk0
+74                               top ring chain                      shift_clk0
 ===============================  ==================================  ===============
 
-Chains 0 to 12 of a partition hold only flops clocked from its ``clk`` pin,
-and chain 13 only flops clocked from its ``ring_clk`` pin. Core and ring
+Chains 0 to 14 of a partition hold only flops clocked from its ``clk`` pin,
+and chain 15 only flops clocked from its ``ring_clk`` pin. Core and ring
 flops never share a chain, because the two pins are driven through separate
 muxes and trees in the top and their edges may differ by up to 300 ps in
 shift mode. A link from one to the other would see that skew, which neither
@@ -464,11 +486,11 @@ level's timing models, and could lose a bit. The top's core and ring flops
 are kept apart for the same reason.
 
 Each partition chain has a head and a tail register in the top strip. The
-head register takes ``scan_in[14*i+j]`` and drives ``u_bank<i>.scan_in[j]``.
+head register takes ``scan_in[16*i+j]`` and drives ``u_bank<i>.scan_in[j]``.
 The tail register takes ``u_bank<i>.scan_out[j]`` and drives
-``scan_out[14*i+j]``. Both are plain flops, never swapped to scan flops, and
+``scan_out[16*i+j]``. Both are plain flops, never swapped to scan flops, and
 are clocked by the mux output that drives the partition pin of that chain
-(``clk`` for chains 0 to 12, ``ring_clk`` for chain 13). Each path from a
+(``clk`` for chains 0 to 14, ``ring_clk`` for chain 15). Each path from a
 top scan port into a partition chain, and back out, thus starts and ends at a
 register on that chain's phase in the top, and the scan ports are timed
 against that phase. From the tester's side each partition chain is two bits
@@ -687,14 +709,20 @@ Cycle  At the end of the cycle
 6      B2, merge buffer SRAM read
 7      B3, SRAM output registers
 8      B4, response register
-9      half merge register
-10     NoC response register
+9      response landing register of the top
+10     half merge output register, under its pair of partitions
+11     NoC response register
 =====  ===========================================================
 
-``noc_rsp_valid`` is first 1 in cycle 11, so a read hit takes 11 cycles and
-one cycle is spare. Spend it only where a timing report shows the need. The
-fallback register for the request broadcast would take it, and the read hit
-would then take exactly 12 cycles.
+``noc_rsp_valid`` is first 1 in cycle 12, so a read hit takes 12 cycles, the
+target. The response landing register of the top took one of the plan's
+two spare cycles, and the half merge output register took the other. That register was added because the first global routes of the top
+overflowed in the strip (review finding R10). Without it the four response
+buffers were one cycle from the NoC response register, the placer pulled all
+of them to the centre, and about 1,100 nets crossed the centre line instead
+of the 630 that the strip height was derived from. With it only the two
+merged buses reach the centre. The request broadcast needs no fallback
+register (review finding R12), so no cycle is left for one.
 
 Protocol models
 ---------------

@@ -114,7 +114,7 @@ module wmb_bank_control
   output logic                   stage4_miss
 );
 
-  localparam int PENDING_SLOTS = 8;
+  localparam int PENDING_SLOTS = 4;
   localparam int HELD_SLOTS = 4;
 
   // B2 operation, registered at the end of B1

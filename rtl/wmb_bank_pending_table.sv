@@ -26,7 +26,7 @@ module wmb_bank_pending_table
   output logic [3:0]             count
 );
 
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 4;
 
   logic [SLOTS-1:0]                  slot_valid;
   logic [SLOTS-1:0]                  slot_answering;
