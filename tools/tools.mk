@@ -90,16 +90,17 @@ early-bank: $(if $(filter %.v,$(EARLY_BANK)),$(BANK_SYNTH)/wmb_bank.v)
 early-top: $(if $(filter %.v,$(EARLY_TOP)),$(TOP_SYNTH)/wmb_top.v) views-bank
 	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP) --out build/signoff-early/wmb_top
 
-# Sign-off of the sources and the testbench
+# Sign-off of the sources and the testbench, with mutants since the bench passes
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 signoff-function:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-function-bank || status=1; \
 	$(MAKE) --no-print-directory signoff-function-top || status=1; \
 	exit $$status
 signoff-function-bank:
-	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function/wmb_bank
+	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_bank.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-function/wmb_bank
 signoff-function-top:
-	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function/wmb_top
+	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-function/wmb_top
 
 # Continuous integration
 CI_EQCHECK_WALL_S := 900
