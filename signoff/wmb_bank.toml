@@ -4,7 +4,8 @@ design = "designs/wmb_bank.json"
 
 [files]
 synth = "build/wmb_bank/synth/wmb_bank.v"
-def = "build/wmb_bank/pnr/6_detail.def"
+def = "build/wmb_bank/pnr/12_final.def"
+gds = "build/wmb_bank/pnr/wmb_bank.gds"
 
 [[mode]]
 name = "func"
