@@ -26,7 +26,7 @@ BANK_CHAINS ?= $(BANK_RESULTS)/scan_chains.txt
 TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 
 # Hold repair names each buffer it inserts hold<N>
-TARGET_HOLD_PATTERN := ^hold[0-9]+$$
+TARGET_HOLD_PATTERN := ^hold(_input)?[0-9]+$$
 
 # Final netlists and parasitics, as the sign-off runs write them
 SIGNOFF_OUT ?= $(BUILD)/signoff
