@@ -90,8 +90,8 @@ early-bank: $(if $(filter %.v,$(EARLY_BANK)),$(BANK_SYNTH)/wmb_bank.v)
 early-top: $(if $(filter %.v,$(EARLY_TOP)),$(TOP_SYNTH)/wmb_top.v) views-bank
 	cd $(ROOT) && $(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP) --out build/signoff-early/wmb_top
 
-# Sign-off of the sources and the testbench, with mutants since the bench passes
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Sign-off of the sources and the testbench, with coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-function-bank || status=1; \
