@@ -115,6 +115,9 @@ if {![info exists route_setup_margin]} {
 if {![info exists route_hold_margin]} {
   set route_hold_margin $hold_margin
 }
+if {![info exists route_overflow_limit]} {
+  set route_overflow_limit 0
+}
 set late_setup_options {}
 if {[info exists setup_keeps_buffers] && $setup_keeps_buffers} {
   lappend late_setup_options -skip_buffer_removal -skip_size_down

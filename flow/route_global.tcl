@@ -55,12 +55,14 @@ proc route_overflow {path} {
   return $overflow
 }
 
-# Route all nets afresh where the incremental route left overflow; any that stays stops the stage
+# Route all nets afresh, with more rounds, where the incremental route left overflow. Overflow over the
+# level's limit stops the stage; the detailed router must clear what the limit lets through.
 set overflow [route_overflow $reports/congestion.rpt]
 if {$overflow > 0} {
   puts "global route: $overflow tracks of overflow after the repairs, routing all nets again"
   clear_route_markers $reports/congestion.rpt
-  global_route -verbose -allow_congestion -congestion_report_file $reports/congestion.rpt
+  set rounds [expr {[info exists route_rounds] ? [list -congestion_iterations $route_rounds] : {}}]
+  global_route -verbose -allow_congestion {*}$rounds -congestion_report_file $reports/congestion.rpt
   set overflow [route_overflow $reports/congestion.rpt]
 }
 puts "FIGURE overflow $overflow"
@@ -68,8 +70,10 @@ puts "FIGURE overflow $overflow"
 estimate_parasitics -global_routing
 report_scene_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-if {$overflow > 0} {
+if {$overflow > $route_overflow_limit} {
   error "global route left an overflow of $overflow tracks, see $reports/congestion.rpt"
+} elseif {$overflow > 0} {
+  puts "global route: $overflow tracks of overflow left for detailed routing, at most $route_overflow_limit"
 }
 
 run_hook route_global

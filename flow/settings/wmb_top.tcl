@@ -14,7 +14,8 @@ set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
 set partition_channel 10.0
 # Put partition pins on the M3 to M7 tracks and the site grid
 set partition_grid 1.728
-# Strip for the queue SRAM row and a band of 38 um above it, for the 1,000 to 1,150 nets that cross the centre
+# Strip for the queue SRAM row and a band of 38 um above it. Strips of 46 to 64 um overflowed at the east
+# end of the SRAM row and under it, where the NoC pins escape; 68 um routed clean.
 set strip_height 68.0
 set core_margin 1.08
 set site asap7sc7p5t
@@ -150,9 +151,13 @@ set input_hold_cell BUFx2_ASAP7_75t_R
 set input_hold_rounds 8
 set input_hold_setup_room 60.0
 
-# Routing. Repair on the global routes mends only what misses, because a margin swaps thousands of cells
-# to faster ones and hold repair then pads their neighbours.
+# Routing. Repair on the global routes mends only setup misses and hold misses over 20 ps, because a margin
+# there swaps thousands of cells to faster ones and pads their neighbours. Extracted routes settle the rest.
 set route_setup_margin 0.0
-set route_hold_margin 0.0
+set route_hold_margin -20.0
+# A fresh global route after the repairs gets more rounds. The few tracks that it may still leave over the
+# strip's SRAM row go on to detailed routing, whose violation count must end at 0.
+set route_rounds 200
+set route_overflow_limit 20
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
