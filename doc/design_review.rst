@@ -4,8 +4,9 @@ Cunner-WMB design review
 The plan was reviewed against the Cunner-WMB block implementation
 specification before design work started. Each finding below was shown with a
 concrete failing case, and the plan (``plan.rst``) and the interface document
-(``interface.rst``) carry its fix. R1 to R12 come from the first review, and
-R13 to R16 from a later reading of the plan against the specification.
+(``interface.rst``) carry its fix. R1 to R12 come from the first review, R13
+to R16 from a later reading of the plan against the specification, and R17
+from the pipeline model.
 
 A finding is high when it loses or corrupts data or stops the block in
 operation, and medium when it blocks layout, timing or test. The last column
@@ -33,7 +34,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        newest first.
      - ``test=read_hit`` (reads one, two and three cycles behind stores),
        pipeline model
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R2
      - Stores S1 and S2 to a filled entry enter B1 two cycles and one cycle
        before its write-back is chosen. The write-back reads the entry before
@@ -47,7 +48,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        a new one.
      - ``test=ordering`` (store stream at the high-water mark), pipeline
        model
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R3
      - Store S0 misses and allocates entry E. Read R hits E before its fill
        and waits. Store S1 to the same bytes folds into E, and R is answered
@@ -58,7 +59,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        write-back is queued.
      - ``test=ordering`` (store, read, store to one sector with a slow
        fill), message model
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R4
      - The fill merge of E is in flight when a read of its sector reaches
        B1. The read sees E unfilled and joins the pending table after E's
@@ -70,7 +71,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        A read that meets an entry whose fill has merged, or is merging, is a
        hit.
      - ``test=read_hit`` (reads timed across a fill merge), pipeline model
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R5
      - The pending table holds seven reads when four reads to unfilled
        entries arrive back to back. The last slot goes to the first of them,
@@ -83,7 +84,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        write-backs take B1 ahead of the head after four cycles of waiting.
      - ``test=resources`` (full pending table, full buffer, NoC response
        backpressure), message model deadlock check
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R6
      - With one request slot per bank, in-order dispatch stalls whenever the
        bank of the queue head has no credit. Random banks then give 0.61 to
@@ -93,7 +94,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        the four-cycle credit loop. The credit reset values are stated.
      - ``test=workload`` (random sector addresses), figure
        ``throughput_gbps`` of at least 38.4
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R7
      - Poison applied as an XOR of the stored check bits with ``P`` leaves a
        syndrome of ``s ^ P``. A double error whose syndrome is ``P`` then
@@ -106,7 +107,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        case.
      - ``test=ecc`` (each double error whose syndrome is ``P``, full-word
        store over a poisoned word before and after its write-back)
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R8
      - In a core reset alone, the clock gates of the entry registers keep
        their enables low. The entry state keeps its values, and after reset
@@ -116,7 +117,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        reset is asserted, in both clock domains.
      - ``test=core_reset`` (stores and reads to the resident sectors after
        reset), ``test=ring`` (ring reset alone in mid-traffic)
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R9
      - After a core reset of a partition alone, credits and responses that
        the data array held from before the reset overrun the partition's
@@ -128,7 +129,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        buffered stores.
      - ``test=core_reset`` (fills and write-backs in flight, a request in the
        first cycle after reset)
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R10
      - A strip of 40 um cannot carry its buses past the queue SRAMs. They
        block M1 to M4 over their 28 um, which leaves about 264 free M6 tracks
@@ -138,15 +139,22 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        46 um.
      - first global route of the top (overflow and congestion map at the
        SRAM row)
-     - not yet run
+     - fixed in layout with a 68 um strip and the half merge output
+       registers: 0 overflow at the top's global route after placement, 0
+       violations after detailed routing (``runs/top_place_3.rst``,
+       ``runs/top_route_1.rst``). The planned 46 um strip overflowed by
+       656 tracks
    * - R11
      - About 8,000 flops at 64 entries do not fit in ten chains of at most
        650 flops.
      - medium
-     - 14 chains in each partition and 6 in the top, fixed at the first
-       synthesis and only allowed to rise.
+     - 14 chains in each partition and 6 in the top were planned, fixed at
+       the first synthesis and only allowed to rise. The first synthesis
+       set 16 in each partition (15 core, one ring) and 11 in the top.
      - chain check in CI on the stitched netlist
-     - not yet run
+     - passes: 15 chains of 585 flops and one of 122 in each partition,
+       10 of at most 630 and one of 80 in the top (chain script,
+       floorplan check in CI)
    * - R12
      - From the queue at the die's centre to the B0 of the farthest bank is
        276 to 306 um, longer than a 300 um bound between registers.
@@ -155,7 +163,8 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        half of the strip is the fallback, and spends one spare cycle of
        latency.
      - dispatch paths in the timing report of the first top placement
-     - not yet run
+     - passes at the top's placement: 312 um and +100 ps to ``u_bank0``,
+       327 um and +110 ps to ``u_bank3`` (``runs/top_place_2.rst``)
    * - R13
      - Reads R1 and R2 (different tags) wait on unfilled entry E. The fill
        merge answers R1 through the one response register of B4, and no
@@ -169,7 +178,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        of every other operation.
      - ``test=ordering`` (several reads waiting on one fill, then a store),
        pipeline model (fails without the answer operation)
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R14
      - The data array holds all eight request credits and the occupancy is
        at the high-water mark. A write-back enters B1, and nothing stalls
@@ -184,7 +193,7 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        for it.
      - ``test=resources`` (slow data-array credits), pipeline model (fails
        without reserved slots, and when held fills keep slots)
-     - test written, not yet run
+     - passes in ``make test`` and in the bench check of sign-off
    * - R15
      - The scan ports are timed against shift clocks divided inside the top.
        The divider starts at the first ``clk`` edge after ``scan_mode``
@@ -197,7 +206,10 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        are timed against them, and the interface document describes them.
      - timing of the scan ports against ``scan_clk_out`` in the top's shift
        mode
-     - ports declared, timing not yet run
+     - ports, constraints and balancing built. The router's timing of the
+       top's shift mode passes setup, and its hold misses are on the
+       data-array ports, not the scan ports. The sign-off timing of the
+       top's shift mode at FF did not finish
    * - R16
      - In shift mode a partition's ``clk`` and ``ring_clk`` pins carry the
        same phase through separate muxes and trees, each up to 150 ps from
@@ -211,4 +223,22 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        the clock of its own pin.
      - chain and phase description (one clock pin for each chain), chain
        check
-     - not yet built
+     - built. Each chain of the chain description is on one clock pin,
+       and the shift simulation of the stitched partition passes all 16
+       chains
+   * - R17
+     - Store S0 opens entry E for sector X and a read waits on E's fill.
+       Store S1 to X closes E and opens E2, whose fill is held behind E's
+       write-back. A 32-byte store then fills E2 completely, so E2 is ready
+       for write-back while E is still waiting for its fill. If E2 is written
+       back first, the data array ends with E's older bytes over S1's.
+     - high
+     - An entry opened behind a closed entry counts as filled only when its
+       own fill merges, even when stores have written all 32 bytes, and that
+       fill is held until the closed entry's write-back has been sent. Its
+       write-back therefore always follows the closed entry's. The cost is
+       one data-array read that a 32-byte store would not need.
+     - pipeline model (variant ``WB_ANY_ORDER`` fails on order), a directed
+       bench case in ``test=ordering``
+     - model and bench case pass. The bench case fails on an RTL copy
+       that marks the new entry filled

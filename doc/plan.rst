@@ -565,6 +565,18 @@ The strip is therefore 28 + 17 = 45 um of wiring, and is planned at 46 um,
 which keeps about one micron (22 tracks) in hand. The first global route of
 the top checks it at the SRAM row.
 
+The layout needs more. The first global routes overflowed by about 5,000
+tracks over the SRAM row, because the four response buffers were pulled to
+the centre (see *Read-hit latency*). With the half merge output registers,
+the SRAM row on the die's south edge, rows kept free under the partitions'
+pin edges and M6 kept free over the partitions, a 46.4 um strip still left
+656 tracks of overflow, 567 of them in the band above the SRAM row, and
+strips of 48 to 64 um left 2 to 64 tracks where the NoC pins escape past the
+east SRAMs, whose pins all face west. The strip is therefore 68.04 um, the
+smallest that routed without overflow in these trials, and the die is
+700.920 x 152.820 um. The trials are recorded in ``runs/top_place_2.rst`` and
+``runs/top_place_3.rst``. Facing the eastern SRAMs east was not tried.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -723,6 +735,28 @@ of them to the centre, and about 1,100 nets crossed the centre line instead
 of the 630 that the strip height was derived from. With it only the two
 merged buses reach the centre. The request broadcast needs no fallback
 register (review finding R12), so no cycle is left for one.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1be9476``, after the runs that called for
+changes: the port registers, the paths shortened for the clock, the half merge
+output registers that the strip's congestion asked for, and the pending-read
+table sized to the response credits. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The outlines at freeze, with the partition sized for 50% utilization at
+placement, are these.
+
+=========  =========================  =========================
+Level      Die (um)                   Core (um)
+=========  =========================  =========================
+wmb_bank   166.968 x 84.780           164.808 x 82.620
+wmb_top    700.920 x 152.820          698.760 x 150.660
+=========  =========================  =========================
+
+The partition's core starts 1.08 um inside its die on every side. The top's
+core does the same, and its strip is 68.04 um high.
 
 Protocol models
 ---------------

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/wmb_top/synth/wmb_top.v"
-def = "build/wmb_top/pnr/6_detail.def"
+def = "build/wmb_top/pnr/12_final.def"
+gds = "build/wmb_top/pnr/wmb_top.gds"
 
 [[mode]]
 name = "func"
@@ -52,6 +53,13 @@ input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
 
 # Resets assert asynchronously; each level releases them through its own synchronizer
+# Each partition synchronizes both resets on its own clocks, which its own sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_bank*.rst_n", "u_bank*.ring_rst_n"]
+reason = "the raw resets go to the partitions' reset pins, and each partition releases them through its own two-flop synchronizers, judged in the partition's own crossing check"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -69,3 +77,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the top's own flops to scan flops and stitches its chains between the scan ports"
+
+# The request covers the aligned sector, so the byte offset in the address is never read
+[[allow]]
+what = "unread_input"
+names = ["noc_req_addr[0]", "noc_req_addr[1]", "noc_req_addr[2]", "noc_req_addr[3]", "noc_req_addr[4]"]
+reason = "a request covers the aligned sector addr[33:5]; addr[4:0] is ignored by the specification"
