@@ -39,7 +39,8 @@ def rail_drops(path, workload):
         raise ValueError(f"{path}: the ir check gives no drop of any rail")
     if "ir_drop_pct" not in report.get("figures", {}):
         raise ValueError(f"{path}: no figure ir_drop_pct")
-    if abs(max(drops.values()) - report["figures"]["ir_drop_pct"]) > 1e-6 * max(1.0, max(drops.values())):
+    # Compare to the five digits that the report's text gives
+    if abs(max(drops.values()) - report["figures"]["ir_drop_pct"]) > 1e-4 * max(1.0, max(drops.values())):
         raise ValueError(f"{path}: the rails' drops do not agree with the figure ir_drop_pct")
     return drops
 
