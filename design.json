@@ -62,7 +62,8 @@
       "+test=core_reset +seed=6",
       "+test=ring +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=shift +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,12 +57,17 @@ and ``ring_clk`` runs at 10 ns, off the core clock's edges. Inputs change just
 after a rising edge and outputs are sampled at the edge. ``scan_in`` is held
 at 0, and ``scan_mode`` and ``scan_en`` too, except in the last section of
 ``test=core_reset``, which checks the forwarded shift clocks with both resets
-asserted.
+asserted, and in ``test=shift``.
+
+``test=shift`` runs ``clk`` at the shift mode's period, 1.0 ns, from
+``+shift_period_ns`` (1.0 ns when it is absent), because the sign-off command
+passes the functional period in ``+period_ns``. It gives the activity of the
+shift workload for power.
 
 Checks in every run
 -------------------
 
-These hold in every run, whatever it drives:
+These hold in every run but ``test=shift``, whatever it drives:
 
 - A read returns the data and status that the reference image gives at its
   acceptance. Its tag must belong to an outstanding read, so a second answer
@@ -198,6 +203,15 @@ test=random,seed=8       Six rounds of random traffic over pools of 8 to 64   al
 test=random,seed=9       sectors, random array latencies, credit delays,
                          high-water marks, age limits, response backpressure
                          and injected single errors.
+test=shift,seed=10       The ring reset released and the core reset held,     shift clocks, power
+                         then ``scan_mode`` and ``scan_en`` set at 200 ns     activity in shift
+                         and new random data on every ``scan_in`` bit each
+                         cycle for 6,000 cycles of 1.0 ns, with the NoC and
+                         ring inputs idle and ``ring_clk`` running. The RTL
+                         has no chains, so no output that depends on them is
+                         judged: the port checks and the data array models
+                         stand down. The four phases at ``scan_clk_out``
+                         must keep their order and rate throughout.
 =======================  ===================================================  ===================
 
 Design review findings

@@ -14,6 +14,10 @@ module wmb_tb;
   // Bound on the time from taking a new age limit to the first write-back it causes; the interface gives none
   localparam int  AGE_RESPONSE_CYCLES = 100;
 
+  // Shift run: start time fixed so that the power window can begin after it
+  localparam real SHIFT_START_NS = 200.0;
+  localparam int  SHIFT_CYCLES   = 6000;
+
   // Run settings
   string       test_name;
   int unsigned seed;
@@ -21,6 +25,8 @@ module wmb_tb;
   int          entries;
   longint      cycle_limit;
   longint      stall_limit;
+  real         shift_period_ns;
+  bit          shift_on;
 
   // Ports of the design
   logic         clk;
@@ -121,7 +127,7 @@ module wmb_tb;
   for (genvar b = 0; b < 4; b++) begin : g_array
     wmb_array_model #(.BANK(b)) u_array (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (rst_n && !shift_on),
       .da_req_valid  (da_req_valid[b]),
       .da_req_write  (da_req_write[b]),
       .da_req_addr   (da_req_addr[b]),
@@ -548,7 +554,14 @@ module wmb_tb;
         current_valid = 1'b0;
       end
     end
-    if (current_valid && current.request) begin
+    if (shift_on) begin
+      noc_req_valid = 1'b0;
+      noc_req_write = 1'b0;
+      noc_req_addr = '0;
+      noc_req_tag = '0;
+      noc_req_mask = '0;
+      noc_req_data = '0;
+    end else if (current_valid && current.request) begin
       noc_req_valid = 1'b1;
       noc_req_write = current.write;
       noc_req_addr = current.addr;
@@ -566,7 +579,7 @@ module wmb_tb;
   endfunction
 
   function automatic void drive_response_ready();
-    if (!rst_n || core_release_edges < 2 || core_cycle < rsp_block_until) begin
+    if (shift_on || !rst_n || core_release_edges < 2 || core_cycle < rsp_block_until) begin
       noc_rsp_ready = 1'b0;
     end else begin
       noc_rsp_ready = ($urandom_range(99) < rsp_ready_percent);
@@ -594,7 +607,7 @@ module wmb_tb;
       end
     end
     core_window = !rst_n || core_release_edges < 3;
-    judge = core_cycle > 2;
+    judge = core_cycle > 2 && !shift_on;
 
     if (judge) begin
       if (core_window) begin
@@ -676,8 +689,8 @@ module wmb_tb;
       ring_release_edges++;
     end
 
-    // Collect frames at ring_out
-    if (ring_cycle > 2) begin
+    // Collect frames at ring_out, except in shift mode, where the ring's flops carry chain data
+    if (ring_cycle > 2 && !shift_on) begin
       if (!ring_rst_n) begin
         if (ring_out_valid !== 1'b0) begin
           fail("ring_out_valid is not 0 while ring_rst_n is asserted");
@@ -711,7 +724,9 @@ module wmb_tb;
     end
 
     #(RING_SKEW_NS);
-    if (ring_tx.size() > 0) begin
+    if (shift_on) begin
+      next = '0;
+    end else if (ring_tx.size() > 0) begin
       next = ring_tx.pop_front();
     end else begin
       next = {2'b00, 8'($urandom)};
@@ -1907,6 +1922,78 @@ module wmb_tb;
     end
   endfunction
 
+  // Shift random data through every chain at the shift clock rate, with the
+  // NoC and ring inputs idle. The RTL has no chains and the netlists do, so
+  // nothing that the chains carry is judged: the port checks and the data
+  // array models stand down, and only the forwarded shift clocks are checked.
+  // The core reset stays asserted, because in a gate-level run one level's
+  // chains drive random transfers into the next level's RTL, whose own
+  // assertions would take them for traffic. Chain flops have no reset pin, so
+  // the reset does not change what is shifted.
+  task automatic test_shift();
+    logic [3:0] history [4];
+    longint     rises [4];
+    longint     faults;
+    longint     high_cycles;
+
+    // Release the ring reset
+    while (ring_cycle < 5) @(posedge ring_clk);
+    ring_reset_release();
+    note("ring reset released, core reset held");
+
+    // Enter shift mode
+    while ($realtime < SHIFT_START_NS) @(posedge clk);
+    #(drive_skew_ns);
+    begin_section("shift", $sformatf("random data into every scan_in bit for %0d clk cycles of %0.3f ns", SHIFT_CYCLES,
+                                     period_ns));
+    shift_on = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      history[i] = 4'b0000;
+      rises[i] = 0;
+    end
+    faults = 0;
+    high_cycles = 0;
+
+    // Shift, and follow the four phases at scan_clk_out
+    for (int n = 0; n < SHIFT_CYCLES; n++) begin
+      @(negedge clk);
+      if (n >= 8) begin
+        if ($isunknown(scan_clk_out)) begin
+          faults++;
+        end else begin
+          for (int i = 0; i < 4; i++) begin
+            if (scan_clk_out[i] !== history[3][i]) faults++;
+            if (i > 0 && scan_clk_out[i] !== history[i - 1][0]) faults++;
+            if (scan_clk_out[i] && !history[0][i]) rises[i]++;
+          end
+          high_cycles += scan_clk_out[0];
+        end
+      end
+      history[3] = history[2];
+      history[2] = history[1];
+      history[1] = history[0];
+      history[0] = scan_clk_out;
+      @(posedge clk);
+      #(drive_skew_ns);
+      scan_in = 75'({32'($urandom), 32'($urandom), 32'($urandom)});
+    end
+
+    // Each phase rises once in four clk cycles, a clk cycle after the one before it
+    note($sformatf("scan_clk_out rises %0d %0d %0d %0d times, phase 0 high %0d of %0d cycles, %0d faults",
+                   rises[0], rises[1], rises[2], rises[3], high_cycles, SHIFT_CYCLES - 8, faults));
+    if (faults != 0 || high_cycles != (SHIFT_CYCLES - 8) / 2) begin
+      fail($sformatf("scan_clk_out does not carry four shift clocks a clk cycle apart: %0d faults, phase 0 high %0d cycles",
+                     faults, high_cycles));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (rises[i] < (SHIFT_CYCLES - 8) / 4 - 1) begin
+        fail($sformatf("scan_clk_out[%0d] rose %0d times in %0d clk cycles", i, rises[i], SHIFT_CYCLES - 8));
+      end
+    end
+  endtask
+
   // Ring registers and a ring reset alone in mid-traffic
   task automatic test_ring();
     logic [15:0] value;
@@ -2202,6 +2289,13 @@ module wmb_tb;
       real requested;
       requested = 0.8333;
       void'($value$plusargs("period_ns=%f", requested));
+
+      // Run the shift test at the shift mode's clk period, which +period_ns does not give
+      if (test_name == "shift") begin
+        shift_period_ns = 1.0;
+        void'($value$plusargs("shift_period_ns=%f", shift_period_ns));
+        requested = shift_period_ns;
+      end
       drive_skew_ns = requested * 0.15;
       period_ns = requested;
     end
@@ -2210,11 +2304,12 @@ module wmb_tb;
     stall_limit = 8000;
 
     // Bench state
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    shift_on = 1'b0;
     noc_req_valid = 1'b0;
     noc_req_write = 1'b0;
     noc_req_addr = '0;
@@ -2276,47 +2371,60 @@ module wmb_tb;
     entries = 64;
     clk = 1'b0;
     ring_clk = 1'b0;
+
+    // Assert both resets with a falling edge before the first clock edge. From a
+    // random start state the synchronizers then clear at once, and no assertion
+    // judges that state at the first edge.
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     $display("[0] %s: seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     fork
       run_core_clock();
       run_ring_clock();
     join_none
 
-    // Requests wait at the NoC port through the reset
-    first = fresh_sector(-1);
-    push_store(first, random_mask(), random_data());
-    push_read(first);
-    repeat (24) @(posedge clk);
-    #(period_ns * 0.45);
-    rst_n = 1'b1;
-    repeat (2) @(posedge clk);
-    while (ring_cycle < 5) @(posedge ring_clk);
-    ring_reset_release();
-    wait_ring_cycles(4);
-    ring_expect(0, 1, 16'h574D, "ID");
-    ring_read(1, 5, value);
-    entries = value;
-    note($sformatf("%0d merge entries a bank", entries));
-    if (entries < 40 || entries > 64) begin
-      fail($sformatf("ENTRIES reads %0d, outside 40 to 64", entries));
-      entries = 64;
-    end
-    wait_answered();
-    note_pressure();
+    // Shift mode needs only the resets, without the ring's setup
+    if (test_name == "shift") begin
+      test_shift();
+      end_run();
+    end else begin
+      // Requests wait at the NoC port through the reset
+      first = fresh_sector(-1);
+      push_store(first, random_mask(), random_data());
+      push_read(first);
+      repeat (24) @(posedge clk);
+      #(period_ns * 0.45);
+      rst_n = 1'b1;
+      repeat (2) @(posedge clk);
+      while (ring_cycle < 5) @(posedge ring_clk);
+      ring_reset_release();
+      wait_ring_cycles(4);
+      ring_expect(0, 1, 16'h574D, "ID");
+      ring_read(1, 5, value);
+      entries = value;
+      note($sformatf("%0d merge entries a bank", entries));
+      if (entries < 40 || entries > 64) begin
+        fail($sformatf("ENTRIES reads %0d, outside 40 to 64", entries));
+        entries = 64;
+      end
+      wait_answered();
+      note_pressure();
 
-    section_label = test_name;
-    case (test_name)
-      "workload":   test_workload();
-      "read_hit":   test_read_hit();
-      "ordering":   test_ordering();
-      "resources":  test_resources();
-      "ecc":        test_ecc();
-      "core_reset": test_core_reset();
-      "ring":       test_ring();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+      section_label = test_name;
+      case (test_name)
+        "workload":   test_workload();
+        "read_hit":   test_read_hit();
+        "ordering":   test_ordering();
+        "resources":  test_resources();
+        "ecc":        test_ecc();
+        "core_reset": test_core_reset();
+        "ring":       test_ring();
+        "random":     test_random();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    end
   end
 
 endmodule
