@@ -4,7 +4,7 @@ SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all help
+.PHONY: all help signoff ci
 all: help
 
 help:
@@ -12,6 +12,7 @@ help:
 	@echo "make model     protocol models"
 	@echo "make synth     synthesis of both levels"
 	@echo "make place     flow through placement of both levels"
+	@echo "make signoff   both levels to GDS, the sign-off command, and the own scripts"
 	@echo "make ci        what CI runs"
 
 -include tools/tools.mk
@@ -20,3 +21,19 @@ help:
 -include flow/flow.mk
 -include scripts/scripts.mk
 -include scripts/targets.mk
+
+# Build both levels to GDS, sign each off whole, then run the own target scripts.
+# Every step runs even when one before it fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-bank || status=1; \
+	$(MAKE) --no-print-directory gds-top || status=1; \
+	$(SIGNOFF) run signoff/wmb_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/wmb_bank || status=1; \
+	$(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wmb_top || status=1; \
+	$(SIGNOFF) run signoff/wmb_bank_shift.toml -j $(SIGNOFF_CORES) --only power,ir --out build/signoff/wmb_bank-shift || status=1; \
+	$(SIGNOFF) run signoff/wmb_top_shift.toml -j $(SIGNOFF_CORES) --only power,ir --out build/signoff/wmb_top-shift || status=1; \
+	$(MAKE) --no-print-directory -k targets || status=1; \
+	exit $$status
+
+ci:
+	.ci/run

@@ -2,20 +2,32 @@ Runs
 ====
 
 Each row is one run of a stage. Slack is at SS in the functional mode, in
-picoseconds. Synthesis gives two slacks: the estimate of the layout that
-synthesis builds for, and the worst path of its own report, timed
-with ideal clocks and without the buffers it leaves to the layout. Hold is not
+picoseconds. For synthesis it is the worst path of its own report, timed with
+ideal clocks and without the buffers it leaves to the layout. Rows from
+detailed routing on are on extracted parasitics, and the sign-off rows give
+the figures of the sign-off command. Hold is not
 timed before the clock tree. The records beside this file tell what each run
 decided.
 
-============================  ========  =========  =======  ============  ==========  ==========  =========  ========  ===  =============  ====================================
-Run                           Level     Stage      ENTRIES  WNS estimate  WNS report  TNS report  Hold       Overflow  DRC  Cell area um2  Record
-============================  ========  =========  =======  ============  ==========  ==========  =========  ========  ===  =============  ====================================
-``wmb_bank/synth_entries64``  wmb_bank  synthesis  64       -107          -61.6       -7850       not timed  n/a       n/a  5422           `synth-first <synth-first.rst>`_
-``wmb_bank/synth_entries48``  wmb_bank  synthesis  48       -27           -49.8       -2615       not timed  n/a       n/a  4960           `synth-entries <synth-entries.rst>`_
-``wmb_bank/synth_entries40``  wmb_bank  synthesis  40       -25           -40.1       -854        not timed  n/a       n/a  4729           `synth-entries <synth-entries.rst>`_
-``wmb_top/synth``             wmb_top   synthesis  n/a      +2            -203.1      -754        not timed  n/a       n/a  2273           `synth-first <synth-first.rst>`_
-============================  ========  =========  =======  ============  ==========  ==========  =========  ========  ===  =============  ====================================
+========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
+Run                       Level     Stage reached       ENTRIES  WNS ps  TNS ps  Hold ps          Overflow    DRC  Cell area um2  Record
+========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
+wmb_bank/synth_entries64  wmb_bank  synthesis           64       -61.6   -7850   not timed        n/a         n/a  5422           `synth-first <synth-first.rst>`_
+wmb_bank/synth_entries48  wmb_bank  synthesis           48       -49.8   -2615   not timed        n/a         n/a  4960           `synth-entries <synth-entries.rst>`_
+wmb_bank/synth_entries40  wmb_bank  synthesis           40       -40.1   -854    not timed        n/a         n/a  4729           `synth-entries <synth-entries.rst>`_
+wmb_top/synth             wmb_top   synthesis           n/a      -203.1  -754    not timed        n/a         n/a  2273           `synth-first <synth-first.rst>`_
+wmb_bank/place_1          wmb_bank  detailed placement  64       +77.7   0       not timed        n/a         n/a  6326           `bank_place_1 <bank_place_1.rst>`_
+wmb_top/place_1           wmb_top   global route        64       +73.4   0       not timed        about 9500  n/a  n/a            `top_place_1 <top_place_1.rst>`_
+wmb_bank/place_2          wmb_bank  detailed placement  40       +59.2   0       not timed        n/a         n/a  5575.5         `bank_place_2 <bank_place_2.rst>`_
+wmb_bank/route_1          wmb_bank  GDS                 40       +40.9   0       +6.4 FF          0           0    6085.0         `bank_route_1 <bank_route_1.rst>`_
+wmb_top/place_2           wmb_top   global route        40       +58.5   0       not timed        0           n/a  3612.8         `top_place_2 <top_place_2.rst>`_
+wmb_top-exp/cts1          wmb_top   clock tree          40       +0.4    0       -205.5 shift SS  n/a         n/a  4064.5         `top_cts_1 <top_cts_1.rst>`_
+wmb_bank/signoff_1        wmb_bank  sign-off, PASS      40       +32.5   0       +2.4 FF          0           0    6093.2         `signoff_bank_1 <signoff_bank_1.rst>`_
+wmb_top/place_3           wmb_top   global route        40       +45.6   0       not timed        656 to 0    n/a  n/a            `top_place_3 <top_place_3.rst>`_
+wmb_top/route_1           wmb_top   GDS                 40       +16.8   0       -7.9 shift FF    15, then 0  0    4996.3         `top_route_1 <top_route_1.rst>`_
+wmb_top/signoff_1         wmb_top   sign-off, stopped   40       +18.9   0       +0.8 FF          n/a         n/a  4996.3         `top_route_1 <top_route_1.rst>`_
+========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
-Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
+The top's sign-off row gives the timing sessions of its stopped whole run,
+whose DRC had judged 82 of 228 windows. Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
 ran on an earlier state of the RTL and are not in the table.
