@@ -132,7 +132,7 @@ registers) is described in the interface document, section *Register ring*.
 Scan access
 -----------
 
-The block has 62 scan chains. For shift, set ``scan_mode`` and ``scan_en`` to
+The block has 75 scan chains. For shift, set ``scan_mode`` and ``scan_en`` to
 1 and run ``clk`` at 1.0 GHz. The block divides it into four 250 MHz shift
 clocks a quarter period apart, one for each partition, to spread the shift
 current. The divider starts at the first ``clk`` edge after ``scan_mode``
@@ -145,12 +145,14 @@ sampled at its rising edge, and outputs change after it.
 ==============================  ====================  ===============
 Scan bits                       Chains                Phase
 ==============================  ====================  ===============
-``14*i`` to ``14*i + 13``       partition ``i``       scan_clk_out[i]
-56 to 61                        the strip's logic     scan_clk_out[0]
+``16*i`` to ``16*i + 15``       partition ``i``       scan_clk_out[i]
+64 to 74                        the strip's logic     scan_clk_out[0]
 ==============================  ====================  ===============
 
 Chains invert, because the scan flop has only an inverting output. Each
 partition chain has a head and a tail register in the strip, so you see it
 two bits longer than it is inside the partition. The chain and phase
-description gives the length, polarity and flop order of each chain. It is
-not yet delivered, and the chain lengths are not yet known.
+description gives the length, polarity and flop order of each chain. The
+layout writes it for each level as ``scan_chains.txt`` beside the level's
+database. The partition's chains hold 584 or 585 flops (core) and 122 (ring),
+and the top's own chains at most 631.
