@@ -190,6 +190,15 @@ shift  SS      +126.5      +26.2
 shift  TT      +397.0      +11.7
 =====  ======  ==========  =========
 
+Three of the failures were settled after the run, each checked by an
+``--only`` run on the same database. ``structure`` passes with the request
+address's byte offset (``noc_req_addr[4:0]``) listed as an allowed unread
+input. ``crossings`` passes with the raw resets into the partitions' reset
+pins listed with their reason, since each partition synchronizes them itself.
+``gatesim`` passes 20 of 20: the partition's RTL assertions had judged the
+random start values of its reset synchronizers at the first clock edge, and
+the bench now gives both resets a falling edge before that edge.
+
 What failed or went unchecked
 -----------------------------
 
