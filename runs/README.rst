@@ -28,6 +28,7 @@ wmb_top/route_1           wmb_top   GDS                 40       +16.8   0      
 wmb_top/signoff_1         wmb_top   sign-off, stopped   40       +18.9   0       +0.8 FF          n/a         n/a  4996.3         `top_route_1 <top_route_1.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
-The top's sign-off row gives the timing sessions of its stopped whole run,
+The first flat timing run across both levels is recorded in `flat_1
+<flat_1.rst>`_. The top's sign-off row gives the timing sessions of its stopped whole run,
 whose DRC had judged 82 of 228 windows. Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
 ran on an earlier state of the RTL and are not in the table.
