@@ -19,6 +19,9 @@ TOP_SHIFT_SDC ?= $(ROOT)/constraints/wmb_top.shift.sdc
 TOP_RESULTS ?= $(BUILD)/wmb_top/pnr
 
 FLOW_COMMON := $(FLOW)/load.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+# Each level's common inputs, with the hooks of its own folder
+FLOW_COMMON_wmb_bank := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOKS_wmb_bank)),$(wildcard $(PNR_HOOKS_wmb_bank)/*.tcl))
+FLOW_COMMON_wmb_top := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOKS_wmb_top)),$(wildcard $(PNR_HOOKS_wmb_top)/*.tcl))
 
 .PHONY: floorplan-bank place-bank cts-bank groute-bank route-bank final-bank gds-bank lef-bank lib-bank spef-bank sdc-bank \
         netlist-bank handoff-bank global-bank views-bank image-bank image-top floorplan-top place-top global-top congestion-top \
@@ -36,7 +39,7 @@ endef
 # Run one stage in the router. $(1) results folder, $(2) level, $(3) stage script, $(4) previous database or empty,
 # $(5) more variables
 define run_stage
-	cd $(1) && env FLOW_DIR=$(FLOW) LEVEL=$(2) RESULTS=$(1) HOOKS=$(PNR_HOOKS) PNR_THREADS=$(PNR_THREADS) \
+	cd $(1) && env FLOW_DIR=$(FLOW) LEVEL=$(2) RESULTS=$(1) HOOKS=$(PNR_HOOKS_$(2)) PNR_THREADS=$(PNR_THREADS) \
 	  NETLIST=$(NETLIST_$(2)) SDC=$(SDC_$(2)) MODE_SDCS="$(MODE_SDCS_$(2))" BLOCK_VIEWS=$(BANK_RESULTS)/views $(if $(4),DB_IN=$(4)) $(5) \
 	  $(PNR) $(FLOW)/$(3).tcl > $(1)/$(3)$(if $(5),_$(subst =,_,$(firstword $(5)))).log 2>&1 \
 	  || { tail -20 $(1)/$(3)$(if $(5),_$(subst =,_,$(firstword $(5)))).log; exit 1; }
@@ -52,27 +55,27 @@ MODE_SDCS_wmb_top = func $(TOP_SDC) shift $(TOP_SHIFT_SDC)
 # Stages of one level. $(1) level, $(2) results folder, $(3) settings, $(4) short name, $(5) more inputs
 define level_stages
 $(2)/1_floorplan.sum: $$(NETLIST_$(1)) $$(SDC_$(1)) $(5) FORCE
-	$$(call write_sums,$$@,$(FLOW)/$(4)_floorplan.tcl $(FLOW)/memory_row.tcl $(FLOW_COMMON) $(3) $$(NETLIST_$(1)) $$(SDC_$(1)) $(5),$(PNR))
+	$$(call write_sums,$$@,$(FLOW)/$(4)_floorplan.tcl $(FLOW)/memory_row.tcl $(FLOW_COMMON_$(1)) $(3) $$(NETLIST_$(1)) $$(SDC_$(1)) $(5),$(PNR))
 $(2)/1_floorplan.odb: $(2)/1_floorplan.sum
 	$$(call run_stage,$(2),$(1),$(4)_floorplan)
 $(2)/2_scan.sum: $(2)/1_floorplan.odb FORCE
-	$$(call write_sums,$$@,$(FLOW)/scan_swap.tcl $(FLOW_COMMON) $(3) $$(SDC_$(1)) $(5) $(2)/1_floorplan.odb,$(PNR))
+	$$(call write_sums,$$@,$(FLOW)/scan_swap.tcl $(FLOW_COMMON_$(1)) $(3) $$(SDC_$(1)) $(5) $(2)/1_floorplan.odb,$(PNR))
 $(2)/2_scan.odb: $(2)/2_scan.sum
 	$$(call run_stage,$(2),$(1),scan_swap,$(2)/1_floorplan.odb)
 $(2)/3_grid.sum: $(2)/2_scan.odb FORCE
-	$$(call write_sums,$$@,$(FLOW)/$(4)_grid.tcl $(FLOW_COMMON) $(3) $$(SDC_$(1)) $(5) $(2)/2_scan.odb,$(PNR))
+	$$(call write_sums,$$@,$(FLOW)/$(4)_grid.tcl $(FLOW_COMMON_$(1)) $(3) $$(SDC_$(1)) $(5) $(2)/2_scan.odb,$(PNR))
 $(2)/3_grid.odb: $(2)/3_grid.sum
 	$$(call run_stage,$(2),$(1),$(4)_grid,$(2)/2_scan.odb)
 $(2)/4_global.sum: $(2)/3_grid.odb FORCE
-	$$(call write_sums,$$@,$(FLOW)/global_place.tcl $(FLOW)/$(4)_pins.tcl $(FLOW_COMMON) $(3) $$(SDC_$(1)) $(5) $(2)/3_grid.odb,$(PNR))
+	$$(call write_sums,$$@,$(FLOW)/global_place.tcl $(FLOW)/$(4)_pins.tcl $(FLOW_COMMON_$(1)) $(3) $$(SDC_$(1)) $(5) $(2)/3_grid.odb,$(PNR))
 $(2)/4_global.odb: $(2)/4_global.sum
 	$$(call run_stage,$(2),$(1),global_place,$(2)/3_grid.odb)
 $(2)/5_stitch.sum: $(2)/4_global.odb FORCE
-	$$(call write_sums,$$@,$(FLOW)/scan_stitch.tcl $(FLOW_COMMON) $(3) $$(SDC_$(1)) $(5) $(2)/4_global.odb,$(PNR))
+	$$(call write_sums,$$@,$(FLOW)/scan_stitch.tcl $(FLOW_COMMON_$(1)) $(3) $$(SDC_$(1)) $(5) $(2)/4_global.odb,$(PNR))
 $(2)/5_stitch.odb: $(2)/5_stitch.sum
 	$$(call run_stage,$(2),$(1),scan_stitch,$(2)/4_global.odb)
 $(2)/6_detail.sum: $(2)/5_stitch.odb FORCE
-	$$(call write_sums,$$@,$(FLOW)/detail_place.tcl $(FLOW)/report.tcl $(FLOW_COMMON) $(3) $$(SDC_$(1)) $(5) $(2)/5_stitch.odb,$(PNR))
+	$$(call write_sums,$$@,$(FLOW)/detail_place.tcl $(FLOW)/report.tcl $(FLOW_COMMON_$(1)) $(3) $$(SDC_$(1)) $(5) $(2)/5_stitch.odb,$(PNR))
 $(2)/6_detail.odb: $(2)/6_detail.sum
 	$$(call run_stage,$(2),$(1),detail_place,$(2)/5_stitch.odb)
 endef
@@ -85,7 +88,7 @@ $(eval $(call level_stages,wmb_top,$(TOP_RESULTS),$(FLOW)/settings/wmb_top.tcl,t
 # $(3) database, $(4) stage script, $(5) previous database, $(6) more inputs
 define routed_stage
 $(1)/$(3).sum: $(1)/$(5).odb FORCE
-	$$(call write_sums,$$@,$(FLOW)/$(4).tcl $(FLOW_COMMON) $(FLOW)/settings/$(2).tcl $$(filter-out func shift,$$(MODE_SDCS_$(2))) $(6) $(1)/$(5).odb,$(PNR))
+	$$(call write_sums,$$@,$(FLOW)/$(4).tcl $(FLOW_COMMON_$(2)) $(FLOW)/settings/$(2).tcl $$(filter-out func shift,$$(MODE_SDCS_$(2))) $(6) $(1)/$(5).odb,$(PNR))
 $(1)/$(3).odb: $(1)/$(3).sum
 	$$(call run_stage,$(1),$(2),$(4),$(1)/$(5).odb)
 endef
@@ -129,7 +132,7 @@ $(BANK_GDS): $(BANK_RESULTS)/gds.sum
 
 # First global route of the top, for the strip's congestion at the memory row
 $(TOP_RESULTS)/7_route.sum: $(TOP_RESULTS)/6_detail.odb FORCE
-	$(call write_sums,$@,$(FLOW)/global_route.tcl $(FLOW_COMMON) $(FLOW)/settings/wmb_top.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_RESULTS)/6_detail.odb,$(PNR))
+	$(call write_sums,$@,$(FLOW)/global_route.tcl $(FLOW_COMMON_wmb_top) $(FLOW)/settings/wmb_top.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_RESULTS)/6_detail.odb,$(PNR))
 $(TOP_RESULTS)/7_route.odb: $(TOP_RESULTS)/7_route.sum
 	$(call run_stage,$(TOP_RESULTS),wmb_top,global_route,$(TOP_RESULTS)/6_detail.odb)
 

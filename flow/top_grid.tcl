@@ -33,10 +33,11 @@ add_pdn_stripe -grid core -layer M9 {*}[strap_options $mesh_x] -extend_to_bounda
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M7 M8}
 
-# Space the V6 and V8 cuts wider than pdngen's default, which breaks the kit's via spacing rules
+# Space the V6, V7 and V8 cuts wider than pdngen's default, which breaks the kit's via spacing rules
+# (45 nm between V6 cuts and between V7 cuts, 57 nm between V8 cuts)
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Land the M7 straps on the partitions' M6 supply pins
