@@ -106,11 +106,33 @@ Flat timing
 partition's final netlist, so that no timing model stands in for the
 partitions. It reads the top's SPEF, then the partition's SPEF once for each
 instance (``read_spef -path u_bank<i>``), and the top's constraints of the
-mode. Each mode and corner runs in a session of its own. It fails if any
-driver lacks parasitics, and prints setup and hold WNS and TNS. The netlists
-and SPEF are those that the sign-off runs write under
+mode. Each mode and corner runs in a session of its own. The netlists and
+SPEF are those that the sign-off runs write under
 ``build/signoff/<level>/layout/final.v`` and
 ``build/signoff/<level>/parasitics/<corner>.spef``.
+
+The top's constraints know nothing of the partition's own clock-domain
+crossings, which the partition's constraints of both modes bound by
+``set_max_delay 833 -ignore_clock_latency`` and cut for hold. The script
+applies the same two exceptions to each partition's paths between its ring
+and its core registers. It finds the ring registers by tracing the
+partition's ``ring_clk`` pin through its clock buffers (124 in each
+partition); every other register and memory of the partition counts as core.
+The exception names registers and not clocks, because in shift mode one shift
+phase clocks both domains of a partition, and the clocks alone no longer
+tell the crossings apart.
+
+Every driver with a load must carry parasitics. ``report_parasitic_annotation``
+lists drivers without parasitics and drivers with only part of them, and the
+script sorts each one: ``unloaded`` (an output that drives no pin, such as an
+unread adder or memory output, or an unread input), ``abutted`` (a top input
+whose loads all lie in a partition, where the top's port meets the
+partition's pin and the top has no wire), ``boundary`` (a partition's driver
+whose net leaves by a partition pin for a top port alone, with no load
+outside the partition), and ``other``. It prints each count as a figure and
+fails on any ``other``, or if the report lists a different number of drivers
+than it counts. It then prints setup and hold WNS and TNS, and the ten worst
+ends of each path group.
 
 IR drop at 1.25 times the power
 -------------------------------
