@@ -19,11 +19,13 @@ TOP_SHIFT_SDC ?= $(ROOT)/constraints/wmb_top.shift.sdc
 TOP_RESULTS ?= $(BUILD)/wmb_top/pnr
 
 FLOW_COMMON := $(FLOW)/load.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
-# Each level's common inputs, with the hooks of its own folder
+# Each level's common inputs, with the hooks of its own folder. The ECO's own hook is read by the ECO
+# stage alone, and counts among its inputs only.
+ECO_HOOK_wmb_top := $(PNR_HOOKS_wmb_top)/eco_options.tcl
 FLOW_COMMON_wmb_bank := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOKS_wmb_bank)),$(wildcard $(PNR_HOOKS_wmb_bank)/*.tcl))
-FLOW_COMMON_wmb_top := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOKS_wmb_top)),$(wildcard $(PNR_HOOKS_wmb_top)/*.tcl))
+FLOW_COMMON_wmb_top := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOKS_wmb_top)),$(filter-out $(ECO_HOOK_wmb_top),$(wildcard $(PNR_HOOKS_wmb_top)/*.tcl)))
 
-.PHONY: floorplan-bank place-bank cts-bank groute-bank route-bank final-bank gds-bank lef-bank lib-bank spef-bank sdc-bank \
+.PHONY: floorplan-bank place-bank cts-bank groute-bank route-bank final-bank eco-top gds-bank lef-bank lib-bank spef-bank sdc-bank \
         netlist-bank handoff-bank global-bank views-bank image-bank image-top floorplan-top place-top global-top congestion-top \
         cts-top groute-top route-top final-top gds-top place images ci-place-bank FORCE
 .DELETE_ON_ERROR:
@@ -143,7 +145,9 @@ $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,8_cts_repair,clock_repair,7_ct
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,9_groute,route_global,8_cts_repair,$(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,10_droute,route_detail,9_groute,$(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_route_repair,route_repair,10_droute,$(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
-$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,12_final,final,11_route_repair,$(FLOW)/report.tcl $(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
+# The top's last misses are mended by an ECO on the routed database before the final stage
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_eco,eco,11_route_repair,$(FLOW)/extract.tcl $(wildcard $(ECO_HOOK_wmb_top)) $(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,12_final,final,11_eco,$(FLOW)/report.tcl $(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
 
 # Top GDS, with the partition's own GDS in place of its abstract
 TOP_GDS := $(TOP_RESULTS)/wmb_top.gds
@@ -177,6 +181,7 @@ congestion-top: $(TOP_RESULTS)/7_route.odb
 cts-top: $(TOP_RESULTS)/8_cts_repair.odb
 groute-top: $(TOP_RESULTS)/9_groute.odb
 route-top: $(TOP_RESULTS)/11_route_repair.odb
+eco-top: $(TOP_RESULTS)/11_eco.odb
 final-top: $(TOP_RESULTS)/12_final.odb
 gds-top: $(TOP_GDS)
 place: place-bank place-top
