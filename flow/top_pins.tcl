@@ -64,6 +64,31 @@ foreach name $others {
     lappend rest $name
   }
 }
+# Spread the ports of the top's own chains of one clock along the south edge, one equal share each from
+# west to east in the order of the chain numbers. The chains are cut into strips from west to east in the
+# order of their ports, so each chain's ports then lie below its own strip, not all at one corner.
+set die_west [expr {[$die xMin] / double($dbu)}]
+set die_width [expr {[$die dx] / double($dbu)}]
+dict for {clock numbers} $scan_chains {
+  if {[llength $numbers] < 2} {
+    continue
+  }
+  set share [expr {$die_width / [llength $numbers]}]
+  set index 0
+  foreach number [lsort -integer $numbers] {
+    set names [list "${scan_port_in}\[$number\]" "${scan_port_out}\[$number\]"]
+    dict lappend scan_pins [format "bottom:%.3f-%.3f" [expr {$die_west + $index * $share}] \
+      [expr {$die_west + ($index + 1) * $share}]] {*}$names
+    set kept {}
+    foreach name $rest {
+      if {$name ni $names} {
+        lappend kept $name
+      }
+    }
+    set rest $kept
+    incr index
+  }
+}
 dict for {region names} $scan_pins {
   set_io_pin_constraint -pin_names $names -region $region
 }
