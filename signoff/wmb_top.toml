@@ -1,6 +1,8 @@
 # Cunner-WMB top level
 include = "signoff/wmb_top.limits.toml"
 design = "design.json"
+# The top is large: every tool of the run gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/wmb_top/synth/wmb_top.v"
@@ -19,7 +21,7 @@ sdc = ["constraints/wmb_top.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
-# The partition, hardened on its own; views from its placed database
+# The partition, hardened on its own; views from its routed database, one session a corner
 [[macro]]
 name = "wmb_bank"
 lef = "build/wmb_bank/pnr/views/wmb_bank.lef"
