@@ -14,41 +14,53 @@ Deliverables
 ------------
 
 The hand-off views below are built from the block's repository by its
-Makefile.
+Makefile, under ``build/``; none of them is committed. ``make handoff-bank``
+builds the partition's, and ``make gds-top`` the top's layout views.
 
-=============================================  ===================  ===================
-View                                           Level                State
-=============================================  ===================  ===================
-GDS                                            wmb_bank, wmb_top    not yet delivered
-layout database                                wmb_bank, wmb_top    not yet delivered
-LEF abstract                                   wmb_bank             not yet delivered
-Liberty timing model, one for each corner      wmb_bank             not yet delivered
-netlist                                        wmb_bank, wmb_top    not yet delivered
-SPEF                                           wmb_bank, wmb_top    not yet delivered
-SDC for ``func`` and ``shift``                 wmb_bank, wmb_top    not yet delivered
-chain and phase description                    wmb_bank, wmb_top    not yet delivered
-static IR maps, functional and shift workload  wmb_bank, wmb_top    not yet delivered
-=============================================  ===================  ===================
+=============================================  ===================  ==============================================
+View                                           Level                File under ``build/`` (make target)
+=============================================  ===================  ==============================================
+GDS                                            wmb_bank             ``wmb_bank/pnr/wmb_bank.gds`` (``gds-bank``)
+GDS, with the partitions' GDS merged           wmb_top              ``wmb_top/pnr/wmb_top.gds`` (``gds-top``)
+layout database and DEF                        wmb_bank, wmb_top    ``<level>/pnr/12_final.odb``, ``12_final.def``
+LEF abstract                                   wmb_bank             ``wmb_bank/pnr/views/wmb_bank.lef``
+                                                                    (``lef-bank``)
+Liberty timing model, SS, TT and FF            wmb_bank             ``wmb_bank/pnr/views/wmb_bank_<corner>.lib``
+                                                                    (``lib-bank``)
+netlist                                        wmb_bank, wmb_top    ``<level>/pnr/12_final.v``; the partition's
+                                                                    also as ``views/wmb_bank.v``
+SPEF, one for each corner                      wmb_bank             ``wmb_bank/pnr/views/wmb_bank_<corner>.spef``
+SPEF                                           wmb_top              ``wmb_top/pnr/12_final.spef``
+SDC for ``func`` and ``shift``                 wmb_bank             ``wmb_bank/pnr/views/wmb_bank.<mode>.sdc``
+SDC for ``func`` and ``shift``                 wmb_top              ``constraints/wmb_top.<mode>.sdc`` (committed)
+chain and phase description                    wmb_bank, wmb_top    ``<level>/pnr/scan_chains.txt``
+static IR maps, functional and shift workload  wmb_bank, wmb_top    ``signoff/<run>/ir/`` of the sign-off runs
+=============================================  ===================  ==============================================
 
-No view has been delivered yet. The RTL is still being written, and neither
-level has been synthesized or placed. The outline, pin positions, chain
-lengths, power and IR figures below are either estimates from the plan or
-not yet known, as each paragraph says. The block is not signed off.
+Each Liberty model and SPEF of the partition comes from a session with that
+corner alone loaded, and the models from constraints without the slow
+library's driving cell, so that the fast model keeps its own clock-to-output
+delays. The partition's SDC files are its constraints as the layout resolves
+them, port budgets against its clock arrival. The top has no LEF abstract or
+timing model of its own yet. The README states which level is signed off.
 
 Placement
 ---------
 
 The block is a row of four partitions along its north edge, bank 0 in the
-west, with 10 um channels between them, and a strip of shared logic about
-46 um tall below them. The estimated die is 641 x 122 um. It is derived from
-the planned cell counts in the plan, section *Main sizes*, and will be fixed
-from the first placement and frozen with the RTL.
+west, with channels of about 11 um between them, and a strip of shared logic
+68.04 um tall below them. The die is 700.920 x 152.820 um (core 698.760 x
+150.660 um), and each partition 166.968 x 84.780 um. The plan's strip of
+46 um did not route (the plan, section *Strip height*).
 
 The data-array ports ``da0_`` to ``da3_`` are on the north edge, each over
 its own partition and flush with the die edge, so that each data-array bank
 can abut the block there. The NoC request and response ports are in the
-middle of the south edge. The positions of the clock, reset, ring and test
-pins are not yet set, and will be given by the LEF abstract.
+middle 220 um of the south edge. The scan ports of each partition's chains
+lie on the south edge below that partition, those of the top's own core
+chains spread along the south edge in chain order, and the clock, reset,
+ring, test and forwarded-clock pins on the south edge too. The LEF of the
+top is not written yet; ``12_final.def`` gives every pin's place.
 
 ========================================  ===========  ============
 Ports                                     Input delay  Output delay
@@ -66,13 +78,14 @@ data-array budget assumes banks that abut the north edge.
 Routing over the block
 ----------------------
 
-The partitions route on M1 to M6 and the strip on M1 to M7. One third of the
+The partitions route on M1 to M6 and the strip on M1 to M7. A third of the
 M6 tracks over each partition is left free for your fill and eviction buses
-between the NoC and the data array. These are horizontal bands between the
-block's M6 power straps, about 400 of the 1,194 M6 tracks over each
-partition by the estimate. The LEF abstract shows no obstruction in the
-bands, and their positions come with it. Over the strip and the channels,
-M1 to M7 belong to the block.
+between the NoC and the data array: 15 horizontal bands between the
+partition's M6 power straps, 450 of its 1,325 M6 tracks (34.0%, from the
+partition's grid stage). The top keeps its own wires off M6 over the
+partitions. The partition's LEF abstract shows no obstruction in the bands,
+and their positions come with it. Over the strip and the channels, M1 to M7
+belong to the block, and M8 and M9 carry its power mesh everywhere.
 
 Power
 -----

@@ -10,7 +10,7 @@ wmb_bank,exceptions,16
 wmb_bank,hold_slack_ns,0.002409
 wmb_bank,max_delays_ns,0.833
 wmb_bank,period_ns,0.8333
-wmb_bank,power_mw,46.5118
+wmb_bank,power_mw,46.5112
 wmb_bank,setup_slack_ns,0.032532
 wmb_bank,synth_cells,28535
 wmb_bank,timed_endpoints,37772
