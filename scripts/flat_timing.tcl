@@ -178,7 +178,7 @@ run_targets "flat timing" {
 
   # Report setup and hold
   foreach {check side} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
       error "no $check path in mode $mode at corner $corner"
     }
@@ -187,6 +187,8 @@ run_targets "flat timing" {
     set worst_path [lindex $paths 0]
     figure flat_${mode}_${corner}_${check}_wns_ps [format %.1f $wns]
     figure flat_${mode}_${corner}_${check}_tns_ps [format %.1f $tns]
+    set failing [llength [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+    figure flat_${mode}_${corner}_${check}_failing_ends $failing
     foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
       puts [format "  %s %.1f ps %s" $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
