@@ -146,6 +146,23 @@ foreach inst [$block getInsts] {
     puts "clock balance: [$inst getName] clocked from port $clock_port"
   }
 }
+# A buffer of its own stands between the port and the divider, so that the port meets buffers alone
+insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins -of_objects [get_cells $divider_registers] -filter "name==CLK"] \
+  -buffer_name divider_clock_buffer -net_name divider_clock
+puts "clock balance: divider clocked through a buffer at port $clock_port"
+
+# Drive each forwarded shift clock's port from a buffer after its AND gate, so that no port meets the gate.
+# The gate stays as it is; its keep mark is lifted only while the buffer goes in after it.
+set index 0
+foreach partition $partitions {
+  set port [format $scan_clock_port $index]
+  set gate [get_cells [format $scan_clock_gate $index]]
+  unset_dont_touch $gate
+  insert_buffer -buffer_cell $clock_root_buffer -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name scan_clock_out_buffer -net_name scan_clock_out
+  set_dont_touch $gate
+  incr index
+}
 estimate_parasitics -placement
 
 set partition_count [llength $partitions]

@@ -18,8 +18,17 @@ set core [$block getCoreArea]
 set pair_offset [expr {$bump_offset - ($mesh_width + $mesh_spacing) / 2}]
 set mesh_x [dict create width $mesh_width spacing $mesh_spacing pitch $bump_pitch \
   offset [expr {$pair_offset - [$core xMin] / double($dbu)}]]
-set mesh_y [dict create width $mesh_width spacing $mesh_spacing pitch $bump_pitch \
-  offset [expr {$pair_offset - [$core yMin] / double($dbu)}]]
+# M8 carries no signal, so its pairs may repeat more often than the bump rows, every mesh_m8_pitch, with
+# one pair still under each row of bumps
+set m8_pitch [expr {[info exists mesh_m8_pitch] ? $mesh_m8_pitch : $bump_pitch}]
+if {abs($bump_pitch / $m8_pitch - round($bump_pitch / $m8_pitch)) > 1e-6} {
+  error "the M8 pitch $m8_pitch does not divide the bump pitch $bump_pitch"
+}
+set m8_offset [expr {fmod($pair_offset - [$core yMin] / double($dbu), $m8_pitch)}]
+if {$m8_offset < 0} {
+  set m8_offset [expr {$m8_offset + $m8_pitch}]
+}
+set mesh_y [dict create width $mesh_width spacing $mesh_spacing pitch $m8_pitch offset $m8_offset]
 
 # Build the rails and straps of the strip, M7 over the whole die, and the M8 and M9 mesh with the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer

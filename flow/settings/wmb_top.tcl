@@ -60,6 +60,8 @@ set bump_pitch 50.0
 set bump_offset 25.0
 set mesh_width 1.6
 set mesh_spacing 2.4
+# M8 pairs every 10 um, five to each bump row, for the partitions' current on its way to the bumps' M9 straps
+set mesh_m8_pitch 10.0
 set sram_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set supply_pin_layer M9
 # Routing layer whose free bands over the partitions belong to the chip
