@@ -131,7 +131,19 @@ partition's pin and the top has no wire), ``boundary`` (a partition's driver
 whose net leaves by a partition pin for a top port alone, with no load
 outside the partition), and ``other``. It prints each count as a figure and
 fails on any ``other``, or if the report lists a different number of drivers
-than it counts. It then prints setup and hold WNS and TNS, and the ten worst
+than it counts.
+
+The data-array ports of the top join the partitions' pins directly, as the
+plan fixes them, so sign-off, which reads each partition as a macro, finds
+no buffer at them and no parasitics on their nets (``signoff/pending`` lists
+both with the reason). The script stands in for those two items: every top
+port whose net reaches only pins inside the partitions must meet exactly one
+pin there, the input of a buffer for an input port and the output of a buffer
+for an output port, and the sorting above shows that the only nets without
+parasitics are these and the unloaded ones. It prints the number of such
+ports and of those without a buffer, and fails on any. Its bad input, in
+``make targets-bad``, is the partition's synthesized netlist, which has no
+port buffers yet. It then prints setup and hold WNS and TNS, and the ten worst
 ends of each path group.
 
 IR drop at 1.25 times the power

@@ -176,6 +176,47 @@ run_targets "flat timing" {
     verdict 0 "parasitics $mode $corner" "[dict get $kinds other] loaded drivers without full parasitics, such as [lrange $others 0 4]"
   }
 
+  # The top's ports that join a partition pin directly, with no cell of the top between, must each meet a
+  # buffer inside the partition: an input one buffer's input and nothing else, an output a buffer's
+  # output. Sign-off reads the partition as a macro and cannot see these buffers.
+  set joined 0
+  set unbuffered {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set inside 1
+    foreach pin $pins {
+      if {![regexp {^u_bank[0-3]/} [get_full_name $pin]]} {
+        set inside 0
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    incr joined
+    set direction [get_property $port direction]
+    set wanted [expr {$direction eq "input" ? "input" : "output"}]
+    set ends [lsearch -all -inline -exact [lmap pin $pins {get_property $pin direction}] $wanted]
+    set cells [lmap pin $pins {get_property [get_cells -of_objects $pin] ref_name}]
+    if {[llength $pins] != 1 || [llength $ends] != 1 || ![string match BUF* [lindex $cells 0]]} {
+      lappend unbuffered $name
+    }
+  }
+  figure flat_partition_joined_ports $joined
+  figure flat_partition_joined_ports_unbuffered [llength $unbuffered]
+  if {$joined == 0} {
+    error "no top port joins a partition pin directly"
+  }
+  verdict [expr {[llength $unbuffered] == 0}] "partition port buffers $mode $corner" \
+    "[expr {$joined - [llength $unbuffered]}] of $joined ports that join a partition pin meet one buffer inside it[expr {[llength $unbuffered] ? [format {; not: %s} [lrange $unbuffered 0 4]] : {}}]"
+
   # Report setup and hold
   foreach {check side} {setup max hold min} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]

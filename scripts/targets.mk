@@ -179,6 +179,7 @@ $(TARGETS_BUILD)/chains_long.txt: $(ROOT)/scripts/targets.mk
 	  for (chain = 0; chain < 2; chain++) for (position = 0; position < 600 + 51 * chain; position++) \
 	    printf "flop %d %d {u_chain%d.flop[%d]} %s\n", chain, position, chain, position, position % 2 ? "inverted" : "true" }' > $@
 
+# The port-buffer check's bad input is the partition's synthesized netlist, which has no port buffers yet
 targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt
 	@mkdir -p $(TARGETS_BUILD)
 	$(call expect_reject,utilization,targets-area-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL utilization_pct)
@@ -188,6 +189,7 @@ targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt
 	$(call expect_reject,chains,targets-chains-bank BANK_CHAINS=$(TARGETS_BUILD)/chains_long.txt,^FAIL chain_length wmb_bank chain 1 )
 	$(call expect_reject,slot,targets-slot-corner TARGET_CORNER=SS TOP_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,no clock tree)
 	$(call expect_reject,flat-timing,targets-flat-timing-run TARGET_CORNER=SS TARGET_MODE=func BANK_FINAL_NETLIST=$(TARGETS_BUILD)/missing/wmb_bank.v,cannot read)
+	$(call expect_reject,port-buffers,targets-flat-timing-run TARGET_CORNER=SS TARGET_MODE=func BANK_FINAL_NETLIST=$(BUILD)/wmb_bank/synth/wmb_bank.v,^FAIL partition port buffers)
 	$(call expect_reject,ir,targets-ir IR_REPORTS='func:wmb_bank:$(TARGETS_CASES)/targets_ir_report.json func:wmb_top:$(TARGETS_CASES)/targets_ir_report.json',^FAIL ir func wmb_bank VDD)
 	@mkdir -p $(SCAN_BUILD)/broken
 	@$(SCAN_PREPARE) break $(SCAN_NETLIST) $(BANK_CHAINS) $(SCAN_BREAK) $(SCAN_BUILD)/broken/wmb_bank.v
