@@ -152,6 +152,18 @@ specification. Ports that carry no traffic in a mode are still timed, against
 the clock of the registers they meet, at 40% of its period, the share of the
 scan budget.
 
+Every budget counts from the mean clock arrival at the registers, as
+sign-off reads it, except those of the data-array ports. These join the
+partitions' pins by abutment, so no cell of the top can pad them, and their
+budgets count from the partition's chain head and tail registers in the top
+(``at_group_arrival`` in both SDC files), which share the partition pin's
+tree below its clock mux and so follow the partition across corners. Those
+registers see the edge 10 to 36 ps after the mean at SS, and sign-off's
+``sdc`` check, which reads every budget against the mean, fails these ports
+(``runs/signoff_top_1.rst``). It is listed as open in ``signoff/pending``:
+counting from the mean needs the partitions' clock pins balanced on the mean
+clock arrival, and a new route of the top.
+
 The top's ``scan_in`` and ``scan_out`` are 75 bits wide. Bit ``16 * i + j``
 carries chain ``j`` of partition ``i``, bits 64 to 73 carry the top's core
 chains 0 to 9, and bit 74 carries the top's ring chain. In each partition,
