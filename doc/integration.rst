@@ -92,17 +92,22 @@ Power
 
 The block has one supply, VDD and VSS. M8 and M9 carry power from bumps on a
 50 um grid, the first 25 um from the die's south-west corner, with VDD and
-VSS alternating as a checkerboard. On the estimated die that is 13 columns
-of two bumps, 13 for VDD and 13 for VSS. The block's own M8 and M9 mesh and
-its M7 straps take the current from the bumps to the partitions.
+VSS alternating as a checkerboard: 14 columns of three bumps on the
+700.920 x 152.820 um die. The block's M9 pairs run under the bump columns,
+its M8 pairs every 10 um, and its M7 straps take the current down to the
+partitions' M6 pins and the strip.
 
 The block is allowed 3% static drop on each rail at 1.25 times its workload
 power, shared as 1.0% in the partitions and 2.0% in the strip. Your drop
-from the supply to the bumps is outside that. The power has not been
-measured yet. The 26 SRAMs are counted at 1.2 mW each in functional mode
-(31.2 mW) and 0.1 mW in shift mode (2.6 mW). Note that random data shifting
-through every chain may draw more than functional traffic, so the shift IR
-map is delivered as well as the functional one.
+from the supply to the bumps is outside that. Measured by the sign-off runs
+(``runs/signoff_bank_2.rst``, ``runs/signoff_top_2.rst``), each partition
+draws 46.5 mW on the functional workload and 17.8 mW on the shift workload,
+with drops of 0.54% and 0.156%. The top's own cells draw 52.8 mW in
+functional mode, and the whole block 90.0 mW in shift mode. The top's drop
+is 0.699% in shift mode and 3.01% (VDD) in functional mode, over its share:
+this is open, and the functional IR map is not fit for use yet. The 26 SRAMs
+are counted at 1.2 mW each in functional mode and 0.1 mW in shift mode, by
+the project's own estimate.
 
 Clocks and resets
 -----------------
