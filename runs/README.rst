@@ -30,12 +30,12 @@ wmb_bank/signoff_2        wmb_bank  sign-off, PASS      40       +32.5   0      
 wmb_top/route_2           wmb_top   GDS                 40       +13.7   0       -2.5 shift FF    15, then 0  0    3717.9         `top_route_2 <top_route_2.rst>`_
 wmb_top/signoff_2         wmb_top   sign-off, stopped   40       +13.4   0       +3.8 FF          n/a         0    3717.9         `signoff_top_1 <signoff_top_1.rst>`_
 wmb_top/route_3           wmb_top   GDS                 40       +10.1   0       -3.4 shift FF    15, then 0  0    3744.5         `top_route_3 <top_route_3.rst>`_
-wmb_top/signoff_3         wmb_top   sign-off, unended   40       +11.9   0       +4.2 FF          n/a         0    3744.5         `signoff_top_2 <signoff_top_2.rst>`_
+wmb_top/signoff_3         wmb_top   sign-off, FAIL (IR) 40       +11.9   0       +4.2 FF          n/a         0    3744.5         `signoff_top_2 <signoff_top_2.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
 run) and `flat_2 <flat_2.rst>`_ (final layouts). The top's first sign-off row
 gives the timing sessions of a whole run stopped in DRC after 82 of 228
 windows; its second was stopped unfinished once its failures were known, and
-its third had not ended when these records were written. Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
+its third fails on IR drop alone, beside rows of the pending list. Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
 ran on an earlier state of the RTL and are not in the table.

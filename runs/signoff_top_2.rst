@@ -9,12 +9,11 @@ it, beside the stopped run of `signoff_top_1 <signoff_top_1.rst>`_ and other
 jobs, was killed by the machine's memory limit (its main process held 13 GB)
 and was started again alone with the shift-mode power run.
 
-The run had not ended when this record was written, 2 h 13 min after its
-start: it was still auditing its timing sessions, and ``parasitics``,
-``electrical``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``levels``, ``goals``, ``faults`` and ``record`` had not reported, so it has
-no verdict and ``runs/signoff.csv`` holds no figures of the top. The checks
-that had reported are these.
+The verdict is ``SIGNOFF FAIL wmb_top (not signed off): 24 passed; failed:
+ir; open: parasitics, electrical, sdc``, after 2 h 19 min. ``ir`` counts as
+failed because its row was added to ``signoff/pending`` after the run had
+started; the three open checks fail only on rows of that list. Its figures
+are in ``runs/signoff.csv``.
 
 ========================  ======  ==================================================================
 Check                     Result  Figures and lines
@@ -34,6 +33,15 @@ ir                        FAIL    VDD 3.01% (21.1 mV at ``clkbuf_leaf_16__08119_
                                   VSS 2.30% (16.1 mV at ``clkbuf_memory_0``, 362.3, 20.0 um),
                                   against 1.6%
 routing                   PASS    6 of 6
+exceptions, clocks,       PASS    3 of 3, 22 of 22, 19 of 19
+constrained
+parasitics                open    the 2,440 abutted data-array nets, a ``tool:`` row
+electrical                open    ``port_buffers`` on the 2,440 data-array ports alone, a ``tool:``
+                                  row; slew and the other ports now pass
+sdc                       open    the data-array port budgets against the mean clock arrival:
+                                  inputs' -min 10.6 to 36 ps over 0, outputs' -max 300.5 to
+                                  319.4 ps, in functional mode; bank 0 by 31 ps in shift mode
+goals                     PASS    2 of 2
 ========================  ======  ==================================================================
 
 Timing, the worst slack of each session in picoseconds:
@@ -57,12 +65,9 @@ What is open
   The partitions' supply pins see under 0.01%. It is listed in
   ``signoff/pending``; the grid or the cells' places around the SRAM row
   must change.
-- The checks still to report were expected, from the run on the second
-  route (`signoff_top_1 <signoff_top_1.rst>`_) and the fixes since, to fail
-  ``parasitics`` and ``electrical/port_buffers`` on the abutted data-array
-  ports and ``sdc`` on the data-array port budgets, all listed in
-  ``signoff/pending``, and to pass ``clocks``, ``electrical`` otherwise,
-  ``constrained`` and ``exceptions``. That expectation is not a result.
+- **parasitics**, **electrical** and **sdc** fail only on their rows in
+  ``signoff/pending``: the abutted data-array ports (``tool:``) and their
+  budgets' reference.
 
 The shift-mode power and IR run on this layout
 (``signoff run signoff/wmb_top_shift.toml --only power,ir``, folder
