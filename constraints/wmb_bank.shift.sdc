@@ -62,7 +62,11 @@ set_output_delay {*}$ring -min 0 $to_ring
 
 # Data-array ports
 set_input_delay {*}$core -max 1600 $from_array
-set_input_delay {*}$core -min 0 $from_array
+# The data-array inputs take 25 ps of hold delay inside the partition, beyond the 0 that the
+# specification allows: at the top these ports meet the partition's pins by abutment, timed from the
+# mean clock arrival of the top's own registers, and the partition's edge must fall in the window that
+# its port paths leave between input and output hold, at every mode and corner
+set_input_delay {*}$core -min -25 $from_array
 set_output_delay {*}$core -max 1600 $to_array
 set_output_delay {*}$core -min 0 $to_array
 

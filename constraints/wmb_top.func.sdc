@@ -2,51 +2,6 @@
 
 source /opt/signoff/sdc.tcl
 
-# Find the register of a group nearest the group's mean clock arrival at every corner, and give it as the
-# reference of a port budget; the clock alone before the tree
-proc at_group_arrival {clock pattern} {
-  set words [at_mean_arrival $clock]
-  if {[lsearch $words -reference_pin] < 0} {
-    return $words
-  }
-  set pins {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[string match $pattern [get_full_name $pin]]} {
-      lappend pins $pin
-    }
-  }
-  if {[llength $pins] == 0} {
-    error "at_group_arrival: no register of $clock matches $pattern"
-  }
-  set name [get_name [lindex [get_clocks $clock] 0]]
-  set offsets {}
-  foreach scene [sta::scenes] {
-    if {[info commands $scene] ne ""} {
-      set scene [$scene name]
-    }
-    set times {}
-    foreach pin $pins {
-      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-      if {[regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        lappend times [expr {($early + $late) / 2.0}]
-      }
-    }
-    if {[llength $times] != [llength $pins]} {
-      continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    foreach pin $pins time $times {
-      dict lappend offsets [get_full_name $pin] [expr {abs($time - $mean)}]
-    }
-  }
-  if {[dict size $offsets] == 0} {
-    error "at_group_arrival: no arrival of $clock at $pattern"
-  }
-  set ranked [lmap {label values} $offsets {list [tcl::mathfunc::max {*}$values] $label}]
-  set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-  return [list -clock $clock -reference_pin [get_pins $best]]
-}
-
 # Clocks
 create_clock -name clk -period 833.3 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -94,17 +49,16 @@ set_input_delay {*}$core -min 0 $noc_inputs
 set_output_delay {*}$core -max 450 $noc_outputs
 set_output_delay {*}$core -min 0 $noc_outputs
 
-# Data-array ports of the four partitions. Each passes straight to its partition's pin, so its budget
-# counts from the partition's own clock: the chain head and tail registers on the partition's muxed
-# clock, whose tree the partition's clock pin shares and follows across corners.
+# Data-array ports of the four partitions. Each passes straight to its partition's pin, and counts from
+# the mean clock arrival like every other port; the layout clocks each partition's registers at that mean,
+# less a small lead.
 for {set bank 0} {$bank < 4} {incr bank} {
-  set own [at_group_arrival clk "u_test.u_bank${bank}_scan_link.*"]
   set inputs [get_ports "da${bank}_req_credit da${bank}_rsp_valid da${bank}_rsp_data*"]
   set outputs [get_ports "da${bank}_req_valid da${bank}_req_write da${bank}_req_addr* da${bank}_req_data* da${bank}_rsp_credit"]
-  set_input_delay {*}$own -max 330 $inputs
-  set_input_delay {*}$own -min 0 $inputs
-  set_output_delay {*}$own -max 330 $outputs
-  set_output_delay {*}$own -min 0 $outputs
+  set_input_delay {*}$core -max 330 $inputs
+  set_input_delay {*}$core -min 0 $inputs
+  set_output_delay {*}$core -max 330 $outputs
+  set_output_delay {*}$core -min 0 $outputs
 }
 
 # Scan ports, held still in functional mode, against the clock of their chain

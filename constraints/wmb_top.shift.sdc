@@ -2,51 +2,6 @@
 
 source /opt/signoff/sdc.tcl
 
-# Find the register of a group nearest the group's mean clock arrival at every corner, and give it as the
-# reference of a port budget; the clock alone before the tree
-proc at_group_arrival {clock pattern} {
-  set words [at_mean_arrival $clock]
-  if {[lsearch $words -reference_pin] < 0} {
-    return $words
-  }
-  set pins {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[string match $pattern [get_full_name $pin]]} {
-      lappend pins $pin
-    }
-  }
-  if {[llength $pins] == 0} {
-    error "at_group_arrival: no register of $clock matches $pattern"
-  }
-  set name [get_name [lindex [get_clocks $clock] 0]]
-  set offsets {}
-  foreach scene [sta::scenes] {
-    if {[info commands $scene] ne ""} {
-      set scene [$scene name]
-    }
-    set times {}
-    foreach pin $pins {
-      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-      if {[regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        lappend times [expr {($early + $late) / 2.0}]
-      }
-    }
-    if {[llength $times] != [llength $pins]} {
-      continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    foreach pin $pins time $times {
-      dict lappend offsets [get_full_name $pin] [expr {abs($time - $mean)}]
-    }
-  }
-  if {[dict size $offsets] == 0} {
-    error "at_group_arrival: no arrival of $clock at $pattern"
-  }
-  set ranked [lmap {label values} $offsets {list [tcl::mathfunc::max {*}$values] $label}]
-  set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-  return [list -clock $clock -reference_pin [get_pins $best]]
-}
-
 # Core clock at the shift rate
 create_clock -name clk -period 1000 [get_ports clk]
 
@@ -119,10 +74,9 @@ set_input_delay {*}$own -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$own -max 1600 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$own -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
-# Data-array ports, held still, against the phase of their partition at its chain head and tail
-# registers, whose tree the partition's clock pin shares
+# Data-array ports, held still, against the mean arrival of their partition's phase
 for {set bank 0} {$bank < 4} {incr bank} {
-  set phase [at_group_arrival shift_clk$bank "u_test.u_bank${bank}_scan_link.*"]
+  set phase [at_mean_arrival shift_clk$bank]
   set inputs [get_ports "da${bank}_req_credit da${bank}_rsp_valid da${bank}_rsp_data*"]
   set outputs [get_ports "da${bank}_req_valid da${bank}_req_write da${bank}_req_addr* da${bank}_req_data* da${bank}_rsp_credit"]
   set_input_delay {*}$phase -max 1600 $inputs

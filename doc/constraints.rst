@@ -127,6 +127,9 @@ ring chain 15                                       func   4000    4000
 ``da_*``                                            shift  1600    1600
 ==================================================  =====  ======  ======
 
+The data-array inputs' minimum delay is -25 ps, not 0, in both modes (see
+*Top budgets*).
+
 The ring budget is the top's ring budget. A ring node is a register at each
 end of a wire of under 200 um, so both sides keep several nanoseconds.
 
@@ -153,16 +156,28 @@ the clock of the registers they meet, at 40% of its period, the share of the
 scan budget.
 
 Every budget counts from the mean clock arrival at the registers, as
-sign-off reads it, except those of the data-array ports. These join the
+sign-off reads it, the data-array ports' too. These ports join the
 partitions' pins by abutment, so no cell of the top can pad them, and their
-budgets count from the partition's chain head and tail registers in the top
-(``at_group_arrival`` in both SDC files), which share the partition pin's
-tree below its clock mux and so follow the partition across corners. Those
-registers see the edge 10 to 36 ps after the mean at SS, and sign-off's
-``sdc`` check, which reads every budget against the mean, fails these ports
-(``runs/signoff_top_1.rst``). It is listed as open in ``signoff/pending``:
-counting from the mean needs the partitions' clock pins balanced on the mean
-clock arrival, and a new route of the top.
+hold slack depends only on where each partition's registers see the edge
+against that mean. With a minimum delay of 0 on both sides, the window
+between input and output hold was 4 to 10 ps wide at FF, because the
+reference register shares little of the partition's clock path and the
+derates act on the rest (``runs/top_route_4.rst``). Two things widen and
+use it:
+
+- The partition's data-array inputs carry a minimum input delay of -25 ps
+  in its own files (``-min -25``, tighter than the specification's 0), so
+  its layout puts 25 ps of hold delay behind each of them.
+- The top's clock stage moves each partition's ``clk`` pin, one delay cell
+  at a time and then by the last cell's threshold voltage, to where the
+  worst hold slack of its data-array ports over both modes and both corners
+  is largest (``flow/top_clocks.tcl``).
+
+Earlier layouts counted these budgets from the partition's chain head and
+tail registers in the top, which share the partition pin's tree below its
+clock mux. Those registers saw the edge 10 to 36 ps after the mean at SS,
+and sign-off's ``sdc`` check, which reads every budget against the mean,
+failed the ports (``runs/signoff_top_1.rst``, ``runs/signoff_top_2.rst``).
 
 The top's ``scan_in`` and ``scan_out`` are 75 bits wide. Bit ``16 * i + j``
 carries chain ``j`` of partition ``i``, bits 64 to 73 carry the top's core

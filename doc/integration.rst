@@ -94,8 +94,8 @@ The block has one supply, VDD and VSS. M8 and M9 carry power from bumps on a
 50 um grid, the first 25 um from the die's south-west corner, with VDD and
 VSS alternating as a checkerboard: 14 columns of three bumps on the
 700.920 x 152.820 um die. The block's M9 pairs run under the bump columns,
-its M8 pairs every 10 um, and its M7 straps take the current down to the
-partitions' M6 pins and the strip.
+its M8 pairs every 10 um, and its M7 straps, every 5.4 um, take the current
+down to the partitions' M6 pins and the strip.
 
 The block is allowed 3% static drop on each rail at 1.25 times its workload
 power, shared as 1.0% in the partitions and 2.0% in the strip. Your drop

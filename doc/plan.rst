@@ -347,13 +347,18 @@ obstruction there. Over a partition 76.4 um tall that is about 400 of its
 
 The partitions' power grid has M2 rails and M5 and M6 straps, with the supply
 pins on M6. M5 straps cross the SRAMs' M4 supply stripes. The top adds M7
-straps that land on the partitions' M6 pins, and an M8 and M9 mesh fed from
+straps every 5.4 um that land on the partitions' M6 pins, and an M8 and M9 mesh fed from
 bumps on a 50 um grid. The first bump is 25 um from the die's south-west
 corner, and VDD and VSS alternate as a checkerboard. The M9 pairs run under
 the bump columns. M8 carries no signal, so its pairs repeat every 10 um, with
 one pair under each bump row: with pairs only under the rows, the top's
 shift-mode drop was 1.41% at 90 mW, which scaled to the functional power
-would have missed the top's share (``runs/top_route_3.rst``).
+would have missed the top's share (``runs/top_route_3.rst``). In the strip
+the M5 pairs repeat every 2.7 um and reach the queue SRAMs' edges, and over
+the SRAMs they are 0.216 um wide: the functional drop of 3.01% had sat at
+the clock buffers in the 10 um rows between the SRAMs, which one M5 pair at
+most fed through the 0.018 um rails, and under the M7 pitch of 10.8 um some
+SRAMs had no M7 strap over them (``runs/top_route_4.rst``).
 
 Clocks, modes and resets
 ------------------------

@@ -5,9 +5,9 @@ source $::env(FLOW_DIR)/load.tcl
 
 # Setup margin, unless the level's settings give one. Sign-off's extraction read the first routed top
 # 3.7 ps slower than the router's on its worst setup path, so the ECO leaves 10 ps in hand. Hold is
-# repaired with no margin: at the top, the router's last hold misses are the data-array ports that join
-# a partition pin by abutment, which no cell can pad and which sign-off times with the clock path that
-# the two sides share, so a margin there only pads ends that meet.
+# repaired with no margin: at the top the worst hold ends are the data-array ports that join a partition
+# pin by abutment, which no cell can pad, so a margin there only pads ends that meet. A level's hooks
+# may keep hold repair to the ends that miss (late_hold_options).
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 10.0
 }
@@ -76,7 +76,7 @@ puts "FIGURE eco_delay_cells_swapped $swapped"
 
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $max_routing_layer -verbose 1

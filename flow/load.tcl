@@ -119,6 +119,8 @@ if {![info exists route_overflow_limit]} {
   set route_overflow_limit 0
 }
 set late_setup_options {}
+# Options of hold repair after routing, which a level's hooks may add to
+set late_hold_options {}
 if {[info exists setup_keeps_buffers] && $setup_keeps_buffers} {
   lappend late_setup_options -skip_buffer_removal -skip_size_down
 }

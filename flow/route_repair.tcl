@@ -16,10 +16,11 @@ report_scene_slacks
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
 puts "routed: $setup_misses ends miss setup, $hold_misses miss hold"
+run_hook route_repair_options
 if {$hold_misses > 0 || $setup_misses > 0} {
   global_route -start_incremental
   repair_timing -setup {*}$late_setup_options
-  repair_timing -hold -hold_margin [expr {$hold_margin / 2}]
+  repair_timing -hold -hold_margin [expr {$hold_margin / 2}] {*}$late_hold_options
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $max_routing_layer -verbose 1

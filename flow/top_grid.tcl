@@ -54,7 +54,7 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells [lindex $blo
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # Cross the memories' M4 supply stripes with M5 straps
-define_pdn_grid -name memory -voltage_domains CORE -macro -cells $macro_master_name -halo [list $macro_halo $macro_halo]
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells $macro_master_name -halo [list $memory_grid_halo $memory_grid_halo]
 add_pdn_stripe -grid memory -layer M5 {*}[strap_options $sram_strap]
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}

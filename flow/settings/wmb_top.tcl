@@ -22,6 +22,9 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0
+# The core grid runs up to the memories' edges, so that the M5 straps beside a memory reach the rows of
+# its channel
+set memory_grid_halo 0.0
 # Put memory pins on the M3, M4 and M5 tracks and the site grid
 set macro_grid {0.432 2.16}
 set macro_master_name fakeregfile_64x64
@@ -53,16 +56,19 @@ set scan_chain_width 16
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# M5 pairs every 2.7 um: between the queue SRAMs a row holds only 10 um of cells, and at 5.4 um one
+# pair at most fed each row there, through 0.018 um rails
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+# M7 pairs every 5.4 um, so that each queue SRAM and each channel beside it has M7 over it
+set m7_strap {width 0.544 spacing 0.544 pitch 5.4 offset 2.0}
 set bump_pitch 50.0
 set bump_offset 25.0
 set mesh_width 1.6
 set mesh_spacing 2.4
 # M8 pairs every 10 um, five to each bump row, for the partitions' current on its way to the bumps' M9 straps
 set mesh_m8_pitch 10.0
-set sram_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set sram_strap {width 0.216 spacing 0.072 pitch 2.16 offset 0.5}
 set supply_pin_layer M9
 # Routing layer whose free bands over the partitions belong to the chip
 set partition_keepout_layer M6
@@ -122,6 +128,12 @@ set clock_balance top_clocks.tcl
 set clock_delay_cell BUFx2_ASAP7_75t_SL
 set clock_delay_step 10.0
 set clock_delay_max_cells 60
+# Move each partition's clock pin to the largest worst hold slack of its data-array ports, with these
+# cells, the first the coarse step, the others its finer variants
+set array_hold_balance 1
+set array_port_pattern {da%d_*}
+set clock_fine_pins {clk}
+set clock_fine_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set clock_sample_size 200
 set clock_port clk
 set divider_registers {u_test.divider_q*}
