@@ -354,11 +354,12 @@ the bump columns. M8 carries no signal, so its pairs repeat every 10 um, with
 one pair under each bump row: with pairs only under the rows, the top's
 shift-mode drop was 1.41% at 90 mW, which scaled to the functional power
 would have missed the top's share (``runs/top_route_3.rst``). In the strip
-the M5 pairs repeat every 2.7 um and reach the queue SRAMs' edges, and over
-the SRAMs they are 0.216 um wide: the functional drop of 3.01% had sat at
-the clock buffers in the 10 um rows between the SRAMs, which one M5 pair at
-most fed through the 0.018 um rails, and under the M7 pitch of 10.8 um some
-SRAMs had no M7 strap over them (``runs/top_route_4.rst``).
+the M5 pairs repeat every 1.35 um and reach the queue SRAMs' edges, and over
+the SRAMs they are 0.216 um wide and repeat every 1.08 um: the functional
+drop of 3.01% had sat at the clock buffers at the ends of the 10 um rows
+between the SRAMs, which one M5 pair at most fed through the 0.018 um rails,
+and under the M7 pitch of 10.8 um some SRAMs had no M7 strap over them. With
+M5 pairs every 2.7 um the drop was still 1.69% there (``runs/top_route_4.rst``).
 
 Clocks, modes and resets
 ------------------------

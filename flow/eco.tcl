@@ -14,6 +14,13 @@ if {![info exists eco_setup_margin]} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 0.0
 }
+# Buffer that the ECO gives a port which meets logic, and the cells that count as a port's repeater
+if {![info exists port_buffer_cell]} {
+  set port_buffer_cell BUFx4_ASAP7_75t_R
+}
+if {![info exists port_repeater_cells]} {
+  set port_repeater_cells {BUF* HB* INV*}
+}
 # Longest wire, in um, that a delay cell used as a plain buffer may drive
 if {![info exists eco_delay_cell_wire_um]} {
   set eco_delay_cell_wire_um 40.0
@@ -37,6 +44,15 @@ report_scene_slacks
 # the repair goes.
 run_hook eco_options
 global_route -start_incremental
+
+# Move each partition's clock edge again on the extracted routes: the routed tree of the top moves the mean
+# clock arrival against the partitions' pins by some picoseconds, and no cell of the top can pad the
+# data-array ports. The new delay cells are timed without wire values until the routes are extracted again.
+if {[info exists array_hold_balance] && $array_hold_balance} {
+  source $flow_dir/array_hold.tcl
+  set array_hold_refresh {}
+  balance_array_hold
+}
 
 # Setup repair may take the hold cells as plain buffers. On a long wire their edges are slow, and the
 # router's timer reads them far faster than sign-off's: one HB1xp67 driving 96 um gave 361 ps at its
@@ -74,30 +90,107 @@ if {[info exists hold_cells]} {
 }
 puts "FIGURE eco_delay_cells_swapped $swapped"
 
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
-repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $max_routing_layer -verbose 1
-
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt r]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+# Give every port that meets logic a buffer of its own, placed at the port and kept from the repairs
+# below, which time it. Repair may rebuild a port's buffer into the logic behind it, and sign-off then
+# finds a port with no repeater. Ports on nets kept from repair (those that join a partition pin by
+# abutment) and ports that reach a partition pin are left out, and so are clock nets, which the clock
+# stage buffers.
+proc add_port_buffer {bterm} {
+  set net [$bterm getNet]
+  set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer_cell] $name]
+  set new [odb::dbNet_create $::block ${name}_net]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    $bterm disconnect
+    $bterm connect $new
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new
     }
   }
-  close $file
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $new
+    }
+  }
+  set box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $name
 }
-puts "FIGURE eco_route_violations $violations"
-if {$violations > 0} {
-  error "the ECO's detailed route left $violations violations, see $reports/route_drc.rpt"
+set port_buffers {}
+if {$port_buffer_cell ne ""} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        set logic 0
+        break
+      }
+      if {![matches_any [$master getName] $port_repeater_cells]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      lappend port_buffers [add_port_buffer $bterm]
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
 }
+puts "FIGURE eco_port_buffers [llength $port_buffers][expr {[llength $port_buffers] ? ": [join $port_buffers {, }]" : ""}]"
+# Repair, route the changed nets and extract them again; a second round mends what the new wires moved
+if {![info exists eco_rounds]} {
+  set eco_rounds 2
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
+    set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
+    puts "ECO round $round: $setup_misses ends miss setup, $hold_misses miss hold"
+    if {$setup_misses == 0 && $hold_misses == 0} {
+      break
+    }
+    global_route -start_incremental
+  }
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options
 
-extract_for_timing $spef
-report_scene_slacks
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $max_routing_layer -verbose 1
+
+  set violations 0
+  if {[file exists $reports/route_drc.rpt]} {
+    set file [open $reports/route_drc.rpt r]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $file
+  }
+  puts "FIGURE eco_route_violations $violations"
+  if {$violations > 0} {
+    error "the ECO's detailed route left $violations violations, see $reports/route_drc.rpt"
+  }
+
+  extract_for_timing $spef
+  report_scene_slacks
+}
 check_placement
 
 run_hook eco

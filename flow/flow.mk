@@ -141,12 +141,12 @@ $(TOP_RESULTS)/7_route.odb: $(TOP_RESULTS)/7_route.sum
 # Top stages from the clock tree to the final database, timed with the partition's views of every corner
 TOP_CORNER_VIEWS = $(BANK_RESULTS)/views/wmb_bank.lef $(VIEW_CORNERS:%=$(BANK_RESULTS)/views/wmb_bank_%.lib)
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,7_cts,clock_tree,6_detail,$(FLOW)/memory_row.tcl $(TOP_CORNER_VIEWS)))
-$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,8_cts_repair,clock_repair,7_cts,$(FLOW)/top_clocks.tcl $(FLOW)/report.tcl $(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,8_cts_repair,clock_repair,7_cts,$(FLOW)/top_clocks.tcl $(FLOW)/array_hold.tcl $(FLOW)/report.tcl $(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,9_groute,route_global,8_cts_repair,$(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,10_droute,route_detail,9_groute,$(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_route_repair,route_repair,10_droute,$(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
 # The top's last misses are mended by an ECO on the routed database before the final stage
-$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_eco,eco,11_route_repair,$(FLOW)/extract.tcl $(wildcard $(ECO_HOOK_wmb_top)) $(TOP_CORNER_VIEWS)))
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_eco,eco,11_route_repair,$(FLOW)/extract.tcl $(FLOW)/array_hold.tcl $(wildcard $(ECO_HOOK_wmb_top)) $(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,12_final,final,11_eco,$(FLOW)/report.tcl $(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
 
 # Top GDS, with the partition's own GDS in place of its abstract

@@ -12,4 +12,4 @@ macro_mw.fakeregfile_64x64 = 0.1
 
 # Each partition at its own power in shift mode, power_mw of the wmb_bank-shift
 # run; without it every copy would count the functional run's power
-macro_mw.wmb_bank = 17.84
+macro_mw.wmb_bank = 17.81

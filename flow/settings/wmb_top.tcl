@@ -56,9 +56,10 @@ set scan_chain_width 16
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-# M5 pairs every 2.7 um: between the queue SRAMs a row holds only 10 um of cells, and at 5.4 um one
-# pair at most fed each row there, through 0.018 um rails
-set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
+# M5 pairs every 1.35 um: between the queue SRAMs a row holds only 10 um of cells, and the clock buffers
+# at its ends drew their current through 0.018 um rails from the nearest pair, at 5.4 um at most one
+# pair a row, at 2.7 um still 2 um away (1.69% at 1.0 times the power)
+set m5_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # M7 pairs every 5.4 um, so that each queue SRAM and each channel beside it has M7 over it
 set m7_strap {width 0.544 spacing 0.544 pitch 5.4 offset 2.0}
@@ -68,7 +69,8 @@ set mesh_width 1.6
 set mesh_spacing 2.4
 # M8 pairs every 10 um, five to each bump row, for the partitions' current on its way to the bumps' M9 straps
 set mesh_m8_pitch 10.0
-set sram_strap {width 0.216 spacing 0.072 pitch 2.16 offset 0.5}
+# Over each SRAM, M5 pairs every 1.08 um, 0.216 um wide, cross its M4 supply stripes
+set sram_strap {width 0.216 spacing 0.072 pitch 1.08 offset 0.5}
 set supply_pin_layer M9
 # Routing layer whose free bands over the partitions belong to the chip
 set partition_keepout_layer M6

@@ -1,0 +1,146 @@
+# Data-array hold balance of the partitions' clock pins, for the clock stage and the ECO. The caller sets
+# array_hold_refresh, the command that brings the wire values up to date after a cell is added or taken out.
+
+# Worst hold slack of a partition's data-array paths over every scene: into its pins from the top's ports,
+# and out of the top's ports from its pins. These ports join the partition's pins by abutment, so no cell
+# of the top can pad them, and only the partition's clock edge moves their slack.
+proc array_hold_slack {index} {
+  set partition [lindex $::partitions $index]
+  set inputs [get_pins -quiet $partition/$::partition_pin_prefix* -filter "direction == input"]
+  set outputs [get_ports -quiet [format $::array_port_pattern $index] -filter "direction == output"]
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "array hold: no data-array inputs or outputs of $partition"
+  }
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    foreach ends [list $inputs $outputs] {
+      foreach path [find_timing_paths -scenes [$scene name] -path_delay min -to $ends -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+  }
+  if {$worst == 1e9} {
+    error "array hold: no timed hold path at the data-array ports of $partition"
+  }
+  return $worst
+}
+
+# The delay cell that drives a partition clock pin directly, or NULL
+proc pin_delay_cell {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {![string match clock_delay* [$inst getName]] || [[$inst getMaster] getName] ni $::clock_fine_cells} {
+    return NULL
+  }
+  return $inst
+}
+
+proc add_pin_delay_cell {pin master} {
+  insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name clock_delay -net_name clock_delay_net
+  uplevel #0 $::array_hold_refresh
+}
+
+# Take out the delay cell in front of a partition clock pin, joining the pin to the cell's input net
+proc remove_pin_delay_cell {iterm} {
+  set inst [pin_delay_cell $iterm]
+  set output_net [$iterm getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {[llength [$output_net getITerms]] != 2} {
+    error "array hold: delay cell [$inst getName] drives more than the partition pin"
+  }
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  $iterm connect $input_net
+  uplevel #0 $::array_hold_refresh
+}
+
+# Move each partition's clock pin edge, one delay cell at a time and then by the cell's threshold voltage,
+# to the place where the worst hold slack of its data-array ports over every mode and corner is largest.
+proc balance_array_hold {} {
+  set index 0
+  foreach partition $::partitions {
+    set pin $partition/[lindex $::clock_fine_pins 0]
+    set iterm [[$::block findInst $partition] findITerm [lindex $::clock_fine_pins 0]]
+    set best [array_hold_slack $index]
+    set start $best
+    set moves {}
+    # Later, one cell at a time
+    set grew 0
+    while {[llength $moves] < $::clock_delay_max_cells} {
+      add_pin_delay_cell $pin [lindex $::clock_fine_cells 0]
+      set slack [array_hold_slack $index]
+      if {$slack > $best + 0.05} {
+        set best $slack
+        lappend moves +1
+        set grew 1
+      } else {
+        remove_pin_delay_cell $iterm
+        break
+      }
+    }
+    # Earlier, one of the balance's own cells at a time
+    while {!$grew && [pin_delay_cell $iterm] ne "NULL"} {
+      set master [[[pin_delay_cell $iterm] getMaster] getName]
+      remove_pin_delay_cell $iterm
+      set slack [array_hold_slack $index]
+      if {$slack > $best + 0.05} {
+        set best $slack
+        lappend moves -1
+      } else {
+        add_pin_delay_cell $pin $master
+        set best [array_hold_slack $index]
+        break
+      }
+    }
+    # Finer: the last cell in another threshold voltage, or one such cell where there is none
+    set cell [pin_delay_cell $iterm]
+    if {$cell eq "NULL"} {
+      set kept ""
+      foreach master $::clock_fine_cells {
+        add_pin_delay_cell $pin $master
+        set slack [array_hold_slack $index]
+        remove_pin_delay_cell $iterm
+        if {$slack > $best + 0.05} {
+          set best $slack
+          set kept $master
+        }
+      }
+      if {$kept ne ""} {
+        add_pin_delay_cell $pin $kept
+        set best [array_hold_slack $index]
+        lappend moves "+1 $kept"
+      }
+    } else {
+      set original [[$cell getMaster] getName]
+      set kept $original
+      foreach master $::clock_fine_cells {
+        if {$master eq $original} {
+          continue
+        }
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        uplevel #0 $::array_hold_refresh
+        set slack [array_hold_slack $index]
+        if {$slack > $best + 0.05} {
+          set best $slack
+          set kept $master
+        }
+      }
+      $cell swapMaster [[ord::get_db] findMaster $kept]
+      uplevel #0 $::array_hold_refresh
+      set best [array_hold_slack $index]
+      if {$kept ne $original} {
+        lappend moves "last cell $kept"
+      }
+    }
+    if {[llength $moves] == 0} {
+      set moves none
+    }
+    puts [format "array hold: %s, worst data-array hold slack %.1f ps, was %.1f ps; moves: %s" \
+      $partition $best $start [join $moves ", "]]
+    incr index
+  }
+}
