@@ -100,20 +100,17 @@ proc add_port_buffer {bterm} {
   set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer_cell] $name]
   set new [odb::dbNet_create $::block ${name}_net]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    $bterm disconnect
-    $bterm connect $new
-  } else {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $new
-    }
+  # The port keeps its net, and so its name; the cells on it move to the new net behind the buffer
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $new
   }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $net
+      $iterm connect [expr {$output ? $new : $net}]
     } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $new
+      $iterm connect [expr {$output ? $net : $new}]
     }
   }
   set box [$bterm getBBox]
