@@ -73,7 +73,11 @@ Ports                                     Input delay  Output delay
 
 The block is timed with these external delays, so your side of each path
 must fit within them. The NoC budget allows for a distant router, and the
-data-array budget assumes banks that abut the north edge.
+data-array budget assumes banks that abut the north edge. Every budget counts
+from the mean clock arrival at the block's registers, and every minimum
+delay is 0: your inputs may change right after that edge, and your side must
+hold its inputs from the block for the hold time of its own registers after
+it.
 
 Routing over the block
 ----------------------
@@ -127,7 +131,11 @@ Port            Functional mode             Shift mode
 data-array ports are synchronous to ``clk`` and the data array must take the
 same clock, with its port registers on the same edge as the block's. The
 block delivers each partition's clock pin early by that partition's
-insertion delay, so all its port registers see the edge together.
+insertion delay, so that its registers see the edge within a few picoseconds
+of the mean arrival of the top's own registers. Each partition's pin is set
+where the worst hold slack of its data-array ports over both modes and both
+corners is largest, and each partition holds its data-array inputs 25 ps
+longer than a minimum delay of 0 needs.
 
 Both resets may be asserted at any time and are released inside the block
 through two-flop synchronizers on their own clocks. ``scan_mode`` must be

@@ -155,13 +155,13 @@ with this parity-check matrix:
 ``code(d)`` bit ``i`` is the XOR of the data bits whose column has bit ``i``
 set. The syndrome of a received word is ``c ^ code(d)``.
 
-==========================================  ===============  ======
-Syndrome                                    Word returned    Status
-==========================================  ===============  ======
-zero                                        as received      ``00``
-equal to the column of one bit              that bit flipped ``01``
-any other value                             as received      ``10``
-==========================================  ===============  ======
+==========================================  ================  ======
+Syndrome                                    Word returned     Status
+==========================================  ================  ======
+zero                                        as received       ``00``
+equal to the column of one bit              that bit flipped  ``01``
+any other value                             as received       ``10``
+==========================================  ================  ======
 
 A word that decodes as ``10`` when a store's fill is merged is poisoned: its
 check bits become ``code(d) ^ P`` with ``P = 0x03``, so its syndrome is then

@@ -30,12 +30,14 @@ wmb_bank/signoff_2        wmb_bank  sign-off, PASS      40       +32.5   0      
 wmb_top/route_2           wmb_top   GDS                 40       +13.7   0       -2.5 shift FF    15, then 0  0    3717.9         `top_route_2 <top_route_2.rst>`_
 wmb_top/signoff_2         wmb_top   sign-off, stopped   40       +13.4   0       +3.8 FF          n/a         0    3717.9         `signoff_top_1 <signoff_top_1.rst>`_
 wmb_top/route_3           wmb_top   GDS                 40       +10.1   0       -3.4 shift FF    15, then 0  0    3744.5         `top_route_3 <top_route_3.rst>`_
-wmb_top/signoff_3         wmb_top   sign-off, FAIL (IR) 40       +11.9   0       +4.2 FF          n/a         0    3744.5         `signoff_top_2 <signoff_top_2.rst>`_
+wmb_top/signoff_3         wmb_top   sign-off, FAIL IR   40       +11.9   0       +4.2 FF          n/a         0    3744.5         `signoff_top_2 <signoff_top_2.rst>`_
 wmb_bank/signoff_3        wmb_bank  sign-off, PASS      40       +32.5   0       +2.4 FF          0           0    6093.2         `signoff_bank_2 <signoff_bank_2.rst>`_
-wmb_top/route_4_trials    wmb_top   GDS, 6 trials       40       n/a     n/a     -13.1 to +10.4   2 to 15     0    n/a            `top_route_4 <top_route_4.rst>`_
+wmb_top/route_4_trials    wmb_top   GDS, 7 trials       40       n/a     n/a     -13.1 to +10.4   2 to 15     0    n/a            `top_route_4 <top_route_4.rst>`_
 wmb_top/signoff_pes       wmb_top   --only, trial       40       +13.4   0       +2.9             n/a         n/a  3994.9         `top_route_4 <top_route_4.rst>`_
 wmb_bank/route_2          wmb_bank  GDS                 40       +37.2   0       +1.7 FF          0           0    6145.5         `bank_route_2 <bank_route_2.rst>`_
-wmb_top/route_4           wmb_top   GDS                 40       +9.5    0       +3.3 FF          4, then 0   0    3797.5         `top_route_4 <top_route_4.rst>`_
+wmb_bank/signoff_4        wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `signoff_bank_3 <signoff_bank_3.rst>`_
+wmb_top/signoff_ir        wmb_top   --only power,ir     40       n/a     n/a     n/a              n/a         n/a  3797.5         `top_route_4 <top_route_4.rst>`_
+wmb_top/route_4           wmb_top   GDS                 40       +3.8    0       +1.7 FF          6, then 0   0    3759.8         `top_route_4 <top_route_4.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first

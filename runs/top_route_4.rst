@@ -5,10 +5,12 @@ This run takes ``wmb_top`` from the floorplan to GDS with the fixes for the
 two checks that the whole sign-off run of `top_route_3 <top_route_3.rst>`_
 left failed or open (`signoff_top_2 <signoff_top_2.rst>`_): the functional
 IR drop at the queue SRAM row, and the data-array port budgets that did not
-count from the mean clock arrival. It ran in ``build/wmb_top/pnr`` at 8
-threads on commit ``8cc7e07``, on a partition rebuilt with the data-array
-input delay described below (``build/wmb_bank/pnr``). The trials that decided
-each change ran in scratch folders and are summarized after the stages.
+count from the mean clock arrival. Its final layout ran in
+``build/wmb_top/pnr`` at 8 threads on commit ``cc89a16``, on a partition
+rebuilt with the data-array input delay described below
+(`bank_route_2 <bank_route_2.rst>`_). The trials that decided each change ran
+in scratch folders or earlier in the same folder, and are summarized after the
+stages.
 
 The flow first rebuilt the third route on this machine, at 4 threads, from
 the committed files of ``7ac9972``: the partition and the top came out with
@@ -24,11 +26,18 @@ What changed, and why
   3.01% and 2.30%, at the clock buffers at the ends of the 10 um rows between
   the queue SRAMs. There the core grid stopped 2 um from each SRAM, so at most
   one M5 pair fed a row, through 0.018 um rails, and with M7 pairs 10.8 um
-  apart some SRAMs had no M7 over them. On the routed layout, with the core
-  grid up to the SRAMs' edges and M5 pairs every 2.7 um: 2.60%/2.63%; with
-  the SRAMs' own M5 straps 0.216 um wide as well: 2.07%/2.06%; with M7 pairs
-  every 5.4 um as well: 1.46%/1.56% (cells 1.25%/1.17%, the rest at the SRAMs'
-  own nodes). All three are in the settings.
+  apart some SRAMs had no M7 over them. On a routed layout, with the core grid
+  up to the SRAMs' edges and M5 pairs every 2.7 um: 2.60%/2.63%; with the
+  SRAMs' own M5 straps 0.216 um wide as well: 2.07%/2.06%; with M7 pairs every
+  5.4 um as well: 1.46%/1.56%. Sign-off's power and IR run of the layout
+  with these three (``build/lead/so-top-ir``) read 1.69% on VDD, over the
+  1.6%, at ``clkbuf_memory_1`` (294.9, 19.2 um): three clock buffers at a row
+  end beside ``u_queue.u_data0``, 2 um from the last M5 pair. M5 pairs now
+  repeat every 1.35 um in the strip and every 1.08 um over the SRAMs; the
+  router's analysis of the final layout reads 1.23%/1.19%, of which 1.02% and
+  1.08% at cells, the rest at the SRAMs' own nodes. A trial of the 1.35 um
+  pitch routed with 12 tracks of overflow before detailed routing and no
+  violation after it.
 - **Data-array port reference.** The port budgets now count from the mean
   clock arrival, as sign-off's ``sdc`` check reads them. A trial with the
   partitions' clock pins balanced on the mean (lead 8 ps) met the ``sdc``
@@ -48,23 +57,41 @@ What changed, and why
 - **Partition clock edge on its port slack.** After the balance, a new step
   moves each partition's ``clk`` pin one delay cell at a time, then by the
   last cell's threshold voltage, to the largest worst hold slack of its
-  data-array ports over both modes and both corners:
+  data-array ports over both modes and both corners. It runs in the clock
+  stage on placement wires, and again in the ECO on the extracted routes,
+  because routing the top's tree moved the mean clock arrival against
+  ``u_bank0``'s pin: its outputs missed hold by 12.1 ps at FF after the route
+  repair.
 
-  =========  ============  ===========  =====================================
-  Partition  Before (ps)   After (ps)   Moves
-  =========  ============  ===========  =====================================
-  u_bank0    -0.2          +5.3         one BUFx2 L cell
-  u_bank1    0.0           +16.7        two cells
-  u_bank2    +0.6          +14.4        two cells
-  u_bank3    -5.9          +14.1        two cells, the last in RVT
-  =========  ============  ===========  =====================================
+  =========  ================  ================  ==========================
+  Partition  Clock stage (ps)  ECO (ps)          Moves (clock stage; ECO)
+  =========  ================  ================  ==========================
+  u_bank0    -6.0 to +3.8      -12.1 to +7.1     one cell, last in LVT;
+                                                 two more, last in RVT
+  u_bank1    -2.4 to +15.2     +10.3, kept       two cells, last in LVT
+  u_bank2    -1.8 to +14.8     +9.4, kept        two cells
+  u_bank3    -8.0 to +15.0     +6.6, kept        three cells
+  =========  ================  ================  ==========================
 
+  In the ECO the new cells are timed without wire values until the routes
+  are extracted again, and trying a cell and taking it out again left
+  ``u_bank3`` 0.9 ps below where it started (5.7 ps).
+- **Port buffers.** Repair had rebuilt the buffers of 12 ports into the logic
+  behind them (``noc_req_ready``, ``noc_rsp_ready``, ``ring_in_valid``,
+  ``ring_in_data[7:0]``, ``scan_out[68]``), and sign-off's trial
+  (``build/lead/so-top-pes``) counted such ports beside the 2,440 abutted
+  ones. The ECO now gives each port that meets logic a ``BUFx4`` of its own
+  at the port, kept from repair, ahead of its repairs.
+- **A second ECO round.** The buffer on ``noc_rsp_ready`` took 45 ps from its
+  functional setup path, whose repair then swapped two hold cells for
+  buffers, and one shift-mode hold end read -2.2 ps on the extracted routes.
+  The ECO now repairs, routes and extracts again while ends miss; the second
+  round closed it.
 - **Hold repair after routing.** In a trial of all the above, the router
   padded every end that met hold narrowly, for coupling and variation that
   sign-off does not model: 1,434 cells in the route repair and 1,286 in the
   ECO, and the hold cells reached 9.2%. The top's hooks now keep that repair
-  to the ends that miss its margin (5 cells in the route repair, none in the
-  ECO here).
+  to the ends that miss its margin (15 cells in the route repair here).
 
 Stages
 ------
@@ -73,18 +100,18 @@ Stages
 Stage                  Cells     Cell um2  Setup SS    Hold SS     Hold FF     Hold FF     Overflow  DRC  Hold area
                                            func        func        func        shift
 =====================  ========  ========  ==========  ==========  ==========  ==========  ========  ===  =========
-placement              18,590    3,371.6   +72.3       not timed   not timed   not timed   0         n/a  0
-balanced, repaired     22,230    3,678.1   +7.9        +22.3       +4.6        +4.6        n/a       n/a  5.4%
-global route           n/a       n/a       +13.0       +22.0       -16.5       -16.5       4         n/a  n/a
-extracted, repaired    n/a       n/a       +9.5        +16.5       +3.3        +3.3        n/a       0    n/a
-ECO                    22,283    3,797.5   +9.5        +16.5       +3.3        +3.3        n/a       0    5.3%
-final, filled          22,283    3,797.5   +9.5        +16.5       +3.3        +3.3        n/a       0    5.3%
+placement              18,608    3,368.4   +103.9      not timed   not timed   not timed   0         n/a  0
+balanced, repaired     22,098    3,652.0   +24.4       +8.5        -3.1        +6.0        n/a       n/a  5.1%
+global route           n/a       n/a       +10.2       -34.3       -39.5       -22.3       6         n/a  n/a
+extracted, repaired    n/a       n/a       +27.9       +2.7        -12.1       -8.1        n/a       0    n/a
+ECO, two rounds        22,384    3,759.8   +3.8        +30.9       +1.7        +1.7        n/a       0    5.3%
+final, filled          22,384    3,759.8   +3.8        +30.9       +1.7        +1.7        n/a       0    5.3%
 =====================  ========  ========  ==========  ==========  ==========  ==========  ========  ===  =========
 
-Slack is the router's, in picoseconds. Utilization 58.9%, SLVT 7.9% of the
-instances. The router's static analysis of this layout reads 1.64% on VDD at
-the row end west of ``u_queue.u_data0`` (295.1, 19.2 um), where three clock
-buffers stand 2 um from the last M5 pair, and 1.56% on VSS.
+Slack is the router's, in picoseconds. The extracted row's hold misses are
+the data-array ports of ``u_bank0``, which the ECO's clock step mended.
+Utilization 58.9%, SLVT 5.5% of the instances. A last ``make gds-top`` on the
+committed files of ``cc89a16`` found every stage up to date.
 
 Trials
 ------
@@ -107,7 +134,12 @@ head and tail reference, final grid,        8.7%        24,427     +4.8         
   port-slack step
 mean reference, padded inputs, final grid,  9.2%        24,998     +5.1         +10.4
   port-slack step
-this run: the same, hold repair on misses   5.3%        22,283     +3.3         +3.3
+the same, hold repair on misses (commit      5.3%        22,283     +3.3         +3.3
+  8cc7e07; sign-off IR 1.69%)
+M5 every 1.35 um (4 threads)                5.0%        22,499     -2.4         +4.6
+this run: M5 every 1.35 um, SRAM straps     5.3%        22,384     +1.7         +1.7
+  every 1.08 um, ECO clock step, port
+  buffers, two ECO rounds
 ==========================================  ==========  =========  ===========  ===========
 
 With the chain head and tail registers as reference, any change of the grid
