@@ -66,35 +66,38 @@ proc matches_any {name patterns} {
   }
   return 0
 }
-set swapped 0
-if {[info exists hold_cells]} {
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^hold(_input)?[0-9]+$} [$inst getName]] || ![matches_any $master $hold_cells]} {
-      continue
-    }
-    set length 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
-        set length [expr {[$wire getLength] / double($dbu)}]
+proc swap_long_delay_cells {} {
+  set swapped 0
+  if {[info exists ::hold_cells]} {
+    foreach inst [$::block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^hold(_input)?[0-9]+$} [$inst getName]] || ![matches_any $master $::hold_cells]} {
+        continue
       }
-    }
-    if {$length > $eco_delay_cell_wire_um} {
-      if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
-        error "cannot tell the threshold voltage of $master"
+      set length 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+          set length [expr {[$wire getLength] / double($::dbu)}]
+        }
       }
-      replace_cell $inst BUFx2_ASAP7_75t_$vt
-      incr swapped
+      if {$length > $::eco_delay_cell_wire_um} {
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+          error "cannot tell the threshold voltage of $master"
+        }
+        replace_cell $inst BUFx2_ASAP7_75t_$vt
+        incr swapped
+      }
     }
   }
+  return $swapped
 }
-puts "FIGURE eco_delay_cells_swapped $swapped"
+puts "FIGURE eco_delay_cells_swapped [swap_long_delay_cells]"
 
 # Give every port that meets logic a buffer of its own, placed at the port and kept from the repairs
 # below, which time it. Repair may rebuild a port's buffer into the logic behind it, and sign-off then
-# finds a port with no repeater. Ports on nets kept from repair (those that join a partition pin by
-# abutment) and ports that reach a partition pin are left out, and so are clock nets, which the clock
-# stage buffers.
+# finds a port with no repeater; a partition pin counts as logic, since sign-off cannot see the buffer
+# behind it. Ports on nets kept from repair (those that join a partition pin by abutment) are left out,
+# and so are clock nets, which the clock stage buffers.
 proc add_port_buffer {bterm} {
   set net [$bterm getNet]
   set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
@@ -131,12 +134,7 @@ if {$port_buffer_cell ne ""} {
     }
     set logic 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        set logic 0
-        break
-      }
-      if {![matches_any [$master getName] $port_repeater_cells]} {
+      if {![matches_any [[[$iterm getInst] getMaster] getName] $port_repeater_cells]} {
         set logic 1
       }
     }
@@ -150,7 +148,7 @@ if {$port_buffer_cell ne ""} {
 puts "FIGURE eco_port_buffers [llength $port_buffers][expr {[llength $port_buffers] ? ": [join $port_buffers {, }]" : ""}]"
 # Repair, route the changed nets and extract them again; a second round mends what the new wires moved
 if {![info exists eco_rounds]} {
-  set eco_rounds 2
+  set eco_rounds 3
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
@@ -165,6 +163,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options
+  # Hold repair may size a buffer into a delay cell on a long wire, as on the scan enable tree, whose
+  # pins sign-off then read up to 509 ps against the 320 ps limit; swap those back and mend slew again
+  set swapped [swap_long_delay_cells]
+  puts "FIGURE eco_round_${round}_delay_cells_swapped $swapped"
+  if {$swapped > 0} {
+    repair_design -slew_margin $eco_slew_margin
+  }
 
   detailed_placement
   global_route -end_incremental
