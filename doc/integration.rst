@@ -104,14 +104,14 @@ down to the partitions' M6 pins and the strip.
 The block is allowed 3% static drop on each rail at 1.25 times its workload
 power, shared as 1.0% in the partitions and 2.0% in the strip. Your drop
 from the supply to the bumps is outside that. Measured by the sign-off runs
-(``runs/signoff_bank_2.rst``, ``runs/signoff_top_2.rst``), each partition
-draws 46.5 mW on the functional workload and 17.8 mW on the shift workload,
-with drops of 0.54% and 0.156%. The top's own cells draw 52.8 mW in
-functional mode, and the whole block 90.0 mW in shift mode. The top's drop
-is 0.699% in shift mode and 3.01% (VDD) in functional mode, over its share:
-this is open, and the functional IR map is not fit for use yet. The 26 SRAMs
-are counted at 1.2 mW each in functional mode and 0.1 mW in shift mode, by
-the project's own estimate.
+(``runs/signoff_bank_3.rst``, ``runs/signoff_top_3.rst``), each partition
+draws 46.6 mW on the functional workload and 17.8 mW on the shift workload,
+with drops of 0.62% and 0.149%. The top's drop is 1.33% in functional mode
+and 0.526% in shift mode, where the whole block draws 89.7 mW. In functional mode
+the SRAMs are counted at their model's own power, about 6.6 mW each on the
+workload, above the specification's 1.2 mW, so the functional drop is an
+upper estimate; in shift mode they are counted at 0.1 mW over their model's
+idle power.
 
 Clocks and resets
 -----------------

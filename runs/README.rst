@@ -38,11 +38,13 @@ wmb_bank/route_2          wmb_bank  GDS                 40       +37.2   0      
 wmb_bank/signoff_4        wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `signoff_bank_3 <signoff_bank_3.rst>`_
 wmb_top/signoff_ir        wmb_top   --only power,ir     40       n/a     n/a     n/a              n/a         n/a  3797.5         `top_route_4 <top_route_4.rst>`_
 wmb_top/route_4           wmb_top   GDS                 40       +3.8    0       +1.7 FF          6, then 0   0    3759.8         `top_route_4 <top_route_4.rst>`_
+wmb_top/signoff_4         wmb_top   sign-off, FAIL el.  40       +3.5    0       +2.3 FF          n/a         0    3759.8         `signoff_top_3 <signoff_top_3.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
 run) and `flat_2 <flat_2.rst>`_ (final layouts). The top's first sign-off row
 gives the timing sessions of a whole run stopped in DRC after 82 of 228
 windows; its second was stopped unfinished once its failures were known, and
-its third fails on IR drop alone, beside rows of the pending list. Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
+its third fails on IR drop alone, beside rows of the pending list; its fourth
+fails on electrical (slew and one port) and had not ended when recorded. Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
 ran on an earlier state of the RTL and are not in the table.
