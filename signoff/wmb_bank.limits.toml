@@ -46,3 +46,8 @@ name = ["da_*"]
 modes = ["func"]
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.33]
+
+# outline at RTL freeze: 166.968 x 84.780 um, sized for 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14156

@@ -86,3 +86,8 @@ min = 38.4
 [[goal]]
 figure = "bench_read_hit_cycles"
 max = 12
+
+# outline at RTL freeze: 700.920 x 152.820 um, four partitions at 50% utilization and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 107115
