@@ -12,6 +12,8 @@ SIM_POPPY := poppy sim --threads 4 --timescale 1ns/1ps
 # Four-state simulation of a file list and a top, and the lines that the simulator prints of its own
 sim_four_state = $(SIM_POPPY) -f $(1) --top $(2)
 SIM_OWN_LINES := ^poppy:
+# Netlist benches built with Verilator's options
+SIM_VERILATE := poppy verilate
 EQCHECK := eqcheck
 EQCHECK_THREADS := 4
 EQCHECK_WALL_S := 1800
