@@ -5,8 +5,9 @@ The sign-off command judges most of what Cunner-WMB must meet, but not every
 target of the specification. The scripts described here measure the rest on
 the layouts of both levels: utilization and channels, the SLVT share and the
 hold buffer area, chain lengths, the shift clock slots of the partitions,
-flat timing across the hierarchy, static IR drop at 1.25 times each
-workload's power, and a shift of random data through every scan chain.
+flat timing across the hierarchy, a buffer at every port of the top, static
+IR drop at 1.25 times each workload's power, and a shift of random data
+through every scan chain.
 
 Each script is a make target in ``scripts/targets.mk``. It prints every
 figure as a line ``FIGURE name value``, then a ``PASS`` or ``FAIL`` line for
@@ -37,6 +38,8 @@ Target                     Measures                                            L
                            SS and FF
 ``targets-flat-timing``    setup and hold WNS and TNS of the flat design,      no negative slack
                            modes ``func`` and ``shift``, corners SS and FF
+``targets-port-buffers``   the cells that each switching port of the top       a buffer or inverter of the top, or one
+                           meets, through the partition at the abutted ports   buffer inside the port's partition
 ``targets-ir``             static drop of each rail times 1.25, for each       partition 1.0%, top 2.0%, their sum 3.0%
                            level and workload
 ``targets-scan-bank``      length and polarity of each partition chain, by     as the chain description gives them
@@ -111,6 +114,18 @@ SPEF are those that the sign-off runs write under
 ``build/signoff/<level>/layout/final.v`` and
 ``build/signoff/<level>/parasitics/<corner>.spef``.
 
+The script runs in OpenSTA, the timer of sign-off's own timing check. The
+router's timer removes no common clock path pessimism on a path from a port
+whose input delay counts from a reference pin. In shift mode at FF the
+data-array inputs and their capture registers share 90 to 100 ps of clock
+path (``clk``, the divider and the phase buffer), and there the router read
+a 1.2 ps hold miss where OpenSTA removed 14.5 ps of pessimism and read
++12.8 ps on the same netlists, parasitics and constraints. OpenSTA passes no
+clock through the kit's clock gate while its test enable is held at 1,
+because the gate's clock arc carries a ``when`` condition, so the target
+gives it a run-time copy of the sequential libraries without that condition
+(``build/targets/liberty``), and fails if a library holds no such line.
+
 The top's constraints know nothing of the partition's own clock-domain
 crossings, which the partition's constraints of both modes bound by
 ``set_max_delay 833 -ignore_clock_latency`` and cut for hold. The script
@@ -135,16 +150,78 @@ than it counts.
 
 The data-array ports of the top join the partitions' pins directly, as the
 plan fixes them, so sign-off, which reads each partition as a macro, finds
-no buffer at them and no parasitics on their nets (``signoff/pending`` lists
-both with the reason). The script stands in for those two items: every top
-port whose net reaches only pins inside the partitions must meet exactly one
-pin there, the input of a buffer for an input port and the output of a buffer
-for an output port, and the sorting above shows that the only nets without
-parasitics are these and the unloaded ones. It prints the number of such
-ports and of those without a buffer, and fails on any. Its bad input, in
-``make targets-bad``, is the partition's synthesized netlist, which has no
-port buffers yet. It then prints setup and hold WNS and TNS, and the ten worst
-ends of each path group.
+no parasitics on their nets (``signoff/pending`` lists the item with the
+reason). The sorting above stands in for it, because it shows that the only
+nets without parasitics are these and the unloaded ones. The script then
+prints setup and hold WNS and TNS, and the ten worst ends of each path group.
+
+Port buffers
+------------
+
+Sign-off's ``electrical:port_buffers`` cannot see a partition's own port
+buffers inside a macro, so it fails on the 2,440 data-array ports, and its
+row in ``signoff/pending`` covers every port of the top.
+``scripts/port_buffer_targets.tcl`` stands in for the whole item. It runs in
+the router and links the top's final netlist over the partition's final
+netlist with the libraries of the SS corner, which give each cell's
+function. Parasitics are not needed, and a run takes a few seconds. The
+netlists are those of the sign-off runs, as for flat timing
+(``TOP_FINAL_NETLIST`` and ``BANK_FINAL_NETLIST``). To check a layout before
+its sign-off run, point ``TOP_FINAL_NETLIST`` at the flow's
+``build/wmb_top/pnr/12_final.v``.
+
+Each port of the top is judged by the leaf pins of its net, so a partition
+pin leads to the cells behind it:
+
+=================================  ==============================================================
+Port                               Must meet
+=================================  ==============================================================
+data-array input (``da<i>_*``)     exactly one pin, the input of a buffer inside ``u_bank<i>``
+data-array output (``da<i>_*``)    exactly one pin, the output of a buffer inside ``u_bank<i>``
+other input                        only inputs of buffers or inverters of the top, at least one
+other output                       exactly one pin, the output of a buffer or inverter of the top
+=================================  ==============================================================
+
+A buffer or inverter is taken from the Liberty function, so delay cells
+(``HB*``) count as buffers. At ``clk`` and ``ring_clk`` the root buffers of
+the clock trees are the port buffers. A pin of a partition counts as logic
+for any port other than a data-array port. An input that meets several
+buffers passes, as it does in sign-off's own check, and the script lists such
+ports in a figure.
+
+A port that never switches is left out only if it is named in the script and
+the netlist shows it quiet as well: an input with no pin, or an output with
+no driver or a tie cell's. The only such ports are ``noc_req_addr[4:0]``,
+the byte offset within the sector, which the ingress does not read. Any
+other port that meets no pin fails. ``scan_mode`` and ``scan_en`` switch
+between modes and are judged like the rest.
+
+The script prints the count of each class and the excluded ports by name,
+writes one line to the log for each failing port with the pins it meets, and
+fails with a ``FAIL port buffers`` line naming the failing ports.
+
+The table gives the figures of the top's final netlist of the route with
+the ECO's port buffers on ``rst_n`` and twelve other ports
+(``build/wmb_top/pnr/12_final.v``), linked over the partition's sign-off
+netlist (``build/signoff/wmb_bank/layout/final.v``):
+
+=======================================================  ======
+Class                                                    Ports
+=======================================================  ======
+inputs at buffers or inverters of the top                   422
+outputs at a buffer or inverter of the top                  366
+data-array inputs at one buffer inside their partition    1,160
+data-array outputs at one buffer inside their partition   1,280
+excluded as quiet (``noc_req_addr[4:0]``)                     5
+unbuffered                                                    0
+=======================================================  ======
+
+Of the top's ports, 283 meet an inverter rather than a buffer (281 outputs,
+``ring_rst_n`` and ``scan_in[65]``), and ``clk``, ``scan_en`` and
+``scan_mode`` each meet two buffers. The top's netlist of the previous
+sign-off run (``build/signoff/wmb_top/layout/final.v``), written before the
+ECO buffered ``rst_n``, fails on that port alone, which meets its two
+synchronizer registers, ``u_bank3``'s pin and an inverter.
 
 IR drop at 1.25 times the power
 -------------------------------
@@ -169,7 +246,8 @@ drives a random bit into every ``scan_in`` each cycle and records every
 ``scan_out``. It then finds, for each chain, the delay at which the output
 repeats the input, plain or inverted, and compares it with the chain's length
 and inversions in the description. A chain whose output repeats no input
-fails. The simulator is Verilator.
+fails. The simulator builds the bench through its Verilator interface
+(``SCAN_SIMULATOR``, see ``tools/``) in about 5 s.
 
 ``tb/scan/scan_prepare.py`` writes the chain list for the bench and the cell
 models. The gates are the kit's RVT models, with a copy of each module for
@@ -181,6 +259,91 @@ flops in one edge in a zero-delay simulation.
 
 The netlist is the partition's final netlist once the layout writes it
 (``12_final.v``), and the scan-stitched one (``5_stitch.v``) until then.
+
+Scan shift simulation of the top
+--------------------------------
+
+``make targets-scan-top`` shifts random data through all 75 chains of the
+top at once. The netlist is the top's final netlist with the partition's
+final netlist linked in under ``u_bank0`` to ``u_bank3``, about 176,000
+cells besides fill and taps. The bench (``tb/scan/scan_top_tb.sv``) drives
+only what a tester drives: ``clk`` at 1 GHz, ``rst_n``, ``ring_rst_n``,
+``scan_mode``, ``scan_en`` and ``scan_in``. It holds reset for eight cycles
+of ``clk`` in functional mode, where every bit of ``scan_clk_out`` must stay
+at 0, then raises ``scan_mode`` and ``scan_en`` and lets the top's own
+divider make the four shift clocks. From then on it knows the shift clocks
+only from ``scan_clk_out``. At each rising edge of ``scan_clk_out[i]`` it
+waits 250 ps, samples ``scan_out`` of the chains of clock ``i`` and drives
+their next ``scan_in`` bit.
+
+``scan_prepare.py top`` writes the bench's chain list from the two chain
+descriptions of the flow. Bit ``16i+j`` is chain ``j`` of ``u_bank<i>`` on
+``scan_clk_out[i]``, two flops longer than the partition's description gives
+it because of its head and tail register. The two registers are alike, so
+together they leave the chain's polarity as the partition's inversions give
+it. Bits 64 to 74 are the top's own chains on ``scan_clk_out[0]``, as the
+top's description gives them. The step fails if a head or tail register is
+missing from the top's excluded registers, if the chains do not cover the
+scan bits from 0 on, if the two netlists define a module of the same name,
+or if either netlist holds a lockup latch (``DLLx1``), because neither
+description lists one.
+
+The bench judges each chain on three counts:
+
+* the delay from ``scan_in`` to ``scan_out`` in cycles of its clock, which
+  must equal the length;
+* plain or inverted, which must match the parity of the inversions;
+* the edge that moves ``scan_out``, which must be a rising edge of the
+  chain's own ``scan_clk_out``, with the change seen within 250 ps and never
+  between edges.
+
+A lockup latch at the end of a chain, or a last flop on another shift clock,
+moves the output 1 to 3 ns after the chain's own edge, and fails the third
+count. The bench also checks that each ``scan_clk_out`` bit rises every 4 ns
+and that ``scan_clk_out[i]`` rises ``i`` ns after ``scan_clk_out[0]``. It
+prints ``PASS scan chain N`` or ``FAIL scan chain N:`` with the reason for
+every chain, and ``SCAN PASS`` only when every check passed.
+
+The default netlists are the flow's own (``build/wmb_top/pnr/12_final.v``
+and ``build/wmb_bank/pnr/12_final.v``), as for the partition bench, because
+the chain descriptions come from the same results folders, and after a
+layout rebuild the sign-off copies lag until sign-off runs again. To
+read the sign-off copies, set ``SCAN_TOP_NETLIST`` and
+``SCAN_TOP_BANK_NETLIST``. The bench is built like the partition's
+(``SCAN_TOP_SIMULATOR``, by default ``SCAN_SIMULATOR``), in about 10 s.
+Verilator builds the same bench too, with
+``SCAN_TOP_SIMULATOR='$(SCAN_VERILATOR)'``, but takes about five minutes.
+
+For the bad input, ``make targets-bad`` copies the top's netlist with
+``u_bank1.scan_in[3]`` tied low (``scan_prepare.py cut-boundary``), which cuts
+chain 19 between its head register and the partition. The bench must fail
+chain 19.
+
+The table gives the figures of a run with seed 1 on the flow's final
+netlists. The same run on the sign-off copies
+(``build/signoff/<level>/layout/final.v``) and a build in Verilator gave
+the same lines.
+
+=================================  ==================================================
+Item                               Figure
+=================================  ==================================================
+partition core chains at the       586 flops, true (587 and inverted for chains
+top's ports                        4, 9 and 14 of each partition)
+partition ring chains              124 flops, true
+top's own core chains 64 to 73     630 flops, true (631 and inverted for chain 73)
+top's own ring chain 74            80 flops, true
+shift clocks                       a 4.0 ns period, clocks 1 to 3 at 1.0, 2.0 and
+                                   3.0 ns, the first edge of ``scan_clk_out[0]``
+                                   0.75 ns after ``scan_mode`` rose
+lockup latches                     none described, none in the netlists, every
+                                   output moved at its own clock's rising edge
+cycles shifted                     887 on each clock
+build and run                      8 to 10 s build, under 1 s run (273 s and 25 s in
+                                   Verilator)
+result                             ``SCAN PASS: 75 chains``
+bad input                          only chain 19 failed, its output repeating no
+                                   input bit
+=================================  ==================================================
 
 Bad inputs
 ----------
@@ -201,6 +364,10 @@ hold buffers     ``targets_crowded_bank.def``, 31% of the area in          ``hol
 chain lengths    a description written at run time, chain 1 of 651 flops   chain 1
 shift slots      ``targets_crowded_bank.def``, clock pins on the port net  ``no clock tree``
 flat timing      a partition netlist that does not exist                   cannot read
+port buffers     the partition's synthesized netlist, which has no port    2,440 ports unbuffered
+                 buffers yet
+port buffers     a copy of the top's final netlist made at run time,       ``rst_n`` alone
+                 with the buffer at ``rst_n`` taken out
 IR drop          ``tests/cases/targets_ir_report.json``, 1.0% on VDD       partition VDD
 scan shift       a copy of the netlist made at run time, with chain 3's    chain 3
                  flop 100 fed a constant

@@ -35,7 +35,7 @@ proc ring_registers {partition} {
 proc unannotated_kind {name} {
   set port [get_ports -quiet $name]
   if {[llength $port] == 1} {
-    set net [get_nets -of_objects $port]
+    set net [get_nets -quiet $name]
   } else {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
@@ -43,7 +43,7 @@ proc unannotated_kind {name} {
     }
     set net [get_nets -of_objects $pin]
   }
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
     return unloaded
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
@@ -175,47 +175,6 @@ run_targets "flat timing" {
   if {[dict get $kinds other] > 0} {
     verdict 0 "parasitics $mode $corner" "[dict get $kinds other] loaded drivers without full parasitics, such as [lrange $others 0 4]"
   }
-
-  # The top's ports that join a partition pin directly, with no cell of the top between, must each meet a
-  # buffer inside the partition: an input one buffer's input and nothing else, an output a buffer's
-  # output. Sign-off reads the partition as a macro and cannot see these buffers.
-  set joined 0
-  set unbuffered {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set net [get_nets -quiet -of_objects $port]
-    if {[llength $net] == 0} {
-      continue
-    }
-    set pins [get_pins -quiet -of_objects $net]
-    if {[llength $pins] == 0} {
-      continue
-    }
-    set inside 1
-    foreach pin $pins {
-      if {![regexp {^u_bank[0-3]/} [get_full_name $pin]]} {
-        set inside 0
-      }
-    }
-    if {!$inside} {
-      continue
-    }
-    incr joined
-    set direction [get_property $port direction]
-    set wanted [expr {$direction eq "input" ? "input" : "output"}]
-    set ends [lsearch -all -inline -exact [lmap pin $pins {get_property $pin direction}] $wanted]
-    set cells [lmap pin $pins {get_property [get_cells -of_objects $pin] ref_name}]
-    if {[llength $pins] != 1 || [llength $ends] != 1 || ![string match BUF* [lindex $cells 0]]} {
-      lappend unbuffered $name
-    }
-  }
-  figure flat_partition_joined_ports $joined
-  figure flat_partition_joined_ports_unbuffered [llength $unbuffered]
-  if {$joined == 0} {
-    error "no top port joins a partition pin directly"
-  }
-  verdict [expr {[llength $unbuffered] == 0}] "partition port buffers $mode $corner" \
-    "[expr {$joined - [llength $unbuffered]}] of $joined ports that join a partition pin meet one buffer inside it[expr {[llength $unbuffered] ? [format {; not: %s} [lrange $unbuffered 0 4]] : {}}]"
 
   # Report setup and hold
   foreach {check side} {setup max hold min} {

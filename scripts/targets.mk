@@ -59,20 +59,36 @@ SCAN_RUN ?= $(SCAN_BUILD)/wmb_bank
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
 # Compile the bench without optimization: it shifts a few hundred cycles, and the build is the long part
-SCAN_VERILATOR ?= verilator --binary --timing -j $(SCAN_THREADS) --build-jobs $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-                  --timescale 1ns/1ps --top-module scan_shift_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+SCAN_OPTIONS := --binary --timing -j $(SCAN_THREADS) --build-jobs $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+                --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+SCAN_VERILATOR := verilator $(SCAN_OPTIONS)
+SCAN_SIMULATOR ?= $(SIM_VERILATE) $(SCAN_OPTIONS)
 SCAN_CELLS := $(SCAN_BUILD)/cells.v
 SCAN_MACROS := $(ROOT)/macros/fakeregfile_64x64.v
-SCAN_BENCH := $(ROOT)/tb/scan/scan_shift_tb.sv
 SCAN_PREPARE := $(TARGETS_PYTHON) $(ROOT)/tb/scan/scan_prepare.py
 # Cut chain 3 after its first hundred flops for the bad netlist
 SCAN_BREAK := 3 100
 
+# Scan shift bench of the top, with the partition's netlist under each u_bank<i>. The simulator's own
+# build takes seconds, where Verilator takes about five minutes on its 176,000 cells.
+SCAN_TOP_BUILD := $(TARGETS_BUILD)/scan-top
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/12_final.v
+SCAN_TOP_BANK_NETLIST ?= $(BANK_RESULTS)/12_final.v
+SCAN_TOP_NETLISTS = $(SCAN_TOP_NETLIST) $(SCAN_TOP_BANK_NETLIST)
+SCAN_TOP_RUN ?= $(SCAN_TOP_BUILD)/final
+SCAN_TOP_SIMULATOR ?= $(SCAN_SIMULATOR)
+# Tie u_bank1's scan_in[3] low for the bad netlist, which cuts top chain 19 between its head register and
+# the partition
+SCAN_TOP_CUT := 1 3
+SCAN_TOP_CUT_CHAIN = $(shell expr 16 \* $(word 1,$(SCAN_TOP_CUT)) + $(word 2,$(SCAN_TOP_CUT)))
+
 .PHONY: targets targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
-        targets-chains-top targets-slot targets-flat-timing targets-ir targets-scan-bank targets-bad
+        targets-chains-top targets-slot targets-flat-timing targets-port-buffers targets-ir targets-scan-bank \
+        targets-scan-top targets-bad
 
 targets: targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
-         targets-chains-top targets-slot targets-flat-timing targets-ir targets-scan-bank
+         targets-chains-top targets-slot targets-flat-timing targets-port-buffers targets-ir targets-scan-bank \
+         targets-scan-top
 
 # Lines of a script's own, shown as it runs. The log keeps the tools' messages too.
 TARGET_PROGRESS := ^(FIGURE|PASS|FAIL|reading|loading|counting|measuring|finding|estimating|clock tree|u_bank|[a-zA-Z ]+: pass|[a-zA-Z ]+: [0-9]+ failed)
@@ -119,32 +135,54 @@ targets-slot-corner:
 	  TARGET_PARTITION_LIB=$(call BANK_MODEL,$(TARGET_CORNER)) TARGET_BLOCK_LEFS=$(BANK_TARGET_LEF) \
 	  TARGET_SPEF=$(call TOP_SLOT_SPEF,$(TARGET_CORNER)) TARGET_CLOCK_WIRE_LAYER=$(SLOT_CLOCK_WIRE_LAYER),$(TARGETS_TIMING_TOOL) $(ROOT)/scripts/slot_targets.tcl)
 
-# Flat timing of both levels, every mode at both corners, each in a session of its own
-targets-flat-timing:
+# Flat timing of both levels, every mode at both corners, each in a session of its own. It runs in OpenSTA,
+# as sign-off's timing does: the router's timer removes no common clock path pessimism on port paths timed
+# from a reference pin, which left the data-array inputs 14.5 ps short in shift mode at FF. OpenSTA passes
+# no clock through a clock gate whose test enable is held at 1 while the gate's arc carries a 'when'
+# condition, so it reads a run-time copy of the sequential libraries without those conditions.
+FLAT_THREADS ?= 4
+TARGETS_FLAT_TOOL ?= sta -no_splash -threads $(FLAT_THREADS) -exit
+FLAT_LIBERTY := $(TARGETS_BUILD)/liberty
+FLAT_SEQ_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_2*.lib)
+FLAT_SEQ_COPIES := $(FLAT_SEQ_SOURCES:$(FLOW_HOME)/platforms/asap7/lib/NLDM/%=$(FLAT_LIBERTY)/%)
+
+$(FLAT_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	@test $$(grep -c '^ *when : "(ENA) + (!ENA \* SE)";$$' $<) -gt 0 || { echo "FAIL flat timing: no clock gate condition in $<"; exit 1; }
+	@grep -v '^ *when : "(ENA) + (!ENA \* SE)";$$' $< > $@
+
+targets-flat-timing: $(FLAT_SEQ_COPIES)
 	@failed=0; for corner in $(TARGET_CORNERS); do for mode in $(TARGET_MODES); do \
 	  $(MAKE) --no-print-directory targets-flat-timing-run TARGET_CORNER=$$corner TARGET_MODE=$$mode || failed=1; \
 	done; done; exit $$failed
 
 .PHONY: targets-flat-timing-run
-targets-flat-timing-run:
+targets-flat-timing-run: $(FLAT_SEQ_COPIES)
 	$(call run_target,flat-$(TARGET_MODE)-$(TARGET_CORNER),TARGET_CORNER=$(TARGET_CORNER) TARGET_MODE=$(TARGET_MODE) \
 	  TARGET_TOP_NETLIST=$(TOP_FINAL_NETLIST) TARGET_TOP_SPEF=$(call TOP_FINAL_SPEF,$(TARGET_CORNER)) \
 	  TARGET_PARTITION_NETLIST=$(BANK_FINAL_NETLIST) TARGET_PARTITION_SPEF=$(call BANK_FINAL_SPEF,$(TARGET_CORNER)) \
-	  TARGET_SDC=$(call TOP_MODE_SDC,$(TARGET_MODE)),$(TARGETS_TIMING_TOOL) $(ROOT)/scripts/flat_timing.tcl)
+	  TARGET_SDC=$(call TOP_MODE_SDC,$(TARGET_MODE)) TARGET_SEQ_LIBERTY=$(FLAT_LIBERTY),$(TARGETS_FLAT_TOOL) $(ROOT)/scripts/flat_timing.tcl)
+
+# A buffer at every switching port of the top, through the partition's netlist at the abutted ports
+targets-port-buffers:
+	$(call run_target,port-buffers,TARGET_TOP_NETLIST=$(TOP_FINAL_NETLIST) TARGET_PARTITION_NETLIST=$(BANK_FINAL_NETLIST),$(TARGETS_TIMING_TOOL) $(ROOT)/scripts/port_buffer_targets.tcl)
 
 # Static IR at 1.25 times each workload's power
 targets-ir:
 	$(call run_target,ir,,$(TARGETS_PYTHON) $(ROOT)/scripts/ir_targets.py $(IR_REPORTS))
 
-# Scan shift through every chain of a partition netlist. $(1) netlist, $(2) chain description, $(3) build folder
+# Scan shift through every chain of a netlist. $(1) netlists, $(2) step and inputs of the chain list,
+# $(3) build folder, $(4) bench, $(5) simulator
 define scan_shift
 	@mkdir -p $(3)
-	@test -s $(1) || { echo "FAIL scan: cannot read $(1)"; exit 1; }
-	@$(SCAN_PREPARE) chains $(2) $(3)/chains.txt
+	@for netlist in $(1); do test -s $$netlist || { echo "FAIL scan: cannot read $$netlist"; exit 1; }; done
+	@$(SCAN_PREPARE) $(2) $(3)/chains.txt
 	@echo "scan: building the bench on $(1) in $(3)/obj"
-	@$(SCAN_VERILATOR) -Mdir $(3)/obj $(SCAN_CELLS) $(SCAN_MACROS) $(1) $(SCAN_BENCH) > $(3)/build.log 2>&1 \
-	  || { tail -20 $(3)/build.log; echo "FAIL scan: the bench did not build, see $(3)/build.log"; exit 1; }
-	@set -o pipefail; $(3)/obj/Vscan_shift_tb +chains=$(3)/chains.txt +seed=$(SCAN_SEED) 2>&1 | tee $(3)/run.log \
+	@start=$$SECONDS; $(5) --top-module $(4) -Mdir $(3)/obj $(SCAN_CELLS) $(SCAN_MACROS) $(1) $(ROOT)/tb/scan/$(4).sv \
+	  > $(3)/build.log 2>&1 \
+	  || { tail -20 $(3)/build.log; echo "FAIL scan: the bench did not build, see $(3)/build.log"; exit 1; }; \
+	  echo "scan: bench built in $$((SECONDS - start)) s"
+	@set -o pipefail; $(3)/obj/V$(4) +chains=$(3)/chains.txt +seed=$(SCAN_SEED) 2>&1 | tee $(3)/run.log \
 	  | grep -v '^- '
 	@grep -q '^SCAN PASS' $(3)/run.log
 endef
@@ -155,7 +193,11 @@ $(SCAN_CELLS): $(ROOT)/tb/scan/scan_prepare.py $(ROOT)/tb/scan/scan_cells.v
 
 targets-scan-bank: $(SCAN_CELLS)
 	@echo "=== scan-bank"
-	$(call scan_shift,$(SCAN_NETLIST),$(BANK_CHAINS),$(SCAN_RUN))
+	$(call scan_shift,$(SCAN_NETLIST),chains $(BANK_CHAINS),$(SCAN_RUN),scan_shift_tb,$(SCAN_SIMULATOR))
+
+targets-scan-top: $(SCAN_CELLS)
+	@echo "=== scan-top"
+	$(call scan_shift,$(SCAN_TOP_NETLISTS),top $(BANK_CHAINS) $(TOP_CHAINS) $(SCAN_TOP_NETLISTS),$(SCAN_TOP_RUN),scan_top_tb,$(SCAN_TOP_SIMULATOR))
 
 # Each script must reject a bad input, for the reason that it was made to show
 define expect_reject
@@ -179,8 +221,26 @@ $(TARGETS_BUILD)/chains_long.txt: $(ROOT)/scripts/targets.mk
 	  for (chain = 0; chain < 2; chain++) for (position = 0; position < 600 + 51 * chain; position++) \
 	    printf "flop %d %d {u_chain%d.flop[%d]} %s\n", chain, position, chain, position, position % 2 ? "inverted" : "true" }' > $@
 
-# The port-buffer check's bad input is the partition's synthesized netlist, which has no port buffers yet
-targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt
+# Copy the top's final netlist without the buffer at one port, the port joined to the net that the buffer
+# drove. The copy is made again on each run, so it always follows the netlist that the check reads.
+PORT_BUFFER_CUT := rst_n
+PORT_BUFFER_CUT_NETLIST := $(TARGETS_BUILD)/port_buffers/wmb_top_cut.v
+
+.PHONY: targets-port-buffers-cut
+targets-port-buffers-cut:
+	@mkdir -p $(dir $(PORT_BUFFER_CUT_NETLIST))
+	@set -- $$(awk -v port='$(PORT_BUFFER_CUT)' '$$1 ~ /^BUF/ && $$3 == "(.A(" port ")," { name = $$2; getline; \
+	  if (sub(/^\.Y\(/, "", $$1) && sub(/\)\);$$/, "", $$1)) print name, $$1 }' $(TOP_FINAL_NETLIST)); \
+	test $$# = 2 || { echo "FAIL port buffers: no single buffer at $(PORT_BUFFER_CUT) in $(TOP_FINAL_NETLIST)"; exit 1; }; \
+	echo "port buffers: taking $$1 out of $(TOP_FINAL_NETLIST), $(PORT_BUFFER_CUT) now drives $$2's loads"; \
+	awk -v name=$$1 -v net=$$2 -v port='$(PORT_BUFFER_CUT)' '$$1 ~ /^BUF/ && $$2 == name { skip = 1 } \
+	  skip { skip = !/;$$/; next } $$1 == "wire" && $$2 == net ";" { next } \
+	  { gsub("\\(" net "\\)", "(" port ")"); print }' $(TOP_FINAL_NETLIST) > $(PORT_BUFFER_CUT_NETLIST); \
+	! grep -qw -e "$$1" -e "$$2" $(PORT_BUFFER_CUT_NETLIST) || { echo "FAIL port buffers: $$1 or its net is left in the copy"; exit 1; }
+
+# The port-buffer check has two bad inputs: the partition's synthesized netlist, which has no port buffers
+# yet, and the top's final netlist with one port buffer cut out
+targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt targets-port-buffers-cut
 	@mkdir -p $(TARGETS_BUILD)
 	$(call expect_reject,utilization,targets-area-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL utilization_pct)
 	$(call expect_reject,channels,targets-area-top TOP_TARGET_LAYOUT=$(TARGETS_CASES)/targets_wide_channels.def BANK_TARGET_LEF=$(TARGETS_CASES)/targets_partition.lef,^FAIL channel u_bank1-u_bank2)
@@ -189,9 +249,13 @@ targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt
 	$(call expect_reject,chains,targets-chains-bank BANK_CHAINS=$(TARGETS_BUILD)/chains_long.txt,^FAIL chain_length wmb_bank chain 1 )
 	$(call expect_reject,slot,targets-slot-corner TARGET_CORNER=SS TOP_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,no clock tree)
 	$(call expect_reject,flat-timing,targets-flat-timing-run TARGET_CORNER=SS TARGET_MODE=func BANK_FINAL_NETLIST=$(TARGETS_BUILD)/missing/wmb_bank.v,cannot read)
-	$(call expect_reject,port-buffers,targets-flat-timing-run TARGET_CORNER=SS TARGET_MODE=func BANK_FINAL_NETLIST=$(BUILD)/wmb_bank/synth/wmb_bank.v,^FAIL partition port buffers)
+	$(call expect_reject,port-buffers,targets-port-buffers BANK_FINAL_NETLIST=$(BUILD)/wmb_bank/synth/wmb_bank.v,^FAIL port buffers 2440 of [0-9]+ )
+	$(call expect_reject,port-buffers-top,targets-port-buffers TOP_FINAL_NETLIST=$(PORT_BUFFER_CUT_NETLIST),^FAIL port buffers 1 of [0-9]+ switching ports unbuffered: $(PORT_BUFFER_CUT)$$)
 	$(call expect_reject,ir,targets-ir IR_REPORTS='func:wmb_bank:$(TARGETS_CASES)/targets_ir_report.json func:wmb_top:$(TARGETS_CASES)/targets_ir_report.json',^FAIL ir func wmb_bank VDD)
 	@mkdir -p $(SCAN_BUILD)/broken
 	@$(SCAN_PREPARE) break $(SCAN_NETLIST) $(BANK_CHAINS) $(SCAN_BREAK) $(SCAN_BUILD)/broken/wmb_bank.v
 	$(call expect_reject,scan,targets-scan-bank SCAN_NETLIST=$(SCAN_BUILD)/broken/wmb_bank.v SCAN_RUN=$(SCAN_BUILD)/broken,^FAIL scan chain $(firstword $(SCAN_BREAK)):)
+	@mkdir -p $(SCAN_TOP_BUILD)/broken
+	@$(SCAN_PREPARE) cut-boundary $(SCAN_TOP_NETLIST) $(SCAN_TOP_CUT) $(SCAN_TOP_BUILD)/broken/wmb_top.v
+	$(call expect_reject,scan-top,targets-scan-top SCAN_TOP_NETLIST=$(SCAN_TOP_BUILD)/broken/wmb_top.v SCAN_TOP_RUN=$(SCAN_TOP_BUILD)/broken,^FAIL scan chain $(SCAN_TOP_CUT_CHAIN):)
 	@echo "targets-bad: every script rejected its bad input"

@@ -114,7 +114,16 @@ proc read_corner_libraries {corner} {
       if {[llength $found] != 1} {
         error "expected one $group $vt library of corner $corner, found [llength $found]"
       }
-      read_liberty [lindex $found 0]
+      set path [lindex $found 0]
+
+      # Take the sequential cells from a run-time copy where one is given (see targets.mk)
+      if {$group eq "SEQ" && [info exists ::env(TARGET_SEQ_LIBERTY)] && $::env(TARGET_SEQ_LIBERTY) ne ""} {
+        set path $::env(TARGET_SEQ_LIBERTY)/[regsub {\.gz$} [file tail $path] {}]
+        if {![file readable $path]} {
+          error "cannot read $path"
+        }
+      }
+      read_liberty $path
     }
   }
   read_liberty $lib_dir/fakeregfile_64x64.lib
