@@ -125,6 +125,35 @@ proc add_port_buffer {bterm} {
   $inst setDoNotTouch 1
   return $name
 }
+# Each mode holds scan_en and scan_mode constant, so design-rule repair never sees the slew of the trees
+# behind them, while sign-off judges slew on every net: it read the scan enable tree's inverters up to
+# 366 ps against the cells' 320 ps limit where the router saw none. Repair once more with the case
+# analysis of every mode lifted, then set it again as each mode's constraints give it.
+proc repair_design_rules {} {
+  repair_design -slew_margin $::eco_slew_margin
+  set held {}
+  dict for {mode path} $::env(MODE_SDCS) {
+    set file [open $path r]
+    foreach {line value port} [regexp -all -inline -line {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]} [read $file]] {
+      lappend held $mode $value $port
+    }
+    close $file
+  }
+  if {[llength $held] == 0} {
+    error "no set_case_analysis on a port in the modes' constraints"
+  }
+  foreach {mode value port} $held {
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::eco_slew_margin
+  foreach {mode value port} $held {
+    set_mode $mode
+    set_case_analysis $value [get_ports $port]
+  }
+  set_mode [lindex [dict keys $::env(MODE_SDCS)] 0]
+}
+
 set port_buffers {}
 if {$port_buffer_cell ne ""} {
   foreach bterm [$block getBTerms] {
@@ -160,7 +189,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -start_incremental
   }
-  repair_design -slew_margin $eco_slew_margin
+  repair_design_rules
   repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options
   # Hold repair may size a buffer into a delay cell on a long wire, as on the scan enable tree, whose
@@ -168,7 +197,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set swapped [swap_long_delay_cells]
   puts "FIGURE eco_round_${round}_delay_cells_swapped $swapped"
   if {$swapped > 0} {
-    repair_design -slew_margin $eco_slew_margin
+    repair_design_rules
   }
 
   detailed_placement
