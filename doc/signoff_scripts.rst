@@ -44,6 +44,8 @@ Target                     Measures                                            L
                            level and workload
 ``targets-scan-bank``      length and polarity of each partition chain, by     as the chain description gives them
                            simulation
+``targets-scan-top``       length, polarity and clock of all 75 chains at the  as the chain and phase description
+                           top's ports, by simulation of both final netlists   gives them
 =========================  ==================================================  ========================================
 
 Utilization and channels
@@ -371,6 +373,8 @@ port buffers     a copy of the top's final netlist made at run time,       ``rst
 IR drop          ``tests/cases/targets_ir_report.json``, 1.0% on VDD       partition VDD
 scan shift       a copy of the netlist made at run time, with chain 3's    chain 3
                  flop 100 fed a constant
+scan shift, top  a copy of the top's netlist made at run time, with        chain 19
+                 ``u_bank1``'s ``scan_in[3]`` tied low
 ===============  ========================================================  ==========================
 
 Results

@@ -152,9 +152,16 @@ run_targets "flat timing" {
   set kinds [dict create unloaded 0 abutted 0 boundary 0 other 0]
   set others {}
   set listed 0
+  set loads_listed 0
   foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found*" $name]} {
+      continue
+    }
+
+    # Count a partly annotated driver's loads without parasitics, which stand indented below it
+    if {[string match "  *" $line]} {
+      incr loads_listed
       continue
     }
     incr listed
@@ -169,6 +176,7 @@ run_targets "flat timing" {
   }
   figure flat_unannotated_drivers_${mode}_$corner [lindex $sections 1]
   figure flat_partly_annotated_drivers_${mode}_$corner [lindex $sections 4]
+  figure flat_unannotated_loads_${mode}_$corner $loads_listed
   dict for {kind count} $kinds {
     figure flat_unannotated_${kind}_${mode}_$corner $count
   }
@@ -182,9 +190,10 @@ run_targets "flat timing" {
     if {[llength $paths] == 0} {
       error "no $check path in mode $mode at corner $corner"
     }
+    # Take the name now: the next search frees these paths
+    set worst_end [get_full_name [get_property [lindex $paths 0] endpoint]]
     set wns [sta::worst_slack -$side]
     set tns [sta::total_negative_slack -$side]
-    set worst_path [lindex $paths 0]
     figure flat_${mode}_${corner}_${check}_wns_ps [format %.1f $wns]
     figure flat_${mode}_${corner}_${check}_tns_ps [format %.1f $tns]
     set failing [llength [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
@@ -193,6 +202,6 @@ run_targets "flat timing" {
       puts [format "  %s %.1f ps %s" $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
     verdict [expr {$wns >= 0}] "flat $check $mode $corner" [format "WNS %.1f ps, TNS %.1f ps, worst end %s" \
-      $wns $tns [get_full_name [get_property $worst_path endpoint]]]
+      $wns $tns $worst_end]
   }
 }
