@@ -26,7 +26,8 @@ that judges it.
 =========================  ==================================================  ========================================
 Target                     Measures                                            Limit
 =========================  ==================================================  ========================================
-``targets-area-bank``      cells, taps and macros over the partition's core    50%, passed from 45 to 55%
+``targets-area-bank``      cells, taps and macros over the partition's core,   50% at placement, within one outline
+                           placed; the final figure beside it, not judged      step (0.34 points)
 ``targets-area-top``       gap between neighbouring partitions in the top      at most 12 um
 ``targets-cells-bank``     SLVT share of the partition's standard cells, and   SLVT at most 35% of instances, hold
                            the area of its hold buffers                        buffers under 8% of the cell area
@@ -52,13 +53,41 @@ Utilization and channels
 ------------------------
 
 ``scripts/area_targets.tcl`` reads the level's layout of its last stage, a
-DEF with the kit's LEFs or a database through the router. At the partition
-it adds the area of standard cells, tap cells and SRAMs and divides it by the
-core area. Fill and decap cells do not count. The
-specification gives 50% without a tolerance, so the script passes 45 to
-55%. At the top it reads the partition abstract, sorts ``u_bank0`` to
-``u_bank3`` from west to east, and measures the gap between each pair of
-neighbours.
+DEF with the kit's LEFs or a database through the router. At the top it
+reads the partition abstract, sorts ``u_bank0`` to ``u_bank3`` from west to
+east, and measures the gap between each pair of neighbours.
+
+At the partition it adds the area of standard cells, tap cells and SRAMs and
+divides it by the core area; fill and decap cells do not count. The
+specification's 50% is the utilization that the outline is sized for, and
+the flow sizes it at placement: the floorplan takes the synthesized cells
+with every flop counted as a scan flop, times the growth expected up to
+detailed placement, adds the SRAMs and the taps, and divides by 0.50. So the
+script judges the placed partition (``6_detail.odb``: scan flops, taps,
+SRAMs and placement's repair in, no clock tree, no hold buffers).
+
+The tolerance is the outline's own step. The floorplan rounds the core's
+height to a whole number of row pairs (2 x 0.270 = 0.540 um, so that the
+rail pattern repeats) and its width to whole sites (0.054 um). With a core
+of width *W* and height *H*, the next larger outline has the area
+(*W* + 0.054)(*H* + 0.540), and a utilization *u* falls on it to
+*u* *W* *H* / ((*W* + 0.054)(*H* + 0.540)). The script reads *W*, *H*, the row
+height and the site width from the layout and passes the placed
+utilization within
+
+    50 x (1 - *W* *H* / ((*W* + 0.054)(*H* + 0.540)))
+
+points of 50%. For the partition's core of 164.808 x 82.620 um this is 0.341
+points, so the band is 49.66 to 50.34%. An outline one step lower (two rows
+fewer) reads 50.29% and passes; two steps lower read 50.63% and fail, which
+is the bad input below.
+
+A second run of the script reads the final layout and prints its
+utilization beside the placed one, not judged, with the area that the
+stages after placement added: clock tree cells (those that drive a clock
+net), hold buffers (``hold<N>``), other new cells (repair buffers), the
+change in area of resized cells, and the area of cells removed. The placed
+run writes its cells to ``build/targets/area-bank-placed.txt`` for this.
 
 SLVT share and hold buffers
 ---------------------------
@@ -358,6 +387,8 @@ show.
 Script           Bad input                                                 Expected failure
 ===============  ========================================================  ==========================
 utilization      ``tests/cases/targets_crowded_bank.def``, 82% used        ``utilization_pct``
+utilization      a copy of the placed partition's DEF made at run time     ``utilization_pct``
+                 without its four highest rows, two outline steps lower
 channels         ``tests/cases/targets_wide_channels.def``, a 15 um        channel ``u_bank1-u_bank2``
                  channel, with ``targets_partition.lef``
 SLVT share       ``targets_crowded_bank.def``, 6 of 14 cells in SLVT       ``slvt_pct``

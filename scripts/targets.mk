@@ -20,6 +20,9 @@ layout_tool = $(if $(filter %.odb,$(1)),$(TARGETS_TIMING_TOOL),$(TARGETS_LAYOUT_
 
 # Layouts and chain descriptions
 BANK_TARGET_LAYOUT ?= $(call last_stage,$(BANK_RESULTS))
+# The placed partition, the state its outline was sized for, and the list of its cells for the final account
+BANK_PLACED_LAYOUT ?= $(BANK_RESULTS)/6_detail.odb
+BANK_PLACED_LIST := $(TARGETS_BUILD)/area-bank-placed.txt
 TOP_TARGET_LAYOUT ?= $(call last_stage,$(TOP_RESULTS))
 BANK_TARGET_LEF ?= $(BANK_RESULTS)/views/wmb_bank.lef
 BANK_CHAINS ?= $(BANK_RESULTS)/scan_chains.txt
@@ -104,7 +107,9 @@ endef
 
 # Utilization of the partition, channels between the partitions
 targets-area-bank:
-	$(call run_target,area-bank,TARGET_LEVEL=wmb_bank TARGET_LAYOUT=$(BANK_TARGET_LAYOUT),$(call layout_tool,$(BANK_TARGET_LAYOUT)) $(ROOT)/scripts/area_targets.tcl)
+	@rm -f $(BANK_PLACED_LIST)
+	$(call run_target,area-bank-placed,TARGET_LEVEL=wmb_bank TARGET_STAGE=placed TARGET_LAYOUT=$(BANK_PLACED_LAYOUT) TARGET_PLACED_LIST=$(BANK_PLACED_LIST),$(call layout_tool,$(BANK_PLACED_LAYOUT)) $(ROOT)/scripts/area_targets.tcl)
+	$(call run_target,area-bank,TARGET_LEVEL=wmb_bank TARGET_STAGE=final TARGET_LAYOUT=$(BANK_TARGET_LAYOUT) TARGET_PLACED_LIST=$(BANK_PLACED_LIST) TARGET_HOLD_PATTERN='$(TARGET_HOLD_PATTERN)',$(call layout_tool,$(BANK_TARGET_LAYOUT)) $(ROOT)/scripts/area_targets.tcl)
 
 targets-area-top:
 	$(call run_target,area-top,TARGET_LEVEL=wmb_top TARGET_LAYOUT=$(TOP_TARGET_LAYOUT) TARGET_BLOCK_LEFS=$(BANK_TARGET_LEF),$(call layout_tool,$(TOP_TARGET_LAYOUT)) $(ROOT)/scripts/area_targets.tcl)
@@ -238,11 +243,21 @@ targets-port-buffers-cut:
 	  { gsub("\\(" net "\\)", "(" port ")"); print }' $(TOP_FINAL_NETLIST) > $(PORT_BUFFER_CUT_NETLIST); \
 	! grep -qw -e "$$1" -e "$$2" $(PORT_BUFFER_CUT_NETLIST) || { echo "FAIL port buffers: $$1 or its net is left in the copy"; exit 1; }
 
+# The placed partition's DEF without its four highest rows: a core two outline steps lower
+BANK_PLACED_DEF ?= $(BANK_RESULTS)/6_detail.def
+AREA_SHORT_ROWS := 4
+AREA_SHORT_CORE := $(TARGETS_BUILD)/area/short_core.def
+
 # The port-buffer check has two bad inputs: the partition's synthesized netlist, which has no port buffers
 # yet, and the top's final netlist with one port buffer cut out
 targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt targets-port-buffers-cut
 	@mkdir -p $(TARGETS_BUILD)
-	$(call expect_reject,utilization,targets-area-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL utilization_pct)
+	$(call expect_reject,utilization,targets-area-bank BANK_PLACED_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL utilization_pct)
+	@mkdir -p $(dir $(AREA_SHORT_CORE))
+	@low=$$(awk '$$1 == "ROW" { print $$5 }' $(BANK_PLACED_DEF) | sort -nu | tail -$(AREA_SHORT_ROWS) | head -1); \
+	test -n "$$low" || { echo "FAIL utilization: no rows in $(BANK_PLACED_DEF)"; exit 1; }; \
+	awk -v low=$$low '$$1 == "ROW" && $$5 >= low { next } { print }' $(BANK_PLACED_DEF) > $(AREA_SHORT_CORE)
+	$(call expect_reject,utilization-step,targets-area-bank BANK_PLACED_LAYOUT=$(AREA_SHORT_CORE),^FAIL utilization_pct)
 	$(call expect_reject,channels,targets-area-top TOP_TARGET_LAYOUT=$(TARGETS_CASES)/targets_wide_channels.def BANK_TARGET_LEF=$(TARGETS_CASES)/targets_partition.lef,^FAIL channel u_bank1-u_bank2)
 	$(call expect_reject,slvt,targets-cells-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL slvt_pct)
 	$(call expect_reject,hold-buffers,targets-cells-bank BANK_TARGET_LAYOUT=$(TARGETS_CASES)/targets_crowded_bank.def,^FAIL hold_buffer_area_pct)
