@@ -129,8 +129,7 @@ proc add_port_buffer {bterm} {
 # behind them, while sign-off judges slew on every net: it read the scan enable tree's inverters up to
 # 366 ps against the cells' 320 ps limit where the router saw none. Repair once more with the case
 # analysis of every mode lifted, then set it again as each mode's constraints give it.
-proc repair_design_rules {} {
-  repair_design -slew_margin $::eco_slew_margin
+proc held_ports {} {
   set held {}
   dict for {mode path} $::env(MODE_SDCS) {
     set file [open $path r]
@@ -142,16 +141,30 @@ proc repair_design_rules {} {
   if {[llength $held] == 0} {
     error "no set_case_analysis on a port in the modes' constraints"
   }
+  return $held
+}
+
+# Run a script with the case analysis on ports lifted in every mode, then set it again
+proc with_case_lifted {script} {
+  set held [held_ports]
   foreach {mode value port} $held {
     set_mode $mode
     unset_case_analysis [get_ports $port]
   }
-  repair_design -slew_margin $::eco_slew_margin
+  set result [uplevel 1 $script]
   foreach {mode value port} $held {
     set_mode $mode
     set_case_analysis $value [get_ports $port]
   }
   set_mode [lindex [dict keys $::env(MODE_SDCS)] 0]
+  return $result
+}
+
+proc repair_design_rules {} {
+  repair_design -slew_margin $::eco_slew_margin
+  with_case_lifted {
+    repair_design -slew_margin $::eco_slew_margin
+  }
 }
 
 set port_buffers {}
@@ -183,8 +196,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
     set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
-    puts "ECO round $round: $setup_misses ends miss setup, $hold_misses miss hold"
-    if {$setup_misses == 0 && $hold_misses == 0} {
+    # Count slew misses with the case analysis lifted too: the first round repairs on placement estimates
+    # around the new port buffers, under which the scan enable tree passed and its extracted wires did not
+    set slew_misses [with_case_lifted {
+      sta::max_slew_violation_count
+    }]
+    puts "ECO round $round: $setup_misses ends miss setup, $hold_misses miss hold, $slew_misses pins miss slew"
+    if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
       break
     }
     global_route -start_incremental

@@ -46,8 +46,16 @@ the repairs run on placement estimates, because the new port buffers are
 timed with ``estimate_parasitics -placement``, and under those estimates the
 tree stays within the 15% slew margin; a probe on the ECO's input database
 with extracted routes repaired 6 nets at once. The second round ran because
-one hold end missed after the first. An ECO that ended after one round would
-not have made this repair, so the flow still depends on that.
+one hold end missed after the first. So that the repair no longer rests on a
+hold miss, the ECO now also counts slew misses with the case analysis
+lifted before it decides on another round, and runs one while any remain.
+Rebuilt with that change, the ECO logged::
+
+    ECO round 2: 0 ends miss setup, 1 miss hold, 43 pins miss slew
+    ECO round 3: 0 ends miss setup, 0 miss hold, 0 pins miss slew
+
+and the final DEF came out byte-identical to the one before the change
+(SHA-256 ``9b2e4493cdf61609...``), so every figure below stands for it.
 
 Result
 ------
