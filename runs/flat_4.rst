@@ -2,13 +2,15 @@ Flat timing on the fifth top route
 ==================================
 
 This is ``make targets-flat-timing`` on the final netlists and parasitics that
-the whole sign-off runs wrote: the partition's from
-`signoff_bank_4 <signoff_bank_4.rst>`_ (``build/signoff/wmb_bank``) and the
+the whole sign-off runs on commit ``5b7fd1e`` wrote: the partition's from
+`signoff_bank_5 <signoff_bank_5.rst>`_ (``build/signoff/wmb_bank``) and the
 top's from `signoff_top_4 <signoff_top_4.rst>`_ (``build/signoff/wmb_top``,
-the layout of `top_route_5 <top_route_5.rst>`_, commit ``486fe71``). The
-script now runs in OpenSTA, the timer of sign-off's timing check, with a
-run-time copy of the sequential libraries (``doc/signoff_scripts.rst``,
-*Flat timing*).
+the layout of `top_route_5 <top_route_5.rst>`_). The script now runs in
+OpenSTA, the timer of sign-off's timing check, with a run-time copy of the
+sequential libraries (``doc/signoff_scripts.rst``, *Flat timing*). The four
+sessions took 17 minutes beside the top's sign-off run. An earlier run on the
+same layouts, from the sign-off runs at ``e25a80a`` (partition) and
+``486fe71`` (top) on the machine before, gave every figure below as well.
 
 ======  ======  =========  =========  ========  =========
 Mode    Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
