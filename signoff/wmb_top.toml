@@ -21,10 +21,13 @@ sdc = ["constraints/wmb_top.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
-# The partition, hardened on its own; views from its routed database, one session a corner
+# The partition, hardened on its own; views from its routed database, one session a corner. With its GDS
+# named, levels reads the partition's own whole run on that GDS and RTL, lvs takes its inside from that run,
+# and power counts each copy at that run's power.
 [[macro]]
 name = "wmb_bank"
 lef = "build/wmb_bank/pnr/views/wmb_bank.lef"
+gds = "build/wmb_bank/pnr/wmb_bank.gds"
 lib = { SS = "build/wmb_bank/pnr/views/wmb_bank_SS.lib", TT = "build/wmb_bank/pnr/views/wmb_bank_TT.lib", FF = "build/wmb_bank/pnr/views/wmb_bank_FF.lib" }
 
 # The four scan clocks forwarded to the tester
