@@ -1,18 +1,20 @@
-Partition sign-off, fifth whole run
-===================================
+Partition sign-off, fifth and sixth whole runs
+==============================================
 
-This is the whole sign-off run of the partition's second route
-(`bank_route_2 <bank_route_2.rst>`_) on commit ``5b7fd1e``, the commit of
-the top's whole run (`signoff_top_4 <signoff_top_4.rst>`_), which reads it
-in its levels check: ``signoff run signoff/wmb_bank.toml -j 4 --record``,
-folder ``build/signoff/wmb_bank``. The partition was first rebuilt from the
-committed flow on a new machine (``make handoff-bank``, 3.5 minutes from
-the RTL) and came out with the figures of its earlier records: router setup
-+37.2 ps at SS, hold +1.7 ps at FF, 38,463 cells and 6,145.5 um2.
+These are two whole sign-off runs of the partition's second route
+(`bank_route_2 <bank_route_2.rst>`_), each on the commit of a whole run of
+the top (`signoff_top_4 <signoff_top_4.rst>`_), whose levels check reads
+it: ``signoff run signoff/wmb_bank.toml -j 4 --record``, folder
+``build/signoff/wmb_bank``, on commit ``5b7fd1e`` (34 minutes) and again on
+commit ``87d668d`` (34 minutes). Between the two, only the top's sign-off
+configuration changed. The partition was first rebuilt from the committed
+flow on a new machine (``make handoff-bank``, 3.5 minutes from the RTL) and
+came out with the figures of its earlier records: router setup +37.2 ps at
+SS, hold +1.7 ps at FF, 38,463 cells and 6,145.5 um2.
 
-The verdict is ``SIGNOFF PASS wmb_bank``: 28 checks passed in 34 minutes, and
-frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
-Every figure equals that of `signoff_bank_4 <signoff_bank_4.rst>`_, so
+Both runs give ``SIGNOFF PASS wmb_bank``: 28 checks passed, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge. Every
+figure of both equals that of `signoff_bank_4 <signoff_bank_4.rst>`_, so
 ``--record`` left ``runs/signoff.csv`` unchanged.
 
 ============================  ==============================
@@ -27,3 +29,8 @@ cell area                     6,145.5 um2, 38,463 cells
 line and branch coverage      100%, 99.1%
 mutants caught                90% (27 of 30), control 90%
 ============================  ==============================
+
+The shift workload's power and IR ran once more on the rebuilt layout
+(``signoff run signoff/wmb_bank_shift.toml -j 4 --only power,ir``, folder
+``build/signoff/wmb_bank-shift``, commit ``5b7fd1e``): 17.81 mW and a drop of
+0.149%, as before.
