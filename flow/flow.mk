@@ -201,5 +201,36 @@ images: image-bank image-top
 image-bank: $(BANK_RESULTS)/12_final.odb
 	$(call picture,$(BANK_RESULTS)/12_final.def,$(ROOT)/doc/img/wmb_bank.png,,Nets/Signal Nets/Power Nets/Ground,600)
 
-image-top: $(TOP_RESULTS)/12_final.odb
-	$(call picture,$(TOP_RESULTS)/12_final.def,$(ROOT)/doc/img/wmb_top.png,$(BANK_RESULTS)/views/wmb_bank.lef,Nets/Signal Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Nets/Power Nets/Ground,900)
+# The top from its merged GDS, so that the partitions' SRAMs and cells show: standard cells, SRAMs, partition
+# outlines and the M8 and M9 grid
+image-top: $(TOP_GDS)
+	env QT_QPA_PLATFORM=offscreen PICTURE_GDS=$(TOP_GDS) PICTURE_PNG=$(ROOT)/doc/img/wmb_top.png PICTURE_WIDTH=900 \
+	  $(PYTHON_EXE) $(FLOW)/picture_gds.py > $(TOP_RESULTS)/picture.log 2>&1 || { tail -5 $(TOP_RESULTS)/picture.log; exit 1; }
+
+# Top views for the chip, each timing model and SPEF from a session with its corner alone loaded, and the
+# partitions' models of that corner. Set VIEW_THREADS to run the sessions side by side.
+.PHONY: lef-top lib-top spef-top sdc-top netlist-top handoff-top handoff
+VIEW_THREADS ?= $(PNR_THREADS)
+TOP_VIEW_DB ?= $(TOP_RESULTS)/12_final.odb
+TOP_VIEWS := $(TOP_RESULTS)/views
+$(TOP_VIEWS)/wmb_top.sum: $(TOP_VIEW_DB) $(TOP_CORNER_VIEWS) FORCE
+	$(call write_sums,$@,$(FLOW)/top_views.tcl $(FLOW)/extract.tcl $(FLOW_COMMON_wmb_top) $(FLOW)/settings/wmb_top.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CORNER_VIEWS) $(TOP_VIEW_DB),$(PNR))
+$(TOP_VIEWS)/wmb_top.lef: $(TOP_VIEWS)/wmb_top.sum
+	$(call run_stage,$(TOP_RESULTS),wmb_top,top_views,$(TOP_VIEW_DB),VIEW=lef PNR_THREADS=$(VIEW_THREADS))
+$(TOP_VIEWS)/wmb_top_%.lib: $(TOP_VIEWS)/wmb_top.sum
+	$(call run_stage,$(TOP_RESULTS),wmb_top,top_views,$(TOP_VIEW_DB),VIEW=$* CORNER=$* PNR_THREADS=$(VIEW_THREADS))
+$(TOP_VIEWS)/wmb_top_%.spef: $(TOP_VIEWS)/wmb_top_%.lib
+	@test -s $@ || { echo "no SPEF beside $<"; exit 1; }
+$(TOP_VIEWS)/wmb_top.%.sdc: $(TOP_VIEWS)/wmb_top.sum
+	$(call run_stage,$(TOP_RESULTS),wmb_top,top_views,$(TOP_VIEW_DB),VIEW=$* PNR_THREADS=$(VIEW_THREADS))
+$(TOP_VIEWS)/wmb_top.v: $(TOP_RESULTS)/12_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	cp $(TOP_RESULTS)/12_final.v $@
+
+lef-top: $(TOP_VIEWS)/wmb_top.lef
+lib-top: $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_%.lib)
+spef-top: $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_%.spef)
+sdc-top: $(VIEW_MODES:%=$(TOP_VIEWS)/wmb_top.%.sdc)
+netlist-top: $(TOP_VIEWS)/wmb_top.v
+handoff-top: gds-top lef-top lib-top spef-top sdc-top netlist-top
+handoff: handoff-bank handoff-top
