@@ -14,8 +14,11 @@ Deliverables
 ------------
 
 The hand-off views below are built from the block's repository by its
-Makefile, under ``build/``; none of them is committed. ``make handoff-bank``
-builds the partition's, and ``make gds-top`` the top's layout views.
+Makefile, under ``build/``; none of them is committed. ``make handoff``
+builds them all, ``make handoff-bank`` the partition's and
+``make handoff-top`` the top's. The final layout database of each level is
+``build/<level>/pnr/12_final.odb``, rebuilt by ``make final-bank`` and
+``make final-top`` from the stage before it.
 
 =============================================  ===================  ==============================================
 View                                           Level                File under ``build/`` (make target)
@@ -23,26 +26,41 @@ View                                           Level                File under `
 GDS                                            wmb_bank             ``wmb_bank/pnr/wmb_bank.gds`` (``gds-bank``)
 GDS, with the partitions' GDS merged           wmb_top              ``wmb_top/pnr/wmb_top.gds`` (``gds-top``)
 layout database and DEF                        wmb_bank, wmb_top    ``<level>/pnr/12_final.odb``, ``12_final.def``
-LEF abstract                                   wmb_bank             ``wmb_bank/pnr/views/wmb_bank.lef``
-                                                                    (``lef-bank``)
-Liberty timing model, SS, TT and FF            wmb_bank             ``wmb_bank/pnr/views/wmb_bank_<corner>.lib``
-                                                                    (``lib-bank``)
-netlist                                        wmb_bank, wmb_top    ``<level>/pnr/12_final.v``; the partition's
-                                                                    also as ``views/wmb_bank.v``
-SPEF, one for each corner                      wmb_bank             ``wmb_bank/pnr/views/wmb_bank_<corner>.spef``
-SPEF                                           wmb_top              ``wmb_top/pnr/12_final.spef``
-SDC for ``func`` and ``shift``                 wmb_bank             ``wmb_bank/pnr/views/wmb_bank.<mode>.sdc``
-SDC for ``func`` and ``shift``                 wmb_top              ``constraints/wmb_top.<mode>.sdc`` (committed)
-chain and phase description                    wmb_bank, wmb_top    ``<level>/pnr/scan_chains.txt``
-static IR maps, functional and shift workload  wmb_bank, wmb_top    ``signoff/<run>/ir/`` of the sign-off runs
+                                                                    (``final-bank``, ``final-top``)
+LEF abstract                                   wmb_bank, wmb_top    ``<level>/pnr/views/<level>.lef``
+                                                                    (``lef-bank``, ``lef-top``)
+Liberty timing model, SS, TT and FF            wmb_bank, wmb_top    ``<level>/pnr/views/<level>_<corner>.lib``
+                                                                    (``lib-bank``, ``lib-top``)
+netlist                                        wmb_bank, wmb_top    ``<level>/pnr/views/<level>.v``
+                                                                    (``netlist-bank``, ``netlist-top``)
+SPEF, one for each corner                      wmb_bank, wmb_top    ``<level>/pnr/views/<level>_<corner>.spef``
+                                                                    (``spef-bank``, ``spef-top``)
+SDC for ``func`` and ``shift``                 wmb_bank, wmb_top    ``<level>/pnr/views/<level>.<mode>.sdc``
+                                                                    (``sdc-bank``, ``sdc-top``)
+chain and phase description                    wmb_top              ``doc/scan_description.txt`` (committed,
+                                                                    ``scan-description``), and ``scan.rst``
+static IR maps, functional and shift workload  wmb_bank, wmb_top    ``doc/img/ir_<level>_<workload>.png``
+                                                                    (committed, ``ir-maps``)
 =============================================  ===================  ==============================================
 
-Each Liberty model and SPEF of the partition comes from a session with that
-corner alone loaded, and the models from constraints without the slow
-library's driving cell, so that the fast model keeps its own clock-to-output
-delays. The partition's SDC files are its constraints as the layout resolves
-them, port budgets against its clock arrival. The top has no LEF abstract or
-timing model of its own yet. The README states which level is signed off.
+Each Liberty model and SPEF comes from a session with that corner alone
+loaded, and the models from constraints without the slow library's driving
+cell, so that the fast model keeps its own clock-to-output delays. The top's
+models are written with the partitions' models of the same corner. The SDC
+files are the constraints as the layout resolves them, port budgets against
+the clock arrival, in plain values: ``make check-views`` reads every view of
+a level in a fresh timing session and times it (``runs/views_1.rst``). The
+top's models carry no arc for ``scan_en``, ``scan_mode`` and
+``scan_clk_out[3:0]``, which the functional constraints hold still, so shift
+mode cannot be timed at the chip from them, and they leave out the
+``clk``-to-``ring_clk`` bound and its hold false path (exceptions with
+``-through`` or ``-to`` are not modelled). The README states which level is
+signed off.
+
+The top's abstract obstructs every routing layer over the die except the M6
+bands over the partitions that the chip keeps for its buses. The top's own M6
+straps cross those bands (76 of them), so 26.9% of each partition's height
+is free on M6, not the third that the plan gives (``runs/views_1.rst``).
 
 Placement
 ---------
@@ -104,14 +122,78 @@ down to the partitions' M6 pins and the strip.
 The block is allowed 3% static drop on each rail at 1.25 times its workload
 power, shared as 1.0% in the partitions and 2.0% in the strip. Your drop
 from the supply to the bumps is outside that. Measured by the sign-off runs
-(``runs/signoff_bank_3.rst``, ``runs/signoff_top_3.rst``), each partition
+(``runs/signoff_bank_5.rst``, ``runs/signoff_top_4.rst``), each partition
 draws 46.6 mW on the functional workload and 17.8 mW on the shift workload,
-with drops of 0.62% and 0.149%. The top's drop is 1.33% in functional mode
-and 0.526% in shift mode, where the whole block draws 89.7 mW. In functional mode
+with drops of 0.62% and 0.149%. The top, whose runs count each partition at
+its own run's power, draws 239.1 mW in functional mode with a drop of 1.37%,
+and 89.7 mW in shift mode with a drop of 0.526%. In functional mode
 the SRAMs are counted at their model's own power, about 6.6 mW each on the
 workload, above the specification's 1.2 mW, so the functional drop is an
 upper estimate; in shift mode they are counted at 0.1 mW over their model's
 idle power.
+
+IR maps
+~~~~~~~
+
+The pictures below show the static drop of VDD and VSS over the die of each
+level, one picture for each level and workload. Each bin of the map shows the
+worst supply pin in it, both rails of a picture share one colour scale in mV,
+and a red ring marks the worst pin as the sign-off report places it. Grey
+bins hold no supply pin, which is the case over the SRAMs and, at the top,
+over the partitions. The top's voltage tables hold one point for each
+partition, near its centre, so a partition shows there as a single square,
+and the drop inside it is in the partition's own pictures.
+
+The pictures are generated by ``make ir-maps`` from ``scripts/ir_map.py``,
+which reads ``report.json`` and the voltage tables under ``ir/`` of each
+run folder. Each picture names its run folder, and the worst drops below are
+the report's. The runs are those of commit ``87d668d``
+(``runs/signoff_bank_5.rst``, ``runs/signoff_top_4.rst``), and the figures at
+1.25 times are those of ``make targets-ir`` on the same reports. The supply is 0.7 V.
+
+========  ========  ===========================  =========  ==================  ==================
+Level     Workload  Run folder under ``build/``  Power      Worst VDD drop      Worst VSS drop
+========  ========  ===========================  =========  ==================  ==================
+wmb_bank  func      ``signoff/wmb_bank``         46.58 mW   0.62% (4.34 mV)     0.50129% (3.51 mV)
+wmb_bank  shift     ``signoff/wmb_bank-shift``   17.81 mW   0.142% (0.994 mV)   0.149% (1.04 mV)
+wmb_top   func      ``signoff/wmb_top``          239.10 mW  1.3746% (9.62 mV)   1.3494% (9.45 mV)
+wmb_top   shift     ``signoff/wmb_top-shift``    89.72 mW   0.52557% (3.68 mV)  0.45871% (3.21 mV)
+========  ========  ===========================  =========  ==================  ==================
+
+The drop of a partition adds to the drop of the top's grid up to the
+partition's pins, so the 3% limit at 1.25 times the workload power is
+shared as 1.0% in the partition and 2.0% in the top. Static drop is linear
+in current, so each figure at 1.25 times the power is 1.25 times the
+measured one:
+
+========  ====  ====================  =====================  ==========
+Workload  Rail  Partition (1.0%)      Top (2.0%)             Sum (3.0%)
+========  ====  ====================  =====================  ==========
+func      VDD   0.775% (5.43 mV)      1.718% (12.03 mV)      2.493%
+func      VSS   0.627% (4.39 mV)      1.687% (11.81 mV)      2.313%
+shift     VDD   0.177% (1.24 mV)      0.657% (4.60 mV)       0.834%
+shift     VSS   0.186% (1.30 mV)      0.573% (4.01 mV)       0.760%
+========  ====  ====================  =====================  ==========
+
+Every figure is within its share. The functional figures count the SRAMs
+at their model's power, above the specification's 1.2 mW each, so they are
+upper estimates.
+
+.. image:: img/ir_wmb_bank_func.png
+   :width: 640
+   :alt: Static drop of VDD and VSS over the partition, functional workload
+
+.. image:: img/ir_wmb_bank_shift.png
+   :width: 640
+   :alt: Static drop of VDD and VSS over the partition, shift workload
+
+.. image:: img/ir_wmb_top_func.png
+   :width: 640
+   :alt: Static drop of VDD and VSS over the top, functional workload
+
+.. image:: img/ir_wmb_top_shift.png
+   :width: 640
+   :alt: Static drop of VDD and VSS over the top, shift workload
 
 Clocks and resets
 -----------------

@@ -411,32 +411,40 @@ scan shift, top  a copy of the top's netlist made at run time, with        chain
 Results
 -------
 
-The figures below come from the layouts that exist as this is written. The
-partition is placed but has no clock tree yet, and the top has no layout of
-its own past scan stitching, so most targets cannot be judged on final data.
+The figures below were read on the final layouts of both levels at commit
+``87d668d``: the partition of ``runs/bank_route_2.rst`` and the top of
+``runs/top_route_5.rst``, with the final netlists, parasitics and reports of
+the whole sign-off runs of that commit (``runs/signoff_bank_5.rst``,
+``runs/signoff_top_4.rst``) and of the shift-workload runs
+(``build/signoff/wmb_bank-shift``, ``build/signoff/wmb_top-shift``).
+``make targets-bad`` rejected every bad input of the table above on the same
+day.
 
 =======================  ==========================================  ==========  ==========================================
 Target                   Figure                                      Verdict     Measured on
 =======================  ==========================================  ==========  ==========================================
-partition utilization    54.89%                                      pass        partition after global route
-                                                                                 (``9_groute.odb``)
-partition SLVT share     6.29% of 38,536 instances                   pass        the same
-partition hold buffers   5.05% of the cell area (4,036 buffers)      pass        the same
-partition chains         15 chains of 585 flops, 1 of 122            pass        ``scan_chains.txt`` of the partition
-partition scan shift     16 chains of the described length and       pass        ``5_stitch.v``, seed 1
+partition utilization    49.97% placed (band 49.66 to 50.34%);       pass        ``6_detail.odb``, then ``12_final.odb``
+                         54.24% final: clock tree +0.95, hold
+                         buffers +3.35, repair +0.19, resized
+                         -0.06, removed -0.16 points
+partition SLVT share     3.73% of 38,463 instances                   pass        ``12_final.odb``
+partition hold buffers   7.430% of the cell area (5,946 buffers)     pass        the same
+top channels             11.016 um, all three                        pass        top ``12_final.odb``
+top SLVT share           5.54% of 22,389 instances                   pass        the same
+top hold buffers         5.329% of the cell area (2,854 buffers)     pass        the same
+partition chains         15 of 584 or 585 flops, 1 of 122            pass        ``scan_chains.txt`` of the partition
+top chains               own 631 at most, partition chains with      pass        ``scan_chains.txt`` of both levels
+                         head and tail 587 at most
+shift clock slots        114.6 ps at SS, 86.1 ps at FF, worst        pass        top ``12_final.odb``, estimated wires
+flat timing              setup +20.0 ps, hold +1.3 ps, worst of      pass        final netlists and SPEF of both runs
+                         four sessions (``runs/flat_4.rst``)
+port buffers             3,228 switching ports buffered, 5 quiet     pass        ``build/signoff/wmb_top/layout/final.v``
+                         ports excluded, 0 unbuffered                            and the partition's
+IR drop at 1.25 times    func: partition 0.775%, top 1.718%, sum     pass        reports of both levels and workloads
+                         2.493%; shift: 0.186%, 0.657%, 0.834%
+                         (the worse rail of each figure)
+partition scan shift     16 chains of the described length and       pass        partition ``12_final.v``, seed 1
                          polarity
-top channels             11.34 um, all three                         pass        top after scan stitching (``5_stitch.def``)
-top SLVT share           12.63% of 13,610 instances                  pass        the same
-top hold buffers         no hold buffer                              fail        the same, before hold repair
-top chains               own 575 at most, partition chains 587       pass        ``scan_chains.txt`` of that top run
-shift clock slots        not measured                                fail        that top has no clock tree
-flat timing              not measured                                fail        no final netlist or SPEF at either level
-IR drop at 1.25 times    not measured                                fail        no sign-off report at either level
+top scan shift           75 chains of the described length,          pass        both final netlists, seed 1
+                         polarity and clock
 =======================  ==========================================  ==========  ==========================================
-
-The top figures come from a run of the flow through scan stitching, whose
-detailed placement then stopped with DPL-0036, so they are early figures of
-a top that is not yet placed legally. The partition figures will move as
-its routing and repair go on. Scan shift has been run on the stitched
-netlist only, not on the final one, and no scan shift bench of the top (the
-partitions' chains through their head and tail registers) exists yet.

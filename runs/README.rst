@@ -39,12 +39,25 @@ wmb_bank/signoff_4        wmb_bank  sign-off, PASS      40       +41.7   0      
 wmb_top/signoff_ir        wmb_top   --only power,ir     40       n/a     n/a     n/a              n/a         n/a  3797.5         `top_route_4 <top_route_4.rst>`_
 wmb_top/route_4           wmb_top   GDS                 40       +3.8    0       +1.7 FF          6, then 0   0    3759.8         `top_route_4 <top_route_4.rst>`_
 wmb_top/signoff_4         wmb_top   sign-off, FAIL el.  40       +3.5    0       +2.3 FF          n/a         0    3759.8         `signoff_top_3 <signoff_top_3.rst>`_
+wmb_bank/signoff_5        wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `signoff_bank_4 <signoff_bank_4.rst>`_
+wmb_top/route_5           wmb_top   GDS                 40       +3.8    0       +1.7 FF          6, then 0   0    3760.2         `top_route_5 <top_route_5.rst>`_
+wmb_bank/signoff_6        wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `signoff_bank_5 <signoff_bank_5.rst>`_
+wmb_top/signoff_5         wmb_top   sign-off, OPEN      40       +3.5    0       +2.3 FF          n/a         0    3760.2         `signoff_top_4 <signoff_top_4.rst>`_
+wmb_top/signoff_6         wmb_top   sign-off, OPEN      40       +3.5    0       +2.3 FF          n/a         0    3760.2         `signoff_top_4 <signoff_top_4.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
-run) and `flat_2 <flat_2.rst>`_ (final layouts). The top's first sign-off row
-gives the timing sessions of a whole run stopped in DRC after 82 of 228
-windows; its second was stopped unfinished once its failures were known, and
-its third fails on IR drop alone, beside rows of the pending list; its fourth
-fails on electrical (slew and one port) and had not ended when recorded. Run folders lie under ``build/``. The Vt trials of `synth-vt <synth-vt.rst>`_
-ran on an earlier state of the RTL and are not in the table.
+run), `flat_2 <flat_2.rst>`_ and `flat_3 <flat_3.rst>`_ (earlier final
+layouts, in the router's timer) and `flat_4 <flat_4.rst>`_ (the layouts that
+were signed off, in OpenSTA; all four sessions pass). The top's first
+sign-off row gives the timing sessions of a whole run stopped in DRC after
+82 of 228 windows; its second was stopped unfinished once its failures were
+known, and its third fails on IR drop alone, beside rows of the pending
+list; its fourth fails on electrical (slew and one port) and had not ended
+when recorded. Its fifth and sixth are open on the two ``tool:`` rows of the
+pending list alone; the sixth names the partition's GDS, so that levels
+reads the partition's run. A whole run of the top at ``486fe71`` was cut off
+by the machine's shutdown after 15 checks had passed, and is not in the
+table. Run folders lie under ``build/``. The Vt trials of `synth-vt
+<synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
+table.

@@ -2,7 +2,8 @@ Flat timing on the fifth top route
 ==================================
 
 This is ``make targets-flat-timing`` on the final netlists and parasitics that
-the whole sign-off runs on commit ``5b7fd1e`` wrote: the partition's from
+the whole sign-off runs on commit ``5b7fd1e`` wrote, run again with the same
+figures on those of the runs on commit ``87d668d``: the partition's from
 `signoff_bank_5 <signoff_bank_5.rst>`_ (``build/signoff/wmb_bank``) and the
 top's from `signoff_top_4 <signoff_top_4.rst>`_ (``build/signoff/wmb_top``,
 the layout of `top_route_5 <top_route_5.rst>`_). The script now runs in

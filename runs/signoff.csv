@@ -18,16 +18,16 @@ wmb_bank,wire_length_um,237587
 wmb_top,bench_cycles,6313
 wmb_top,bench_read_hit_cycles,12
 wmb_top,bench_throughput_gbps,38.4
-wmb_top,cell_area_um2,3744.48
+wmb_top,cell_area_um2,3760.2
 wmb_top,core_area_um2,105275
 wmb_top,die_area_um2,107115
 wmb_top,excepted_endpoints,78
 wmb_top,exceptions,10
-wmb_top,hold_slack_ns,0.00419
+wmb_top,hold_slack_ns,0.002291
 wmb_top,max_delays_ns,0.833
 wmb_top,period_ns,0.8333
-wmb_top,power_mw,52.8087
-wmb_top,setup_slack_ns,0.01185
+wmb_top,power_mw,239.104
+wmb_top,setup_slack_ns,0.003483
 wmb_top,synth_cells,12964
 wmb_top,timed_endpoints,35150
-wmb_top,wire_length_um,582754
+wmb_top,wire_length_um,576693
