@@ -34,3 +34,7 @@ The shift workload's power and IR ran once more on the rebuilt layout
 (``signoff run signoff/wmb_bank_shift.toml -j 4 --only power,ir``, folder
 ``build/signoff/wmb_bank-shift``, commit ``5b7fd1e``): 17.81 mW and a drop of
 0.149%, as before.
+
+The folders of both runs were later emptied by a dry run of
+``make signoff``, after the records had been written (see
+`signoff_top_4 <signoff_top_4.rst>`_, *Run folders*).

@@ -144,3 +144,17 @@ power: functional partition 0.775%, top 1.718%, sum 2.493% on VDD (2.313% on
 VSS); shift 0.177%, 0.657% and 0.834%. Flat timing and the port-buffer
 check on run B's netlists and parasitics gave the figures of
 `flat_4 <flat_4.rst>`_ again.
+
+Run folders
+-----------
+
+After this record, the targets and the pictures had been written from them,
+a dry run of ``make signoff`` (``make -n``) emptied all four run folders
+under ``build/signoff``, because a recipe line that names ``$(MAKE)`` runs
+even under ``-n``, and the sign-off command empties its folder as it starts.
+The figures stand in this record, in ``runs/signoff.csv`` and in the
+targets' logs quoted here; the folders themselves must be made again by the
+same commands before the top's levels check or ``make targets`` can read
+them. The Makefile now names make through a variable in that recipe, and
+``make -n signoff`` runs nothing (tried with a stand-in command that leaves
+a file when it runs: none with the new recipe, one with the old).
