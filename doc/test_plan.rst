@@ -455,8 +455,13 @@ of the scan ports (R15) or the chain structure (R16). It tests a ring write to
 a register in use only for the memory image, since the interface leaves free
 which requests see the new value.
 
-Every test runs from the one initial block of ``wmb_tb``, which Verilator
-turns into a single C++ function of about 370,000 lines. On a loaded machine
-``make test`` took 35 minutes to compile it, while sign-off's own build of the
-same bench took about two. Building each test as its own process would
-shorten the build, and is not done yet.
+Every test runs from the one initial block of ``wmb_tb``. The two-state
+simulator's compiler copies out a loop whose count is a constant, pass by
+pass, with every task the loop calls, and the tests' loops so made that block
+one C++ function of about 384,000 lines, whose compile took from 4 to 35
+minutes in earlier builds, depending on the machine's load. Each loop count in the bench is now written ``times(n)``, which adds
+a variable that is always 0, so every loop stays whole: the function has
+about 82,000 lines, and ``make test`` compiles the bench in 82 s and runs all
+ten tests in 23 s. Every test's log, apart from the simulator's own lines, is
+the same as before the change, line for line (the same ten runs with the
+constant counts, built with loop copying turned off).

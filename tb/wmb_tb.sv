@@ -211,6 +211,16 @@ module wmb_tb;
   // Ring settings as written, for the final drain
   int           age_setting [4];
 
+  // Loop counts of the tests and their helpers. The compiler of a two-state simulator copies out a
+  // loop whose count is a constant, pass by pass, with every task that the loop calls; the tests'
+  // loops so made one process of 384,000 lines of C++ and a compile of 4 to 35 minutes. A count
+  // that adds a variable, which is always 0, keeps each loop whole and changes nothing else.
+  int           count_offset = 0;
+
+  function automatic int times(int count);
+    return count + count_offset;
+  endfunction
+
   function automatic void begin_section(string label, string message);
     section_label = label;
     $display("[%0d] %s: %s: %s", core_cycle, test_name, label, message);
@@ -226,7 +236,7 @@ module wmb_tb;
                    stall_cycles, array_starved[0], array_starved[1], array_starved[2], array_starved[3],
                    array_hot_writebacks[0] + array_hot_writebacks[1] + array_hot_writebacks[2] + array_hot_writebacks[3]));
     stall_cycles = 0;
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       array_starved[b] = 0;
       array_hot_writebacks[b] = 0;
     end
@@ -237,7 +247,7 @@ module wmb_tb;
 
   function automatic logic [255:0] random_data();
     logic [255:0] value;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < times(8); i++) begin
       value[32*i +: 32] = $urandom;
     end
     return value;
@@ -250,7 +260,7 @@ module wmb_tb;
     if (kind < 8) begin
       mask = '1;
     end else if (kind < 22) begin
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < times(4); w++) begin
         mask[8*w +: 8] = $urandom_range(1) ? 8'hFF : 8'h00;
       end
     end else if (kind < 32) begin
@@ -267,7 +277,7 @@ module wmb_tb;
   function automatic logic [31:0] partial_mask();
     logic [31:0] mask;
     mask = $urandom;
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < times(4); w++) begin
       if (mask[8*w +: 8] == 8'hFF) begin
         mask[8*w + $urandom_range(7)] = 1'b0;
       end
@@ -303,7 +313,7 @@ module wmb_tb;
   // Request items
 
   function automatic int allocate_tag();
-    for (int tries = 0; tries < 4096; tries++) begin
+    for (int tries = 0; tries < times(4096); tries++) begin
       next_tag = (next_tag + 1) % 4096;
       if (!tag_busy[next_tag]) begin
         tag_busy[next_tag] = 1'b1;
@@ -448,7 +458,7 @@ module wmb_tb;
     if (noc_rsp_data !== expect_data[tag] || noc_rsp_status !== expect_status[tag]) begin
       detail = $sformatf("read of sector %h (tag %h, accepted at cycle %0d) answered wrongly", expect_sector[tag],
                          tag, expect_accept[tag]);
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < times(4); w++) begin
         detail = {detail, $sformatf("\n    word %0d: got %h status %b, expected %h status %b", w,
                   noc_rsp_data[64*w +: 64], noc_rsp_status[2*w +: 2], expect_data[tag][64*w +: 64],
                   expect_status[tag][2*w +: 2])};
@@ -469,7 +479,7 @@ module wmb_tb;
   function automatic void on_core_reset();
     int dropped;
     dropped = 0;
-    for (int t = 0; t < 4096; t++) begin
+    for (int t = 0; t < times(4096); t++) begin
       if (expect_pending[t]) begin
         expect_pending[t] = 1'b0;
         tag_busy[t] = 1'b0;
@@ -494,7 +504,7 @@ module wmb_tb;
     if (noc_req_ready !== 1'b0) begin
       fail($sformatf("noc_req_ready is %b in the core reset (%s)", noc_req_ready, when));
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       if (da_req_valid[b] !== 1'b0) begin
         fail($sformatf("da%0d_req_valid is %b in the core reset (%s)", b, da_req_valid[b], when));
       end
@@ -854,7 +864,7 @@ module wmb_tb;
   endtask
 
   task automatic set_latency(int latency, int credit_delay);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       array_latency[b] = latency;
       array_credit_delay[b] = credit_delay;
     end
@@ -889,7 +899,7 @@ module wmb_tb;
     #(RING_PERIOD_NS * 0.4);
     ring_rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       age_setting[b] = 8;
     end
   endtask
@@ -923,7 +933,7 @@ module wmb_tb;
     longint last_request;
     int     max_age;
     max_age = 0;
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       if (age_setting[b] > max_age) max_age = age_setting[b];
     end
     quiet = 16 * max_age + 300;
@@ -931,7 +941,7 @@ module wmb_tb;
     forever begin
       @(posedge clk);
       last_request = 0;
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < times(4); b++) begin
         if (array_last_request[b] > last_request) last_request = array_last_request[b];
       end
       if (array_pending[0] + array_pending[1] + array_pending[2] + array_pending[3] == 0 &&
@@ -983,7 +993,7 @@ module wmb_tb;
     wait_answered();
 
     // Age limits back to a short value so that every entry is written back
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       if (age_setting[b] > 16) begin
         ring_write(b + 1, 1, 16'd8);
       end
@@ -1001,7 +1011,7 @@ module wmb_tb;
     end
 
     // Every entry written back
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_read(b + 1, 4, value);
       if (value !== 16'd0) begin
         fail($sformatf("bank %0d OCCUPANCY reads %0d after every entry aged out", b, value));
@@ -1073,7 +1083,7 @@ module wmb_tb;
     begin_section("latency", "read-hit latency");
     set_latency(8, 0);
     probe_latency.delete();
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       x = fresh_sector(b);
       push_store(x, '1, random_data());
       wait_answered();
@@ -1103,7 +1113,7 @@ module wmb_tb;
     end
 
     begin_section("R1", "back-to-back folds into one sector");
-    for (int rep = 0; rep < 8; rep++) begin
+    for (int rep = 0; rep < times(8); rep++) begin
       x = fresh_sector(rep % 4);
       if (rep % 2 == 1) begin
         push_store(x, '1, random_data());
@@ -1116,13 +1126,13 @@ module wmb_tb;
       push_read(x);
       y = fresh_sector(rep % 4);
       other = fresh_sector(rep % 4);
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < times(5); k++) begin
         push_store(y, random_mask(), random_data());
         push_store(other, random_mask(), random_data());
       end
       push_read(y);
       push_read(other);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < times(4); k++) begin
         push_store(x, random_mask(), random_data());
         push_read(x);
       end
@@ -1131,10 +1141,10 @@ module wmb_tb;
     end
 
     begin_section("R1", "reads one to three cycles behind stores");
-    for (int state = 0; state < 3; state++) begin
+    for (int state = 0; state < times(3); state++) begin
       set_latency(state == 1 ? 30 : 8, 0);
-      for (int gap = 1; gap <= 3; gap++) begin
-        for (int filler = 0; filler < 4; filler++) begin
+      for (int gap = 1; gap <= times(3); gap++) begin
+        for (int filler = 0; filler < times(4); filler++) begin
           int bank;
           bank = (gap + filler) % 4;
           x = fresh_sector(bank);
@@ -1169,7 +1179,7 @@ module wmb_tb;
 
     begin_section("R4", "reads timed across a fill merge");
     set_latency(16, 0);
-    for (int d = 1; d <= 48; d++) begin
+    for (int d = 1; d <= times(48); d++) begin
       x = fresh_sector(d % 4);
       push_store(x, partial_mask(), random_data());
       push_idle(d - 1);
@@ -1194,12 +1204,12 @@ module wmb_tb;
 
     begin_section("R2", "store stream to sectors at a high-water mark of 3");
     set_latency(8, 0);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'd3);
     end
     gen_pool.delete();
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 6; i++) begin
+    for (int b = 0; b < times(4); b++) begin
+      for (int i = 0; i < times(6); i++) begin
         gen_pool.push_back(fresh_sector(b));
       end
     end
@@ -1210,7 +1220,7 @@ module wmb_tb;
     generator_on = 1'b0;
     wait_answered();
     note_pressure();
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'(entries - 8));
     end
 
@@ -1225,7 +1235,7 @@ module wmb_tb;
 
     begin_section("R3", "store, read, store with a slow fill");
     set_latency(60, 0);
-    for (int pattern = 0; pattern < 8; pattern++) begin
+    for (int pattern = 0; pattern < times(8); pattern++) begin
       x = fresh_sector(pattern % 4);
       y = fresh_sector((pattern + 1) % 4);
       case (pattern)
@@ -1242,7 +1252,7 @@ module wmb_tb;
           push_store(x, partial_mask(), random_data());
         end
         2: begin
-          for (int k = 0; k < 4; k++) begin
+          for (int k = 0; k < times(4); k++) begin
             push_store(x, partial_mask(), random_data());
             push_read(x);
           end
@@ -1293,7 +1303,7 @@ module wmb_tb;
     begin_section("R13", "three reads waiting on one unfilled entry, store swept across the fill");
     set_latency(40, 0);
     near = 0;
-    for (int d = 0; d <= 64; d++) begin
+    for (int d = 0; d <= times(64); d++) begin
       x = fresh_sector(d % 4);
       push_store(x, partial_mask(), random_data());
       push_read(x);
@@ -1317,10 +1327,10 @@ module wmb_tb;
     end
 
     begin_section("R13", "each waiting read needs exactly the stores before it");
-    for (int rep = 0; rep < 4; rep++) begin
+    for (int rep = 0; rep < times(4); rep++) begin
       x = fresh_sector(rep);
       push_store(x, partial_mask(), random_data());
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < times(5); k++) begin
         push_read(x);
         push_store(x, partial_mask(), random_data());
       end
@@ -1328,7 +1338,7 @@ module wmb_tb;
       wait_answered();
       x = fresh_sector(rep);
       push_store(x, partial_mask(), random_data());
-      for (int k = 0; k < 11; k++) begin
+      for (int k = 0; k < times(11); k++) begin
         push_read(x);
       end
       push_store(x, partial_mask(), random_data());
@@ -1339,13 +1349,13 @@ module wmb_tb;
     // Store S1 opens entry E, a read waits on E's fill, store S2 closes E and opens E2,
     // and a whole-sector store completes E2. E2 must reach the data array after E.
     begin_section("R17", "store, read, store, whole-sector store into the reopened entry, slow fills");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'd1);
       ring_write(b + 1, 1, 16'd1);
     end
     review_sectors.delete();
     early = 0;
-    for (int pattern = 0; pattern < 24; pattern++) begin
+    for (int pattern = 0; pattern < times(24); pattern++) begin
       int gap;
       int kind;
       gap = pattern % 4;
@@ -1391,11 +1401,11 @@ module wmb_tb;
     // Four entries of one bank closed at once, so four fills are held behind write-backs
     begin_section("R3", "four sectors of one bank reopened at once, slow fills and credits");
     review_sectors.delete();
-    for (int rep = 0; rep < 16; rep++) begin
+    for (int rep = 0; rep < times(16); rep++) begin
       sector_addr_t group [$];
       set_latency(40 + 5 * rep, 3 * rep);
       group.delete();
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < times(4); k++) begin
         group.push_back(fresh_sector(rep % 4));
         review_sectors.push_back(group[k]);
         push_store(group[k], partial_mask(), random_data());
@@ -1404,11 +1414,11 @@ module wmb_tb;
       foreach (group[k]) push_store(group[k], (rep % 4 == 3) ? '1 : partial_mask(), random_data());
       foreach (group[k]) push_read(group[k]);
       foreach (group[k]) push_store(group[k], '1, random_data());
-      for (int k = 0; k < 6; k++) push_store(fresh_sector(rep % 4), partial_mask(), random_data());
+      for (int k = 0; k < times(6); k++) push_store(fresh_sector(rep % 4), partial_mask(), random_data());
       wait_answered();
     end
     settle_and_compare(review_sectors, "R3");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'(entries - 8));
       ring_write(b + 1, 1, 16'd8);
     end
@@ -1423,25 +1433,25 @@ module wmb_tb;
     longint       starved;
     longint       stalled;
 
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < times(4); bank++) begin
       begin_section("R5", $sformatf("pending-read table full behind slow fills in bank %0d", bank));
       set_latency(8, 0);
       array_latency[bank] = 100;
       sectors.delete();
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < times(12); i++) begin
         sectors.push_back(fresh_sector(bank));
         push_store(sectors[i], partial_mask(), random_data());
       end
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < times(12); i++) begin
         push_read(sectors[i]);
         push_read(sectors[11 - i]);
       end
       x = fresh_sector(bank);
       push_store(x, partial_mask(), random_data());
-      for (int i = 0; i < 10; i++) begin
+      for (int i = 0; i < times(10); i++) begin
         push_read(x);
       end
-      for (int b = 1; b < 4; b++) begin
+      for (int b = 1; b < times(4); b++) begin
         push_read(fresh_sector((bank + b) % 4));
         push_store(fresh_sector((bank + b) % 4), random_mask(), random_data());
       end
@@ -1454,14 +1464,14 @@ module wmb_tb;
     array_latency[1] = 20;
     array_credit_delay[1] = 60;
     sectors.delete();
-    for (int i = 0; i < 150; i++) begin
+    for (int i = 0; i < times(150); i++) begin
       sectors.push_back(fresh_sector(1));
       push_store(sectors[i], partial_mask(), random_data());
       if (i % 10 == 9) begin
         push_read(sectors[i - 5]);
       end
     end
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < times(20); i++) begin
       push_read(sectors[$urandom_range(149)]);
       push_store(fresh_sector(i % 4), random_mask(), random_data());
     end
@@ -1491,11 +1501,11 @@ module wmb_tb;
 
     begin_section("R14", "no data-array credits for long stretches, high-water mark 4");
     set_latency(10, 150);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'd4);
     end
     sectors.delete();
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < times(120); i++) begin
       sectors.push_back(fresh_sector(i % 4));
       push_store(sectors[i], partial_mask(), random_data());
       if (i % 4 == 3) begin
@@ -1510,10 +1520,10 @@ module wmb_tb;
     // Every bank's array keeps all eight request credits for 900 cycles. Whole-sector
     // stores need no fill, so they take the occupancy past the high-water mark.
     set_latency(10, 0);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       array_credit_hold[b] = core_cycle + 900;
     end
-    for (int i = 0; i < 80; i++) begin
+    for (int i = 0; i < times(80); i++) begin
       x = fresh_sector(i % 4);
       sectors.push_back(x);
       push_store(x, (i % 5 == 4) ? partial_mask() : '1, random_data());
@@ -1532,13 +1542,13 @@ module wmb_tb;
     if (starved == 0 || stalled == 0) begin
       fail("R14: the data arrays never held all eight request credits long enough to stop the NoC port");
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'(entries - 8));
     end
     settle_and_compare(sectors, "R14");
 
     begin_section("resources", "random latencies, credit delays and response backpressure");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       array_latency[b] = $urandom_range(50, 1);
       array_credit_delay[b] = $urandom_range(40);
     end
@@ -1572,8 +1582,8 @@ module wmb_tb;
     logic [71:0] flips;
 
     // Every double error whose syndrome is the poison pattern
-    for (int i = 0; i < 72; i++) begin
-      for (int j = i + 1; j < 72; j++) begin
+    for (int i = 0; i < times(72); i++) begin
+      for (int j = i + 1; j < times(72); j++) begin
         if ((column_table[i] ^ column_table[j]) == POISON) begin
           pair_first.push_back(i);
           pair_second.push_back(j);
@@ -1587,23 +1597,23 @@ module wmb_tb;
 
     begin_section("R7", "read misses of single, double and poison-syndrome errors");
     set_latency(8, 0);
-    for (int w = 0; w < 4; w++) begin
-      for (int position = 0; position < 72; position++) begin
-        for (int bank = 0; bank < 4; bank++) begin
+    for (int w = 0; w < times(4); w++) begin
+      for (int position = 0; position < times(72); position++) begin
+        for (int bank = 0; bank < times(4); bank++) begin
           x = fresh_sector(bank);
           array_inject(x, w, 72'(1) << position);
           push_read(x);
         end
       end
       foreach (pair_first[k]) begin
-        for (int bank = 0; bank < 4; bank++) begin
+        for (int bank = 0; bank < times(4); bank++) begin
           x = fresh_sector(bank);
           array_inject(x, w, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
           push_read(x);
         end
       end
     end
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < times(16); k++) begin
       a = $urandom_range(71);
       do b2 = $urandom_range(71); while (b2 == a);
       x = fresh_sector(k % 4);
@@ -1613,17 +1623,17 @@ module wmb_tb;
     wait_answered();
 
     begin_section("counters", "error counters after fills");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 2, 16'h0000);
       ring_write(b + 1, 3, 16'h0000);
       corrected_count[b] = 0;
       poisoned_count[b] = 0;
     end
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < times(40); k++) begin
       int bank;
       bank = k % 4;
       x = fresh_sector(bank);
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < times(4); w++) begin
         case ($urandom_range(3))
           0: begin
             array_inject(x, w, 72'(1) << $urandom_range(71));
@@ -1649,14 +1659,14 @@ module wmb_tb;
     wait_answered();
     wait_cycles(100);
     wait_ring_cycles(20);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_expect(b + 1, 2, 16'(corrected_count[b]), "CORRECTED");
       ring_expect(b + 1, 3, 16'(poisoned_count[b]), "POISONED");
       ring_write(b + 1, 2, 16'h1234);
       ring_write(b + 1, 3, 16'h1234);
     end
     wait_ring_cycles(20);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_expect(b + 1, 2, 16'h0000, "CORRECTED after a write");
       ring_expect(b + 1, 3, 16'h0000, "POISONED after a write");
     end
@@ -1665,8 +1675,8 @@ module wmb_tb;
     begin_section("R7", "full-word store over a poisoned word before its write-back");
     poisoned.delete();
     poisoned_word.delete();
-    for (int k = 0; k < 28; k++) begin
-      for (int bank = 0; bank < 4; bank++) begin
+    for (int k = 0; k < times(28); k++) begin
+      for (int bank = 0; bank < times(4); bank++) begin
         x = fresh_sector(bank);
         word = (k + bank) % 4;
         array_inject(x, word, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
@@ -1691,14 +1701,14 @@ module wmb_tb;
     // A word stored whole into an unfilled entry sheds the uncorrectable error that its fill
     // brings. Fills are slow, so 28 entries of every bank wait at once.
     begin_section("R7", "full-word stores into 28 unfilled entries a bank over uncorrectable words");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 1, 16'd100);
     end
     wait_arrays_quiet();
     set_latency(150, 0);
     poisoned.delete();
-    for (int k = 0; k < 28; k++) begin
-      for (int bank = 0; bank < 4; bank++) begin
+    for (int k = 0; k < times(28); k++) begin
+      for (int bank = 0; bank < times(4); bank++) begin
         x = fresh_sector(bank);
         word = (k + bank) % 4;
         array_inject(x, word, (72'(1) << pair_first[k]) | (72'(1) << pair_second[k]));
@@ -1714,7 +1724,7 @@ module wmb_tb;
     end
     wait_answered();
     set_latency(8, 0);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 1, 16'd8);
     end
 
@@ -1750,7 +1760,7 @@ module wmb_tb;
     begin_section("counters", "read misses of single errors and the CORRECTED counter");
     wait_ring_cycles(20);
     ring_write(1, 2, 16'h0000);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < times(6); k++) begin
       x = fresh_sector(0);
       array_inject(x, k % 4, 72'(1) << $urandom_range(71));
       push_read(x);
@@ -1769,7 +1779,7 @@ module wmb_tb;
     frame_t      result;
 
     begin_section("R8", "configuration before the core reset");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'(20 + b));
       ring_write(b + 1, 1, 16'(3 + b));
     end
@@ -1777,7 +1787,7 @@ module wmb_tb;
 
     // Counters made nonzero by fills of sectors never touched again
     set_latency(8, 0);
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < times(8); k++) begin
       error_sectors.push_back(fresh_sector(k % 4));
       array_inject(error_sectors[k], k % 4, 72'(1) << $urandom_range(71));
       push_store(error_sectors[k], partial_mask(), random_data());
@@ -1785,7 +1795,7 @@ module wmb_tb;
     wait_answered();
     wait_cycles(50);
     wait_ring_cycles(20);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_read(b + 1, 2, value);
       if (value == 16'd0) begin
         fail($sformatf("bank %0d CORRECTED reads 0 after two corrected fills", b));
@@ -1811,7 +1821,7 @@ module wmb_tb;
     // The NoC port keeps its request waiting through the reset
     resident = gen_pool;
     core_reset_release();
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < times(6); i++) begin
       request_queue.push_front(make_read(resident[i], 1'b0));
       request_queue.push_front(make_store(resident[i + 6], random_mask(), random_data()));
     end
@@ -1821,7 +1831,7 @@ module wmb_tb;
 
     note("configuration and counters after the core reset");
     wait_ring_cycles(20);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_expect(b + 1, 0, 16'(20 + b), "HIGH_WATER kept through a core reset");
       ring_expect(b + 1, 1, 16'(3 + b), "AGE_LIMIT kept through a core reset");
       ring_expect(b + 1, 2, 16'h0000, "CORRECTED after a core reset");
@@ -1832,7 +1842,7 @@ module wmb_tb;
     begin_section("R9", "second core reset with responses held off and a burst of reads");
     set_latency(25, 10);
     rsp_block_until = core_cycle + 100000;
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < times(40); i++) begin
       push_store(resident[i], partial_mask(), random_data());
       push_read(resident[i + 40]);
     end
@@ -1845,7 +1855,7 @@ module wmb_tb;
     push_read(resident[0]);
     push_store(resident[0], partial_mask(), random_data());
     push_read(resident[0]);
-    for (int i = 1; i < 60; i++) begin
+    for (int i = 1; i < times(60); i++) begin
       push_read(resident[i]);
     end
     wait_answered();
@@ -1866,7 +1876,7 @@ module wmb_tb;
     #(drive_skew_ns);
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    for (int n = 0; n < 40; n++) begin
+    for (int n = 0; n < times(40); n++) begin
       @(negedge clk);
       shift_samples[n] = scan_clk_out;
     end
@@ -1900,13 +1910,13 @@ module wmb_tb;
     int bad;
     bad = 0;
     ones = 0;
-    for (int n = 4; n < 40; n++) begin
+    for (int n = 4; n < times(40); n++) begin
       if ($isunknown(shift_samples[n])) begin
         bad++;
         continue;
       end
       if (n < 8) ones += shift_samples[n][0];
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < times(4); i++) begin
         if (shift_samples[n][i] !== shift_samples[n - 4][i] || shift_samples[n][i] !== shift_samples[n - i][0]) begin
           bad++;
         end
@@ -1949,7 +1959,7 @@ module wmb_tb;
     shift_on = 1'b1;
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < times(4); i++) begin
       history[i] = 4'b0000;
       rises[i] = 0;
     end
@@ -1963,7 +1973,7 @@ module wmb_tb;
         if ($isunknown(scan_clk_out)) begin
           faults++;
         end else begin
-          for (int i = 0; i < 4; i++) begin
+          for (int i = 0; i < times(4); i++) begin
             if (scan_clk_out[i] !== history[3][i]) faults++;
             if (i > 0 && scan_clk_out[i] !== history[i - 1][0]) faults++;
             if (scan_clk_out[i] && !history[0][i]) rises[i]++;
@@ -1987,7 +1997,7 @@ module wmb_tb;
       fail($sformatf("scan_clk_out does not carry four shift clocks a clk cycle apart: %0d faults, phase 0 high %0d cycles",
                      faults, high_cycles));
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < times(4); i++) begin
       if (rises[i] < (SHIFT_CYCLES - 8) / 4 - 1) begin
         fail($sformatf("scan_clk_out[%0d] rose %0d times in %0d clk cycles", i, rises[i], SHIFT_CYCLES - 8));
       end
@@ -2019,7 +2029,7 @@ module wmb_tb;
     ring_expect(0, 2, 16'h0000, "QUEUE when idle");
 
     note("registers of nodes 1 to 4");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_expect(b + 1, 5, 16'(entries), "ENTRIES");
       ring_expect(b + 1, 0, 16'(entries - 8), "HIGH_WATER at reset");
       ring_expect(b + 1, 1, 16'd8, "AGE_LIMIT at reset");
@@ -2032,8 +2042,8 @@ module wmb_tb;
       ring_expect(b + 1, 4, 16'd0, "OCCUPANCY after a write");
     end
     note("every bit of the writable registers in both polarities");
-    for (int node = 0; node < 5; node++) begin
-      for (int polarity = 0; polarity < 2; polarity++) begin
+    for (int node = 0; node < times(5); node++) begin
+      for (int polarity = 0; polarity < times(2); polarity++) begin
         if (node == 0) begin
           ring_write(0, 0, polarity ? 16'h5AA5 : 16'hA55A);
           ring_expect(0, 0, polarity ? 16'h5AA5 : 16'hA55A, "SCRATCH pattern");
@@ -2045,17 +2055,17 @@ module wmb_tb;
         end
       end
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'(10 + b));
       ring_write(b + 1, 1, 16'(200 + b));
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_expect(b + 1, 0, 16'(10 + b), "HIGH_WATER");
       ring_expect(b + 1, 1, 16'(200 + b), "AGE_LIMIT");
     end
 
     note("frames no node claims");
-    for (int node = 5; node < 8; node++) begin
+    for (int node = 5; node < times(8); node++) begin
       ring_expect_unchanged(ring_header(1'b0, node, 0), 16'(node * 4097), "no such node");
       ring_expect_unchanged(ring_header(1'b1, node, 1), 16'(node * 257), "no such node");
     end
@@ -2064,21 +2074,21 @@ module wmb_tb;
     ring_expect(2, 0, 16'd11, "HIGH_WATER after a frame marked done");
 
     // Registers the interface does not list are claimed; their data is not judged
-    for (int node = 0; node < 5; node++) begin
-      for (int register = (node == 0) ? 3 : 6; register < 8; register++) begin
+    for (int node = 0; node < times(5); node++) begin
+      for (int register = (node == 0) ? 3 : 6; register < times(8); register++) begin
         ring_read(node, register, value);
       end
     end
 
     note("frames back to back with one idle cycle");
     headers.delete();
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       headers.push_back(ring_header(1'b0, b + 1, 0));
       ring_send(headers[b], 16'hFFFF, 1'b1);
     end
     headers.push_back(ring_header(1'b0, 0, 1));
     ring_send(headers[4], 16'hFFFF, 1'b1);
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < times(5); k++) begin
       ring_collect(result, received);
       if (received && (result.header !== (headers[k] | 8'h80) ||
                        result.data !== ((k == 4) ? 16'h574D : 16'(10 + k)))) begin
@@ -2087,7 +2097,7 @@ module wmb_tb;
     end
 
     begin_section("ring", "high-water mark 10 with write-backs by age held off");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 1, 16'hFFFF);
     end
     ring_write(3, 0, 16'd10);
@@ -2097,7 +2107,7 @@ module wmb_tb;
     occupancy_before = value;
     writes_before = array_writes[2];
     sectors.delete();
-    for (int i = 0; i < 30; i++) begin
+    for (int i = 0; i < times(30); i++) begin
       sectors.push_back(fresh_sector(2));
       push_store(sectors[i], partial_mask(), random_data());
     end
@@ -2138,11 +2148,11 @@ module wmb_tb;
     // Below the high-water mark an entry leaves only by age: never before it has been
     // idle for AGE_LIMIT x 16 cycles. Every entry of every bank takes part.
     note("write-backs by age of every entry, age limit 16");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 1, 16'd1);
     end
     wait_arrays_quiet();
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'd100);
       ring_write(b + 1, 1, 16'd16);
     end
@@ -2173,14 +2183,14 @@ module wmb_tb;
     if (late != 0) begin
       fail($sformatf("%0d sectors not written back within twice the age limit", late));
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'(entries - 8));
       ring_write(b + 1, 1, 16'd8);
     end
 
     note("QUEUE while a bank is stalled");
     array_latency[3] = 400;
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < times(40); i++) begin
       push_read(fresh_sector(3));
     end
     wait_cycles(200);
@@ -2198,7 +2208,7 @@ module wmb_tb;
     gen_idle_percent = 0;
     generator_on = 1'b1;
     wait_cycles(300);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'd6);
     end
     wait_cycles(200);
@@ -2210,7 +2220,7 @@ module wmb_tb;
     ring_reset_release();
     note("ring reset ends, next ring cycle is the first out of reset");
     ring_expect(1, 0, 16'(entries - 8), "HIGH_WATER right after a ring reset");
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       ring_expect(b + 1, 0, 16'(entries - 8), "HIGH_WATER after a ring reset");
       ring_expect(b + 1, 1, 16'd8, "AGE_LIMIT after a ring reset");
     end
@@ -2224,7 +2234,7 @@ module wmb_tb;
   task automatic test_random();
     int rounds;
     set_latency(8, 0);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       array_latency[b] = $urandom_range(40, 1);
       array_credit_delay[b] = $urandom_range(3) == 0 ? $urandom_range(30) : 0;
       ring_write(b + 1, 0, 16'($urandom_range(entries, 2)));
@@ -2233,7 +2243,7 @@ module wmb_tb;
     rounds = 6;
     for (int round = 0; round < rounds; round++) begin
       make_pool(8 << (round % 4), $urandom_range(1) ? -1 : $urandom_range(3));
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < times(4); k++) begin
         array_inject(gen_pool[$urandom_range(gen_pool.size() - 1)], $urandom_range(3), 72'(1) << $urandom_range(71));
       end
       gen_read_percent = $urandom_range(60, 10);
@@ -2244,7 +2254,7 @@ module wmb_tb;
       generator_on = 1'b1;
       wait_cycles(1500);
       generator_on = 1'b0;
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < times(4); b++) begin
         array_latency[b] = $urandom_range(40, 1);
       end
     end
@@ -2322,7 +2332,7 @@ module wmb_tb;
     request_queue.delete();
     current_valid = 1'b0;
     current_done = 1'b0;
-    for (int t = 0; t < 4096; t++) begin
+    for (int t = 0; t < times(4096); t++) begin
       tag_busy[t] = 1'b0;
       expect_pending[t] = 1'b0;
       expect_probe[t] = 1'b0;
@@ -2362,10 +2372,10 @@ module wmb_tb;
     ring_rx_bytes = 0;
     ring_resets = 0;
     last_sent_edge = 0;
-    for (int i = 0; i < 256; i++) begin
+    for (int i = 0; i < times(256); i++) begin
       ring_edge_cycle[i] = 0;
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < times(4); b++) begin
       age_setting[b] = 8;
     end
     entries = 64;
