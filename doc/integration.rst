@@ -77,25 +77,40 @@ can abut the block there. The NoC request and response ports are in the
 middle 220 um of the south edge. The scan ports of each partition's chains
 lie on the south edge below that partition, those of the top's own core
 chains spread along the south edge in chain order, and the clock, reset,
-ring, test and forwarded-clock pins on the south edge too. The LEF of the
-top is not written yet; ``12_final.def`` gives every pin's place.
+ring, test and forwarded-clock pins on the south edge too. The top's LEF
+abstract (``make lef-top``) gives every pin's place: the 3,233 signal pins on
+M5 at the die's edges, and the supply pins on the M9 and M8 straps (see
+*Power*).
 
-========================================  ===========  ============
-Ports                                     Input delay  Output delay
-========================================  ===========  ============
-``noc_req_``, ``noc_rsp_``                450 ps       450 ps
-``da0_`` to ``da3_``                      330 ps       330 ps
-``ring_in_``, ``ring_out_`` (ring_clk)    4 ns         4 ns
-``scan_in``, ``scan_out`` (shift)         1.6 ns       1.6 ns
-========================================  ===========  ============
+Port budgets by mode
+~~~~~~~~~~~~~~~~~~~~
 
-The block is timed with these external delays, so your side of each path
-must fit within them. The NoC budget allows for a distant router, and the
-data-array budget assumes banks that abut the north edge. Every budget counts
-from the mean clock arrival at the block's registers, and every minimum
-delay is 0: your inputs may change right after that edge, and your side must
-hold its inputs from the block for the hold time of its own registers after
-it.
+The block is timed with these external delays (``constraints/wmb_top.func.sdc``
+and ``constraints/wmb_top.shift.sdc``), so your side of each path must fit
+within them. Each maximum delay counts from the mean clock arrival at the
+block's own registers of the clock named, and every minimum delay is 0: your
+inputs may change right after that edge, and your side must hold the block's
+outputs for the hold time of its own registers after it.
+
+======================================  ===============================  =======================================
+Ports                                   ``func`` (clk 1.2 GHz)           ``shift`` (clk 1.0 GHz)
+======================================  ===============================  =======================================
+``noc_req_``, ``noc_rsp_``              450 ps in and out, ``clk``       1.6 ns, ``shift_clk0``, held still
+``da0_`` to ``da3_``                    330 ps in and out, ``clk``       1.6 ns, ``shift_clk<k>``, held still
+``ring_in_``, ``ring_out_``             4 ns, ``ring_clk``               1.6 ns, ``shift_clk0``, held still
+``scan_in``, ``scan_out``, core chains  333 ps, ``clk``                  1.6 ns, the chain's ``scan_clk_out[i]``
+``scan_in``, ``scan_out``, ring chains  4 ns, ``ring_clk``               1.6 ns, the chain's ``scan_clk_out[i]``
+``rst_n``, ``ring_rst_n``               at most 833 ps of wire to the    at most 833 ps of wire to the
+                                        synchronizers, no removal check  synchronizers, no removal check
+======================================  ===============================  =======================================
+
+The NoC budget allows for a distant router, and the data-array budget
+assumes banks that abut the north edge. In shift mode only the scan ports
+move; the other ports are held still and timed so only to keep the shift
+mode's paths bounded. The ring chains are bits ``16*i + 15`` and 74, the
+core chains all others; ``scan.rst`` gives each chain's phase. In ``func``
+the scan ports are timed on the clock of their chain's domain, though only
+shift mode uses them.
 
 Routing over the block
 ----------------------
@@ -104,9 +119,12 @@ The partitions route on M1 to M6 and the strip on M1 to M7. A third of the
 M6 tracks over each partition is left free for your fill and eviction buses
 between the NoC and the data array: 15 horizontal bands between the
 partition's M6 power straps, 450 of its 1,325 M6 tracks (34.0%, from the
-partition's grid stage). The top keeps its own wires off M6 over the
-partitions. The partition's LEF abstract shows no obstruction in the bands,
-and their positions come with it. Over the strip and the channels, M1 to M7
+partition's grid stage). The partition's LEF abstract shows no obstruction
+in the bands, and their positions come with it. The top routes no signal on
+M6 over the partitions, but its own M6 power straps cross the bands (76 of
+them), so 26.9% of each partition's height is free on M6 at the top, not the
+planned third; the top's abstract obstructs the straps and leaves the rest
+of the bands open (``runs/views_1.rst``). Over the strip and the channels, M1 to M7
 belong to the block, and M8 and M9 carry its power mesh everywhere.
 
 Power
@@ -122,7 +140,7 @@ down to the partitions' M6 pins and the strip.
 The block is allowed 3% static drop on each rail at 1.25 times its workload
 power, shared as 1.0% in the partitions and 2.0% in the strip. Your drop
 from the supply to the bumps is outside that. Measured by the sign-off runs
-(``runs/signoff_bank_5.rst``, ``runs/signoff_top_4.rst``), each partition
+of the release (``runs/release_1.rst``), each partition
 draws 46.6 mW on the functional workload and 17.8 mW on the shift workload,
 with drops of 0.62% and 0.149%. The top, whose runs count each partition at
 its own run's power, draws 239.1 mW in functional mode with a drop of 1.37%,
@@ -147,9 +165,11 @@ and the drop inside it is in the partition's own pictures.
 The pictures are generated by ``make ir-maps`` from ``scripts/ir_map.py``,
 which reads ``report.json`` and the voltage tables under ``ir/`` of each
 run folder. Each picture names its run folder, and the worst drops below are
-the report's. The runs are those of commit ``87d668d``
-(``runs/signoff_bank_5.rst``, ``runs/signoff_top_4.rst``), and the figures at
-1.25 times are those of ``make targets-ir`` on the same reports. The supply is 0.7 V.
+the report's. The runs are those of the release's ``make signoff`` on commit
+``c28e800`` (``runs/release_1.rst``), which drew the same pictures as the
+earlier runs of ``runs/signoff_bank_5.rst`` and ``runs/signoff_top_4.rst``,
+byte for byte, and the figures at 1.25 times are those of
+``make targets-ir`` on the same reports. The supply is 0.7 V.
 
 ========  ========  ===========================  =========  ==================  ==================
 Level     Workload  Run folder under ``build/``  Power      Worst VDD drop      Worst VSS drop
@@ -209,8 +229,36 @@ Port            Functional mode             Shift mode
 ``scan_en``     0                           1
 ==============  ==========================  ============================
 
-``ring_clk`` is asynchronous to ``clk``, and you need not relate them. The
-data-array ports are synchronous to ``clk`` and the data array must take the
+``ring_clk`` is asynchronous to ``clk``, and you need not relate them.
+
+The clock trees inside the block take these insertion delays, from the clock
+port to the mean arrival at the block's port registers (the registers whose
+paths reach a port), as the sign-off run of the clean checkout measures them
+(``runs/release_1.rst``). The spread of the port registers about that mean
+(port skew) is at most 31.5 ps in ``func`` (``clk``, SS; limit 41.7 ps) and
+43.1 ps in ``shift`` (limit 200 ps). Balance the chip's clock to each port
+for these delays; the port budgets above count from them.
+
+==========================  ========  ========  ========
+Clock, mode                 SS        TT        FF
+==========================  ========  ========  ========
+``clk``, ``func``           568 ps    427 ps    349 ps
+``ring_clk``, ``func``      291 ps    223 ps    185 ps
+``shift_clk0``, ``shift``   701 ps    510 ps    404 ps
+``shift_clk1``, ``shift``   694 ps    508 ps    405 ps
+``shift_clk2``, ``shift``   692 ps    508 ps    405 ps
+``shift_clk3``, ``shift``   677 ps    501 ps    403 ps
+==========================  ========  ========  ========
+
+The shift clocks count from the ``clk`` edge that the divider takes, and
+``scan_clk_out[i]`` forwards each of them, so a tester times the scan ports
+against the forwarded clocks and needs none of these figures. Each
+partition's registers see their shift edge within 150 ps of its slot, a
+quarter of the 4 ns shift period after the one before (``make
+targets-slot`` with wires estimated from placement: worst 114.6 ps at SS
+and 86.1 ps at FF).
+
+The data-array ports are synchronous to ``clk`` and the data array must take the
 same clock, with its port registers on the same edge as the block's. The
 block delivers each partition's clock pin early by that partition's
 insertion delay, so that its registers see the edge within a few picoseconds
@@ -264,3 +312,27 @@ description gives the length, polarity and flop order of each chain. The
 layout writes it for each level as ``scan_chains.txt`` beside the level's
 database. The partition's chains hold 584 or 585 flops (core) and 122 (ring),
 and the top's own chains at most 631.
+
+Figures that are estimates
+--------------------------
+
+The SRAMs (``fakeregfile_64x64``, 20 in the partitions and six in the strip)
+have the project's own model with a typical view only, so these figures are
+estimates:
+
+- Timing of every path into or out of an SRAM, at all three corners: the
+  constraints take the typical delays with a derate of 0.90 early and 1.10
+  late, twice the design's 5%. The worst setup path of each level passes
+  through no SRAM (a partition request input at the partition, a clock
+  gate's enable at the top); the worst minimum-period check inside the
+  partition is an SRAM's clock pin, with 676 ps to spare.
+- Power and static IR drop in functional mode: each SRAM counts at its
+  model's power on the workload, about 6.6 mW, above the specification's
+  1.2 mW, so the drops given under *Power* are upper estimates. In shift mode
+  each counts at 0.1 mW over its model's idle power.
+- Every top-level figure that passes through a partition: the top is timed
+  with the partitions' Liberty models and counts each partition's power from
+  the partition's own run. Flat timing of both netlists with both levels'
+  parasitics (``make targets-flat-timing``) gives +20.0 ps of setup at SS,
+  where the top with the models gives +3.5 ps, and +1.3 ps of hold at FF,
+  the partition's own figure.

@@ -420,6 +420,10 @@ the whole sign-off runs of that commit (``runs/signoff_bank_5.rst``,
 ``make targets-bad`` rejected every bad input of the table above on the same
 day.
 
+The release's ``make signoff`` on a fresh clone of commit ``c28e800``
+(``runs/release_1.rst``) ran every script again on layouts, netlists and
+views byte-identical to these, and every figure below came out the same.
+
 =======================  ==========================================  ==========  ==========================================
 Target                   Figure                                      Verdict     Measured on
 =======================  ==========================================  ==========  ==========================================

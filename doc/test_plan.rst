@@ -360,24 +360,28 @@ Coverage and mutants
 --------------------
 
 Sign-off measures the coverage of the RTL and the mutants that the runs catch,
-once for each level. The figures below come from ``signoff run
-signoff/wmb_bank.toml --only lock,design,bench,coverage,mutants`` and the same
-for ``signoff/wmb_top.toml``, on the RTL of commit ``b0dc574`` with this
-testbench. A run on commit ``b2c4359`` caught the same mutants and left the
-same survivors. The partition is tested where it stands in the top, so a
-mutant of ``wmb_bank`` acts in all four partitions, while the top's run draws
-its mutants from the whole design, one instance at a time.
+once for each level. The figures below come from the whole sign-off runs of
+the release (``runs/release_1.rst``, commit ``c28e800``). The partition is
+tested where it stands in the top, so a mutant of ``wmb_bank`` acts in all
+four partitions, while the top's run draws its mutants from the whole design,
+one instance at a time.
 
 =========  ============  ============  ==================  ==================  ==========
-Level      Lines         Branches      Mutants, all        Mutants, control    Nine runs
+Level      Lines         Branches      Mutants, all        Mutants, control    Ten runs
 =========  ============  ============  ==================  ==================  ==========
-wmb_bank   100% of 712   99.1% of 224  27 of 30 (90%)      18 of 20 (90%)      13.3 s
-wmb_top    100% of 935   99.4% of 310  26 of 30 (86.7%)    18 of 20 (90%)      14.2 s
+wmb_bank   100% of 712   99.1% of 224  27 of 30 (90%)      18 of 20 (90%)      11.8 s
+wmb_top    100% of 935   99.4% of 310  27 of 30 (90%)      19 of 20 (95%)      12.6 s
 =========  ============  ============  ==================  ==================  ==========
+
+Function runs with ``--only lock,design,bench,coverage,mutants`` on commits
+``b0dc574`` and ``b2c4359``, before the pending-read table was sized at four
+slots and the shift workload run was added, gave the same coverage and the
+top 26 of 30 and 18 of 20; the table of survivors below was traced on those
+runs.
 
 The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. The last column is the simulation time of the
-nine runs as sign-off reports it, against its limit of 40 seconds. No
+ten runs as sign-off reports it, against its limit of 40 seconds. No
 coverage exclusion is used. The two branches left at both levels are the
 saturation of the CORRECTED and POISONED counters, which needs 65,536
 counted words, far more than a short run reaches.
@@ -433,9 +437,18 @@ at the ports by a short run:
        then passes every frame, and the first snapshot after the reset
        replaces the value.
 
-Note that the pending-read table of each partition has eight slots, but the
-response credits allow only four reads to wait at once, so half of its slots
-and their compare logic are never used.
+In the release runs the partition left the same three survivors as the
+function runs: the clock gate of CAM entry 27, ``high_water[13]`` and bit 1
+of the write-back number. The top's survivors there were the ``snapshot_poisoned[12]``,
+``counter_request`` and core-ready rows above, and one clock gate of the
+fold's stage 4 in ``u_bank3`` whose reset term ``~rst_n_sync`` is stuck at 1,
+which like the stuck enable only keeps the clock running.
+
+The pending-read table had eight slots when those function runs were made,
+while the response credits allow only four reads to wait at once, so half of
+its slots and their compare logic were never used; the table now has four
+slots, the number of response credits, and its slot 4 and 5 survivors are
+gone with them.
 
 Limits of the testbench
 -----------------------
@@ -459,7 +472,8 @@ Every test runs from the one initial block of ``wmb_tb``. The two-state
 simulator's compiler copies out a loop whose count is a constant, pass by
 pass, with every task the loop calls, and the tests' loops so made that block
 one C++ function of about 384,000 lines, whose compile took from 4 to 35
-minutes in earlier builds, depending on the machine's load. Each loop count in the bench is now written ``times(n)``, which adds
+minutes in earlier builds, depending on the machine's load, and 30 minutes
+15 s when measured again beside the new build. Each loop count in the bench is now written ``times(n)``, which adds
 a variable that is always 0, so every loop stays whole: the function has
 about 82,000 lines, and ``make test`` compiles the bench in 82 s and runs all
 ten tests in 23 s. Every test's log, apart from the simulator's own lines, is
