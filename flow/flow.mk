@@ -27,7 +27,7 @@ FLOW_COMMON_wmb_top := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOKS
 
 .PHONY: floorplan-bank place-bank cts-bank groute-bank route-bank final-bank eco-top gds-bank lef-bank lib-bank spef-bank sdc-bank \
         netlist-bank handoff-bank global-bank views-bank image-bank image-top floorplan-top place-top global-top congestion-top \
-        cts-top groute-top route-top final-top gds-top place images ci-place-bank FORCE
+        cts-top groute-top route-top final-top m6-eco-top gds-top gds-top-1.0 place images ci-place-bank FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite a stage's input sums only when their content changes, so that dates never rerun a stage.
@@ -149,15 +149,25 @@ $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_route_repair,route_repair,1
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_eco,eco,11_route_repair,$(FLOW)/extract.tcl $(FLOW)/array_hold.tcl $(wildcard $(ECO_HOOK_wmb_top)) $(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,12_final,final,11_eco,$(FLOW)/report.tcl $(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
 
-# Top GDS, with the partition's own GDS in place of its abstract
-TOP_GDS := $(TOP_RESULTS)/wmb_top.gds
-$(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/12_final.odb $(BANK_GDS) FORCE
-	$(call write_sums,$@,$(FLOW)/gds.py $(TOP_RESULTS)/12_final.def $(BANK_GDS) $(BANK_VIEWS)/wmb_bank.lef,$(PYTHON_EXE) $(GDS_ALLOW_EMPTY))
-$(TOP_GDS): $(TOP_RESULTS)/gds.sum
-	cd $(TOP_RESULTS) && GDS_DEF=$(TOP_RESULTS)/12_final.def GDS_OUT=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+# Release 1.1: a metal-only ECO on the routed top takes the top's own M6 supply straps off the partitions,
+# which leaves the chip its bands. The routed top above stays release 1.0's and is the ECO's start.
+$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,13_m6_eco,top_m6_eco,12_final,$(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
+
+# Top GDS, with the partition's own GDS in place of its abstract. $(1) GDS, $(2) DEF, $(3) sum file
+define top_gds
+$(3): $(2:.def=.odb) $(BANK_GDS) FORCE
+	$$(call write_sums,$$@,$(FLOW)/gds.py $(2) $(BANK_GDS) $(BANK_VIEWS)/wmb_bank.lef,$(PYTHON_EXE) $(GDS_ALLOW_EMPTY))
+$(1): $(3)
+	cd $(TOP_RESULTS) && GDS_DEF=$(2) GDS_OUT=$$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
 	  GDS_BLOCK_LEFS=$(BANK_VIEWS)/wmb_bank.lef GDS_BLOCKS=$(BANK_GDS) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) $(FLOW)/gds.py > $(TOP_RESULTS)/gds.log 2>&1 \
-	  || { tail -20 $(TOP_RESULTS)/gds.log; exit 1; }
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) $(FLOW)/gds.py > $(3:.sum=.log) 2>&1 \
+	  || { tail -20 $(3:.sum=.log); exit 1; }
+endef
+TOP_FINAL := $(TOP_RESULTS)/13_m6_eco
+TOP_GDS := $(TOP_RESULTS)/wmb_top.gds
+TOP_GDS_1_0 := $(TOP_RESULTS)/wmb_top_1_0.gds
+$(eval $(call top_gds,$(TOP_GDS),$(TOP_FINAL).def,$(TOP_RESULTS)/gds.sum))
+$(eval $(call top_gds,$(TOP_GDS_1_0),$(TOP_RESULTS)/12_final.def,$(TOP_RESULTS)/gds_1_0.sum))
 
 floorplan-bank: $(BANK_RESULTS)/1_floorplan.odb
 global-bank: $(BANK_RESULTS)/4_global.odb
@@ -183,7 +193,9 @@ groute-top: $(TOP_RESULTS)/9_groute.odb
 route-top: $(TOP_RESULTS)/11_route_repair.odb
 eco-top: $(TOP_RESULTS)/11_eco.odb
 final-top: $(TOP_RESULTS)/12_final.odb
+m6-eco-top: $(TOP_FINAL).odb
 gds-top: $(TOP_GDS)
+gds-top-1.0: $(TOP_GDS_1_0)
 place: place-bank place-top
 
 # CI takes the partition through global placement and chain stitching
@@ -207,11 +219,11 @@ image-top: $(TOP_GDS)
 	env QT_QPA_PLATFORM=offscreen PICTURE_GDS=$(TOP_GDS) PICTURE_PNG=$(ROOT)/doc/img/wmb_top.png PICTURE_WIDTH=900 \
 	  $(PYTHON_EXE) $(FLOW)/picture_gds.py > $(TOP_RESULTS)/picture.log 2>&1 || { tail -5 $(TOP_RESULTS)/picture.log; exit 1; }
 
-# Top views for the chip, each timing model and SPEF from a session with its corner alone loaded, and the
-# partitions' models of that corner. Set VIEW_THREADS to run the sessions side by side.
+# Top views for the chip from the ECO's database, each timing model and SPEF from a session with its corner
+# alone loaded, and the partitions' models of that corner. Set VIEW_THREADS to run the sessions side by side.
 .PHONY: lef-top lib-top spef-top sdc-top netlist-top handoff-top handoff
 VIEW_THREADS ?= $(PNR_THREADS)
-TOP_VIEW_DB ?= $(TOP_RESULTS)/12_final.odb
+TOP_VIEW_DB ?= $(TOP_FINAL).odb
 TOP_VIEWS := $(TOP_RESULTS)/views
 $(TOP_VIEWS)/wmb_top.sum: $(TOP_VIEW_DB) $(TOP_CORNER_VIEWS) FORCE
 	$(call write_sums,$@,$(FLOW)/top_views.tcl $(FLOW)/extract.tcl $(FLOW_COMMON_wmb_top) $(FLOW)/settings/wmb_top.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CORNER_VIEWS) $(TOP_VIEW_DB),$(PNR))
@@ -223,9 +235,9 @@ $(TOP_VIEWS)/wmb_top_%.spef: $(TOP_VIEWS)/wmb_top_%.lib
 	@test -s $@ || { echo "no SPEF beside $<"; exit 1; }
 $(TOP_VIEWS)/wmb_top.%.sdc: $(TOP_VIEWS)/wmb_top.sum
 	$(call run_stage,$(TOP_RESULTS),wmb_top,top_views,$(TOP_VIEW_DB),VIEW=$* PNR_THREADS=$(VIEW_THREADS))
-$(TOP_VIEWS)/wmb_top.v: $(TOP_RESULTS)/12_final.odb
+$(TOP_VIEWS)/wmb_top.v: $(TOP_FINAL).odb
 	@mkdir -p $(TOP_VIEWS)
-	cp $(TOP_RESULTS)/12_final.v $@
+	cp $(TOP_FINAL).v $@
 
 lef-top: $(TOP_VIEWS)/wmb_top.lef
 lib-top: $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_%.lib)

@@ -40,50 +40,62 @@ if {$view eq "lef"} {
   }
   puts "abstract: [llength $bands] free $partition_keepout_layer bands over [llength $partitions] partitions"
 
-  # Take the top's own M6 supply straps out of the bands. The core grid runs them across the partitions,
-  # so the chip gets only what is left between them.
-  set shapes {}
+  set band_height 0
+  foreach band $bands {
+    set band_height [expr {$band_height + [lindex $band 3] - [lindex $band 1]}]
+  }
+
+  # Pull the obstruction back from each band by the layer's spacing, so that a chip wire on a band's outer
+  # track keeps the spacing from it. The partition's own metal stays well clear of its keep-out, and
+  # make targets-m6-bands fails if any comes within the spacing of what the abstract frees.
+  set spacing [$keepout getSpacing]
+  set bands [lmap band $bands {
+    lassign $band x0 y0 x1 y1
+    list $x0 [expr {$y0 - $spacing}] $x1 [expr {$y1 + $spacing}]
+  }]
+
+  # Check that no top supply shape stands in what the abstract frees, straps, vias and cuts alike. Signal
+  # wires are left to the band target, which reads them from the layout.
+  set cut_layers [list [$keepout getLowerLayer] [$keepout getUpperLayer]]
+  set crossings 0
   foreach net [$block getNets] {
+    set shapes {}
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $keepout} {
-          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          if {[$via getBottomLayer] eq $keepout || [$via getTopLayer] eq $keepout} {
+            lappend shapes {*}[$shape getViaBoxes]
+          }
+        } elseif {[$shape getTechLayer] eq $keepout} {
+          lappend shapes $shape
+        }
+      }
+    }
+    foreach shape $shapes {
+      if {[$shape getTechLayer] ne $keepout && [$shape getTechLayer] ni $cut_layers} {
+        continue
+      }
+      foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          incr crossings
+          if {$crossings <= 10} {
+            puts "abstract: [$net getName] [[$shape getTechLayer] getName] shape at [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] stands in a band"
+          }
         }
       }
     }
   }
-  set band_height 0
-  set free_height 0
-  set crossings 0
-  set pieces {}
-  foreach band $bands {
-    lassign $band x0 y0 x1 y1
-    set cuts {}
-    foreach shape $shapes {
-      lassign $shape sx0 sy0 sx1 sy1
-      if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-        lappend cuts [list $sy0 $sy1]
-        incr crossings
-      }
-    }
-    set low $y0
-    foreach cut [lsort -integer -index 0 $cuts] {
-      if {[lindex $cut 0] > $low} {
-        lappend pieces [list $x0 $low $x1 [lindex $cut 0]]
-        set free_height [expr {$free_height + [lindex $cut 0] - $low}]
-      }
-      set low [expr {max($low, [lindex $cut 1])}]
-    }
-    if {$low < $y1} {
-      lappend pieces [list $x0 $low $x1 $y1]
-      set free_height [expr {$free_height + $y1 - $low}]
-    }
-    set band_height [expr {$band_height + $y1 - $y0}]
-  }
-  set bands $pieces
   set partition_height [expr {[llength $partitions] * [[[$block findInst [lindex $partitions 0]] getMaster] getHeight]}]
-  puts [format "FIGURE abstract_m6_bands crossed %d band_um %.3f free_um %.3f free_share %.3f" $crossings \
-    [expr {double($band_height) / $dbu}] [expr {double($free_height) / $dbu}] [expr {double($free_height) / $partition_height}]]
+  puts [format "FIGURE abstract_m6_bands crossed %d band_um %.3f free_share %.3f" $crossings \
+    [expr {double($band_height) / $dbu}] [expr {double($band_height) / $partition_height}]]
+  if {$crossings} {
+    error "abstract: $crossings top shapes stand in the chip's $partition_keepout_layer bands"
+  }
 
   # Make the supply pins the M9 straps under the bump columns and the M8 straps under the bump rows.
   # The grid leaves only stubs at the die's edges as pins, which a chip cannot land its bumps on.

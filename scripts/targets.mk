@@ -31,12 +31,13 @@ TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 # Hold repair names each buffer it inserts hold<N>
 TARGET_HOLD_PATTERN := ^hold(_input)?[0-9]+$$
 
-# Final netlists and parasitics, as the sign-off runs write them
+# Final netlists and parasitics, as the sign-off runs write them. The released top is the ECO's.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+TOP_SIGNOFF_RUN ?= wmb_top-eco
 BANK_FINAL_NETLIST ?= $(SIGNOFF_OUT)/wmb_bank/layout/final.v
-TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/wmb_top/layout/final.v
+TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_RUN)/layout/final.v
 BANK_FINAL_SPEF = $(SIGNOFF_OUT)/wmb_bank/parasitics/$(1).spef
-TOP_FINAL_SPEF = $(SIGNOFF_OUT)/wmb_top/parasitics/$(1).spef
+TOP_FINAL_SPEF = $(SIGNOFF_OUT)/$(TOP_SIGNOFF_RUN)/parasitics/$(1).spef
 BANK_MODEL = $(BANK_RESULTS)/views/wmb_bank_$(1).lib
 TOP_SHIFT_SDC ?= $(ROOT)/constraints/wmb_top.shift.sdc
 TOP_MODE_SDC = $(ROOT)/constraints/wmb_top.$(1).sdc
@@ -51,7 +52,7 @@ TOP_SLOT_SPEF = $(if $(filter extracted,$(SLOT_PARASITICS)),$(call TOP_FINAL_SPE
 
 # Sign-off reports of each workload: func from the levels' own runs, shift from runs with the shift workload
 IR_REPORTS ?= func:wmb_bank:$(SIGNOFF_OUT)/wmb_bank/report.json \
-              func:wmb_top:$(SIGNOFF_OUT)/wmb_top/report.json \
+              func:wmb_top:$(SIGNOFF_OUT)/$(TOP_SIGNOFF_RUN)/report.json \
               shift:wmb_bank:$(SIGNOFF_OUT)/wmb_bank-shift/report.json \
               shift:wmb_top:$(SIGNOFF_OUT)/wmb_top-shift/report.json
 
@@ -75,7 +76,7 @@ SCAN_BREAK := 3 100
 # Scan shift bench of the top, with the partition's netlist under each u_bank<i>. The simulator's own
 # build takes seconds, where Verilator takes about five minutes on its 176,000 cells.
 SCAN_TOP_BUILD := $(TARGETS_BUILD)/scan-top
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/12_final.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/13_m6_eco.v
 SCAN_TOP_BANK_NETLIST ?= $(BANK_RESULTS)/12_final.v
 SCAN_TOP_NETLISTS = $(SCAN_TOP_NETLIST) $(SCAN_TOP_BANK_NETLIST)
 SCAN_TOP_RUN ?= $(SCAN_TOP_BUILD)/final
@@ -87,11 +88,11 @@ SCAN_TOP_CUT_CHAIN = $(shell expr 16 \* $(word 1,$(SCAN_TOP_CUT)) + $(word 2,$(S
 
 .PHONY: targets targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
         targets-chains-top targets-slot targets-flat-timing targets-port-buffers targets-ir targets-scan-bank \
-        targets-scan-top targets-bad
+        targets-scan-top targets-m6-bands targets-bad
 
 targets: targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
          targets-chains-top targets-slot targets-flat-timing targets-port-buffers targets-ir targets-scan-bank \
-         targets-scan-top
+         targets-scan-top targets-m6-bands
 
 # Lines of a script's own, shown as it runs. The log keeps the tools' messages too.
 TARGET_PROGRESS := ^(FIGURE|PASS|FAIL|reading|loading|counting|measuring|finding|estimating|clock tree|u_bank|[a-zA-Z ]+: pass|[a-zA-Z ]+: [0-9]+ failed)
@@ -171,6 +172,17 @@ targets-flat-timing-run: $(FLAT_SEQ_COPIES)
 # A buffer at every switching port of the top, through the partition's netlist at the abutted ports
 targets-port-buffers:
 	$(call run_target,port-buffers,TARGET_TOP_NETLIST=$(TOP_FINAL_NETLIST) TARGET_PARTITION_NETLIST=$(BANK_FINAL_NETLIST),$(TARGETS_TIMING_TOOL) $(ROOT)/scripts/port_buffer_targets.tcl)
+
+# M6 tracks over each partition left to the chip: the top's abstract, the partition's own metal and every top
+# shape on M6, V5 and V6 of the final layout block a track
+M6_BANDS_DEF ?= $(TOP_RESULTS)/13_m6_eco.def
+M6_BANDS_PARTITION_DEF ?= $(BANK_RESULTS)/12_final.def
+M6_BANDS_TOP_LEF ?= $(TOP_RESULTS)/views/wmb_top.lef
+M6_BANDS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+targets-m6-bands:
+	$(call run_target,m6-bands,,$(TARGETS_PYTHON) $(ROOT)/scripts/m6_band_targets.py --def $(M6_BANDS_DEF) \
+	  --tech-lef $(M6_BANDS_TECH_LEF) --partition-lef $(BANK_TARGET_LEF) --partition-def $(M6_BANDS_PARTITION_DEF) \
+	  --top-lef $(M6_BANDS_TOP_LEF))
 
 # Static IR at 1.25 times each workload's power
 targets-ir:
@@ -266,6 +278,7 @@ targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt targets-port-buffers
 	$(call expect_reject,flat-timing,targets-flat-timing-run TARGET_CORNER=SS TARGET_MODE=func BANK_FINAL_NETLIST=$(TARGETS_BUILD)/missing/wmb_bank.v,cannot read)
 	$(call expect_reject,port-buffers,targets-port-buffers BANK_FINAL_NETLIST=$(BUILD)/wmb_bank/synth/wmb_bank.v,^FAIL port buffers 2440 of [0-9]+ )
 	$(call expect_reject,port-buffers-top,targets-port-buffers TOP_FINAL_NETLIST=$(PORT_BUFFER_CUT_NETLIST),^FAIL port buffers 1 of [0-9]+ switching ports unbuffered: $(PORT_BUFFER_CUT)$$)
+	$(call expect_reject,m6-bands,targets-m6-bands M6_BANDS_DEF=$(TOP_RESULTS)/12_final.def,^FAIL m6 bands: under 33.3% of the M6 tracks free: u_bank0 )
 	$(call expect_reject,ir,targets-ir IR_REPORTS='func:wmb_bank:$(TARGETS_CASES)/targets_ir_report.json func:wmb_top:$(TARGETS_CASES)/targets_ir_report.json',^FAIL ir func wmb_bank VDD)
 	@mkdir -p $(SCAN_BUILD)/broken
 	@$(SCAN_PREPARE) break $(SCAN_NETLIST) $(BANK_CHAINS) $(SCAN_BREAK) $(SCAN_BUILD)/broken/wmb_bank.v
