@@ -23,7 +23,8 @@ help:
 -include scripts/targets.mk
 
 # Build both levels to GDS and their views, sign off the partition and the top after its M6 band ECO whole,
-# then run the own target scripts, the four-state reset simulation and the fresh-session reading of the views.
+# then run the own target scripts, the four-state reset simulation, the fresh-session reading of the views and
+# the report of the top's shift timing that its models cannot carry.
 # Every step runs even when one before it fails, and the target fails if any did. The recipe names make
 # through RECURSE, so that make -n prints it and runs nothing: a line that names $(MAKE) runs even then,
 # and the sign-off command empties each run folder as it starts.
@@ -39,6 +40,7 @@ signoff:
 	$(RECURSE) -k targets || status=1; \
 	$(RECURSE) reset-sim || status=1; \
 	$(RECURSE) check-views || status=1; \
+	$(RECURSE) report-top-shift || status=1; \
 	exit $$status
 
 ci:

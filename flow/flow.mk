@@ -239,10 +239,27 @@ $(TOP_VIEWS)/wmb_top.v: $(TOP_FINAL).odb
 	@mkdir -p $(TOP_VIEWS)
 	cp $(TOP_FINAL).v $@
 
+# Shift-mode timing models of the top, each from a session with its corner alone loaded and the partitions'
+# models of that corner, and a report of the shift timing that the models cannot carry
+.PHONY: lib-top-shift report-top-shift
+TOP_SHIFT_MODELS := $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_shift_%.lib)
+TOP_SHIFT_REPORTS := $(VIEW_CORNERS:%=$(TOP_RESULTS)/top_shift_model_SHIFT_REPORT_%.log)
+$(TOP_VIEWS)/wmb_top_shift.sum: $(TOP_VIEW_DB) $(TOP_CORNER_VIEWS) FORCE
+	$(call write_sums,$@,$(FLOW)/top_shift_model.tcl $(FLOW)/extract.tcl $(FLOW_COMMON_wmb_top) $(FLOW)/settings/wmb_top.tcl $(TOP_SHIFT_SDC) $(TOP_CORNER_VIEWS) $(TOP_VIEW_DB),$(PNR))
+$(TOP_VIEWS)/wmb_top_shift_%.lib: $(TOP_VIEWS)/wmb_top_shift.sum
+	$(call run_stage,$(TOP_RESULTS),wmb_top,top_shift_model,$(TOP_VIEW_DB),CORNER=$* PNR_THREADS=$(VIEW_THREADS))
+	@grep '^FIGURE' $(TOP_RESULTS)/top_shift_model_CORNER_$*.log
+$(TOP_RESULTS)/top_shift_model_SHIFT_REPORT_%.log: $(TOP_VIEWS)/wmb_top_shift.sum
+	$(call run_stage,$(TOP_RESULTS),wmb_top,top_shift_model,$(TOP_VIEW_DB),SHIFT_REPORT=$* CORNER=$* PNR_THREADS=$(VIEW_THREADS))
+
+lib-top-shift: $(TOP_SHIFT_MODELS)
+report-top-shift: $(TOP_SHIFT_REPORTS)
+	@grep -h '^FIGURE' $(TOP_SHIFT_REPORTS)
+
 lef-top: $(TOP_VIEWS)/wmb_top.lef
 lib-top: $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_%.lib)
 spef-top: $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_%.spef)
 sdc-top: $(VIEW_MODES:%=$(TOP_VIEWS)/wmb_top.%.sdc)
 netlist-top: $(TOP_VIEWS)/wmb_top.v
-handoff-top: gds-top lef-top lib-top spef-top sdc-top netlist-top
+handoff-top: gds-top lef-top lib-top lib-top-shift spef-top sdc-top netlist-top
 handoff: handoff-bank handoff-top

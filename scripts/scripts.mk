@@ -125,6 +125,51 @@ VIEW_CHECK_FILES := $(VIEW_MODES:%=$(BANK_VIEWS)/wmb_bank.%.sdc) $(VIEW_CHECK_CO
   $(VIEW_CHECK_CORNERS:%=$(BANK_VIEWS)/wmb_bank_%.lib) $(BANK_VIEWS)/wmb_bank.v \
   $(VIEW_MODES:%=$(TOP_VIEWS)/wmb_top.%.sdc) $(VIEW_CHECK_CORNERS:%=$(TOP_VIEWS)/wmb_top_%.spef) $(TOP_VIEWS)/wmb_top.v
 
+# Top timing models alone in a fresh timing session: the kit's buffers of the corner, the model as the one
+# cell of a small wrapper, clk at the mode's period, and the scan arcs from clk timed. The periods are
+# those of the mode's constraints.
+MODEL_CHECK_WRAPPER := $(ROOT)/scripts/model_wrapper.v
+MODEL_CHECK_LOGS := $(BUILD)/model_check
+MODEL_CHECK_SHIFT_ARCS := scan_in scan_out scan_clk_out scan_en scan_mode
+MODEL_CHECK_FUNC_ARCS := scan_in scan_out
+MODEL_CHECK_SHIFT_MODELS := $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_shift_%.lib)
+MODEL_CHECK_FUNC_MODELS := $(VIEW_CORNERS:%=$(TOP_VIEWS)/wmb_top_%.lib)
+
+.PHONY: check-models check-models-bad
+
+# $(1) model, $(2) corner, $(3) clk period in ps, $(4) ring_clk period in ps or empty, $(5) port groups
+# whose every pin must have its arcs, $(6) log name
+define model_check
+	{ env CHECK_MODEL=$(1) CHECK_CORNER=$(2) CHECK_PERIOD=$(3) CHECK_RING_PERIOD=$(4) CHECK_ARCS="$(5)" \
+	  CHECK_WRAPPER=$(MODEL_CHECK_WRAPPER) $(VIEW_CHECK_TOOL) $(ROOT)/scripts/model_check.tcl > $(MODEL_CHECK_LOGS)/$(6).log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(MODEL_CHECK_LOGS)/$(6).log; test $$status -eq 0; }
+endef
+
+check-models: $(MODEL_CHECK_SHIFT_MODELS) $(MODEL_CHECK_FUNC_MODELS)
+	@mkdir -p $(MODEL_CHECK_LOGS)
+	@failed=0; \
+	$(foreach corner,$(VIEW_CORNERS), \
+	  $(call model_check,$(TOP_VIEWS)/wmb_top_shift_$(corner).lib,$(corner),1000,,$(MODEL_CHECK_SHIFT_ARCS),wmb_top_shift_$(corner)) || failed=1; \
+	  $(call model_check,$(TOP_VIEWS)/wmb_top_$(corner).lib,$(corner),833.3,10000,$(MODEL_CHECK_FUNC_ARCS),wmb_top_$(corner)) || failed=1;) \
+	exit $$failed
+
+# The check must fail on the functional model read as a shift model, which has no arcs for the forwarded
+# clocks, scan_en and scan_mode, and on a shift model cut short
+check-models-bad: $(TOP_VIEWS)/wmb_top_SS.lib $(TOP_VIEWS)/wmb_top_shift_SS.lib
+	@mkdir -p $(MODEL_CHECK_LOGS)
+	@echo "=== bad input: functional model as a shift model"
+	@if $(call model_check,$(TOP_VIEWS)/wmb_top_SS.lib,SS,1000,,$(MODEL_CHECK_SHIFT_ARCS),bad_functional_SS); then \
+	  echo "FAIL check-models-bad: the functional model passed as a shift model"; exit 1; fi
+	@grep -q '^FAIL model check .*scan_clk_out pins lack their arcs' $(MODEL_CHECK_LOGS)/bad_functional_SS.log \
+	  || { echo "FAIL check-models-bad: rejected, but not for the forwarded clocks"; exit 1; }
+	@echo "=== bad input: shift model cut short"
+	@head -c 3000000 $(TOP_VIEWS)/wmb_top_shift_SS.lib > $(MODEL_CHECK_LOGS)/truncated_SS.lib
+	@if $(call model_check,$(MODEL_CHECK_LOGS)/truncated_SS.lib,SS,1000,,$(MODEL_CHECK_SHIFT_ARCS),bad_truncated_SS); then \
+	  echo "FAIL check-models-bad: a model cut short passed"; exit 1; fi
+	@grep -q '^FAIL model check .*cannot read the model' $(MODEL_CHECK_LOGS)/bad_truncated_SS.log \
+	  || { echo "FAIL check-models-bad: rejected, but not as unreadable"; exit 1; }
+	@echo "check-models-bad: both bad models rejected, as expected"
+
 .PHONY: check-views check-views-bad
 
 # $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) partition models with CORNER for the corner, $(6) log name
@@ -134,12 +179,16 @@ define view_check
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(VIEW_CHECK_LOGS)/$(6).log; test $$status -eq 0; }
 endef
 
-check-views: $(VIEW_CHECK_FILES)
-	@mkdir -p $(VIEW_CHECK_LOGS)
+# Every view session, then the top's timing models, each in a session of its own
+check-views: $(VIEW_CHECK_FILES) $(MODEL_CHECK_SHIFT_MODELS) $(MODEL_CHECK_FUNC_MODELS)
+	@mkdir -p $(VIEW_CHECK_LOGS) $(MODEL_CHECK_LOGS)
 	@failed=0; \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS), \
 	  $(call view_check,wmb_bank,$(mode),$(corner),$(BANK_VIEWS)/wmb_bank.$(mode).sdc,,wmb_bank_$(mode)_$(corner)) || failed=1; \
 	  $(call view_check,wmb_top,$(mode),$(corner),$(TOP_VIEWS)/wmb_top.$(mode).sdc,$(BANK_VIEWS)/wmb_bank_CORNER.lib,wmb_top_$(mode)_$(corner)) || failed=1;)) \
+	$(foreach corner,$(VIEW_CORNERS), \
+	  $(call model_check,$(TOP_VIEWS)/wmb_top_shift_$(corner).lib,$(corner),1000,,$(MODEL_CHECK_SHIFT_ARCS),wmb_top_shift_$(corner)) || failed=1; \
+	  $(call model_check,$(TOP_VIEWS)/wmb_top_$(corner).lib,$(corner),833.3,10000,$(MODEL_CHECK_FUNC_ARCS),wmb_top_$(corner)) || failed=1;) \
 	exit $$failed
 
 # The check must fail on the project's own constraints, which source the reference-pin helper
