@@ -31,3 +31,19 @@ wmb_top,setup_slack_ns,0.003483
 wmb_top,synth_cells,12964
 wmb_top,timed_endpoints,35150
 wmb_top,wire_length_um,576693
+wmb_top-eco,bench_cycles,6313
+wmb_top-eco,bench_read_hit_cycles,12
+wmb_top-eco,bench_throughput_gbps,38.4
+wmb_top-eco,cell_area_um2,3760.2
+wmb_top-eco,core_area_um2,105275
+wmb_top-eco,die_area_um2,107115
+wmb_top-eco,excepted_endpoints,78
+wmb_top-eco,exceptions,10
+wmb_top-eco,hold_slack_ns,0.002291
+wmb_top-eco,max_delays_ns,0.833
+wmb_top-eco,period_ns,0.8333
+wmb_top-eco,power_mw,239.104
+wmb_top-eco,setup_slack_ns,0.003483
+wmb_top-eco,synth_cells,12964
+wmb_top-eco,timed_endpoints,35150
+wmb_top-eco,wire_length_um,576693
