@@ -16,21 +16,28 @@ Deliverables
 The hand-off views below are built from the block's repository by its
 Makefile, under ``build/``; none of them is committed. ``make handoff``
 builds them all, ``make handoff-bank`` the partition's and
-``make handoff-top`` the top's. The final layout database of each level is
-``build/<level>/pnr/12_final.odb``, rebuilt by ``make final-bank`` and
-``make final-top`` from the stage before it.
+``make handoff-top`` the top's. The final layout database of the partition
+is ``build/wmb_bank/pnr/12_final.odb`` (``make final-bank``). From release
+1.1 the top's is ``build/wmb_top/pnr/13_m6_eco.odb``, the metal-only ECO
+that takes the top's M6 straps off the partitions (``make m6-eco-top``),
+made from release 1.0's routed top ``12_final.odb`` (``make final-top``),
+which the flow still rebuilds as the ECO's start.
 
 =============================================  ===================  ==============================================
 View                                           Level                File under ``build/`` (make target)
 =============================================  ===================  ==============================================
 GDS                                            wmb_bank             ``wmb_bank/pnr/wmb_bank.gds`` (``gds-bank``)
 GDS, with the partitions' GDS merged           wmb_top              ``wmb_top/pnr/wmb_top.gds`` (``gds-top``)
-layout database and DEF                        wmb_bank, wmb_top    ``<level>/pnr/12_final.odb``, ``12_final.def``
-                                                                    (``final-bank``, ``final-top``)
+layout database and DEF                        wmb_bank             ``wmb_bank/pnr/12_final.odb``, ``12_final.def``
+                                                                    (``final-bank``)
+layout database and DEF                        wmb_top              ``wmb_top/pnr/13_m6_eco.odb``, ``13_m6_eco.def``
+                                                                    (``m6-eco-top``)
 LEF abstract                                   wmb_bank, wmb_top    ``<level>/pnr/views/<level>.lef``
                                                                     (``lef-bank``, ``lef-top``)
 Liberty timing model, SS, TT and FF            wmb_bank, wmb_top    ``<level>/pnr/views/<level>_<corner>.lib``
                                                                     (``lib-bank``, ``lib-top``)
+Liberty timing model, shift mode, SS, TT, FF   wmb_top              ``wmb_top/pnr/views/wmb_top_shift_<corner>.lib``
+                                                                    (``lib-top-shift``)
 netlist                                        wmb_bank, wmb_top    ``<level>/pnr/views/<level>.v``
                                                                     (``netlist-bank``, ``netlist-top``)
 SPEF, one for each corner                      wmb_bank, wmb_top    ``<level>/pnr/views/<level>_<corner>.spef``
@@ -57,10 +64,53 @@ mode cannot be timed at the chip from them, and they leave out the
 ``-through`` or ``-to`` are not modelled). The README states which level is
 signed off.
 
+To time shift mode at the chip, use the top's shift models
+``wmb_top_shift_<corner>.lib``, written from the shift constraints
+(``runs/shift_model_1.rst``). Every arc in them is related to ``clk``, the
+one clock that a model can name, and ``scan_clk_out[3:0]`` are
+clock-to-output arcs from ``clk``, so you must define the forwarded clocks
+again at your pins, each with a period of four ``clk`` cycles and rising
+``i`` ns after ``scan_clk_out[0]``. The model cannot tell which ``clk`` edge
+is a shift edge, so it checks each scan arc at every ``clk`` edge, where the
+registers of a phase move on every fourth. ``scan_en`` and ``scan_mode``
+have setup and hold arcs against ``clk``: ``scan_en`` for the top's own
+scan flops and clock gates only, because the partitions' models hold it, and
+``scan_mode`` for the shift clock divider, where it decides which ``clk``
+edge starts the first shift cycle. The check arcs include the 5% derate and
+no clock uncertainty, and the clock-to-output arcs carry no derate, so
+derate those as a cell. The figures below come from the fresh-session model
+check of ``make check-views``, with ``clk`` propagated, the kit's
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output, in
+picoseconds.
+
+=============================  ==============  ==============  ==============
+Shift model arc                SS              TT              FF
+=============================  ==============  ==============  ==============
+``scan_in`` setup, hold        -339.2, 599.3   -279.6, 446.9   -244.9, 363.5
+``scan_out`` clock to output   780.8, 966.9    566.1, 684.3    445.6, 542.2
+``clk`` to ``scan_clk_out``    662.3, 762.1    487.0, 537.1    388.1, 415.1
+``scan_en`` setup, hold        1047.5, 429.6   654.6, 314.6    422.8, 255.5
+``scan_mode`` setup, hold      751.7, -571.9   488.7, -371.4   339.9, -255.6
+=============================  ==============  ==============  ==============
+
+A tester times the scan ports against the forwarded clocks, which no model
+can carry. ``make report-top-shift`` times them on the full top with its
+parasitics and the shift constraints. The worst slacks, all on chains of
+phase 0, were:
+
+======  ==============  =============  ===============  ==============
+Corner  scan_in setup   scan_in hold   scan_out setup   scan_out hold
+======  ==============  =============  ===============  ==============
+SS      1995.4          68.2           2038.0           33.1
+TT      2134.2          37.3           2151.2           13.7
+FF      2211.5          17.9           2197.0           3.4
+======  ==============  =============  ===============  ==============
+
 The top's abstract obstructs every routing layer over the die except the M6
-bands over the partitions that the chip keeps for its buses. The top's own M6
-straps cross those bands (76 of them), so 26.9% of each partition's height
-is free on M6, not the third that the plan gives (``runs/views_1.rst``).
+bands over the partitions that the chip keeps for its buses, each band
+widened by the M6 spacing so that a wire on its outer tracks keeps the
+spacing from the obstruction. From release 1.1 no top shape stands in a
+band (see *Routing over the block*).
 
 Placement
 ---------
@@ -119,13 +169,21 @@ The partitions route on M1 to M6 and the strip on M1 to M7. A third of the
 M6 tracks over each partition is left free for your fill and eviction buses
 between the NoC and the data array: 15 horizontal bands between the
 partition's M6 power straps, 450 of its 1,325 M6 tracks (34.0%, from the
-partition's grid stage). The partition's LEF abstract shows no obstruction
-in the bands, and their positions come with it. The top routes no signal on
-M6 over the partitions, but its own M6 power straps cross the bands (76 of
-them), so 26.9% of each partition's height is free on M6 at the top, not the
-planned third; the top's abstract obstructs the straps and leaves the rest
-of the bands open (``runs/views_1.rst``). Over the strip and the channels, M1 to M7
-belong to the block, and M8 and M9 carry its power mesh everywhere.
+partition's grid stage). The top routes no signal on M6 over the
+partitions, and from release 1.1 it has no M6 power strap there either: the
+metal-only ECO of ``runs/m6_eco_1.rst`` took off the 19 top straps that
+crossed the bands in release 1.0, which had left 306 free tracks over each
+partition (23.1%). ``make targets-m6-bands`` counts 450 of 1,325 tracks free
+over each partition (34.0%) on the top's final layout, against the top's
+abstract, the partitions' own metal and every top shape on M6, V5 and V6.
+
+The partitions' M6 tracks lie at y = 68.056 + 0.064k um in the top's
+coordinates, 8 nm off the top's own M6 track grid (0.016 + 0.064k um),
+because the partitions stand at y = 68.04 um. Place the block so that your
+M6 tracks fall on the partitions'. On the top's own grid each band holds one
+track fewer, 435 of 1,325 (32.8%), under the third. Over the strip and the
+channels, M1 to M7 belong to the block, and M8 and M9 carry its power mesh
+everywhere.
 
 Power
 -----

@@ -361,6 +361,26 @@ between the SRAMs, which one M5 pair at most fed through the 0.018 um rails,
 and under the M7 pitch of 10.8 um some SRAMs had no M7 strap over them. With
 M5 pairs every 2.7 um the drop was still 1.69% there (``runs/top_route_4.rst``).
 
+The top's core grid must not lay M6 straps over the partitions. In release
+1.0 it did: ``flow/top_grid.tcl`` runs its M6 pairs every 5.4 um across the
+whole die, the grid generator lays them wherever the partition's abstract
+leaves M6 open, which is exactly in the chip's bands, and the top's M6
+keep-out over the partitions is made only after the grid. Those straps join
+only the M7 straps above them, because the abstract obstructs M5 over the
+whole partition, so they carry no current that the partitions need. Release
+1.1 removes them by a metal-only ECO on the routed 1.0 top
+(``flow/top_m6_eco.tcl``, ``runs/m6_eco_1.rst``) and leaves the 1.0 flow as
+it is, so that make still rebuilds the ECO's start. The next change that
+rebuilds the top should mend the cause instead: make the keep-out before
+``pdngen``, or give the core grid's M6 straps the strip and channels alone.
+
+Counted on the partitions' own M6 track grid, the bands hold 30 tracks each,
+450 of the 1,325 tracks over a partition (34.0%), once the top's abstract
+pulls its obstruction back from each band by the M6 spacing of 32 nm. The
+partitions stand at y = 68.04 um, which is 8 nm off the top's own M6 track
+grid, so on that grid each band holds 29 tracks (435, 32.8%). The chip must
+therefore align its M6 tracks with the partitions' (``doc/integration.rst``).
+
 Clocks, modes and resets
 ------------------------
 

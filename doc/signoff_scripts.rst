@@ -47,6 +47,9 @@ Target                     Measures                                            L
                            simulation
 ``targets-scan-top``       length, polarity and clock of all 75 chains at the  as the chain and phase description
                            top's ports, by simulation of both final netlists   gives them
+``targets-m6-bands``       M6 tracks over each partition that a chip wire can  at least one third of the tracks over
+                           use past the top's abstract, the partition's metal  each partition
+                           and every top shape of the final layout
 =========================  ==================================================  ========================================
 
 Utilization and channels
@@ -268,6 +271,31 @@ sign-off runs. The shift workload needs a run of each level whose power
 comes from the shift mode, by default under ``build/signoff/wmb_bank-shift``
 and ``build/signoff/wmb_top-shift``.
 
+M6 tracks over the partitions
+-----------------------------
+
+The chip keeps a third of the M6 tracks over each partition for its own
+buses. ``scripts/m6_band_targets.py`` reads the top's final DEF, the top's
+LEF abstract, the partition's final DEF and the kit's technology LEF, and
+counts, for each partition, the M6 tracks of the partition's own grid that
+lie wholly over it. A track is free when a minimum-width M6 wire on it,
+across the partition's width, keeps the M6 spacing (32 nm) from every
+blocking shape:
+
+- the top abstract's M6 obstructions, which are what the chip sees,
+- the partition's own M6 metal, wires, supply straps and via plates,
+- every shape of the top on M6, V5 and V6: supply straps and vias, signal
+  wires and vias, and the top's obstructions.
+
+The top's M6 keep-out over each partition is the one obstruction left out,
+because it is the top router's own and the abstract replaces it by the
+bands. The script also fails if the top's abstract frees M6 within the
+spacing of the partition's own metal, and prints the clearance. It prints,
+beside the judged figure, the free tracks when wires may touch a shape and
+the free tracks on the top's own M6 grid, which lies 8 nm off the
+partitions' (``doc/plan.rst``). A route or via form that it does not read is
+a failure, not a skip.
+
 Scan shift simulation
 ---------------------
 
@@ -406,6 +434,8 @@ scan shift       a copy of the netlist made at run time, with chain 3's    chain
                  flop 100 fed a constant
 scan shift, top  a copy of the top's netlist made at run time, with        chain 19
                  ``u_bank1``'s ``scan_in[3]`` tied low
+M6 bands         the release 1.0 top's final DEF, whose M6 straps cross    under a third, ``u_bank0``
+                 the partitions
 ===============  ========================================================  ==========================
 
 Results

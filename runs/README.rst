@@ -46,6 +46,8 @@ wmb_top/signoff_5         wmb_top   sign-off, OPEN      40       +3.5    0      
 wmb_top/signoff_6         wmb_top   sign-off, OPEN      40       +3.5    0       +2.3 FF          n/a         0    3760.2         `signoff_top_4 <signoff_top_4.rst>`_
 wmb_bank/release_1        wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `release_1 <release_1.rst>`_
 wmb_top/release_1         wmb_top   sign-off, OPEN      40       +3.5    0       +2.3 FF          n/a         0    3760.2         `release_1 <release_1.rst>`_
+wmb_top/m6_eco_1          wmb_top   M6 band ECO, GDS    40       +3.8    0       +1.7 FF          n/a         0    3760.2         `m6_eco_1 <m6_eco_1.rst>`_
+wmb_top-eco/signoff_1     wmb_top   sign-off, FAIL lv.  40       +3.5    0       +2.3 FF          n/a         0    3760.2         `m6_eco_1 <m6_eco_1.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
@@ -58,12 +60,15 @@ known, and its third fails on IR drop alone, beside rows of the pending
 list; its fourth fails on electrical (slew and one port) and had not ended
 when recorded. Its fifth and sixth are open on the two ``tool:`` rows of the
 pending list alone; the sixth names the partition's GDS, so that levels
-reads the partition's run. The release rows come from one ``make signoff`` on a fresh clone of
+reads the partition's run. The release 1.0 rows come from one ``make signoff`` on a fresh clone of
 ``c28e800``, which rebuilt both levels from the committed files to the same
 layouts and ran every sign-off run and own script, and from the runs of the
 sign-off command with ``--release`` on those layouts (`release_1
 <release_1.rst>`_). A whole run of the top at ``486fe71`` was cut off
 by the machine's shutdown after 15 checks had passed, and is not in the
-table. Run folders lie under ``build/``. The Vt trials of `synth-vt
+table. The ECO's first sign-off row failed on ``levels`` (the partition's
+run had judged another build's copy of its GDS) besides the two ``tool:``
+items, whose rows did not yet cover its configuration's name
+(`m6_eco_1 <m6_eco_1.rst>`_). Run folders lie under ``build/``. The Vt trials of `synth-vt
 <synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
 table.
