@@ -367,12 +367,16 @@ whole die, the grid generator lays them wherever the partition's abstract
 leaves M6 open, which is exactly in the chip's bands, and the top's M6
 keep-out over the partitions is made only after the grid. Those straps join
 only the M7 straps above them, because the abstract obstructs M5 over the
-whole partition, so they carry no current that the partitions need. Release
-1.1 removes them by a metal-only ECO on the routed 1.0 top
+whole partition, so they feed no partition pin, but they tie the M7 straps
+together. Release 1.1 removes them by a metal-only ECO on the routed 1.0 top
 (``flow/top_m6_eco.tcl``, ``runs/m6_eco_1.rst``) and leaves the 1.0 flow as
 it is, so that make still rebuilds the ECO's start. The next change that
 rebuilds the top should mend the cause instead: make the keep-out before
 ``pdngen``, or give the core grid's M6 straps the strip and channels alone.
+Without the ties the top's functional VDD drop rose from 1.375% to 1.477%
+of the 1.6% allowed, at the same point over ``u_bank3``
+(``runs/release_1_1.rst``); a rebuilt top can win that back with wider or
+closer M7 straps over the partitions.
 
 Counted on the partitions' own M6 track grid, the bands hold 30 tracks each,
 450 of the 1,325 tracks over a partition (34.0%), once the top's abstract

@@ -453,6 +453,12 @@ day.
 The release's ``make signoff`` on a fresh clone of commit ``c28e800``
 (``runs/release_1.rst``) ran every script again on layouts, netlists and
 views byte-identical to these, and every figure below came out the same.
+Release 1.1's ``make signoff`` on a fresh clone of commit ``f22d7f9``
+(``runs/release_1_1.rst``) ran them on the top after its M6 band ECO, whose
+cells, netlist and signal wires are those of 1.0. Every figure came out the
+same but the top's IR drop, which the ECO raised, and the new M6 band
+script's; the table gives release 1.1's figures. ``make targets-bad``
+rejected every bad input in the working build on the same layouts.
 
 =======================  ==========================================  ==========  ==========================================
 Target                   Figure                                      Verdict     Measured on
@@ -472,13 +478,16 @@ top chains               own 631 at most, partition chains with      pass       
 shift clock slots        114.6 ps at SS, 86.1 ps at FF, worst        pass        top ``12_final.odb``, estimated wires
 flat timing              setup +20.0 ps, hold +1.3 ps, worst of      pass        final netlists and SPEF of both runs
                          four sessions (``runs/flat_4.rst``)
-port buffers             3,228 switching ports buffered, 5 quiet     pass        ``build/signoff/wmb_top/layout/final.v``
+port buffers             3,228 switching ports buffered, 5 quiet     pass        ``build/signoff/wmb_top-eco/layout/final.v``
                          ports excluded, 0 unbuffered                            and the partition's
-IR drop at 1.25 times    func: partition 0.775%, top 1.718%, sum     pass        reports of both levels and workloads
-                         2.493%; shift: 0.186%, 0.657%, 0.834%
+IR drop at 1.25 times    func: partition 0.775%, top 1.846%, sum     pass        reports of both levels and workloads
+                         2.621%; shift: 0.186%, 0.706%, 0.884%
                          (the worse rail of each figure)
 partition scan shift     16 chains of the described length and       pass        partition ``12_final.v``, seed 1
                          polarity
 top scan shift           75 chains of the described length,          pass        both final netlists, seed 1
                          polarity and clock
+M6 bands                 450 of 1,325 tracks free over each          pass        top ``13_m6_eco.def``, both abstracts,
+                         partition (34.0%), 435 on the top's own                 the partition's ``12_final.def``
+                         grid; partition metal 64 nm clear
 =======================  ==========================================  ==========  ==========================================

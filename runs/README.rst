@@ -48,6 +48,8 @@ wmb_bank/release_1        wmb_bank  sign-off, PASS      40       +41.7   0      
 wmb_top/release_1         wmb_top   sign-off, OPEN      40       +3.5    0       +2.3 FF          n/a         0    3760.2         `release_1 <release_1.rst>`_
 wmb_top/m6_eco_1          wmb_top   M6 band ECO, GDS    40       +3.8    0       +1.7 FF          n/a         0    3760.2         `m6_eco_1 <m6_eco_1.rst>`_
 wmb_top-eco/signoff_1     wmb_top   sign-off, FAIL lv.  40       +3.5    0       +2.3 FF          n/a         0    3760.2         `m6_eco_1 <m6_eco_1.rst>`_
+wmb_bank/release_1_1      wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `release_1_1 <release_1_1.rst>`_
+wmb_top-eco/release_1_1   wmb_top   sign-off, OPEN      40       +3.5    0       +2.3 FF          n/a         0    3760.2         `release_1_1 <release_1_1.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
@@ -69,6 +71,9 @@ by the machine's shutdown after 15 checks had passed, and is not in the
 table. The ECO's first sign-off row failed on ``levels`` (the partition's
 run had judged another build's copy of its GDS) besides the two ``tool:``
 items, whose rows did not yet cover its configuration's name
-(`m6_eco_1 <m6_eco_1.rst>`_). Run folders lie under ``build/``. The Vt trials of `synth-vt
+(`m6_eco_1 <m6_eco_1.rst>`_). The release 1.1 rows come from one
+``make signoff`` on a fresh clone of ``f22d7f9``, which rebuilt both levels,
+applied the ECO and signed off the partition and the ECO'd top
+(`release_1_1 <release_1_1.rst>`_). Run folders lie under ``build/``. The Vt trials of `synth-vt
 <synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
 table.

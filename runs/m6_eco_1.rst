@@ -17,7 +17,8 @@ the top's M6 keep-out over the partitions is made only after ``pdngen``. In
 the 1.0 top 19 straps (15 of VDD and 4 of VSS) ran across all four
 partitions. Because the partition's abstract obstructs M5 over its whole
 outline, the straps joined only the M7 straps above them, through V6 cuts,
-and fed no partition pin. The 1.0 abstract obstructed them, so the chip could
+and fed no partition pin. They did tie the M7 straps together, which the
+functional IR drop shows (see *Sign-off of the ECO'd top*). The 1.0 abstract obstructed them, so the chip could
 not route through them:
 
 .. code-block:: text
@@ -150,6 +151,15 @@ The whole run of the ECO'd top in the working build (``-j 8``, 01:49 to
   layout with other date records. Without it, ``power`` counted the
   partitions at no power (52.8 mW), and that run's IR figures rest on that
   power too.
+
+The IR figures of this run rest on that power and are not the release's.
+In the release run, with the partitions at their own power, the
+functional VDD drop rose from 1.375% to 1.477% (limit 1.6%) at the same
+point over ``u_bank3`` (617.436, 110.517 um), 9.62 mV to 10.3 mV, and VSS
+stayed at 1.35% at the queue SRAM in the strip (``runs/release_1_1.rst``).
+The removed VDD straps (15 of the 19) had tied the M7 straps together over
+the partitions, so each partition's current now reaches the M8 mesh through
+fewer paths. VSS lost only four straps.
 
 The frozen check's figures: 0 cells added, removed, resized or moved, and 2
 nets rerouted, VDD and VSS. DRC ran 258 rules on the merged GDS and found
