@@ -188,6 +188,33 @@ if {$port_buffer_cell ne ""} {
   estimate_parasitics -placement
 }
 puts "FIGURE eco_port_buffers [llength $port_buffers][expr {[llength $port_buffers] ? ": [join $port_buffers {, }]" : ""}]"
+
+# Port buffers are kept from the repairs, so give each one on a path that misses the setup margin the next
+# faster threshold voltage of its cell, which has the same footprint and needs no new wires. The input
+# budgets count from the mean clock arrival, and a clock gate behind an input port sees the clock some
+# 200 ps before the mean, so its enable path is short of time however little logic it holds.
+proc speed_up_port_buffers {} {
+  set swapped {}
+  foreach inst [$::block getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell vt]} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[get_property $output slack_max] >= $::eco_setup_margin} {
+      continue
+    }
+    set faster ${cell}_ASAP7_75t_[dict get {R L L SL} $vt]
+    $inst setDoNotTouch 0
+    replace_cell $inst $faster
+    $inst setDoNotTouch 1
+    lappend swapped "[$inst getName] $faster"
+  }
+  return $swapped
+}
 # Repair, route the changed nets and extract them again; a second round mends what the new wires moved
 if {![info exists eco_rounds]} {
   set eco_rounds 3
@@ -207,6 +234,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -start_incremental
   }
+  set faster [speed_up_port_buffers]
+  puts "FIGURE eco_round_${round}_port_buffers_faster [llength $faster][expr {[llength $faster] ? ": [join $faster {, }]" : ""}]"
   repair_design_rules
   repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options

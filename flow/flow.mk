@@ -26,8 +26,8 @@ FLOW_COMMON_wmb_bank := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOK
 FLOW_COMMON_wmb_top := $(FLOW_COMMON) $(if $(filter-out $(PNR_HOOKS),$(PNR_HOOKS_wmb_top)),$(filter-out $(ECO_HOOK_wmb_top),$(wildcard $(PNR_HOOKS_wmb_top)/*.tcl)))
 
 .PHONY: floorplan-bank place-bank cts-bank groute-bank route-bank final-bank eco-top gds-bank lef-bank lib-bank spef-bank sdc-bank \
-        netlist-bank handoff-bank global-bank views-bank image-bank image-top floorplan-top place-top global-top congestion-top \
-        cts-top groute-top route-top final-top m6-eco-top gds-top gds-top-1.0 place images ci-place-bank FORCE
+        netlist-bank handoff-bank global-bank views-bank image-bank image-top floorplan-top place-top global-top congestion-top congestion-map-top \
+        cts-top groute-top route-top final-top gds-top place images ci-place-bank FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite a stage's input sums only when their content changes, so that dates never rerun a stage.
@@ -149,10 +149,6 @@ $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_route_repair,route_repair,1
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,11_eco,eco,11_route_repair,$(FLOW)/extract.tcl $(FLOW)/array_hold.tcl $(wildcard $(ECO_HOOK_wmb_top)) $(TOP_CORNER_VIEWS)))
 $(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,12_final,final,11_eco,$(FLOW)/report.tcl $(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
 
-# Release 1.1: a metal-only ECO on the routed top takes the top's own M6 supply straps off the partitions,
-# which leaves the chip its bands. The routed top above stays release 1.0's and is the ECO's start.
-$(eval $(call routed_stage,$(TOP_RESULTS),wmb_top,13_m6_eco,top_m6_eco,12_final,$(FLOW)/extract.tcl $(TOP_CORNER_VIEWS)))
-
 # Top GDS, with the partition's own GDS in place of its abstract. $(1) GDS, $(2) DEF, $(3) sum file
 define top_gds
 $(3): $(2:.def=.odb) $(BANK_GDS) FORCE
@@ -163,11 +159,9 @@ $(1): $(3)
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) $(FLOW)/gds.py > $(3:.sum=.log) 2>&1 \
 	  || { tail -20 $(3:.sum=.log); exit 1; }
 endef
-TOP_FINAL := $(TOP_RESULTS)/13_m6_eco
+TOP_FINAL := $(TOP_RESULTS)/12_final
 TOP_GDS := $(TOP_RESULTS)/wmb_top.gds
-TOP_GDS_1_0 := $(TOP_RESULTS)/wmb_top_1_0.gds
 $(eval $(call top_gds,$(TOP_GDS),$(TOP_FINAL).def,$(TOP_RESULTS)/gds.sum))
-$(eval $(call top_gds,$(TOP_GDS_1_0),$(TOP_RESULTS)/12_final.def,$(TOP_RESULTS)/gds_1_0.sum))
 
 floorplan-bank: $(BANK_RESULTS)/1_floorplan.odb
 global-bank: $(BANK_RESULTS)/4_global.odb
@@ -188,14 +182,19 @@ floorplan-top: $(TOP_RESULTS)/1_floorplan.odb
 global-top: $(TOP_RESULTS)/4_global.odb
 place-top: views-bank $(TOP_RESULTS)/6_detail.odb
 congestion-top: $(TOP_RESULTS)/7_route.odb
+
+# Picture of the top's placement and the first global route's gcells over capacity, for the placement records
+CONGESTION_PICTURE ?= $(ROOT)/runs/img/top_place.png
+congestion-map-top: $(TOP_RESULTS)/7_route.odb
+	python3 $(ROOT)/scripts/congestion_map.py --def $(TOP_RESULTS)/6_detail.def --lef $(BANK_RESULTS)/views/wmb_bank.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  $(if $(wildcard $(TOP_RESULTS)/reports/congestion.rpt),--congestion $(TOP_RESULTS)/reports/congestion.rpt) --out $(CONGESTION_PICTURE)
 cts-top: $(TOP_RESULTS)/8_cts_repair.odb
 groute-top: $(TOP_RESULTS)/9_groute.odb
 route-top: $(TOP_RESULTS)/11_route_repair.odb
 eco-top: $(TOP_RESULTS)/11_eco.odb
 final-top: $(TOP_RESULTS)/12_final.odb
-m6-eco-top: $(TOP_FINAL).odb
 gds-top: $(TOP_GDS)
-gds-top-1.0: $(TOP_GDS_1_0)
 place: place-bank place-top
 
 # CI takes the partition through global placement and chain stitching
@@ -219,7 +218,7 @@ image-top: $(TOP_GDS)
 	env QT_QPA_PLATFORM=offscreen PICTURE_GDS=$(TOP_GDS) PICTURE_PNG=$(ROOT)/doc/img/wmb_top.png PICTURE_WIDTH=900 \
 	  $(PYTHON_EXE) $(FLOW)/picture_gds.py > $(TOP_RESULTS)/picture.log 2>&1 || { tail -5 $(TOP_RESULTS)/picture.log; exit 1; }
 
-# Top views for the chip from the ECO's database, each timing model and SPEF from a session with its corner
+# Top views for the chip from the final database, each timing model and SPEF from a session with its corner
 # alone loaded, and the partitions' models of that corner. Set VIEW_THREADS to run the sessions side by side.
 .PHONY: lef-top lib-top spef-top sdc-top netlist-top handoff-top handoff
 VIEW_THREADS ?= $(PNR_THREADS)

@@ -51,12 +51,12 @@ proc memories_by_slot {slots} {
   return $ordered
 }
 
-# Place a memory with its lower left corner near x y, turned so that its pins face west
-proc place_memory {inst x y slot} {
+# Place a memory with its lower left corner near x y, turned so that its pins face the given side
+proc place_memory {inst x y slot {side west}} {
   lassign $::macro_grid x_step y_step
   set x [snap $x $x_step]
   set y [snap $y $y_step]
-  set orient [expr {[pin_side [$inst getMaster]] eq "west" ? "R0" : "MY"}]
+  set orient [expr {[pin_side [$inst getMaster]] eq $side ? "R0" : "MY"}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus FIRM

@@ -8,16 +8,16 @@ set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
 set partition_width [um [$partition_master getWidth]]
 set partition_height [um [$partition_master getHeight]]
 
-# Size the die for the partitions in a row, channels on the placement grid, and the strip below them
+# Size the die for the partitions in a row and the strip below them. Each partition's origin stands on
+# the step of the track grids, so that its tracks on every shared layer fall on the top's.
 set places {}
 set x 0.0
 foreach name $partitions {
   lappend places $x
-  set x [expr {ceil(($x + $partition_width + $partition_channel) / $partition_grid - 1e-6) * $partition_grid}]
+  set x [expr {ceil(($x + $partition_width + $partition_channel) / $partition_step_x - 1e-6) * $partition_step_x}]
 }
 set die_width [expr {[lindex $places end] + $partition_width}]
-set row_pair 0.54
-set strip [expr {ceil($strip_height / $row_pair - 1e-6) * $row_pair}]
+set strip [expr {ceil($strip_height / $partition_step_y - 1e-6) * $partition_step_y}]
 set die_height [expr {$strip + $partition_height}]
 puts [format "partitions %.3f x %.3f um, die %.3f x %.3f um, strip %.3f um" \
   $partition_width $partition_height $die_width $die_height $strip]
@@ -39,8 +39,8 @@ foreach name $partitions x $places {
   set previous $x
 }
 
-# Queue memories in a row at the centre of the strip's south edge, pin channels to the west. The row
-# takes M1 to M4 from the strip, so it stands where the east-west buses have the whole band above it.
+# Queue memories in a row at the centre of the strip's south edge. The western half faces its pins and
+# channels west, the eastern half is mirrored to face east, so that no memory's wires cross another memory.
 set memories [memories_by_slot $macro_slots]
 set master [[lindex $memories 0] getMaster]
 set width [um [$master getWidth]]
@@ -48,17 +48,25 @@ set height [um [$master getHeight]]
 if {$memory_channel < $macro_pin_channel} {
   error "memory channels of $memory_channel um are under $macro_pin_channel um"
 }
-set row_width [expr {[llength $memories] * ($width + $memory_channel)}]
-set x [expr {($die_width - $row_width) / 2 + $memory_channel}]
+set half [expr {[llength $memories] / 2}]
+set row_width [expr {[llength $memories] * ($width + $memory_channel) + $memory_middle_gap}]
+set row_west [expr {($die_width - $row_width) / 2}]
+set x $row_west
 set y [expr {$core_margin + $memory_edge_gap}]
 set index 0
 foreach inst $memories {
-  set slot_x [expr {$x + $index * ($width + $memory_channel)}]
-  lassign [place_memory $inst $slot_x $y [lindex [dict keys $macro_slots] $index]] placed_x placed_y
+  set side [expr {$index < $half ? "west" : "east"}]
+  if {$side eq "west"} {
+    set x [expr {$x + $memory_channel}]
+  } elseif {$index == $half} {
+    set x [expr {$x + $memory_middle_gap}]
+  }
+  lassign [place_memory $inst $x $y [lindex [dict keys $macro_slots] $index] $side] placed_x placed_y
+  set x [expr {$x + $width + ($side eq "east" ? $memory_channel : 0)}]
   incr index
 }
 puts [format "memories: row from %.3f to %.3f um, wiring band of %.3f um above it" \
-  [expr {$x - $memory_channel}] [expr {$x - $memory_channel + $row_width}] [expr {$strip - $placed_y - $height}]]
+  $row_west [expr {$row_west + $row_width}] [expr {$strip - $placed_y - $height}]]
 
 # Keep the placer out of the rows under the partitions' pin edge, where the buses turn into the pins.
 # The blockage is soft, so that taps stand there and legalization may still use it.

@@ -7,6 +7,43 @@ proc strap_options {strap} {
                 -pitch [dict get $strap pitch] -offset [dict get $strap offset]]
 }
 
+# Keep the top's grid and wires off M6 over the partitions, and off the chip's M6 bands across the channels.
+# The bands are the rows that the partition's abstract leaves open, widened by the layer's spacing, and they
+# run from the west die edge to the east one. The keep-out comes before the grid, so no top strap lands there.
+set keepout_layer [[ord::get_db_tech] findLayer $partition_keepout_layer]
+set die [$block getDieArea]
+set partition_y ""
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $keepout_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {$partition_y ne "" && [$box yMin] != $partition_y} {
+    error "grid: the partitions do not stand in one row, so their bands do not line up"
+  }
+  set partition_y [$box yMin]
+}
+set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
+set rows {}
+foreach shape [$partition_master getObstructions] {
+  if {[$shape getTechLayer] eq $keepout_layer} {
+    lappend rows [list [$shape yMin] [$shape yMax]]
+  }
+}
+set spacing [$keepout_layer getSpacing]
+set low 0
+set band_count 0
+foreach row [concat [lsort -integer -index 0 $rows] [list [list [$partition_master getHeight] 0]]] {
+  if {[lindex $row 0] > $low} {
+    odb::dbObstruction_create $block $keepout_layer [$die xMin] [expr {$partition_y + $low - $spacing}] \
+      [$die xMax] [expr {$partition_y + [lindex $row 0] + $spacing}]
+    incr band_count
+  }
+  set low [expr {max($low, [lindex $row 1])}]
+}
+if {$band_count == 0} {
+  error "grid: the partition's abstract leaves no $partition_keepout_layer band open"
+}
+puts "grid: $partition_keepout_layer kept free over [llength $partitions] partitions and $band_count bands across the die"
+
 # Connect the supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -35,7 +72,34 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 {*}[strap_options $m5_strap]
-add_pdn_stripe -grid core -layer M6 {*}[strap_options $m6_strap]
+# Put the M6 pairs on the partitions' own M6 supply rows, so that in the channels they stand between the bands
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set partition_inst [$block findInst [lindex $partitions 0]]
+set lowest ""
+foreach iterm [$partition_inst getITerms] {
+  if {[[$iterm getMTerm] getName] ne "VSS"} {
+    continue
+  }
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m6_layer && [$box getDX] > [$box getDY]} {
+        set y [expr {[$box yMin] + $partition_y}]
+        if {$lowest eq "" || $y < $lowest} {
+          set lowest $y
+        }
+      }
+    }
+  }
+}
+if {$lowest eq ""} {
+  error "grid: the partition has no horizontal VSS pin on M6"
+}
+set m6_pitch [expr {round([dict get $m6_strap pitch] * $dbu)}]
+set m6_width [expr {round([dict get $m6_strap width] * $dbu)}]
+set m6_offset [expr {(($lowest + $m6_width / 2 - [$core yMin]) % $m6_pitch + $m6_pitch) % $m6_pitch / double($dbu)}]
+puts [format "grid: M6 pairs from %.3f um, on the partitions' supply rows" [expr {[$core yMin] / double($dbu) + $m6_offset}]]
+add_pdn_stripe -grid core -layer M6 -nets {VSS VDD} -width [dict get $m6_strap width] \
+  -spacing [dict get $m6_strap spacing] -pitch [dict get $m6_strap pitch] -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 {*}[strap_options $m7_strap] -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 {*}[strap_options $mesh_y] -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 {*}[strap_options $mesh_x] -extend_to_boundary
@@ -61,13 +125,6 @@ add_pdn_connect -grid memory -layers {M5 M6}
 
 pdngen
 
-# Keep the top's wires off the M6 bands over the partitions, which the chip keeps for its own buses
-set keepout_layer [[ord::get_db_tech] findLayer $partition_keepout_layer]
-foreach name $partitions {
-  set box [[$block findInst $name] getBBox]
-  odb::dbObstruction_create $block $keepout_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-puts "grid: $partition_keepout_layer kept free of the top's wires over [llength $partitions] partitions"
 
 run_hook grid
 write_db $results/3_grid.odb

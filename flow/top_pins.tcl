@@ -27,6 +27,14 @@ foreach name $partitions {
 }
 puts "pins: $placed data-array pins over the partitions"
 
+# Put the clock ports in the gap at the middle of the memory row, so that their trunks run north through it
+# and cross no memory
+set clock_x [expr {[$die xMax] / 2.0 / $dbu}]
+foreach port $clock_ports offset {-0.24 0.24} {
+  place_pin -pin_name $port -layer $pin_layer -force_to_die_boundary -location [list [expr {$clock_x + $offset}] 0.0] \
+    -pin_size {0.024 0.084}
+}
+
 # Keep the NoC pins in the middle of the south edge
 set middle [expr {[$die xMax] / 2.0 / $dbu}]
 set noc {}
@@ -34,7 +42,7 @@ set scan_pins {}
 set others {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || [string match da* $name]} {
+  if {[$bterm getSigType] in {POWER GROUND} || [string match da* $name] || $name in $clock_ports} {
     continue
   }
   set is_middle 0
@@ -52,6 +60,15 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $noc -region [format "bottom:%.3f-%.3f" \
   [expr {$middle - $middle_width / 2}] [expr {$middle + $middle_width / 2}]]
 puts "pins: [llength $noc] NoC pins in the middle [format %.1f $middle_width] um of the south edge"
+
+# Keep pins from under the memories, whose wires would otherwise run along the edge to a channel
+set pin_excludes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master_name} {
+    set box [$inst getBBox]
+    lappend pin_excludes -exclude [format "bottom:%.3f-%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
 
 # Put each partition's chain ports under it, and every other pin on the south edge
 set rest {}

@@ -11,29 +11,35 @@ set die [$block getDieArea]
 source $flow_dir/extract.tcl
 
 if {$view eq "lef"} {
-  # Read the partition's free M6 bands from its abstract, in the top's coordinates
+  # Read the partition's free M6 bands from its abstract, in the top's coordinates. The partitions stand in
+  # one row, so each band runs across the die from its west edge to its east edge.
   set tech [ord::get_db_tech]
   set keepout [$tech findLayer $partition_keepout_layer]
   set bands {}
+  set partition_y ""
   foreach name $partitions {
     set inst [$block findInst $name]
     if {[$inst getOrient] ne "R0"} {
       error "abstract: $name is placed [$inst getOrient]; the bands are read for R0 only"
     }
-    set box [$inst getBBox]
-    set rows {}
-    foreach shape [[$inst getMaster] getObstructions] {
-      if {[$shape getTechLayer] eq $keepout} {
-        lappend rows [list [$shape yMin] [$shape yMax]]
-      }
+    if {$partition_y ne "" && [[$inst getBBox] yMin] != $partition_y} {
+      error "abstract: $name does not stand in the row of the other partitions"
     }
-    set low 0
-    foreach row [lsort -integer -index 0 $rows] {
-      if {[lindex $row 0] > $low} {
-        lappend bands [list [$box xMin] [expr {[$box yMin] + $low}] [$box xMax] [expr {[$box yMin] + [lindex $row 0]}]]
-      }
-      set low [expr {max($low, [lindex $row 1])}]
+    set partition_y [[$inst getBBox] yMin]
+  }
+  set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
+  set rows {}
+  foreach shape [$partition_master getObstructions] {
+    if {[$shape getTechLayer] eq $keepout} {
+      lappend rows [list [$shape yMin] [$shape yMax]]
     }
+  }
+  set low 0
+  foreach row [concat [lsort -integer -index 0 $rows] [list [list [$partition_master getHeight] 0]]] {
+    if {[lindex $row 0] > $low} {
+      lappend bands [list [$die xMin] [expr {$partition_y + $low}] [$die xMax] [expr {$partition_y + [lindex $row 0]}]]
+    }
+    set low [expr {max($low, [lindex $row 1])}]
   }
   if {[llength $bands] == 0} {
     error "abstract: no free $partition_keepout_layer bands in the partition's abstract"
@@ -90,9 +96,8 @@ if {$view eq "lef"} {
       }
     }
   }
-  set partition_height [expr {[llength $partitions] * [[[$block findInst [lindex $partitions 0]] getMaster] getHeight]}]
   puts [format "FIGURE abstract_m6_bands crossed %d band_um %.3f free_share %.3f" $crossings \
-    [expr {double($band_height) / $dbu}] [expr {double($band_height) / $partition_height}]]
+    [expr {double($band_height) / $dbu}] [expr {double($band_height) / [$partition_master getHeight]}]]
   if {$crossings} {
     error "abstract: $crossings top shapes stand in the chip's $partition_keepout_layer bands"
   }

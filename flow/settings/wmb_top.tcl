@@ -12,11 +12,14 @@ set blocks {wmb_bank}
 # Floorplan
 set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
 set partition_channel 10.0
-# Put partition pins on the M3 to M7 tracks and the site grid
-set partition_grid 1.728
-# Strip for the queue SRAM row and a band of 38 um above it. Strips of 46 to 64 um overflowed at the east
-# end of the SRAM row and under it, where the NoC pins escape; 68 um routed clean.
-set strip_height 68.0
+# Partition origins on the steps where their tracks fall on the top's on M1 to M6: 0.576 um in x (pitches of
+# 36, 48 and 64 nm), 8.64 um in y, where the M2 track pattern of the 0.27 um rows joins them
+set partition_step_x 0.576
+set partition_step_y 8.64
+# Strip for the queue SRAM row and the band above it, on the y step. The plan's 46 um lies between the steps
+# of 43.20 and 51.84 um; 43.20 um overflowed by some 1,600 tracks at the SRAM row once the clock tree and hold
+# repair were in.
+set strip_height 51.84
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -30,7 +33,10 @@ set macro_grid {0.432 2.16}
 set macro_master_name fakeregfile_64x64
 set macro_pin_channel 10.0
 set memory_channel 14.0
-set memory_edge_gap 0.54
+# The two halves of the row meet back to back; the clock ports stand in the gap between them
+set memory_middle_gap 6.0
+# A corridor under the row for the wires of the NoC pins beside it
+set memory_edge_gap 2.70
 
 # Queue memories from west to east
 set macro_slots {
@@ -49,7 +55,8 @@ set partition_edge_clearance 9.0
 set pin_layer M5
 set pin_layer_horizontal M4
 set middle_pins {noc_*}
-set middle_width 220.0
+set middle_width 230.0
+set clock_ports {clk ring_clk}
 set partition_pin_prefix da_
 set scan_chain_width 16
 
@@ -175,5 +182,7 @@ set route_hold_margin -20.0
 # strip's SRAM row go on to detailed routing, whose violation count must end at 0.
 set route_rounds 200
 set route_overflow_limit 20
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Hold back more of the lower layers, where wires reach cell pins, and less of M6 and M7, which carry straight
+# trunks: over the SRAM row M6 is the strip's only east-west layer
+set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
