@@ -22,7 +22,7 @@ help:
 -include scripts/scripts.mk
 -include scripts/targets.mk
 
-# Build both levels to GDS and their views, sign off the partition and the top after its M6 band ECO whole,
+# Build both levels to GDS and their views, sign off the partition and the top whole,
 # then run the own target scripts, the four-state reset simulation, the fresh-session reading of the views and
 # the report of the top's shift timing that its models cannot carry.
 # Every step runs even when one before it fails, and the target fails if any did. The recipe names make
@@ -34,7 +34,7 @@ signoff:
 	$(RECURSE) handoff-bank || status=1; \
 	$(RECURSE) handoff-top || status=1; \
 	$(SIGNOFF) run signoff/wmb_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/wmb_bank || status=1; \
-	$(SIGNOFF) run signoff/wmb_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/wmb_top-eco || status=1; \
+	$(SIGNOFF) run signoff/wmb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wmb_top || status=1; \
 	$(SIGNOFF) run signoff/wmb_bank_shift.toml -j $(SIGNOFF_CORES) --only power,ir --out build/signoff/wmb_bank-shift || status=1; \
 	$(SIGNOFF) run signoff/wmb_top_shift.toml -j $(SIGNOFF_CORES) --only power,ir --out build/signoff/wmb_top-shift || status=1; \
 	$(RECURSE) -k targets || status=1; \

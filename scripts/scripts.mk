@@ -37,7 +37,7 @@ IR_MAP_PYTHON ?= python3
 IR_MAP_SIGNOFF ?= $(BUILD)/signoff
 IR_MAP_BANK_FUNC ?= $(IR_MAP_SIGNOFF)/wmb_bank
 IR_MAP_BANK_SHIFT ?= $(IR_MAP_SIGNOFF)/wmb_bank-shift
-IR_MAP_TOP_FUNC ?= $(IR_MAP_SIGNOFF)/wmb_top-eco
+IR_MAP_TOP_FUNC ?= $(IR_MAP_SIGNOFF)/wmb_top
 IR_MAP_TOP_SHIFT ?= $(IR_MAP_SIGNOFF)/wmb_top-shift
 IR_MAP_IMAGES := $(ROOT)/doc/img
 IR_MAP = $(IR_MAP_PYTHON) $(ROOT)/scripts/ir_map.py
@@ -71,7 +71,7 @@ ir-maps-bad:
 
 # Chain and phase description of the whole top, kept in doc/ as well
 SCAN_DESCRIPTION_PYTHON ?= python3
-SCAN_DESCRIPTION_TOP_NETLIST ?= $(TOP_RESULTS)/13_m6_eco.v
+SCAN_DESCRIPTION_TOP_NETLIST ?= $(TOP_RESULTS)/12_final.v
 SCAN_DESCRIPTION_BANK_NETLIST ?= $(BANK_RESULTS)/12_final.v
 SCAN_DESCRIPTION_BAD := $(BUILD)/targets/scan-description
 

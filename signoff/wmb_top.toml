@@ -1,8 +1,12 @@
-# Cunner-WMB top level, release 1.0 layout
+# Cunner-WMB top level
 include = "signoff/wmb_top.common.toml"
 
-# The routed top as the flow builds it, the start of the M6 band ECO
 [files]
 synth = "build/wmb_top/synth/wmb_top.v"
 def = "build/wmb_top/pnr/12_final.def"
-gds = "build/wmb_top/pnr/wmb_top_1_0.gds"
+gds = "build/wmb_top/pnr/wmb_top.gds"
+
+# The die of release 1.2, 699.192 x 136.620 um with its strip of 51.84 um, may not grow back
+[[goal]]
+figure = "die_area_um2"
+max = 95525

@@ -1,10 +1,10 @@
-# Cunner-WMB top level after the M6 band ECO, shift workload
+# Cunner-WMB top level, shift workload
 include = "signoff/wmb_top.common.toml"
 name = "wmb_top-shift"
 
 [files]
 synth = "build/wmb_top/synth/wmb_top.v"
-def = "build/wmb_top/pnr/13_m6_eco.def"
+def = "build/wmb_top/pnr/12_final.def"
 gds = "build/wmb_top/pnr/wmb_top.gds"
 
 # Random data through every chain. The run enters shift mode at 200 ns, so the
