@@ -47,9 +47,12 @@ Target                     Measures                                            L
                            simulation
 ``targets-scan-top``       length, polarity and clock of all 75 chains at the  as the chain and phase description
                            top's ports, by simulation of both final netlists   gives them
-``targets-m6-bands``       M6 tracks over each partition that a chip wire can  at least one third of the tracks over
-                           use past the top's abstract, the partition's metal  each partition
-                           and every top shape of the final layout
+``targets-tracks``         the track grids of each partition on M1 to M6, in   every partition track on a top track,
+                           X and Y, against the top's                          at the top's pitch
+``targets-m6-bands``       M6 tracks of the top's grid over each partition     at least one third of the partition's
+                           that a chip wire can use from the west die edge to  1,325 tracks
+                           the east, past the top's abstract, the partitions'
+                           metal and every top shape of the final layout
 =========================  ==================================================  ========================================
 
 Utilization and channels
@@ -271,30 +274,99 @@ sign-off runs. The shift workload needs a run of each level whose power
 comes from the shift mode, by default under ``build/signoff/wmb_bank-shift``
 and ``build/signoff/wmb_top-shift``.
 
+Track grids
+-----------
+
+The chip routes over the block on the top's track grids, so every
+partition must lie on them. ``scripts/track_alignment.py`` reads the
+``TRACKS`` statements of the top's final DEF and of the partition's final
+DEF, and the partition's abstract for its size and origin. The partition's
+die must match the abstract. For each partition instance and each routing
+layer from M1 to M6, in X and in Y, the script moves the partition's tracks
+to the instance's placement (orientation ``N``, ``FN``, ``S`` or ``FS``) and
+compares them with the top's tracks of the same layer and direction.
+
+A layer can have several statements for one direction. M2 has seven in Y,
+one for each track of the 270 nm cell row, and M4 and M6 have tracks across
+their routing direction with offsets of their own. The script therefore
+compares the tracks as offsets within the period of all statements. The
+grids coincide when the periods are equal, the partition's offsets equal the
+top's, and the top's tracks reach over all of the partition's. The script
+prints one line for each instance, layer and direction, ``PASS`` or ``OFF``
+with the distance in nm to the top's grid and the pitch, and ends with
+``FAIL tracks:`` and every grid that is off. A missing or unread file,
+instance, layer or ``TRACKS`` statement, or any other orientation, is a
+failure.
+
+The top's and the partition's ``TRACKS`` statements start at the same
+offsets, so every X grid coincides when a partition's x is a multiple of
+0.144 um, and every Y grid when its y is a multiple of 8.640 um, the least
+common multiple of the 36, 48 and 64 nm pitches and the 270 nm row. At
+release 1.1's y = 68.040 um (252 rows) the Y grids of M1 to M3 coincide,
+M2's row pattern included, but M4 and M5 lie 24 nm off their 48 nm pitch and
+M6 8 nm off its 64 nm pitch:
+
+.. code-block:: text
+
+   u_bank0 M2 Y PASS pitch 270 nm, 7 tracks a period
+   u_bank0 M4 Y OFF +24 nm, pitch 48 nm
+   u_bank0 M5 Y OFF +24 nm, pitch 48 nm
+   u_bank0 M6 Y OFF +8 nm, pitch 64 nm
+
+Every instance prints the same, and all their X grids pass. The run takes
+about 2 s, because the script stops reading the top's DEF after its
+components.
+
 M6 tracks over the partitions
 -----------------------------
 
-The chip keeps a third of the M6 tracks over each partition for its own
-buses. ``scripts/m6_band_targets.py`` reads the top's final DEF, the top's
-LEF abstract, the partition's final DEF and the kit's technology LEF, and
-counts, for each partition, the M6 tracks of the partition's own grid that
-lie wholly over it. A track is free when a minimum-width M6 wire on it,
-across the partition's width, keeps the M6 spacing (32 nm) from every
+The chip keeps a third of the M6 tracks over each partition for its fill and
+eviction buses, which reach the bands from the die's west and east edges.
+``scripts/m6_band_targets.py`` reads the top's final DEF, the top's LEF
+abstract, the partition's final DEF and the kit's technology LEF. For each
+partition it counts the tracks of the top's own M6 grid (the top DEF's M6
+``TRACKS`` in Y) that lie within the partition's height and are free across
+the whole die. A track is free when a minimum-width M6 wire on it, from the
+west die edge to the east die edge, keeps the M6 spacing (32 nm) from every
 blocking shape:
 
 - the top abstract's M6 obstructions, which are what the chip sees,
-- the partition's own M6 metal, wires, supply straps and via plates,
+- the M6, V5 and V6 metal of every partition (wires, supply straps, pins
+  and via plates), from the partition's DEF placed at each instance,
 - every shape of the top on M6, V5 and V6: supply straps and vias, signal
-  wires and vias, and the top's obstructions.
+  wires and vias, pins and the top's blockages.
 
-The top's M6 keep-out over each partition is the one obstruction left out,
+The top's M6 keep-out over each partition is the one blockage left out,
 because it is the top router's own and the abstract replaces it by the
-bands. The script also fails if the top's abstract frees M6 within the
-spacing of the partition's own metal, and prints the clearance. It prints,
-beside the judged figure, the free tracks when wires may touch a shape and
-the free tracks on the top's own M6 grid, which lies 8 nm off the
-partitions' (``doc/plan.rst``). A route or via form that it does not read is
-a failure, not a skip.
+bands. The share is taken of the partition's own 1,325 M6 tracks and must be
+at least a third (``--share``). A track of the top's grid counts only within
+the partition's height, so a top grid off the partitions' holds fewer free
+tracks.
+
+Beside the judged figure the script prints the tracks that are free over the
+partition's width alone (``free_over_partition``). When some of these are
+blocked elsewhere on the die, a line names what blocks them and how many
+tracks each source takes, such as a top supply strap in a channel
+(``top VSS M6``) or the abstract. The log also lists the free rows of each
+partition in um. The script still fails if the top's abstract frees M6
+within the spacing of the partition's own metal, and prints the clearance. A
+route, via or pin form that it does not read is a failure, not a skip.
+
+Release 1.1's top fails. Over each partition 435 tracks of the top's grid
+are free over the partition alone, but none across the die. Its abstract
+obstructs the channels in every band row, and the top's VDD and VSS strap
+pieces on M6 in the channels stand in 90 of those tracks each:
+
+.. code-block:: text
+
+   FIGURE m6_bands u_bank0 tracks 1325 free 0 share 0.0000 top_grid_tracks 1324 free_over_partition 435 metal_clearance_nm 64.0 abstract_obstructions 16
+   u_bank0 loses 435 tracks free over it to shapes beyond its width: top abstract M6 (435), top VDD M6 (90), top VDD V5 (90), top VSS M6 (90), top VSS V5 (90), top VDD V6 (85), top VSS V6 (85), top signal wiring (2)
+   FAIL m6 bands: under 33.3% of the M6 tracks free across the die: u_bank0 0 of 1325 (0.0%), u_bank1 0 of 1325 (0.0%), u_bank2 0 of 1325 (0.0%), u_bank3 0 of 1325 (0.0%)
+
+The other three partitions print the same lines. A run on the full top DEF
+takes about 10 s. The release 1.1 figure in the results below, 450 tracks,
+was counted by the earlier version of the script on the partition's own grid
+over the partition's width alone.
 
 Scan shift simulation
 ---------------------
@@ -434,8 +506,16 @@ scan shift       a copy of the netlist made at run time, with chain 3's    chain
                  flop 100 fed a constant
 scan shift, top  a copy of the top's netlist made at run time, with        chain 19
                  ``u_bank1``'s ``scan_in[3]`` tied low
-M6 bands         the release 1.0 top's final DEF, whose M6 straps cross    under a third, ``u_bank0``
-                 the partitions
+track grids      release 1.1's top DEF (``TRACKS_BAD_DEF``)                ``u_bank0`` M4 Y 24 nm and
+                                                                           M6 Y 8 nm off
+track grids      a copy of the top's header and partitions made at run     ``u_bank1`` M1 Y 8 nm off
+                 time, with ``u_bank1`` 8 nm higher
+M6 bands         release 1.1's top DEF and abstract                        ``u_bank1`` loses tracks to a
+                 (``M6_BANDS_BAD_DEF``, ``M6_BANDS_BAD_TOP_LEF``), whose   top supply wire on M6
+                 M6 strap pieces in the channels stand in the band rows
+M6 bands         a copy of the top's final DEF made at run time, with one  ``u_bank0`` loses tracks to a
+                 M6 supply wire over the partition's first band in the     top supply wire on M6
+                 channel between ``u_bank0`` and ``u_bank1``
 ===============  ========================================================  ==========================
 
 Results

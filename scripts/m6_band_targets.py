@@ -2,8 +2,11 @@
 """M6 tracks left to the chip over each partition."""
 
 import argparse
+import bisect
 import re
 import sys
+
+FLIPS = {"N": (False, False), "FN": (True, False), "S": (True, True), "FS": (False, True)}
 
 
 def fail(message):
@@ -18,7 +21,10 @@ def overlap(a, b):
 def read_lef(path, layers):
     """Layer widths and spacings, vias' plates, and each macro's shapes on the given layers."""
     widths, spacings, vias, macros = {}, {}, {}, {}
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
     for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
         match = re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M)
         if match:
@@ -32,7 +38,9 @@ def read_lef(path, layers):
         match = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
         if not match:
             fail(f"{path}: macro {name} has no SIZE")
-        macros[name] = {"size": (float(match.group(1)), float(match.group(2))), "shapes": lef_rects(body, layers)}
+        origin = re.search(r"^\s*ORIGIN (-?[\d.]+) (-?[\d.]+) ;", body, re.M)
+        macros[name] = {"size": (float(match.group(1)), float(match.group(2))), "shapes": lef_rects(body, layers),
+                        "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)}
     return widths, spacings, vias, macros
 
 
@@ -85,7 +93,7 @@ def def_via_rects(words, units, layers):
     return rects
 
 
-def read_route(tokens, special, units, widths, shape_layers, via_rects, tech_vias, shapes, counts, line):
+def read_route(tokens, special, units, widths, shape_layers, via_rects, tech_vias, shapes, counts, line, source):
     """Add the shapes of one DEF routing statement on the given layers."""
     layer_name = tokens[0]
     position = 1
@@ -122,7 +130,7 @@ def read_route(tokens, special, units, widths, shape_layers, via_rects, tech_via
                 fail(f"unread patch: {line.strip()}")
             if layer_name in shape_layers:
                 x, y = points[-1]
-                shapes.append((layer_name, (x + values[0], y + values[1], x + values[2], y + values[3])))
+                shapes.append((layer_name, (x + values[0], y + values[1], x + values[2], y + values[3]), source))
             position = end + 1
         elif token == "VIRTUAL":
             fail(f"unread virtual point: {line.strip()}")
@@ -139,7 +147,7 @@ def read_route(tokens, special, units, widths, shape_layers, via_rects, tech_via
             else:
                 fail(f"via {token} is defined neither in the layout nor in the technology: {line.strip()}")
             for plate_layer, x0, y0, x1, y1 in plates:
-                shapes.append((plate_layer, (x + x0, y + y0, x + x1, y + y1)))
+                shapes.append((plate_layer, (x + x0, y + y0, x + x1, y + y1), source))
             if plates:
                 counts["special_vias" if special else "signal_vias"] += 1
             position += 1
@@ -152,18 +160,68 @@ def read_route(tokens, special, units, widths, shape_layers, via_rects, tech_via
             across_x = half if x0 == x1 else extend
             across_y = half if y0 == y1 else extend
             shapes.append((layer_name, (min(x0, x1) - across_x, min(y0, y1) - across_y,
-                                        max(x0, x1) + across_x, max(y0, y1) + across_y)))
+                                        max(x0, x1) + across_x, max(y0, y1) + across_y), source))
         counts["special_wires" if special else "signal_wires"] += 1
 
 
+def read_pin(words, shape_layers, vias, shapes, path):
+    """Add the shapes of one DEF pin on the given layers, each port at its own placement."""
+    ports = [{"rects": [], "place": None}]
+    position = 0
+    while position < len(words):
+        if words[position] != "+":
+            position += 1
+            continue
+        key = words[position + 1] if position + 1 < len(words) else ""
+        if key == "PORT":
+            ports.append({"rects": [], "place": None})
+            position += 2
+        elif key == "LAYER":
+            layer = words[position + 2]
+            start = words.index("(", position)
+            values = [int(value) for value in (words[start + 1], words[start + 2], words[start + 5], words[start + 6])]
+            if words[start + 3] != ")" or words[start + 4] != "(" or words[start + 7] != ")":
+                fail(f"{path}: unread pin shape of {words[1]}")
+            if layer in shape_layers:
+                ports[-1]["rects"].append((layer, values))
+            position = start + 8
+        elif key in ("POLYGON", "VIA"):
+            if key == "POLYGON" and words[position + 2] in shape_layers or key == "VIA" and vias.get(words[position + 2]):
+                fail(f"{path}: pin {words[1]} has a {key.lower()} on {', '.join(sorted(shape_layers))}, which is not read")
+            position += 3
+        elif key in ("PLACED", "FIXED", "COVER"):
+            ports[-1]["place"] = (int(words[position + 3]), int(words[position + 4]), words[position + 6])
+            position += 7
+        else:
+            position += 2
+    for port in ports:
+        if not port["rects"]:
+            continue
+        if port["place"] is None:
+            fail(f"{path}: pin {words[1]} has shapes without a placement")
+        x, y, orient = port["place"]
+        if orient not in FLIPS:
+            fail(f"{path}: pin {words[1]} is placed {orient}; only {', '.join(FLIPS)} are read")
+        flip_x, flip_y = FLIPS[orient]
+        for layer, (x0, y0, x1, y1) in port["rects"]:
+            xs = sorted((-x0, -x1) if flip_x else (x0, x1))
+            ys = sorted((-y0, -y1) if flip_y else (y0, y1))
+            shapes.append((layer, (x + xs[0], y + ys[0], x + xs[1], y + ys[1]), ("pin", words[1])))
+
+
 def read_def(path, partition, shape_layers, widths, tech_vias):
-    """Units, tracks, partition placements, obstructions and shapes on the given layers of a DEF."""
-    layout = {"units": None, "tracks": {}, "footprints": {}, "obstructions": [], "shapes": [],
+    """Units, die, tracks, partition placements, obstructions and shapes on the given layers of a DEF."""
+    layout = {"units": None, "die": None, "tracks": {}, "footprints": {}, "obstructions": [], "shapes": [],
               "counts": {"special_wires": 0, "special_vias": 0, "signal_wires": 0, "signal_vias": 0}}
     via_rects = {}
     section = None
     pending = []
-    with open(path) as text:
+    net = None
+    try:
+        text = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with text:
         for line in text:
             words = line.split()
             if not words:
@@ -172,9 +230,19 @@ def read_def(path, partition, shape_layers, widths, tech_vias):
             if section is None:
                 if head == "UNITS":
                     layout["units"] = int(words[3])
+                elif head == "DIEAREA":
+                    points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", line)]
+                    if len(points) != 2:
+                        fail(f"{path}: the die is not a rectangle: {line.strip()}")
+                    layout["die"] = (min(points[0][0], points[1][0]), min(points[0][1], points[1][1]),
+                                     max(points[0][0], points[1][0]), max(points[0][1], points[1][1]))
                 elif head == "TRACKS" and words[1] == "Y":
-                    layout["tracks"][words[-2]] = (int(words[2]), int(words[4]), int(words[6]))
-                elif head in ("VIAS", "COMPONENTS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                    match = re.match(r"TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;$", line.strip())
+                    if not match:
+                        fail(f"{path}: unread tracks: {line.strip()}")
+                    grid = (int(match.group(1)), int(match.group(2)), int(match.group(3)))
+                    layout["tracks"].setdefault(match.group(4), []).append(grid)
+                elif head in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
                     section = head
                 continue
             if head == "END" and len(words) > 1 and words[1] == section:
@@ -192,6 +260,11 @@ def read_def(path, partition, shape_layers, widths, tech_vias):
                     if not match:
                         fail(f"partition {words[1]} has no placement: {line.strip()}")
                     layout["footprints"][words[1]] = (int(match.group(1)), int(match.group(2)), match.group(3))
+            elif section == "PINS":
+                pending.extend(words)
+                if words[-1] == ";":
+                    read_pin(pending, shape_layers, {**tech_vias, **via_rects}, layout["shapes"], path)
+                    pending = []
             elif section == "BLOCKAGES":
                 match = re.match(r"- LAYER (\S+)(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line.strip())
                 if match and match.group(1) in shape_layers:
@@ -200,36 +273,45 @@ def read_def(path, partition, shape_layers, widths, tech_vias):
                     fail(f"unread blockage: {line.strip()}")
             elif section in ("SPECIALNETS", "NETS"):
                 special = section == "SPECIALNETS"
+                if head == "-":
+                    net = ("supply" if special else "signal", words[1])
                 if head in ("ROUTED", "NEW", "FIXED", "COVER") or (head == "+" and len(words) > 1 and words[1] in ("ROUTED", "FIXED", "COVER")):
                     tokens = words[2:] if head == "+" else words[1:]
                     read_route(tokens, special, units, widths, shape_layers, via_rects, tech_vias, layout["shapes"],
-                               layout["counts"], line)
+                               layout["counts"], line, net)
                 elif head == "+" and len(words) > 1 and words[1] in ("RECT", "POLYGON", "SHIELD", "VIA"):
                     fail(f"unread route: {line.strip()}")
-    if layout["units"] is None:
-        fail(f"{path} gives no units")
+    if layout["units"] is None or layout["die"] is None:
+        fail(f"{path} gives no units or no die area")
     return layout
 
 
-def count_tracks(box, first, step, width, spacing, blocking):
-    """Tracks of a grid over a box, those free with the spacing kept, and those free when wires may touch."""
-    total = free = touching = 0
-    index = -((first - box[1]) // step) - 1
-    while True:
-        y = first + index * step
-        index += 1
-        if y - width / 2 < box[1]:
-            continue
-        if y + width / 2 > box[3]:
-            break
-        total += 1
-        wire = (box[0], y - width / 2, box[2], y + width / 2)
-        kept = (box[0], y - width / 2 - spacing, box[2], y + width / 2 + spacing)
-        if not any(overlap(wire, rect) for rect in blocking):
-            touching += 1
-            if not any(overlap(kept, rect) for rect in blocking):
-                free += 1
-    return total, free, touching
+def place_rect(rect, footprint, size, die):
+    """A rectangle of the partition's DEF moved to its placement in the top."""
+    x, y, orient = footprint
+    flip_x, flip_y = FLIPS[orient]
+    x0, y0, x1, y1 = rect[0] - die[0], rect[1] - die[1], rect[2] - die[0], rect[3] - die[1]
+    if flip_x:
+        x0, x1 = size[0] - x1, size[0] - x0
+    if flip_y:
+        y0, y1 = size[1] - y1, size[1] - y0
+    return x + x0, y + y0, x + x1, y + y1
+
+
+def track_range(tracks, low, high):
+    """Indices of the sorted tracks strictly between low and high."""
+    return bisect.bisect_right(tracks, low), bisect.bisect_left(tracks, high)
+
+
+def label(source):
+    kind, name = source
+    if kind == "signal":
+        return "top signal wiring"
+    if kind == "supply":
+        return f"top {name}"
+    if kind == "pin":
+        return f"top pin {name}"
+    return name
 
 
 def main():
@@ -265,7 +347,7 @@ def main():
     print(f"m6 bands: {counts['special_wires']} supply and {counts['signal_wires']} signal wires, "
           f"{counts['special_vias']} supply and {counts['signal_vias']} signal vias on {', '.join(sorted(shape_layers))}")
     print(f"m6 bands: reading {args.partition_def}")
-    inside = read_def(args.partition_def, None, {layer}, widths, tech_vias)
+    inside = read_def(args.partition_def, None, shape_layers, widths, tech_vias)
     units = top["units"]
     if inside["units"] != units:
         fail(f"{args.partition_def} has {inside['units']} units to the micron, the top {units}")
@@ -273,51 +355,109 @@ def main():
         fail(f"no {layer} tracks in {args.def_path} or {args.partition_def}")
     if not top["footprints"]:
         fail(f"{args.def_path} places no {args.partition}")
-    if not inside["shapes"]:
+    if not any(shape_layer == layer for shape_layer, _, _ in inside["shapes"]):
         fail(f"{args.partition_def} has no {layer} shape")
 
-    # Count each partition's tracks on its own grid. The chip sees the top's abstract, so its obstructions block
-    # a track, as do the partition's own metal and every top shape of the layout.
+    # Check the partition's die against its abstract
     macro = partition_macros[args.partition]
+    size = tuple(round(value * units) for value in macro["size"])
+    origin = tuple(round(value * units) for value in macro["origin"])
+    own_die = inside["die"]
+    if (own_die[2] - own_die[0], own_die[3] - own_die[1]) != size:
+        fail(f"{args.partition_def}'s die is not the abstract's size {macro['size'][0]} x {macro['size'][1]} um")
+    if (own_die[0] + origin[0], own_die[1] + origin[1]) != (0, 0):
+        fail(f"{args.partition_def}'s die starts at ({own_die[0]}, {own_die[1]}), which the abstract's origin does not bring to 0")
+    top_origin = tuple(round(value * units) for value in top_abstract["origin"])
+    if top_origin != (0, 0) or top["die"][:2] != (0, 0):
+        fail("the top's abstract or die does not start at 0")
+
+    # Place every partition
+    boxes = {}
+    for name, footprint in sorted(top["footprints"].items()):
+        if footprint[2] not in FLIPS:
+            fail(f"{name} is placed {footprint[2]}; only {', '.join(FLIPS)} are read")
+        boxes[name] = (footprint[0], footprint[1], footprint[0] + size[0], footprint[1] + size[1])
+
+    # Gather every blocking shape with its source: the top's own shapes, the top's abstract and each partition's
+    # own metal. The top's routing keep-outs are left out: they hold the top's router off the partitions and off
+    # the bands, lay no metal, and the abstract shows the chip what it may use.
+    blocking = []
+    keepouts = []
+    band_keepouts = 0
+    for shape_layer, rect in top["obstructions"]:
+        owner = [name for name, box in boxes.items() if rect == box]
+        if owner and shape_layer == layer:
+            keepouts.extend(owner)
+            continue
+        if shape_layer == layer:
+            band_keepouts += 1
+            continue
+        blocking.append((rect, ("blockage", f"top {shape_layer} blockage")))
+    for shape_layer, rect, source in top["shapes"]:
+        blocking.append((rect, (source[0], f"{source[1]} {shape_layer}")))
+    abstract = [(round(x0 * units), round(y0 * units), round(x1 * units), round(y1 * units))
+                for _, x0, y0, x1, y1 in top_abstract["shapes"]]
+    for rect in abstract:
+        blocking.append((rect, ("abstract", f"top abstract {layer}")))
+    for name, footprint in sorted(top["footprints"].items()):
+        for shape_layer, rect, _ in inside["shapes"]:
+            blocking.append((place_rect(rect, footprint, size, own_die), ("partition", f"{name} {shape_layer}")))
+    print(f"m6 bands: {len(blocking)} blocking shapes, {len(abstract)} of them from the top's abstract")
+
+    # Mark the tracks that each shape blocks. A wire on a track keeps the spacing from a shape unless the shape
+    # reaches within half the width plus the spacing of the track's centre line.
+    die = top["die"]
     width = round(widths[layer] * units)
     spacing = round(spacings[layer] * units)
-    top_start, _, top_step = top["tracks"][layer]
-    own_start, _, own_step = inside["tracks"][layer]
-    keepouts = []
+    reach = width / 2 + spacing
+    tracks = sorted({start + index * step for start, count, step in top["tracks"][layer] for index in range(count)})
+    marks = []
+    for rect, source in blocking:
+        if rect[2] <= die[0] or rect[0] >= die[2]:
+            continue
+        first, last = track_range(tracks, rect[1] - reach, rect[3] + reach)
+        if first < last:
+            marks.append((first, last, rect[0], rect[2], source))
+    own_tracks = sum(count for _, count, _ in inside["tracks"][layer])
+
     failed = []
-    for name in sorted(top["footprints"]):
-        px, py, orient = top["footprints"][name]
-        if orient != "N":
-            fail(f"{name} is placed {orient}; only N is read")
-        box = (px, py, px + round(macro["size"][0] * units), py + round(macro["size"][1] * units))
-        blocking = [(px + x0, py + y0, px + x1, py + y1) for _, (x0, y0, x1, y1) in inside["shapes"]]
-        own = len(blocking)
-        abstract = [(round(x0 * units), round(y0 * units), round(x1 * units), round(y1 * units))
-                    for _, x0, y0, x1, y1 in top_abstract["shapes"]]
-        abstract = [rect for rect in abstract if overlap(rect, box)]
-        blocking.extend(abstract)
-        top_shapes = []
-        for shape_layer, rect in top["obstructions"]:
-            # The top's router keep-out over the partition, which its abstract replaces by the bands
-            if rect == box and shape_layer == layer:
-                keepouts.append(name)
+    for name in sorted(boxes):
+        box = boxes[name]
+        first, last = track_range(tracks, box[1] + width / 2 - 1, box[3] - width / 2 + 1)
+        over = [False] * len(tracks)
+        across = [False] * len(tracks)
+        elsewhere = {}
+        for low, high, x0, x1, source in marks:
+            if high <= first or low >= last:
                 continue
-            if overlap(rect, box):
-                top_shapes.append(rect)
-        for shape_layer, rect in top["shapes"]:
-            if overlap(rect, box):
-                top_shapes.append(rect)
-        blocking.extend(top_shapes)
+            over_partition = x0 < box[2] and x1 > box[0]
+            for index in range(max(low, first), min(high, last)):
+                across[index] = True
+                if over_partition:
+                    over[index] = True
+                else:
+                    elsewhere.setdefault(index, set()).add(label(source))
+
+        # Sort the tracks lost outside the partition by what blocks them
+        free = [index for index in range(first, last) if not across[index]]
+        free_over = [index for index in range(first, last) if not over[index]]
+        lost = {}
+        for index in free_over:
+            for source in elsewhere.get(index, ()):
+                lost[source] = lost.get(source, 0) + 1
 
         # The top's abstract may free no M6 closer to the partition's own metal than the spacing
-        if any(rect[0] > box[0] or rect[2] < box[2] for rect in abstract):
+        covering = [rect for rect in abstract if rect[0] < box[2] and rect[2] > box[0] and rect[1] < box[3] and rect[3] > box[1]]
+        if any(rect[0] > box[0] or rect[2] < box[2] for rect in covering):
             fail(f"the top's abstract has a {layer} obstruction over {name} that does not span its width")
         closest = None
-        for _, (x0, y0, x1, y1) in inside["shapes"]:
-            metal = (px + x0, py + y0, px + x1, py + y1)
+        for shape_layer, rect, _ in inside["shapes"]:
+            if shape_layer != layer:
+                continue
+            metal = place_rect(rect, top["footprints"][name], size, own_die)
             kept = (metal[0] - spacing, metal[1] - spacing, metal[2] + spacing, metal[3] + spacing)
             free_low = box[1]
-            for low, high in sorted((rect[1], rect[3]) for rect in abstract) + [(box[3], box[3])]:
+            for low, high in sorted((rect[1], rect[3]) for rect in covering) + [(box[3], box[3])]:
                 if low > free_low:
                     gap = (box[0], free_low, box[2], low)
                     if overlap(kept, gap):
@@ -327,20 +467,34 @@ def main():
                     closest = distance if closest is None else min(closest, distance)
                 free_low = max(free_low, high)
 
-        total, free, touching = count_tracks(box, py + own_start, own_step, width, spacing, blocking)
-        _, top_free, _ = count_tracks(box, top_start, top_step, width, spacing, blocking)
-        share = free / total if total else 0.0
-        print(f"FIGURE m6_bands {name} tracks {total} free {free} share {share:.4f} free_touching {touching} "
-              f"free_on_top_grid {top_free} metal_clearance_nm {closest} partition_metal {own} "
-              f"abstract_obstructions {len(abstract)} top_shapes {len(top_shapes)}")
+        share = len(free) / own_tracks
+        print(f"FIGURE m6_bands {name} tracks {own_tracks} free {len(free)} share {share:.4f} "
+              f"top_grid_tracks {last - first} free_over_partition {len(free_over)} "
+              f"metal_clearance_nm {closest} abstract_obstructions {len(covering)}")
+        if lost:
+            blockers = ", ".join(f"{source} ({count})" for source, count in sorted(lost.items(), key=lambda item: (-item[1], item[0])))
+            print(f"{name} loses {len(free_over) - len(free)} tracks free over it to shapes beyond its "
+                  f"width: {blockers}")
+        rows = []
+        for index in free:
+            if rows and rows[-1][1] == index - 1:
+                rows[-1][1] = index
+            else:
+                rows.append([index, index])
+        print(f"m6 bands: {name} free rows (um): " +
+              (", ".join(f"{tracks[low] / units:.3f}-{tracks[high] / units:.3f}" for low, high in rows) or "none"))
         if share < args.share:
-            failed.append(f"{name} {free} of {total} ({100 * share:.1f}%)")
+            failed.append(f"{name} {len(free)} of {own_tracks} ({100 * share:.1f}%)")
+
     for name in sorted(set(keepouts)):
         print(f"m6 bands: the top's {layer} router keep-out over {name} is not counted; the abstract shows the bands instead")
+    if band_keepouts:
+        print(f"m6 bands: {band_keepouts} more {layer} router keep-outs of the top are not counted; they lay no metal")
     if failed:
-        print(f"FAIL m6 bands: under {100 * args.share:.1f}% of the {layer} tracks free: {', '.join(failed)}")
+        print(f"FAIL m6 bands: under {100 * args.share:.1f}% of the {layer} tracks free across the die: {', '.join(failed)}")
         sys.exit(1)
-    print(f"PASS m6 bands: at least {100 * args.share:.1f}% of the {layer} tracks free over {len(top['footprints'])} partitions")
+    print(f"PASS m6 bands: at least {100 * args.share:.1f}% of the {layer} tracks free across the die over "
+          f"{len(boxes)} partitions")
 
 
 if __name__ == "__main__":

@@ -31,9 +31,9 @@ TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 # Hold repair names each buffer it inserts hold<N>
 TARGET_HOLD_PATTERN := ^hold(_input)?[0-9]+$$
 
-# Final netlists and parasitics, as the sign-off runs write them. The released top is the ECO's.
+# Final netlists and parasitics, as the sign-off runs write them
 SIGNOFF_OUT ?= $(BUILD)/signoff
-TOP_SIGNOFF_RUN ?= wmb_top-eco
+TOP_SIGNOFF_RUN ?= wmb_top
 BANK_FINAL_NETLIST ?= $(SIGNOFF_OUT)/wmb_bank/layout/final.v
 TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_RUN)/layout/final.v
 BANK_FINAL_SPEF = $(SIGNOFF_OUT)/wmb_bank/parasitics/$(1).spef
@@ -76,7 +76,7 @@ SCAN_BREAK := 3 100
 # Scan shift bench of the top, with the partition's netlist under each u_bank<i>. The simulator's own
 # build takes seconds, where Verilator takes about five minutes on its 176,000 cells.
 SCAN_TOP_BUILD := $(TARGETS_BUILD)/scan-top
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/13_m6_eco.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/12_final.v
 SCAN_TOP_BANK_NETLIST ?= $(BANK_RESULTS)/12_final.v
 SCAN_TOP_NETLISTS = $(SCAN_TOP_NETLIST) $(SCAN_TOP_BANK_NETLIST)
 SCAN_TOP_RUN ?= $(SCAN_TOP_BUILD)/final
@@ -88,11 +88,11 @@ SCAN_TOP_CUT_CHAIN = $(shell expr 16 \* $(word 1,$(SCAN_TOP_CUT)) + $(word 2,$(S
 
 .PHONY: targets targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
         targets-chains-top targets-slot targets-flat-timing targets-port-buffers targets-ir targets-scan-bank \
-        targets-scan-top targets-m6-bands targets-bad
+        targets-scan-top targets-tracks targets-m6-bands targets-bad
 
 targets: targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
          targets-chains-top targets-slot targets-flat-timing targets-port-buffers targets-ir targets-scan-bank \
-         targets-scan-top targets-m6-bands
+         targets-scan-top targets-tracks targets-m6-bands
 
 # Lines of a script's own, shown as it runs. The log keeps the tools' messages too.
 TARGET_PROGRESS := ^(FIGURE|PASS|FAIL|reading|loading|counting|measuring|finding|estimating|clock tree|u_bank|[a-zA-Z ]+: pass|[a-zA-Z ]+: [0-9]+ failed)
@@ -173,16 +173,81 @@ targets-flat-timing-run: $(FLAT_SEQ_COPIES)
 targets-port-buffers:
 	$(call run_target,port-buffers,TARGET_TOP_NETLIST=$(TOP_FINAL_NETLIST) TARGET_PARTITION_NETLIST=$(BANK_FINAL_NETLIST),$(TARGETS_TIMING_TOOL) $(ROOT)/scripts/port_buffer_targets.tcl)
 
-# M6 tracks over each partition left to the chip: the top's abstract, the partition's own metal and every top
-# shape on M6, V5 and V6 of the final layout block a track
-M6_BANDS_DEF ?= $(TOP_RESULTS)/13_m6_eco.def
+# Track grids of each partition against the top's, M1 to M6 in X and Y
+TARGETS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TRACKS_DEF ?= $(TOP_RESULTS)/12_final.def
+TRACKS_PARTITION_DEF ?= $(BANK_RESULTS)/12_final.def
+targets-tracks:
+	$(call run_target,tracks,,$(TARGETS_PYTHON) $(ROOT)/scripts/track_alignment.py --def $(TRACKS_DEF) \
+	  --partition-def $(TRACKS_PARTITION_DEF) --partition-lef $(BANK_TARGET_LEF) --tech-lef $(TARGETS_TECH_LEF))
+
+# Copy the top's header and partition placements with one partition moved up by a few nm. The track check
+# reads nothing else, and the top's other components would make the copy 250 MB.
+TRACKS_SHIFT := u_bank1 8
+TRACKS_SHIFTED_DEF := $(TARGETS_BUILD)/tracks/wmb_top_shifted.def
+
+.PHONY: targets-tracks-shifted
+targets-tracks-shifted:
+	@mkdir -p $(dir $(TRACKS_SHIFTED_DEF))
+	@echo "tracks: moving $(word 1,$(TRACKS_SHIFT)) by $(word 2,$(TRACKS_SHIFT)) nm in y in a copy of $(TRACKS_DEF)"
+	@awk -v name=$(word 1,$(TRACKS_SHIFT)) -v shift=$(word 2,$(TRACKS_SHIFT)) \
+	  '$$1 == "COMPONENTS" { section = 1; next } \
+	  section && $$1 == "END" { printf "COMPONENTS %d ;\n", count; for (i = 1; i <= count; i++) print kept[i]; \
+	    print; print "END DESIGN"; exit } \
+	  section && $$3 == "wmb_bank" { if ($$2 == name) for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 2) += shift; moved = 1; break } \
+	    kept[++count] = $$0 } \
+	  !section { print } \
+	  END { if (!moved) { print "FAIL tracks: no placement of " name " in the copy" > "/dev/stderr"; exit 1 } }' \
+	  $(TRACKS_DEF) > $(TRACKS_SHIFTED_DEF)
+
+# M6 tracks over each partition left to the chip, on the top's grid and free across the whole die: the top's
+# abstract, every partition's own metal and every top shape on M6, V5 and V6 of the final layout block a track
+M6_BANDS_DEF ?= $(TOP_RESULTS)/12_final.def
 M6_BANDS_PARTITION_DEF ?= $(BANK_RESULTS)/12_final.def
 M6_BANDS_TOP_LEF ?= $(TOP_RESULTS)/views/wmb_top.lef
-M6_BANDS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 targets-m6-bands:
 	$(call run_target,m6-bands,,$(TARGETS_PYTHON) $(ROOT)/scripts/m6_band_targets.py --def $(M6_BANDS_DEF) \
-	  --tech-lef $(M6_BANDS_TECH_LEF) --partition-lef $(BANK_TARGET_LEF) --partition-def $(M6_BANDS_PARTITION_DEF) \
+	  --tech-lef $(TARGETS_TECH_LEF) --partition-lef $(BANK_TARGET_LEF) --partition-def $(M6_BANDS_PARTITION_DEF) \
 	  --top-lef $(M6_BANDS_TOP_LEF))
+
+# Release 1.1's top, whose partitions stand 24 nm off the M4 and M5 grids and 8 nm off the M6 grid in y. The
+# case holds its header, tracks and partition placements; make targets-tracks-case cuts it again from that
+# release's final DEF.
+TRACKS_BAD_DEF := $(TARGETS_CASES)/targets_top_1_1_placement.def
+TRACKS_CASE_SOURCE ?= $(TOP_RESULTS)/13_m6_eco.def
+
+.PHONY: targets-tracks-case
+targets-tracks-case:
+	@test -s $(TRACKS_CASE_SOURCE) || { echo "FAIL tracks: no release 1.1 DEF at $(TRACKS_CASE_SOURCE)"; exit 1; }
+	@{ echo "# Release 1.1 top: its header, tracks and partition placements, cut from its final DEF (13_m6_eco.def) by make targets-tracks-case"; \
+	  awk '$$1 == "COMPONENTS" { section = 1; next } \
+	    section && $$1 == "END" { printf "COMPONENTS %d ;\n", count; for (i = 1; i <= count; i++) print kept[i]; print; print "END DESIGN"; exit } \
+	    section && $$3 == "wmb_bank" { kept[++count] = $$0 } \
+	    !section && $$1 != "ROW" { print }' $(TRACKS_CASE_SOURCE); } > $(TRACKS_BAD_DEF)
+
+# Copy the top's layout with one M6 supply wire in the channel between two partitions, over the first band that
+# the partition's own layout keeps free
+M6_BANDS_BLOCK := u_bank0 u_bank1
+M6_BANDS_BLOCKED_DEF := $(TARGETS_BUILD)/m6_bands/wmb_top_blocked.def
+
+.PHONY: targets-m6-bands-blocked
+targets-m6-bands-blocked:
+	@mkdir -p $(dir $(M6_BANDS_BLOCKED_DEF))
+	@set -- $$(awk '$$1 == "DIEAREA" { size = ($$7 - $$3) " " ($$8 - $$4) } \
+	  $$1 == "-" && $$2 == "LAYER" && $$3 == "M6" && $$4 == "RECT" { print size, $$7, $$11; exit }' $(M6_BANDS_PARTITION_DEF)); \
+	test $$# = 4 || { echo "FAIL m6 bands: no M6 band in $(M6_BANDS_PARTITION_DEF)"; exit 1; }; \
+	echo "m6 bands: blocking the band at $$3 to $$4 nm of the partition between $(M6_BANDS_BLOCK) in a copy of $(M6_BANDS_DEF)"; \
+	awk -v width=$$1 -v height=$$2 -v low=$$3 -v high=$$4 -v west=$(word 1,$(M6_BANDS_BLOCK)) -v east=$(word 2,$(M6_BANDS_BLOCK)) \
+	  '$$1 == "-" && ($$2 == west || $$2 == east) && $$3 == "wmb_bank" { for (i = 4; i < NF; i++) if ($$i == "(") { \
+	    x[$$2] = $$(i + 1); y[$$2] = $$(i + 2); flip[$$2] = $$(i + 4) ~ /S/; break } } \
+	  $$1 == "SPECIALNETS" { nets = 1 } \
+	  nets && !done && $$1 == "+" && $$2 == "ROUTED" && $$NF != ";" { print; done = 1; \
+	    middle = flip[west] ? y[west] + height - (low + high) / 2 : y[west] + (low + high) / 2; \
+	    printf "      NEW M6 %d + SHAPE STRIPE ( %d %d ) ( %d %d )\n", high - low, x[west] + width, middle, x[east], middle; next } \
+	  { print } \
+	  END { if (!done || !(west in x) || !(east in x) || x[east] <= x[west] + width) { \
+	    print "FAIL m6 bands: cannot place the wire between " west " and " east > "/dev/stderr"; exit 1 } }' \
+	  $(M6_BANDS_DEF) > $(M6_BANDS_BLOCKED_DEF)
 
 # Static IR at 1.25 times each workload's power
 targets-ir:
@@ -278,7 +343,11 @@ targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt targets-port-buffers
 	$(call expect_reject,flat-timing,targets-flat-timing-run TARGET_CORNER=SS TARGET_MODE=func BANK_FINAL_NETLIST=$(TARGETS_BUILD)/missing/wmb_bank.v,cannot read)
 	$(call expect_reject,port-buffers,targets-port-buffers BANK_FINAL_NETLIST=$(BUILD)/wmb_bank/synth/wmb_bank.v,^FAIL port buffers 2440 of [0-9]+ )
 	$(call expect_reject,port-buffers-top,targets-port-buffers TOP_FINAL_NETLIST=$(PORT_BUFFER_CUT_NETLIST),^FAIL port buffers 1 of [0-9]+ switching ports unbuffered: $(PORT_BUFFER_CUT)$$)
-	$(call expect_reject,m6-bands,targets-m6-bands M6_BANDS_DEF=$(TOP_RESULTS)/12_final.def,^FAIL m6 bands: under 33.3% of the M6 tracks free: u_bank0 )
+	$(call expect_reject,tracks,targets-tracks TRACKS_DEF=$(TRACKS_BAD_DEF),^FAIL tracks: u_bank0 M4 Y 24 nm off \(pitch 48 nm\). .*u_bank0 M6 Y 8 nm off \(pitch 64 nm\))
+	@$(MAKE) --no-print-directory targets-tracks-shifted
+	$(call expect_reject,tracks-shifted,targets-tracks TRACKS_DEF=$(TRACKS_SHIFTED_DEF),^FAIL tracks: .*$(word 1,$(TRACKS_SHIFT)) M1 Y $(word 2,$(TRACKS_SHIFT)) nm off)
+	@$(MAKE) --no-print-directory targets-m6-bands-blocked
+	$(call expect_reject,m6-bands-blocked,targets-m6-bands M6_BANDS_DEF=$(M6_BANDS_BLOCKED_DEF),^$(word 1,$(M6_BANDS_BLOCK)) loses [0-9]+ tracks free over it to shapes beyond its width: .*top V(DD|SS) M6)
 	$(call expect_reject,ir,targets-ir IR_REPORTS='func:wmb_bank:$(TARGETS_CASES)/targets_ir_report.json func:wmb_top:$(TARGETS_CASES)/targets_ir_report.json',^FAIL ir func wmb_bank VDD)
 	@mkdir -p $(SCAN_BUILD)/broken
 	@$(SCAN_PREPARE) break $(SCAN_NETLIST) $(BANK_CHAINS) $(SCAN_BREAK) $(SCAN_BUILD)/broken/wmb_bank.v
