@@ -1,9 +1,39 @@
 # Data-array hold balance of the partitions' clock pins, for the clock stage and the ECO. The caller sets
 # array_hold_refresh, the command that brings the wire values up to date after a cell is added or taken out.
 
+# Half the spread between the early and late arrival of a clock's port reference pin in one scene, in ps.
+# The port budgets count from the mean clock arrival, midway between early and late. For an output's hold
+# the router takes its reference pin at the late arrival, and sign-off at the early one: on the first
+# 51.84 um top the router read a data-array output 40 ps tighter than sign-off, and balanced each partition
+# clock so late that sign-off found its inputs 1.6 ps short of hold at FF in shift mode. The balance counts
+# an output's hold from the midpoint instead, and an input's as both timers do, from the early arrival.
+proc reference_half_spread {scene clock} {
+  set key $scene,$clock
+  if {![info exists ::array_reference_spread($key)]} {
+    set mode [lindex [split $scene _] 0]
+    set_mode $mode
+    set reference [at_mean_arrival $clock]
+    set_mode [lindex [dict keys $::env(MODE_SDCS)] 0]
+    set at [lsearch -exact $reference -reference_pin]
+    if {$at < 0} {
+      error "array hold: no reference pin for $clock in $scene"
+    }
+    set pin [lindex $reference [expr {$at + 1}]]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "array hold: no rising edge of $clock at [get_full_name $pin] in $scene"
+    }
+    set ::array_reference_spread($key) [expr {($late - $early) / 2.0}]
+    puts [format "array hold: %s reference in %s at %s, early %.1f ps, late %.1f ps" $clock $scene \
+      [get_full_name $pin] $early $late]
+  }
+  return $::array_reference_spread($key)
+}
+
 # Worst hold slack of a partition's data-array paths over every scene: into its pins from the top's ports,
-# and out of the top's ports from its pins. These ports join the partition's pins by abutment, so no cell
-# of the top can pad them, and only the partition's clock edge moves their slack.
+# and out of the top's ports from its pins, the outputs counted from the mean clock arrival. These ports
+# join the partition's pins by abutment, so no cell of the top can pad them, and only the partition's clock
+# edge moves their slack.
 proc array_hold_slack {index} {
   set partition [lindex $::partitions $index]
   set inputs [get_pins -quiet $partition/$::partition_pin_prefix* -filter "direction == input"]
@@ -13,10 +43,13 @@ proc array_hold_slack {index} {
   }
   set worst 1e9
   foreach scene [sta::scenes] {
-    foreach ends [list $inputs $outputs] {
-      foreach path [find_timing_paths -scenes [$scene name] -path_delay min -to $ends -group_path_count 1] {
-        set worst [expr {min($worst, [get_property $path slack])}]
-      }
+    set name [$scene name]
+    foreach path [find_timing_paths -scenes $name -path_delay min -to $inputs -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -scenes $name -path_delay min -to $outputs -group_path_count 1] {
+      set clock [get_name [get_property $path endpoint_clock]]
+      set worst [expr {min($worst, [get_property $path slack] + [reference_half_spread $name $clock])}]
     }
   }
   if {$worst == 1e9} {

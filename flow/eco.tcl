@@ -189,40 +189,76 @@ if {$port_buffer_cell ne ""} {
 }
 puts "FIGURE eco_port_buffers [llength $port_buffers][expr {[llength $port_buffers] ? ": [join $port_buffers {, }]" : ""}]"
 
-# Port buffers are kept from the repairs, so give each one on a path that misses the setup margin the next
-# faster threshold voltage of its cell, which has the same footprint and needs no new wires. The input
-# budgets count from the mean clock arrival, and a clock gate behind an input port sees the clock some
-# 200 ps before the mean, so its enable path is short of time however little logic it holds.
+# Port buffers are kept from the repairs, so give each one on a path that misses the setup margin the
+# fastest of the port buffer cells on its path. The input budgets count from the mean clock arrival, and a
+# clock gate behind an input port sees the clock some 200 ps before the mean, so its enable path is short
+# of time however little logic it holds. On the first 51.84 um top, sign-off read such a path 3.0 ps short
+# where the router read +4.1 ps (it takes the budget's reference pin as a compromise over all corners, and
+# its extraction differs): a port buffer of the next threshold voltage was not enough. A smaller buffer
+# may be the faster one where the port's net is short, and the detailed placement below makes room for it.
+if {![info exists port_buffer_fast_cells]} {
+  set port_buffer_fast_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+}
+proc port_buffer_slack {inst} {
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  return [get_property $output slack_max]
+}
 proc speed_up_port_buffers {} {
   set swapped {}
   foreach inst [$::block getInsts] {
-    if {![string match port_buffer_* [$inst getName]]} {
+    if {![string match port_buffer_* [$inst getName]] || [port_buffer_slack $inst] >= $::eco_setup_margin} {
       continue
     }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell vt]} {
-      continue
-    }
-    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    if {[get_property $output slack_max] >= $::eco_setup_margin} {
-      continue
-    }
-    set faster ${cell}_ASAP7_75t_[dict get {R L L SL} $vt]
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_slack [port_buffer_slack $inst]
     $inst setDoNotTouch 0
-    replace_cell $inst $faster
+    foreach master $::port_buffer_fast_cells {
+      replace_cell $inst $master
+      set slack [port_buffer_slack $inst]
+      if {$slack > $best_slack + 0.05} {
+        set best $master
+        set best_slack $slack
+      }
+    }
+    replace_cell $inst $best
     $inst setDoNotTouch 1
-    lappend swapped "[$inst getName] $faster"
+    if {$best ne $original} {
+      lappend swapped [format "%s %s (%.1f ps)" [$inst getName] $best $best_slack]
+    }
   }
   return $swapped
 }
+
+# The data-array ports join the partitions' pins by abutment, so no repair reaches their ends; the ECO's
+# rounds count the other misses
+proc abutted_end {path} {
+  set name [get_full_name [get_property $path endpoint]]
+  foreach pattern [list [string map {%d *} $::array_port_pattern] "u_bank*/$::partition_pin_prefix*"] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc count_misses {side} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_count 1 -slack_max 0] {
+    if {![abutted_end $path]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Repair, route the changed nets and extract them again; a second round mends what the new wires moved
 if {![info exists eco_rounds]} {
   set eco_rounds 3
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
-    set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
-    set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_count 1 -slack_max 0]]
+    set setup_misses [count_misses max]
+    set hold_misses [count_misses min]
     # Count slew misses with the case analysis lifted too: the first round repairs on placement estimates
     # around the new port buffers, under which the scan enable tree passed and its extracted wires did not
     set slew_misses [with_case_lifted {

@@ -186,3 +186,9 @@ set route_overflow_limit 20
 # trunks: over the SRAM row M6 is the strip's only east-west layer
 set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed database. Sign-off read the first 51.84 um top up to 4.4 ps worse in hold at FF than
+# the router did, on a scan input and on a path between two of the strip's registers, where the router had
+# +3.6 ps: pad the ends under the clock stage's hold margin to it again. There were 81 such ends (14 in
+# the functional mode, 67 in shift), the data-array ports left aside, which no cell can pad.
+set eco_hold_margin 6.0
