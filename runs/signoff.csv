@@ -18,32 +18,16 @@ wmb_bank,wire_length_um,237587
 wmb_top,bench_cycles,6313
 wmb_top,bench_read_hit_cycles,12
 wmb_top,bench_throughput_gbps,38.4
-wmb_top,cell_area_um2,3760.2
-wmb_top,core_area_um2,105275
-wmb_top,die_area_um2,107115
+wmb_top,cell_area_um2,3843.99
+wmb_top,core_area_um2,93722.9
+wmb_top,die_area_um2,95523.6
 wmb_top,excepted_endpoints,78
 wmb_top,exceptions,10
-wmb_top,hold_slack_ns,0.002291
+wmb_top,hold_slack_ns,0.000662
 wmb_top,max_delays_ns,0.833
 wmb_top,period_ns,0.8333
 wmb_top,power_mw,239.104
-wmb_top,setup_slack_ns,0.003483
+wmb_top,setup_slack_ns,0.009204
 wmb_top,synth_cells,12964
 wmb_top,timed_endpoints,35150
-wmb_top,wire_length_um,576693
-wmb_top-eco,bench_cycles,6313
-wmb_top-eco,bench_read_hit_cycles,12
-wmb_top-eco,bench_throughput_gbps,38.4
-wmb_top-eco,cell_area_um2,3760.2
-wmb_top-eco,core_area_um2,105275
-wmb_top-eco,die_area_um2,107115
-wmb_top-eco,excepted_endpoints,78
-wmb_top-eco,exceptions,10
-wmb_top-eco,hold_slack_ns,0.002291
-wmb_top-eco,max_delays_ns,0.833
-wmb_top-eco,period_ns,0.8333
-wmb_top-eco,power_mw,239.104
-wmb_top-eco,setup_slack_ns,0.003483
-wmb_top-eco,synth_cells,12964
-wmb_top-eco,timed_endpoints,35150
-wmb_top-eco,wire_length_um,576693
+wmb_top,wire_length_um,608283
