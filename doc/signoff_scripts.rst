@@ -355,7 +355,9 @@ route, via or pin form that it does not read is a failure, not a skip.
 Release 1.1's top fails. Over each partition 435 tracks of the top's grid
 are free over the partition alone, but none across the die. Its abstract
 obstructs the channels in every band row, and the top's VDD and VSS strap
-pieces on M6 in the channels stand in 90 of those tracks each:
+pieces on M6 in the channels stand in 90 of those tracks each. On that
+release's final DEF and abstract, rebuilt from ``f22d7f9``
+(``runs/release_1_2.rst``), the script printed:
 
 .. code-block:: text
 
@@ -363,7 +365,10 @@ pieces on M6 in the channels stand in 90 of those tracks each:
    u_bank0 loses 435 tracks free over it to shapes beyond its width: top abstract M6 (435), top VDD M6 (90), top VDD V5 (90), top VSS M6 (90), top VSS V5 (90), top VDD V6 (85), top VSS V6 (85), top signal wiring (2)
    FAIL m6 bands: under 33.3% of the M6 tracks free across the die: u_bank0 0 of 1325 (0.0%), u_bank1 0 of 1325 (0.0%), u_bank2 0 of 1325 (0.0%), u_bank3 0 of 1325 (0.0%)
 
-The other three partitions print the same lines. A run on the full top DEF
+The other three partitions print the same lines. The committed case of
+``make targets-bad`` holds release 1.1's partition placements and its
+abstract's outline and M6 obstructions, without its supply straps, and
+fails on the abstract alone (``top abstract M6 (435)``). A run on the full top DEF
 takes about 10 s. The release 1.1 figure in the results below, 450 tracks,
 was counted by the earlier version of the script on the partition's own grid
 over the partition's width alone.
@@ -510,9 +515,11 @@ track grids      release 1.1's top DEF (``TRACKS_BAD_DEF``)                ``u_b
                                                                            M6 Y 8 nm off
 track grids      a copy of the top's header and partitions made at run     ``u_bank1`` M1 Y 8 nm off
                  time, with ``u_bank1`` 8 nm higher
-M6 bands         release 1.1's top DEF and abstract                        ``u_bank1`` loses tracks to a
-                 (``M6_BANDS_BAD_DEF``, ``M6_BANDS_BAD_TOP_LEF``), whose   top supply wire on M6
-                 M6 strap pieces in the channels stand in the band rows
+M6 bands         release 1.1's partition placements (the track case) with  ``u_bank1`` loses tracks to the
+                 its abstract cut to its outline and M6 obstructions       top abstract on M6
+                 (``tests/cases/targets_top_1_1_abstract.lef``, cut by
+                 ``make targets-m6-bands-case``), which close every band
+                 row in the channels
 M6 bands         a copy of the top's final DEF made at run time, with one  ``u_bank0`` loses tracks to a
                  M6 supply wire over the partition's first band in the     top supply wire on M6
                  channel between ``u_bank0`` and ``u_bank1``

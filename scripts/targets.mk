@@ -225,6 +225,21 @@ targets-tracks-case:
 	    section && $$3 == "wmb_bank" { kept[++count] = $$0 } \
 	    !section && $$1 != "ROW" { print }' $(TRACKS_CASE_SOURCE); } > $(TRACKS_BAD_DEF)
 
+# Release 1.1's top abstract, cut to its outline and its M6 obstructions, which the M6 band count reads with the
+# placement case above; make targets-m6-bands-case cuts it again from that release's abstract
+M6_BANDS_BAD_TOP_LEF := $(TARGETS_CASES)/targets_top_1_1_abstract.lef
+M6_BANDS_CASE_SOURCE ?= $(TOP_RESULTS)/views/wmb_top.lef
+
+.PHONY: targets-m6-bands-case
+targets-m6-bands-case:
+	@test -s $(M6_BANDS_CASE_SOURCE) || { echo "FAIL m6 bands: no release 1.1 abstract at $(M6_BANDS_CASE_SOURCE)"; exit 1; }
+	@{ echo "# Release 1.1 top abstract: its outline and M6 obstructions, cut from its LEF by make targets-m6-bands-case"; \
+	  awk '/^#/ { next } $$1 == "PIN" { pin = 1 } pin && $$1 == "END" && $$2 == pin_name { pin = 0; next } \
+	    $$1 == "PIN" { pin_name = $$2; next } pin { next } \
+	    $$1 == "LAYER" && obs { keep = ($$2 == "M6") } \
+	    $$1 == "OBS" { obs = 1; print; next } obs && $$1 == "END" && NF == 1 { obs = 0; print; next } \
+	    obs { if (keep) print; next } { print }' $(M6_BANDS_CASE_SOURCE); } > $(M6_BANDS_BAD_TOP_LEF)
+
 # Copy the top's layout with one M6 supply wire in the channel between two partitions, over the first band that
 # the partition's own layout keeps free
 M6_BANDS_BLOCK := u_bank0 u_bank1
@@ -346,6 +361,7 @@ targets-bad: $(SCAN_CELLS) $(TARGETS_BUILD)/chains_long.txt targets-port-buffers
 	$(call expect_reject,tracks,targets-tracks TRACKS_DEF=$(TRACKS_BAD_DEF),^FAIL tracks: u_bank0 M4 Y 24 nm off \(pitch 48 nm\). .*u_bank0 M6 Y 8 nm off \(pitch 64 nm\))
 	@$(MAKE) --no-print-directory targets-tracks-shifted
 	$(call expect_reject,tracks-shifted,targets-tracks TRACKS_DEF=$(TRACKS_SHIFTED_DEF),^FAIL tracks: .*$(word 1,$(TRACKS_SHIFT)) M1 Y $(word 2,$(TRACKS_SHIFT)) nm off)
+	$(call expect_reject,m6-bands-1-1,targets-m6-bands M6_BANDS_DEF=$(TRACKS_BAD_DEF) M6_BANDS_TOP_LEF=$(M6_BANDS_BAD_TOP_LEF),^u_bank1 loses [0-9]+ tracks free over it to shapes beyond its width: top abstract M6)
 	@$(MAKE) --no-print-directory targets-m6-bands-blocked
 	$(call expect_reject,m6-bands-blocked,targets-m6-bands M6_BANDS_DEF=$(M6_BANDS_BLOCKED_DEF),^$(word 1,$(M6_BANDS_BLOCK)) loses [0-9]+ tracks free over it to shapes beyond its width: .*top V(DD|SS) M6)
 	$(call expect_reject,ir,targets-ir IR_REPORTS='func:wmb_bank:$(TARGETS_CASES)/targets_ir_report.json func:wmb_top:$(TARGETS_CASES)/targets_ir_report.json',^FAIL ir func wmb_bank VDD)
