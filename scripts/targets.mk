@@ -319,8 +319,10 @@ $(TARGETS_BUILD)/chains_long.txt: $(ROOT)/scripts/targets.mk
 	    printf "flop %d %d {u_chain%d.flop[%d]} %s\n", chain, position, chain, position, position % 2 ? "inverted" : "true" }' > $@
 
 # Copy the top's final netlist without the buffer at one port, the port joined to the net that the buffer
-# drove. The copy is made again on each run, so it always follows the netlist that the check reads.
-PORT_BUFFER_CUT := rst_n
+# drove. The copy is made again on each run, so it always follows the netlist that the check reads. The port
+# must meet a single buffer: in release 1.2's top rst_n meets an inverter of a chain, which the check counts
+# as its repeater, so the cut takes the ECO's buffer at noc_rsp_ready.
+PORT_BUFFER_CUT := noc_rsp_ready
 PORT_BUFFER_CUT_NETLIST := $(TARGETS_BUILD)/port_buffers/wmb_top_cut.v
 
 .PHONY: targets-port-buffers-cut
