@@ -171,7 +171,16 @@ use it:
 - The top's clock stage moves each partition's ``clk`` pin, one delay cell
   at a time and then by the last cell's threshold voltage, to where the
   worst hold slack of its data-array ports over both modes and both corners
-  is largest (``flow/top_clocks.tcl``).
+  is largest (``flow/top_clocks.tcl``), and the ECO does it again on the
+  routed top. From release 1.2 each output's hold is counted from the
+  midpoint between the early and late arrival of the budget's reference
+  register, where the budget counts from: the router counts an output's
+  hold from the late arrival and sign-off from the early one, and the
+  router's reading had set the pins so late that sign-off found the inputs
+  short (``runs/signoff_top_5.rst``). Timed as sign-off times them (an
+  OpenROAD session on the sign-off database of release 1.2), the window
+  at FF is 73 to 78 ps wide, the inputs hold 23 to 40 ps and the outputs
+  37 to 53 ps; the 4 to 10 ps above were read in the router's way.
 
 Earlier layouts counted these budgets from the partition's chain head and
 tail registers in the top, which share the partition pin's tree below its

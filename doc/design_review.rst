@@ -5,8 +5,10 @@ The plan was reviewed against the Cunner-WMB block implementation
 specification before design work started. Each finding below was shown with a
 concrete failing case, and the plan (``plan.rst``) and the interface document
 (``interface.rst``) carry its fix. R1 to R12 come from the first review, R13
-to R16 from a later reading of the plan against the specification, and R17
-from the pipeline model.
+to R16 from a later reading of the plan against the specification, R17
+from the pipeline model, R18 to R22 from the review of the work for release
+1.2 (the strip's area, the track alignment, the M6 bands and the views), and
+R23 from the first strip trial of that release.
 
 A finding is high when it loses or corrupts data or stops the block in
 operation, and medium when it blocks layout, timing or test. The last column
@@ -242,3 +244,105 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        bench case in ``test=ordering``
      - model and bench case pass. The bench case fails on an RTL copy
        that marks the new entry filled
+   * - R18
+     - A strip of 46 um cannot put the partitions on the top's track grids.
+       At y = 46.000 um a partition is 28 nm off the 36 nm pitch, 16 nm off
+       the 48 nm pitch and 48 nm off the 64 nm pitch; at 68.040 um (release
+       1.1) it is on M2 but 24 nm off M4 and 8 nm off M6, so a chip's tracks
+       over a partition miss the partition's own.
+     - high
+     - Partition origins on a step of the pitches' common multiple from the
+       top's track origins, in x and in y (R23 gives the step in y), channels
+       of 10.440, 11.016 or 11.592 um.
+     - ``make targets-tracks`` on the final DEFs, per partition and layer,
+       with release 1.1's placements and a copy with one partition moved
+       8 nm as its bad inputs
+     - passes: on the release 1.2 layout ``make targets-tracks`` finds all 48
+       grids of the four partitions on the top's (``runs/release_1_2.rst``);
+       ``make targets-bad`` rejects release 1.1's placements and the copy
+       moved 8 nm
+   * - R19
+     - Queue SRAMs moved off the strip's centre break the request
+       broadcast: from the western third the farthest bank is 450 to 600 um
+       away, against the plan's repeated wire of at most 350 um, and a
+       register on the way costs a cycle that the 12-cycle read hit does not
+       have, with the RTL and the partitions frozen.
+     - high
+     - The queue SRAMs and their output registers stay at the centre; the
+       eastern three are mirrored so that their pins face east, which
+       shortens no path and lengthens none. Any floorplan that departs from
+       the plan's gets a row here.
+     - the request paths to ``u_bank0`` and ``u_bank3`` in the final
+       timing of each trial (``runs/top_place_4.rst``), and the read-hit
+       bench run of the function check
+     - the queue SRAMs stay at the centre, the eastern three mirrored; the
+       request paths of the final top have +43.2 ps over 289.8 um to
+       ``u_bank0`` and +29.5 ps over 263.2 um to ``u_bank3`` in the
+       router's timing, within the 350 um bound, and the bench check of
+       sign-off passes with the 12-cycle read hit
+       (``runs/release_1_2.rst``)
+   * - R20
+     - The top's abstract blocks M7 over the whole die, and in release 1.1
+       the top's M6 strap pieces in the channels stand in the band rows, so
+       a chip bus on M6 over ``u_bank1`` or ``u_bank2`` has no way in. A
+       count of free tracks per partition passes while those tracks are
+       unreachable.
+     - high
+     - The top keeps the partitions' band rows free on M6, V5 and V6 from
+       the west die edge to the east, its channel straps between the band
+       rows, and its abstract shows the bands open across the die. The band
+       script counts only tracks free across the whole width.
+     - ``make targets-m6-bands`` on the final top, failing on a copy with
+       one strap piece in a channel; the abstract's own band check in the
+       view stage
+     - passes: 450 of 1,325 tracks over each partition free across the die
+       on the release 1.2 layout; the script fails on release 1.1's top (0
+       of 1,325) and on the copy with a strap piece in a channel; the
+       abstract opens 15 bands with no top shape in them
+   * - R21
+     - The views listed for the new top had no netlist, DEF or database, so
+       the new SPEF could be read with release 1.1's netlist, whose clock
+       tree and hold buffers differ; the integration notes' insertion
+       delays, port skew and data-array hold figures would stay 1.1's while
+       the data-array inputs hold only about 25 ps beyond a zero minimum
+       delay.
+     - medium
+     - ``make handoff`` writes the netlist, DEF and database as well;
+       ``make check-views`` reads the netlist with its SPEF; the integration
+       notes and the plan are written again from the release 1.2 run.
+     - ``make check-views`` in fresh sessions, and the clean-checkout
+       ``make signoff`` of release 1.2
+     - ``make handoff`` writes them and ``make check-views`` reads them in
+       fresh sessions in the release 1.2 run (``runs/release_1_2.rst``);
+       the integration notes and the plan are written from that run
+   * - R22
+     - If ``make signoff`` stays on release 1.1 until the new top signs off,
+       and the new top's best verdict is OPEN on the two tool rows, the
+       clean-checkout run judges release 1.1 again. Making the keep-out
+       before the grid also changes the routed top that the M6 band ECO of
+       release 1.1 starts from, so that ECO would find no straps to cut.
+     - medium
+     - ``make signoff`` switches to the new top once its flow runs end to
+       end. The ECO stage and its configuration leave main; release 1.1 is
+       rebuilt from its release commit.
+     - the clean-checkout ``make signoff`` of release 1.2
+     - the clean-checkout ``make signoff`` of release 1.2 builds and signs
+       off the new top (``runs/release_1_2.rst``); the ECO stage and its
+       configuration are out of main, and release 1.1's top rebuilt from
+       ``f22d7f9`` byte for byte
+   * - R23
+     - R18's step of 0.576 um holds the M1 to M6 pitches, but the router
+       lays the rows and the M2 tracks from the die's origin, and the M2
+       tracks in y are a pattern of 7 tracks that repeats every 0.27 um row.
+       At the plan's 46.080 um the partitions' M2 grid is 90 nm off the
+       top's in y.
+     - medium
+     - The step in y is 8.64 um, the common multiple of 0.576 and 0.27 um.
+       The heights on it nearest the plan's are 43.20 and 51.84 um; 43.20 um
+       overflowed, so the strip is 51.84 um and the plan's 46 um stays open.
+     - ``make targets-tracks`` (M2 in y) on the final DEFs; the strip
+       trials of ``runs/top_place_4.rst``
+     - passes: ``make targets-tracks`` finds M2 in y on the top's grid for
+       every partition at y = 51.84 um; the copy at 46.08 um printed
+       ``u_bank1 M2 Y 90 nm off``; 43.20 um overflowed
+       (``runs/top_place_4.rst``); the plan's 46 um stays open

@@ -16,12 +16,12 @@ Deliverables
 The hand-off views below are built from the block's repository by its
 Makefile, under ``build/``; none of them is committed. ``make handoff``
 builds them all, ``make handoff-bank`` the partition's and
-``make handoff-top`` the top's. The final layout database of the partition
-is ``build/wmb_bank/pnr/12_final.odb`` (``make final-bank``). From release
-1.1 the top's is ``build/wmb_top/pnr/13_m6_eco.odb``, the metal-only ECO
-that takes the top's M6 straps off the partitions (``make m6-eco-top``),
-made from release 1.0's routed top ``12_final.odb`` (``make final-top``),
-which the flow still rebuilds as the ECO's start.
+``make handoff-top`` the top's. The final layout databases are
+``build/wmb_bank/pnr/12_final.odb`` (``make final-bank``) and
+``build/wmb_top/pnr/12_final.odb`` (``make final-top``). From release 1.2
+the top is rebuilt with its grid's M6 keep-out in place from the start, so
+there is no ECO stage; release 1.1's top is rebuilt from its release commit
+(see the README).
 
 =============================================  ===================  ==============================================
 View                                           Level                File under ``build/`` (make target)
@@ -30,8 +30,8 @@ GDS                                            wmb_bank             ``wmb_bank/p
 GDS, with the partitions' GDS merged           wmb_top              ``wmb_top/pnr/wmb_top.gds`` (``gds-top``)
 layout database and DEF                        wmb_bank             ``wmb_bank/pnr/12_final.odb``, ``12_final.def``
                                                                     (``final-bank``)
-layout database and DEF                        wmb_top              ``wmb_top/pnr/13_m6_eco.odb``, ``13_m6_eco.def``
-                                                                    (``m6-eco-top``)
+layout database and DEF                        wmb_top              ``wmb_top/pnr/12_final.odb``, ``12_final.def``
+                                                                    (``final-top``)
 LEF abstract                                   wmb_bank, wmb_top    ``<level>/pnr/views/<level>.lef``
                                                                     (``lef-bank``, ``lef-top``)
 Liberty timing model, SS, TT and FF            wmb_bank, wmb_top    ``<level>/pnr/views/<level>_<corner>.lib``
@@ -86,11 +86,11 @@ picoseconds.
 =============================  ==============  ==============  ==============
 Shift model arc                SS              TT              FF
 =============================  ==============  ==============  ==============
-``scan_in`` setup, hold        -339.2, 599.3   -279.6, 446.9   -244.9, 363.5
-``scan_out`` clock to output   780.8, 966.9    566.1, 684.3    445.6, 542.2
-``clk`` to ``scan_clk_out``    662.3, 762.1    487.0, 537.1    388.1, 415.1
-``scan_en`` setup, hold        1047.5, 429.6   654.6, 314.6    422.8, 255.5
-``scan_mode`` setup, hold      751.7, -571.9   488.7, -371.4   339.9, -255.6
+``scan_in`` setup, hold        -322.5, 608.6   -270.3, 453.9   -238.5, 369.4
+``scan_out`` clock to output   799.3, 965.3    584.0, 693.0    456.8, 542.2
+``clk`` to ``scan_clk_out``    640.6, 763.2    469.9, 537.3    373.2, 414.4
+``scan_en`` setup, hold        1175.7, 432.6   756.1, 331.1    519.3, 280.1
+``scan_mode`` setup, hold      726.1, -555.9   484.8, -372.9   347.4, -263.5
 =============================  ==============  ==============  ==============
 
 A tester times the scan ports against the forwarded clocks, which no model
@@ -101,33 +101,38 @@ phase 0, were:
 ======  ==============  =============  ===============  ==============
 Corner  scan_in setup   scan_in hold   scan_out setup   scan_out hold
 ======  ==============  =============  ===============  ==============
-SS      1995.4          68.2           2038.0           33.1
-TT      2134.2          37.3           2151.2           13.7
-FF      2211.5          17.9           2197.0           3.4
+SS      1975.6          60.5           2041.4           34.6
+TT      2119.4          30.2           2142.4           23.5
+FF      2198.1          11.2           2197.0           14.3
 ======  ==============  =============  ===============  ==============
 
 The top's abstract obstructs every routing layer over the die except the M6
 bands over the partitions that the chip keeps for its buses, each band
 widened by the M6 spacing so that a wire on its outer tracks keeps the
-spacing from the obstruction. From release 1.1 no top shape stands in a
-band (see *Routing over the block*).
+spacing from the obstruction. Each band is open from the west die edge to
+the east, and no top shape stands in one (see *Routing over the block*).
 
 Placement
 ---------
 
 The block is a row of four partitions along its north edge, bank 0 in the
-west, with channels of about 11 um between them, and a strip of shared logic
-68.04 um tall below them. The die is 700.920 x 152.820 um (core 698.760 x
-150.660 um), and each partition 166.968 x 84.780 um. The plan's strip of
-46 um did not route (the plan, section *Strip height*).
+west, with channels of 10.440 um between them, and a strip of shared logic
+51.84 um tall below them. The die is 699.192 x 136.620 um (core
+697.032 x 134.460 um), and each partition 166.968 x 84.780 um, placed at
+x = 0, 177.408, 354.816 and 532.224 um and y = 51.84 um. Each partition's
+track grids on M1 to M6 fall on the top's in both directions. The plan's
+strip of 46 um did not route on that grid (the plan, section *Strip
+height*).
 
 The data-array ports ``da0_`` to ``da3_`` are on the north edge, each over
 its own partition and flush with the die edge, so that each data-array bank
 can abut the block there. The NoC request and response ports are in the
-middle 220 um of the south edge. The scan ports of each partition's chains
+middle 230 um of the south edge, and ``clk`` and ``ring_clk`` in the 6 um
+between the two halves of the queue SRAM row, at the middle of the south
+edge. The scan ports of each partition's chains
 lie on the south edge below that partition, those of the top's own core
-chains spread along the south edge in chain order, and the clock, reset,
-ring, test and forwarded-clock pins on the south edge too. The top's LEF
+chains spread along the south edge in chain order, and the reset, ring,
+test and forwarded-clock pins on the south edge too. The top's LEF
 abstract (``make lef-top``) gives every pin's place: the 3,233 signal pins on
 M5 at the die's edges, and the supply pins on the M9 and M8 straps (see
 *Power*).
@@ -168,22 +173,19 @@ Routing over the block
 The partitions route on M1 to M6 and the strip on M1 to M7. A third of the
 M6 tracks over each partition is left free for your fill and eviction buses
 between the NoC and the data array: 15 horizontal bands between the
-partition's M6 power straps, 450 of its 1,325 M6 tracks (34.0%, from the
-partition's grid stage). The top routes no signal on M6 over the
-partitions, and from release 1.1 it has no M6 power strap there either: the
-metal-only ECO of ``runs/m6_eco_1.rst`` took off the 19 top straps that
-crossed the bands in release 1.0, which had left 306 free tracks over each
-partition (23.1%). ``make targets-m6-bands`` counts 450 of 1,325 tracks free
-over each partition (34.0%) on the top's final layout, against the top's
-abstract, the partitions' own metal and every top shape on M6, V5 and V6.
-
-The partitions' M6 tracks lie at y = 68.056 + 0.064k um in the top's
-coordinates, 8 nm off the top's own M6 track grid (0.016 + 0.064k um),
-because the partitions stand at y = 68.04 um. Place the block so that your
-M6 tracks fall on the partitions'. On the top's own grid each band holds one
-track fewer, 435 of 1,325 (32.8%), under the third. Over the strip and the
-channels, M1 to M7 belong to the block, and M8 and M9 carry its power mesh
-everywhere.
+partition's M6 power straps, 450 of its 1,325 M6 tracks (34.0%). The
+partitions stand on the top's track grids, so these are tracks of the top's
+own M6 grid, at y = 0.016 + 0.064k um in the top's coordinates, and you
+need not align your grid with the partitions'. Each band row is free on M6,
+V5 and V6 from the west die edge to the east, across the three channels and
+both margins: the top routes no signal on M6 over the partitions, its grid
+makes the keep-out before its straps, and its M6 supply pairs in the
+channels stand between the band rows. ``make targets-m6-bands`` counts only
+the tracks free across the whole die, against the top's abstract, every
+partition's own metal and every top shape on M6, V5 and V6: 450 of 1,325
+over each partition on the final layout. Over the strip and the channels,
+M1 to M7 belong to the block outside the bands, and M8 and M9 carry its
+power mesh everywhere.
 
 Power
 -----
@@ -191,20 +193,24 @@ Power
 The block has one supply, VDD and VSS. M8 and M9 carry power from bumps on a
 50 um grid, the first 25 um from the die's south-west corner, with VDD and
 VSS alternating as a checkerboard: 14 columns of three bumps on the
-700.920 x 152.820 um die. The block's M9 pairs run under the bump columns,
+699.192 x 136.620 um die. The block's M9 pairs run under the bump columns,
 its M8 pairs every 10 um, and its M7 straps, every 5.4 um, take the current
-down to the partitions' M6 pins and the strip.
+down to the partitions' M6 pins, where they land through V6, and to the
+strip.
 
 The block is allowed 3% static drop on each rail at 1.25 times its workload
 power, shared as 1.0% in the partitions and 2.0% in the strip. Your drop
 from the supply to the bumps is outside that. Measured by the sign-off runs
-of release 1.1 (``runs/release_1_1.rst``), each partition
+of release 1.2 (``runs/release_1_2.rst``), each partition
 draws 46.6 mW on the functional workload and 17.8 mW on the shift workload,
 with drops of 0.62% and 0.149%. The top, whose runs count each partition at
-its own run's power, draws 239.1 mW in functional mode with a drop of 1.48%,
-and 89.7 mW in shift mode with a drop of 0.565%. The drops rose from 1.37%
-and 0.526% in release 1.0 when the M6 band ECO took off the top's M6 straps
-that had tied its M7 straps together over the partitions. In functional mode
+its own run's power, draws 239.5 mW in functional mode with a drop of
+1.486% on VDD and 1.385% on VSS, both at the queue SRAMs in the strip, and
+90.4 mW in shift mode with a drop of 0.531% on VDD and 0.458% on VSS. Over the partitions the
+M7 straps land on the partitions' M6 supply pins and are tied there by the
+partitions' own M6 straps and above by the M8 pairs every 10 um; release
+1.1's worst VDD point (1.477%) lay over ``u_bank3``, where its M6 band ECO
+had cut the top's M6 straps. In functional mode
 the SRAMs are counted at their model's own power, about 6.6 mW each on the
 workload, above the specification's 1.2 mW, so the functional drop is an
 upper estimate; in shift mode they are counted at 0.1 mW over their model's
@@ -225,18 +231,19 @@ and the drop inside it is in the partition's own pictures.
 The pictures are generated by ``make ir-maps`` from ``scripts/ir_map.py``,
 which reads ``report.json`` and the voltage tables under ``ir/`` of each
 run folder. Each picture names its run folder, and the worst drops below are
-the report's. The runs are those of release 1.1's ``make signoff`` on commit
-``f22d7f9`` (``runs/release_1_1.rst``), and the figures at 1.25 times are
-those of ``make targets-ir`` on the same reports. The partition's pictures
-are byte-identical to release 1.0's; the top's changed with the M6 band ECO. The supply is 0.7 V.
+the report's. The runs are those of release 1.2's ``make signoff`` on commit
+``c959422`` (``runs/release_1_2.rst``), and the figures at 1.25 times are
+those of ``make targets-ir`` on the same reports. The partition's figures
+are those of releases 1.0 and 1.1; the top's pictures are of the release 1.2
+die. The supply is 0.7 V.
 
 ========  ========  ===========================  =========  ==================  ==================
 Level     Workload  Run folder under ``build/``  Power      Worst VDD drop      Worst VSS drop
 ========  ========  ===========================  =========  ==================  ==================
 wmb_bank  func      ``signoff/wmb_bank``         46.58 mW   0.62% (4.34 mV)     0.50129% (3.51 mV)
 wmb_bank  shift     ``signoff/wmb_bank-shift``   17.81 mW   0.142% (0.994 mV)   0.149% (1.04 mV)
-wmb_top   func      ``signoff/wmb_top-eco``      239.10 mW  1.4771% (10.3 mV)   1.35% (9.45 mV)
-wmb_top   shift     ``signoff/wmb_top-shift``    89.72 mW   0.56486% (3.95 mV)  0.476% (3.33 mV)
+wmb_top   func      ``signoff/wmb_top``          239.53 mW  1.4861% (10.4 mV)   1.3854% (9.7 mV)
+wmb_top   shift     ``signoff/wmb_top-shift``    90.39 mW   0.53057% (3.71 mV)  0.45814% (3.21 mV)
 ========  ========  ===========================  =========  ==================  ==================
 
 The drop of a partition adds to the drop of the top's grid up to the
@@ -248,10 +255,10 @@ measured one:
 ========  ====  ====================  =====================  ==========
 Workload  Rail  Partition (1.0%)      Top (2.0%)             Sum (3.0%)
 ========  ====  ====================  =====================  ==========
-func      VDD   0.775% (5.43 mV)      1.846% (12.92 mV)      2.621%
-func      VSS   0.627% (4.39 mV)      1.688% (11.81 mV)      2.314%
-shift     VDD   0.177% (1.24 mV)      0.706% (4.94 mV)       0.884%
-shift     VSS   0.186% (1.30 mV)      0.595% (4.17 mV)       0.781%
+func      VDD   0.775% (5.43 mV)      1.858% (13.00 mV)      2.633%
+func      VSS   0.627% (4.39 mV)      1.732% (12.12 mV)      2.358%
+shift     VDD   0.177% (1.24 mV)      0.663% (4.64 mV)       0.841%
+shift     VSS   0.186% (1.30 mV)      0.573% (4.01 mV)       0.759%
 ========  ====  ====================  =====================  ==========
 
 Every figure is within its share. The functional figures count the SRAMs
@@ -291,22 +298,22 @@ Port            Functional mode             Shift mode
 ``ring_clk`` is asynchronous to ``clk``, and you need not relate them.
 
 The clock trees inside the block take these insertion delays, from the clock
-port to the mean arrival at the block's port registers (the registers whose
-paths reach a port), as the sign-off run of the clean checkout measures them
-(``runs/release_1.rst``; the run of release 1.1 measured the same). The spread of the port registers about that mean
-(port skew) is at most 31.5 ps in ``func`` (``clk``, SS; limit 41.7 ps) and
-43.1 ps in ``shift`` (limit 200 ps). Balance the chip's clock to each port
+port to the mean arrival at the block's registers, as the sign-off run of
+release 1.2's clean checkout measures them (``runs/release_1_2.rst``). The
+spread of the port registers about that mean (port skew) is at most 26.7 ps
+in ``func`` (``clk``, SS; limit 41.7 ps) and 47.9 ps in ``shift``
+(``shift_clk3``, SS; limit 200 ps). Balance the chip's clock to each port
 for these delays; the port budgets above count from them.
 
 ==========================  ========  ========  ========
 Clock, mode                 SS        TT        FF
 ==========================  ========  ========  ========
-``clk``, ``func``           568 ps    427 ps    349 ps
-``ring_clk``, ``func``      291 ps    223 ps    185 ps
-``shift_clk0``, ``shift``   701 ps    510 ps    404 ps
-``shift_clk1``, ``shift``   694 ps    508 ps    405 ps
-``shift_clk2``, ``shift``   692 ps    508 ps    405 ps
-``shift_clk3``, ``shift``   677 ps    501 ps    403 ps
+``clk``, ``func``           562 ps    422 ps    345 ps
+``ring_clk``, ``func``      290 ps    223 ps    186 ps
+``shift_clk0``, ``shift``   692 ps    503 ps    399 ps
+``shift_clk1``, ``shift``   711 ps    519 ps    413 ps
+``shift_clk2``, ``shift``   669 ps    489 ps    389 ps
+``shift_clk3``, ``shift``   695 ps    514 ps    413 ps
 ==========================  ========  ========  ========
 
 The shift clocks count from the ``clk`` edge that the divider takes, and
@@ -314,17 +321,27 @@ The shift clocks count from the ``clk`` edge that the divider takes, and
 against the forwarded clocks and needs none of these figures. Each
 partition's registers see their shift edge within 150 ps of its slot, a
 quarter of the 4 ns shift period after the one before (``make
-targets-slot`` with wires estimated from placement: worst 114.6 ps at SS
-and 86.1 ps at FF).
+targets-slot`` with wires estimated from placement: worst 94.1 ps at SS
+and 72.4 ps at FF).
 
 The data-array ports are synchronous to ``clk`` and the data array must take the
 same clock, with its port registers on the same edge as the block's. The
 block delivers each partition's clock pin early by that partition's
-insertion delay, so that its registers see the edge within a few picoseconds
-of the mean arrival of the top's own registers. Each partition's pin is set
-where the worst hold slack of its data-array ports over both modes and both
-corners is largest, and each partition holds its data-array inputs 25 ps
-longer than a minimum delay of 0 needs.
+insertion delay, so that its registers see the edge near the mean arrival of
+the top's own registers, and then sets each partition's pin where the worst
+hold slack of its data-array ports over both modes and both corners is
+largest, each output's hold counted from the midpoint between the early and
+late arrival of the budget's reference register, where the budget counts
+from. In release 1.2 that puts the partitions' registers 17.8 ps before the
+top's own on the mean at FF (327.5 against 345.3 ps). Timed on the sign-off
+database and parasitics of this layout in an OpenROAD session outside the
+repository (the timer that sign-off runs; the sign-off report lists only
+each clock's five worst paths), the partitions'
+data-array inputs hold 23.4 to 40.4 ps longer than a minimum delay of 0
+needs at FF, and 82 to 109 ps at SS; the outputs hold 37.1 to 53.2 ps
+beyond a minimum delay of 0 at FF, counted as sign-off counts them from the
+reference's early arrival, which is 21 to 27 ps before the mean at FF. Both
+figures are over both modes and the four partitions.
 
 Both resets may be asserted at any time and are released inside the block
 through two-flop synchronizers on their own clocks. ``scan_mode`` must be
@@ -392,6 +409,14 @@ estimates:
 - Every top-level figure that passes through a partition: the top is timed
   with the partitions' Liberty models and counts each partition's power from
   the partition's own run. Flat timing of both netlists with both levels'
-  parasitics (``make targets-flat-timing``) gives +20.0 ps of setup at SS,
-  where the top with the models gives +3.5 ps, and +1.3 ps of hold at FF,
-  the partition's own figure.
+  parasitics (``make targets-flat-timing``) gives +37.8 ps of setup at SS,
+  where the top with the models gives +9.2 ps. It fails hold at FF in the
+  functional mode by 11.1 ps on the NoC request inputs into ``u_ingress``:
+  it counts the budgets from the mean over every register of the block,
+  and the partitions' registers now see the edge about 18 ps before the
+  top's, so that mean lies some 15 ps before the top's own, from which
+  these notes and sign-off count (``runs/release_1_2.rst``). Counted from
+  the top's registers, as the budgets above are, sign-off passes these
+  inputs, which hold +3.3 ps at worst in an OpenROAD session on the
+  sign-off database, and the top's own view session reads -2.7 ps on
+  them.

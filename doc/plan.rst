@@ -330,6 +330,19 @@ across the whole width, and the NoC ports are placed in the middle of its
 south edge. The six queue SRAMs stand at the centre of the strip, between the
 two halves of the dispatch and response logic.
 
+From release 1.2 the SRAM row is two halves back to back: the western three
+SRAMs have their pins on their western edge, the eastern three are mirrored
+so that theirs face east, and a 6 um gap between the halves holds the
+``clk`` and ``ring_clk`` ports, so that the clock trees start between the
+halves and not across the row. The NoC pins take the middle 230 um of the
+south edge, none under an SRAM, and a corridor of 2.70 um under the row
+carries their wires to the logic beside it. Each partition's origin stands
+on the step where all its track grids fall on the top's: 0.576 um in x, the
+common multiple of the 36, 48 and 64 nm pitches of M1 to M6, and 8.64 um in
+y, where the M2 track pattern of 7 tracks a 0.27 um row joins them
+(design review R18 and R23). The partitions stand at x = 0, 177.408,
+354.816 and 532.224 um and y = 51.84 um, with channels of 10.440 um.
+
 Each partition is twice as wide as it is tall. Its ``da_`` pins are on the
 north edge, flush with the die's north edge, and all its other pins are on
 the south edge. The five SRAMs stand in one row across the middle of the
@@ -361,29 +374,23 @@ between the SRAMs, which one M5 pair at most fed through the 0.018 um rails,
 and under the M7 pitch of 10.8 um some SRAMs had no M7 strap over them. With
 M5 pairs every 2.7 um the drop was still 1.69% there (``runs/top_route_4.rst``).
 
-The top's core grid must not lay M6 straps over the partitions. In release
-1.0 it did: ``flow/top_grid.tcl`` runs its M6 pairs every 5.4 um across the
-whole die, the grid generator lays them wherever the partition's abstract
-leaves M6 open, which is exactly in the chip's bands, and the top's M6
-keep-out over the partitions is made only after the grid. Those straps join
-only the M7 straps above them, because the abstract obstructs M5 over the
-whole partition, so they feed no partition pin, but they tie the M7 straps
-together. Release 1.1 removes them by a metal-only ECO on the routed 1.0 top
-(``flow/top_m6_eco.tcl``, ``runs/m6_eco_1.rst``) and leaves the 1.0 flow as
-it is, so that make still rebuilds the ECO's start. The next change that
-rebuilds the top should mend the cause instead: make the keep-out before
-``pdngen``, or give the core grid's M6 straps the strip and channels alone.
-Without the ties the top's functional VDD drop rose from 1.375% to 1.477%
-of the 1.6% allowed, at the same point over ``u_bank3``
-(``runs/release_1_1.rst``); a rebuilt top can win that back with wider or
-closer M7 straps over the partitions.
+The top's core grid lays no M6 strap over the partitions. In releases 1.0
+and 1.1 it did: the M6 keep-out over them was made only after the grid, so
+the grid generator laid its M6 pairs across the chip's bands, and release
+1.1 took them off by a metal-only ECO. From release 1.2 ``flow/top_grid.tcl``
+makes the keep-out first: M6 over each partition, and each band row of the
+partitions widened by the M6 spacing from the west die edge to the east, so
+that the band is free across the three channels and both margins. The top's
+M6 pairs stand on the partitions' own M6 supply rows, so that in the channels
+they lie between the band rows. The M7 straps land on the partitions' M6
+supply pins through V6 and so are tied together over each partition by the
+partition's own M6 straps, and above by the M8 pairs every 10 um.
 
-Counted on the partitions' own M6 track grid, the bands hold 30 tracks each,
-450 of the 1,325 tracks over a partition (34.0%), once the top's abstract
-pulls its obstruction back from each band by the M6 spacing of 32 nm. The
-partitions stand at y = 68.04 um, which is 8 nm off the top's own M6 track
-grid, so on that grid each band holds 29 tracks (435, 32.8%). The chip must
-therefore align its M6 tracks with the partitions' (``doc/integration.rst``).
+The partitions' M6 track grid falls on the top's, so the bands hold the
+same tracks on both: 15 bands of 30 tracks, 450 of the 1,325 tracks over
+each partition (34.0%), each free across the whole die
+(``make targets-m6-bands``). The top's abstract shows the bands open from
+the west die edge to the east and fails if a top shape stands in one.
 
 Clocks, modes and resets
 ------------------------
@@ -576,6 +583,23 @@ The die is four partitions and three 10 um channels wide, and one partition
 plus the strip tall. From the estimate that is 4 x 152.82 + 3 x 10 = 641.3 um
 by 76.41 + 46 = 122.4 um. The channels stay within the 12 um limit.
 
+As built, with the partition at its frozen 166.968 x 84.780 um:
+
+=======================  ======================  ======================
+Outline                  Release 1.1             Release 1.2
+=======================  ======================  ======================
+die                      700.920 x 152.820 um    699.192 x 136.620 um
+die area                 107,115 um2             95,524 um2
+strip height             68.04 um                51.84 um
+channels                 11.016 um               10.440 um
+partition origins, x     0, 177.984, ...         0, 177.408, 354.816,
+                                                 532.224 um
+partition origins, y     68.04 um                51.84 um
+tracks on the top's      M1 to M6 in x, M1 to    M1 to M6, x and y
+                         M3 in y
+=======================  ======================  ======================
+
+
 The strip is sized by its wiring, not by its cells. Its 15,000 cells at the
 partition's mean cell area (0.18 um2) come to about 2,700 um2 and its six
 SRAMs to 1,400 um2, about 14% of the 29,500 um2 of the strip.
@@ -605,11 +629,22 @@ the centre (see *Read-hit latency*). With the half merge output registers,
 the SRAM row on the die's south edge, rows kept free under the partitions'
 pin edges and M6 kept free over the partitions, a 46.4 um strip still left
 656 tracks of overflow, 567 of them in the band above the SRAM row, and
-strips of 48 to 64 um left 2 to 64 tracks where the NoC pins escape past the
-east SRAMs, whose pins all face west. The strip is therefore 68.04 um, the
-smallest that routed without overflow in these trials, and the die is
-700.920 x 152.820 um. The trials are recorded in ``runs/top_place_2.rst`` and
-``runs/top_place_3.rst``. Facing the eastern SRAMs east was not tried.
+strips of 48 to 64 um left 2 to 64 tracks where the NoC pins escaped past
+the east SRAMs, whose pins then all faced west. Releases 1.0 and 1.1 were
+built with a strip of 68.04 um (``runs/top_place_2.rst``,
+``runs/top_place_3.rst``).
+
+Release 1.2 turns the eastern SRAMs' pins east, keeps the NoC pins out from
+under the row with a corridor below it, starts the clock trees in a gap
+between the two halves and holds back more of M2 and less of M6 and M7 in
+global routing. The strip must also stand on the 8.64 um step of the track
+grids, which the plan's 46 um does not: the heights on it nearest are 43.20
+and 51.84 um. At 43.20 um the band above the row is 15 um, and the adopted
+floorplan overflowed by 1,594 tracks after the clock tree. At 51.84 um the
+global route after the tree left 12 tracks and detailed routing ended with
+no violation, so the strip is 51.84 um and the die 699.192 x 136.620 um,
+10.8% smaller than release 1.1's. The trials are in ``runs/top_place_4.rst``.
+The plan's 46 um stays open.
 
 Scan chains
 ~~~~~~~~~~~
@@ -790,7 +825,10 @@ wmb_top    700.920 x 152.820          698.760 x 150.660
 =========  =========================  =========================
 
 The partition's core starts 1.08 um inside its die on every side. The top's
-core does the same, and its strip is 68.04 um high.
+core does the same, and its strip was 68.04 um high. The partition's outline
+has not changed since. Release 1.2 rebuilt the top at 699.192 x 136.620 um
+(core 697.032 x 134.460 um) with a strip of 51.84 um (*Top outline*); the
+RTL did not change.
 
 Protocol models
 ---------------

@@ -260,6 +260,10 @@ sign-off run (``build/signoff/wmb_top/layout/final.v``), written before the
 ECO buffered ``rst_n``, fails on that port alone, which meets its two
 synchronizer registers, ``u_bank3``'s pin and an inverter.
 
+On release 1.2's top the classes hold the same counts; 321 of the top's
+ports meet an inverter, ``rst_n`` among them, and ``clk``, ``scan_mode``
+and ``ring_in_data[1:0]`` each meet two repeaters.
+
 IR drop at 1.25 times the power
 -------------------------------
 
@@ -504,8 +508,10 @@ shift slots      ``targets_crowded_bank.def``, clock pins on the port net  ``no 
 flat timing      a partition netlist that does not exist                   cannot read
 port buffers     the partition's synthesized netlist, which has no port    2,440 ports unbuffered
                  buffers yet
-port buffers     a copy of the top's final netlist made at run time,       ``rst_n`` alone
-                 with the buffer at ``rst_n`` taken out
+port buffers     a copy of the top's final netlist made at run time,       ``noc_rsp_ready`` alone
+                 with the buffer at ``noc_rsp_ready`` taken out (up to
+                 release 1.1 the one at ``rst_n``, which in release 1.2
+                 meets an inverter of a chain)
 IR drop          ``tests/cases/targets_ir_report.json``, 1.0% on VDD       partition VDD
 scan shift       a copy of the netlist made at run time, with chain 3's    chain 3
                  flop 100 fed a constant
@@ -528,24 +534,15 @@ M6 bands         a copy of the top's final DEF made at run time, with one  ``u_b
 Results
 -------
 
-The figures below were read on the final layouts of both levels at commit
-``87d668d``: the partition of ``runs/bank_route_2.rst`` and the top of
-``runs/top_route_5.rst``, with the final netlists, parasitics and reports of
-the whole sign-off runs of that commit (``runs/signoff_bank_5.rst``,
-``runs/signoff_top_4.rst``) and of the shift-workload runs
-(``build/signoff/wmb_bank-shift``, ``build/signoff/wmb_top-shift``).
-``make targets-bad`` rejected every bad input of the table above on the same
-day.
-
-The release's ``make signoff`` on a fresh clone of commit ``c28e800``
-(``runs/release_1.rst``) ran every script again on layouts, netlists and
-views byte-identical to these, and every figure below came out the same.
-Release 1.1's ``make signoff`` on a fresh clone of commit ``f22d7f9``
-(``runs/release_1_1.rst``) ran them on the top after its M6 band ECO, whose
-cells, netlist and signal wires are those of 1.0. Every figure came out the
-same but the top's IR drop, which the ECO raised, and the new M6 band
-script's; the table gives release 1.1's figures. ``make targets-bad``
-rejected every bad input in the working build on the same layouts.
+The figures below were read in release 1.2's ``make signoff`` on a fresh
+clone of commit ``c959422`` (``runs/release_1_2.rst``): the partition and
+the top as rebuilt there, with the final netlists, parasitics and reports of
+its whole sign-off runs (``build/signoff/wmb_bank``,
+``build/signoff/wmb_top``) and of the shift-workload runs
+(``build/signoff/wmb_bank-shift``, ``build/signoff/wmb_top-shift``). The
+partition's figures are those of releases 1.0 and 1.1, its layout being
+byte-identical. ``make targets-bad`` ran in the same clone afterwards, on
+the same layouts (``runs/release_1_2.rst``).
 
 =======================  ==========================================  ==========  ==========================================
 Target                   Figure                                      Verdict     Measured on
@@ -556,25 +553,29 @@ partition utilization    49.97% placed (band 49.66 to 50.34%);       pass       
                          -0.06, removed -0.16 points
 partition SLVT share     3.73% of 38,463 instances                   pass        ``12_final.odb``
 partition hold buffers   7.430% of the cell area (5,946 buffers)     pass        the same
-top channels             11.016 um, all three                        pass        top ``12_final.odb``
-top SLVT share           5.54% of 22,389 instances                   pass        the same
-top hold buffers         5.329% of the cell area (2,854 buffers)     pass        the same
+top channels             10.440 um, all three                        pass        top ``12_final.odb``
+top SLVT share           5.96% of 23,213 instances                   pass        the same
+top hold buffers         4.985% of the cell area (2,760 buffers)     pass        the same
 partition chains         15 of 584 or 585 flops, 1 of 122            pass        ``scan_chains.txt`` of the partition
 top chains               own 631 at most, partition chains with      pass        ``scan_chains.txt`` of both levels
                          head and tail 587 at most
-shift clock slots        114.6 ps at SS, 86.1 ps at FF, worst        pass        top ``12_final.odb``, estimated wires
-flat timing              setup +20.0 ps, hold +1.3 ps, worst of      pass        final netlists and SPEF of both runs
-                         four sessions (``runs/flat_4.rst``)
-port buffers             3,228 switching ports buffered, 5 quiet     pass        ``build/signoff/wmb_top-eco/layout/final.v``
+shift clock slots        94.1 ps at SS, 72.4 ps at FF, worst         pass        top ``12_final.odb``, estimated wires
+flat timing              setup +37.8 ps at SS; hold -11.1 ps at FF   **fail**    final netlists and SPEF of both runs
+                         in the functional mode (243 ends at
+                         ``u_ingress``), +0.8 ps at FF in shift,
+                         +4.9 ps and +24.3 ps at SS
+port buffers             3,228 switching ports buffered, 5 quiet     pass        ``build/signoff/wmb_top/layout/final.v``
                          ports excluded, 0 unbuffered                            and the partition's
-IR drop at 1.25 times    func: partition 0.775%, top 1.846%, sum     pass        reports of both levels and workloads
-                         2.621%; shift: 0.186%, 0.706%, 0.884%
+IR drop at 1.25 times    func: partition 0.775%, top 1.858%, sum     pass        reports of both levels and workloads
+                         2.633%; shift: 0.186%, 0.663%, 0.841%
                          (the worse rail of each figure)
 partition scan shift     16 chains of the described length and       pass        partition ``12_final.v``, seed 1
                          polarity
 top scan shift           75 chains of the described length,          pass        both final netlists, seed 1
                          polarity and clock
-M6 bands                 450 of 1,325 tracks free over each          pass        top ``13_m6_eco.def``, both abstracts,
-                         partition (34.0%), 435 on the top's own                 the partition's ``12_final.def``
+track alignment          48 of 48 grids (4 partitions, M1 to M6,     pass        top ``12_final.def``, the partition's
+                         x and y) on the top's                                   ``12_final.def`` and abstract
+M6 bands                 450 of 1,325 tracks free across the die     pass        top ``12_final.def``, both abstracts,
+                         over each partition (34.0%), on the top's               the partition's ``12_final.def``
                          grid; partition metal 64 nm clear
 =======================  ==========================================  ==========  ==========================================
