@@ -50,6 +50,12 @@ wmb_top/m6_eco_1          wmb_top   M6 band ECO, GDS    40       +3.8    0      
 wmb_top-eco/signoff_1     wmb_top   sign-off, FAIL lv.  40       +3.5    0       +2.3 FF          n/a         0    3760.2         `m6_eco_1 <m6_eco_1.rst>`_
 wmb_bank/release_1_1      wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `release_1_1 <release_1_1.rst>`_
 wmb_top-eco/release_1_1   wmb_top   sign-off, OPEN      40       +3.5    0       +2.3 FF          n/a         0    3760.2         `release_1_1 <release_1_1.rst>`_
+wmb_top/place_4           wmb_top   GDS, 18 trials      40       +4.1    0       +2.2 shift FF    17 then 12  0    3750.9         `top_place_4 <top_place_4.rst>`_
+wmb_top/signoff_7         wmb_top   sign-off, FAIL sl.  40       -3.0    -3.5    -1.6 shift FF    n/a         0    3750.9         `signoff_top_5 <signoff_top_5.rst>`_
+wmb_top/route_6           wmb_top   GDS                 40       +10.9   0       +2.0 shift FF    17 then 13  0    3844.0         `signoff_top_5 <signoff_top_5.rst>`_
+wmb_top/signoff_8         wmb_top   --only, record      40       +9.2    0       +0.7 FF          n/a         n/a  3844.0         `signoff_top_5 <signoff_top_5.rst>`_
+wmb_bank/release_1_2      wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `release_1_2 <release_1_2.rst>`_
+wmb_top/release_1_2       wmb_top   sign-off, OPEN      40       +9.2    0       +0.7 FF          n/a         0    3844.0         `release_1_2 <release_1_2.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
@@ -74,6 +80,17 @@ items, whose rows did not yet cover its configuration's name
 (`m6_eco_1 <m6_eco_1.rst>`_). The release 1.1 rows come from one
 ``make signoff`` on a fresh clone of ``f22d7f9``, which rebuilt both levels,
 applied the ECO and signed off the partition and the ECO'd top
-(`release_1_1 <release_1_1.rst>`_). Run folders lie under ``build/``. The Vt trials of `synth-vt
+(`release_1_1 <release_1_1.rst>`_). The strip trials of release 1.2 are one
+row (`top_place_4 <top_place_4.rst>`_); the row gives the figures of its
+adopted trial at the final stage in the router's timer, with the overflow
+of its first global route and of the one after the clock tree. The first
+sign-off of that top came from the clean-checkout ``make signoff`` of
+``bc8a2fa``, which was stopped after the top's run once it had failed on
+slack; the top was rebuilt with the ECO and clock balance set against
+sign-off's timing, and its ``--only`` row recorded the figures of the new
+layout (`signoff_top_5 <signoff_top_5.rst>`_). The release 1.2 rows come
+from one ``make signoff`` on a fresh clone of ``c959422`` and from the
+``--release`` runs on its layouts (`release_1_2 <release_1_2.rst>`_). Run
+folders lie under ``build/``. The Vt trials of `synth-vt
 <synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
 table.
