@@ -82,6 +82,11 @@ output_ns = [0.0, 1.6]
 figure = "bench_throughput_gbps"
 min = 38.4
 
+# one sector per cycle for reads too: reads of random sectors offered every cycle, responses taken at once
+[[goal]]
+figure = "bench_read_throughput_gbps"
+min = 38.4
+
 # buffer read hit without contention, request accepted to response valid
 [[goal]]
 figure = "bench_read_hit_cycles"
