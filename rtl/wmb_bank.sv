@@ -115,9 +115,9 @@ module wmb_bank #(
   logic         head_write;
   logic [28:0]  head_addr;
   logic [31:0]  head_mask;
-  logic [1:0]   head_slot;
+  logic [2:0]   head_slot;
   logic         head_take;
-  logic [1:0]   fifo_read_slot;
+  logic [2:0]   fifo_read_slot;
   logic [11:0]  fifo_read_tag;
   logic [31:0]  fifo_read_mask;
   logic [255:0] fifo_read_data;
@@ -270,6 +270,7 @@ module wmb_bank #(
   logic [1:0]             writeback_data_id;
   logic                   credit_available;
   logic                   credit_take;
+  logic                   credit_release;
   logic                   store_load;
   logic                   stage3_store;
   logic                   stage3_uses_old;
@@ -362,6 +363,7 @@ module wmb_bank #(
     .writeback_data_id    (writeback_data_id),
     .credit_available     (credit_available),
     .credit_take          (credit_take),
+    .credit_release       (credit_release),
     .stage3_store         (stage3_store),
     .stage3_uses_old      (stage3_uses_old),
     .stage3_match_1       (stage3_match_1),
@@ -533,6 +535,7 @@ module wmb_bank #(
     .array_uncorrectable (fill_uncorrectable),
     .array_corrected     (fill_corrected),
     .credit_take         (credit_take),
+    .credit_release      (credit_release),
     .credit_available    (credit_available),
     .rsp_valid           (rsp_valid),
     .rsp_tag             (rsp_tag),
@@ -546,8 +549,8 @@ module wmb_bank #(
   logic [15:0] config_high_water;
   logic [15:0] config_age_limit;
   logic        counter_request;
-  logic        clear_corrected;
-  logic        clear_poisoned;
+  logic        clear_corrected_toggle;
+  logic        clear_poisoned_toggle;
   logic        counter_ack;
   logic [15:0] snapshot_corrected;
   logic [15:0] snapshot_poisoned;
@@ -564,13 +567,15 @@ module wmb_bank #(
     .corrected_words    (corrected_words),
     .poisoned_words     (poisoned_words),
     .valid_count        (valid_count),
+    .writeback_released (release_entry),
+    .writeback_sent     (array_request_valid & da_req_write),
     .ring_rst_n_sync    (ring_rst_n_sync),
     .config_toggle      (config_toggle),
     .config_high_water  (config_high_water),
     .config_age_limit   (config_age_limit),
     .counter_request    (counter_request),
-    .clear_corrected    (clear_corrected),
-    .clear_poisoned     (clear_poisoned),
+    .clear_corrected_toggle (clear_corrected_toggle),
+    .clear_poisoned_toggle  (clear_poisoned_toggle),
     .high_water         (high_water),
     .age_limit          (age_limit),
     .counter_ack        (counter_ack),
@@ -617,8 +622,8 @@ module wmb_bank #(
     .config_high_water  (config_high_water),
     .config_age_limit   (config_age_limit),
     .counter_request    (counter_request),
-    .clear_corrected    (clear_corrected),
-    .clear_poisoned     (clear_poisoned),
+    .clear_corrected_toggle (clear_corrected_toggle),
+    .clear_poisoned_toggle  (clear_poisoned_toggle),
     .counter_ack        (counter_ack),
     .snapshot_corrected (snapshot_corrected),
     .snapshot_poisoned  (snapshot_poisoned),

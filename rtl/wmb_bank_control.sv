@@ -13,9 +13,9 @@ module wmb_bank_control
   input  logic                   head_write,
   input  logic [28:0]            head_addr,
   input  logic [31:0]            head_mask,
-  input  logic [1:0]             head_slot,
+  input  logic [2:0]             head_slot,
   output logic                   head_take,
-  output logic [1:0]             fifo_read_slot,
+  output logic [2:0]             fifo_read_slot,
   input  logic [11:0]            fifo_read_tag,
   output logic                   store_load,
 
@@ -91,6 +91,7 @@ module wmb_bank_control
   // response credits
   input  logic                   credit_available,
   output logic                   credit_take,
+  output logic                   credit_release,
 
   // fold unit
   output logic                   stage3_store,
@@ -130,7 +131,7 @@ module wmb_bank_control
   logic [INDEX_WIDTH-1:0] b2_index;
   logic [11:0]            b2_tag;
   logic                   b2_respond;
-  logic [1:0]             b2_fifo_slot;
+  logic [2:0]             b2_fifo_slot;
   logic [1:0]             b2_slot_id;
   logic                   b2_full;
   logic                   b2_same;
@@ -238,7 +239,8 @@ module wmb_bank_control
   logic take_slot;
   logic take_writeback;
 
-  assign slot_ready      = slot_valid & ~(slot_fill & b2_read);
+  // A read miss gave its response credit back in B2, so its answer takes one again here
+  assign slot_ready      = slot_valid & ~(slot_fill & b2_read) & (slot_fill | credit_available);
   assign writeback_ready = writeback_valid & (candidate_waited ? queue_room_two : queue_room_one);
   assign slot_aged       = slot_wait[2];
   assign writeback_aged  = writeback_wait[2];
@@ -286,7 +288,7 @@ module wmb_bank_control
   assign fill_take       = take_slot & slot_fill;
   assign fill_index      = slot_entry;
   assign candidate_take  = take_writeback;
-  assign credit_take     = head_take & ~head_write;
+  assign credit_take     = (head_take & ~head_write) | (take_slot & ~slot_fill);
 
   // Merge buffer read for B2
   assign read_enable_next = head_take | take_answer | fill_take | take_writeback;
@@ -386,6 +388,12 @@ module wmb_bank_control
   assign read_wait   = hit & ~hit_filled;
   assign read_closed = ~hit & closed_hit;
   assign read_miss   = ~hit & ~closed_hit;
+
+  // Give back the credit of a read miss for the data-array round trip. Reads that
+  // wait for a fill keep theirs, and at most four of the eight wait, so credits
+  // stay for the answers of read misses and the fills that release the waiting
+  // reads cannot queue behind answers that have no credit.
+  assign credit_release = b2_read & read_miss;
 
   // Entry of the operation
   logic [INDEX_WIDTH-1:0] index;

@@ -19,25 +19,25 @@ module wmb_bank_request_fifo (
   output logic         head_write,
   output logic [28:0]  head_addr,
   output logic [31:0]  head_mask,
-  output logic [1:0]   head_slot,
+  output logic [2:0]   head_slot,
   input  logic         head_take,
 
   // slot read by the operation in B2
-  input  logic [1:0]   read_slot,
+  input  logic [2:0]   read_slot,
   output logic [11:0]  read_tag,
   output logic [31:0]  read_mask,
   output logic [255:0] read_data
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 8;
 
-  logic [1:0]   write_pointer;
-  logic [1:0]   landing_slot;
-  logic [1:0]   issue_pointer;
-  logic [3:0]   issue_select;
-  logic [3:0]   address_select;
-  logic [2:0]   waiting_count;
-  logic [2:0]   waiting;
+  logic [2:0]   write_pointer;
+  logic [2:0]   landing_slot;
+  logic [2:0]   issue_pointer;
+  logic [7:0]   issue_select;
+  logic [7:0]   address_select;
+  logic [3:0]   waiting_count;
+  logic [3:0]   waiting;
   logic         arrived;
 
   logic [SLOTS-1:0]         slot_write;
@@ -57,39 +57,39 @@ module wmb_bank_request_fifo (
   end
 
   // Count the request that landed at the last edge with those before it
-  assign landing_slot = write_pointer + 2'(arrived);
-  assign waiting      = waiting_count + 3'(arrived);
+  assign landing_slot = write_pointer + 3'(arrived);
+  assign waiting      = waiting_count + 4'(arrived);
 
   // Pointers and occupancy
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       write_pointer  <= '0;
       issue_pointer  <= '0;
-      issue_select   <= 4'b0001;
-      address_select <= 4'b0001;
+      issue_select   <= 8'b0000_0001;
+      address_select <= 8'b0000_0001;
       waiting_count  <= '0;
       req_credit     <= 1'b0;
     end else begin
       write_pointer  <= landing_slot;
-      issue_pointer  <= issue_pointer + 2'(head_take);
+      issue_pointer  <= issue_pointer + 3'(head_take);
       if (head_take) begin
-        issue_select   <= {issue_select[2:0], issue_select[3]};
-        address_select <= {address_select[2:0], address_select[3]};
+        issue_select   <= {issue_select[6:0], issue_select[7]};
+        address_select <= {address_select[6:0], address_select[7]};
       end
-      waiting_count  <= waiting - 3'(head_take);
+      waiting_count  <= waiting - 4'(head_take);
       req_credit     <= head_take;
     end
   end
 
   // Write the next free slot straight from the port in every cycle, valid or
   // not, so that the write enable comes from registers alone. A slot is free
-  // unless all four wait, and the slot that B2 reads is written at the earliest
+  // unless all eight wait, and the slot that B2 reads is written at the earliest
   // at the end of that read.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_enable;
     logic slot_clk;
 
-    assign slot_enable = (landing_slot == 2'(slot)) & (waiting != 3'd4);
+    assign slot_enable = (landing_slot == 3'(slot)) & (waiting != 4'd8);
 
     wmb_clock_gate u_gate (
       .clk        (clk),
@@ -133,7 +133,7 @@ module wmb_bank_request_fifo (
     end
   end
 
-  assign head_valid = waiting != 3'd0;
+  assign head_valid = waiting != 4'd0;
   assign head_slot  = issue_pointer;
 
   // Slot contents for B2. The credit went back when the request left for B1; the
@@ -144,7 +144,7 @@ module wmb_bank_request_fifo (
   assign read_data = slot_data[read_slot];
 
   // Check that the top never sends without a free slot
-  assert property (@(posedge clk) disable iff (!rst_n_sync) req_valid |-> waiting != 3'd4)
+  assert property (@(posedge clk) disable iff (!rst_n_sync) req_valid |-> waiting != 4'd8)
     else $error("request without a free slot");
 
 endmodule

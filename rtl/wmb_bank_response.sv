@@ -18,8 +18,9 @@ module wmb_bank_response (
   input  logic [3:0]   array_uncorrectable,
   input  logic [3:0]   array_corrected,
 
-  // response credits, reserved by a read in B1
+  // response credits, reserved in B1, given back by a read miss in B2
   input  logic         credit_take,
+  input  logic         credit_release,
   output logic         credit_available,
 
   // responses to the top
@@ -32,7 +33,7 @@ module wmb_bank_response (
 
   logic       respond;
   logic       credit_in;
-  logic [2:0] credits;
+  logic [3:0] credits;
 
   assign respond = from_entry | from_merge | from_array;
 
@@ -40,16 +41,16 @@ module wmb_bank_response (
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       credit_in <= 1'b0;
-      credits   <= 3'd4;
+      credits   <= 4'd8;
       rsp_valid <= 1'b0;
     end else begin
       credit_in <= rsp_credit;
-      credits   <= credits + 3'(credit_in) - 3'(credit_take);
+      credits   <= credits + 4'(credit_in) + 4'(credit_release) - 4'(credit_take);
       rsp_valid <= respond;
     end
   end
 
-  assign credit_available = credits != 3'd0;
+  assign credit_available = credits != 4'd0;
 
   // Word status: a stored word is poisoned or clean, a read miss may also be corrected
   logic [7:0]   status;

@@ -20,8 +20,8 @@ module wmb_bank_ring_registers #(
 
   // counter handshake with the core
   output logic        counter_request,
-  output logic        clear_corrected,
-  output logic        clear_poisoned,
+  output logic        clear_corrected_toggle,
+  output logic        clear_poisoned_toggle,
   input  logic        counter_ack,
   input  logic [15:0] snapshot_corrected,
   input  logic [15:0] snapshot_poisoned,
@@ -58,6 +58,17 @@ module wmb_bank_ring_registers #(
     end
   end
 
+  // Send each counter clear at once as a toggle of its own
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n_sync) begin
+      clear_corrected_toggle <= 1'b0;
+      clear_poisoned_toggle  <= 1'b0;
+    end else begin
+      clear_corrected_toggle <= clear_corrected_toggle ^ write_corrected;
+      clear_poisoned_toggle  <= clear_poisoned_toggle ^ write_poisoned;
+    end
+  end
+
   // Synchronize the core's acknowledge of the counter request (two-flop synchronizer)
   logic ack_sync;
 
@@ -69,12 +80,13 @@ module wmb_bank_ring_registers #(
   );
 
   // When the acknowledge matches the request, the core's snapshot is stable: take it
-  // (handshake-qualified held data) and send the next request with the clears written
-  // since the last one. Clears are pending from reset, so a ring reset also clears
-  // the counters. A snapshot answering a request sent before a clear reads as zero.
+  // (handshake-qualified held data) and send the next request. A snapshot may predate
+  // a clear when its request left before the clear's toggle or with it, so such a
+  // snapshot is dropped and the counter reads 0 until the next one. The first answer
+  // after a ring reset is dropped too.
   logic        answered;
-  logic        pending_corrected;
-  logic        pending_poisoned;
+  logic        stale_corrected;
+  logic        stale_poisoned;
   logic [15:0] visible_corrected;
   logic [15:0] visible_poisoned;
   logic [6:0]  visible_occupancy;
@@ -84,36 +96,28 @@ module wmb_bank_ring_registers #(
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n_sync) begin
       counter_request   <= 1'b0;
-      clear_corrected   <= 1'b0;
-      clear_poisoned    <= 1'b0;
-      pending_corrected <= 1'b1;
-      pending_poisoned  <= 1'b1;
+      stale_corrected   <= 1'b1;
+      stale_poisoned    <= 1'b1;
       visible_corrected <= '0;
       visible_poisoned  <= '0;
       visible_occupancy <= '0;
     end else begin
       if (answered) begin
         counter_request   <= ~counter_request;
-        clear_corrected   <= pending_corrected | write_corrected;
-        clear_poisoned    <= pending_poisoned | write_poisoned;
-        pending_corrected <= 1'b0;
-        pending_poisoned  <= 1'b0;
         visible_occupancy <= core_in_reset ? 7'd0 : snapshot_occupancy;
-      end else begin
-        pending_corrected <= pending_corrected | write_corrected;
-        pending_poisoned  <= pending_poisoned | write_poisoned;
-        if (core_in_reset) begin
-          visible_occupancy <= '0;
-        end
+      end else if (core_in_reset) begin
+        visible_occupancy <= '0;
       end
-      if (write_corrected | pending_corrected | core_in_reset) begin
+      stale_corrected <= write_corrected | (stale_corrected & ~answered);
+      stale_poisoned  <= write_poisoned | (stale_poisoned & ~answered);
+      if (write_corrected | core_in_reset) begin
         visible_corrected <= '0;
-      end else if (answered) begin
+      end else if (answered & ~stale_corrected) begin
         visible_corrected <= snapshot_corrected;
       end
-      if (write_poisoned | pending_poisoned | core_in_reset) begin
+      if (write_poisoned | core_in_reset) begin
         visible_poisoned <= '0;
-      end else if (answered) begin
+      end else if (answered & ~stale_poisoned) begin
         visible_poisoned <= snapshot_poisoned;
       end
     end

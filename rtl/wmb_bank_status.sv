@@ -10,6 +10,8 @@ module wmb_bank_status #(
   input  logic [3:0]  corrected_words,
   input  logic [3:0]  poisoned_words,
   input  logic [6:0]  valid_count,
+  input  logic        writeback_released,
+  input  logic        writeback_sent,
 
   // ring side, asynchronous
   input  logic        ring_rst_n_sync,
@@ -17,8 +19,8 @@ module wmb_bank_status #(
   input  logic [15:0] config_high_water,
   input  logic [15:0] config_age_limit,
   input  logic        counter_request,
-  input  logic        clear_corrected,
-  input  logic        clear_poisoned,
+  input  logic        clear_corrected_toggle,
+  input  logic        clear_poisoned_toggle,
 
   // configuration in the core
   output logic [15:0] high_water,
@@ -34,13 +36,15 @@ module wmb_bank_status #(
   localparam logic [15:0] HIGH_WATER_DEFAULT = 16'(ENTRIES - 8);
   localparam logic [15:0] AGE_LIMIT_DEFAULT = 16'd8;
 
-  // Synchronize the ring's reset state, configuration toggle and counter request
+  // Synchronize the ring's reset state, toggles and counter request
   // (two-flop synchronizers). They and the registers they qualify are not reset by
   // the core reset, so the configuration and the handshake survive a core reset alone.
   logic ring_ready;
   logic toggle_sync;
   logic request_sync;
   logic ring_in_reset;
+  logic clear_corrected_sync;
+  logic clear_poisoned_sync;
 
   wmb_sync u_ring_ready_sync (
     .clk        (clk),
@@ -63,6 +67,20 @@ module wmb_bank_status #(
     .sync_out   (request_sync)
   );
 
+  wmb_sync u_clear_corrected_sync (
+    .clk        (clk),
+    .rst_n_sync (1'b1),
+    .async_in   (clear_corrected_toggle),
+    .sync_out   (clear_corrected_sync)
+  );
+
+  wmb_sync u_clear_poisoned_sync (
+    .clk        (clk),
+    .rst_n_sync (1'b1),
+    .async_in   (clear_poisoned_toggle),
+    .sync_out   (clear_poisoned_sync)
+  );
+
   assign ring_in_reset = ~ring_ready;
 
   // Take the configuration on a toggle edge (toggle-qualified held data). The ring
@@ -83,6 +101,20 @@ module wmb_bank_status #(
     end
   end
 
+  // Clear a counter on its toggle edge, and hold both at zero in a ring reset
+  logic clear_corrected_seen;
+  logic clear_poisoned_seen;
+  logic clear_corrected;
+  logic clear_poisoned;
+
+  always_ff @(posedge clk) begin
+    clear_corrected_seen <= clear_corrected_sync;
+    clear_poisoned_seen  <= clear_poisoned_sync;
+  end
+
+  assign clear_corrected = ring_in_reset | (clear_corrected_sync != clear_corrected_seen);
+  assign clear_poisoned  = ring_in_reset | (clear_poisoned_sync != clear_poisoned_seen);
+
   // Count corrected and poisoned words, saturating
   logic        request_event;
   logic [15:0] corrected;
@@ -93,8 +125,8 @@ module wmb_bank_status #(
   logic [16:0] poisoned_sum;
 
   assign request_event  = ~ring_in_reset & (request_sync != counter_ack);
-  assign corrected_base = (request_event & clear_corrected) ? 16'd0 : corrected;
-  assign poisoned_base  = (request_event & clear_poisoned) ? 16'd0 : poisoned;
+  assign corrected_base = clear_corrected ? 16'd0 : corrected;
+  assign poisoned_base  = clear_poisoned ? 16'd0 : poisoned;
   assign corrected_sum  = {1'b0, corrected_base} + 17'(corrected_words[0]) + 17'(corrected_words[1])
                         + 17'(corrected_words[2]) + 17'(corrected_words[3]);
   assign poisoned_sum   = {1'b0, poisoned_base} + 17'(poisoned_words[0]) + 17'(poisoned_words[1])
@@ -110,10 +142,23 @@ module wmb_bank_status #(
     end
   end
 
+  // Count write-backs whose entry is free but whose request waits for the array
+  logic [2:0] writebacks_waiting;
+  logic [6:0] occupancy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      writebacks_waiting <= '0;
+    end else begin
+      writebacks_waiting <= writebacks_waiting + 3'(writeback_released) - 3'(writeback_sent);
+    end
+  end
+
+  assign occupancy = valid_count + 7'(writebacks_waiting);
+
   // Answer each request toggle with a snapshot (handshake-qualified held data). The
   // snapshot changes only here, after the ring has taken the previous one and sent a
-  // new request, so it is stable whenever the ring samples it. The clears come with
-  // the request and are held by the ring until the next one.
+  // new request, so it is stable whenever the ring samples it.
   always_ff @(posedge clk) begin
     if (ring_in_reset) begin
       counter_ack        <= 1'b0;
@@ -124,7 +169,7 @@ module wmb_bank_status #(
       counter_ack        <= request_sync;
       snapshot_corrected <= corrected_base;
       snapshot_poisoned  <= poisoned_base;
-      snapshot_occupancy <= valid_count;
+      snapshot_occupancy <= occupancy;
     end
   end
 

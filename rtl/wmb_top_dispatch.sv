@@ -35,8 +35,8 @@ module wmb_top_dispatch (
   logic       bus_valid_next;
   logic [3:0] req_valid_next;
   logic [3:0] credit_returned;
-  logic [2:0] credit_count [4];
-  logic [2:0] credit_next [4];
+  logic [3:0] credit_count [4];
+  logic [3:0] credit_next [4];
   logic [3:0] credit_open;
 
   // Register returned credits at the partition pins
@@ -51,15 +51,15 @@ module wmb_top_dispatch (
   // Count free request slots of each partition
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      credit_next[k] = credit_count[k] - {2'd0, req_valid[k]} + {2'd0, credit_returned[k]};
-      credit_open[k] = (credit_next[k] != 3'd0);
+      credit_next[k] = credit_count[k] - {3'd0, req_valid[k]} + {3'd0, credit_returned[k]};
+      credit_open[k] = (credit_next[k] != 4'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       for (int k = 0; k < 4; k++) begin
-        credit_count[k] <= 3'd4;
+        credit_count[k] <= 4'd8;
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
@@ -125,8 +125,8 @@ module wmb_top_dispatch (
   always_ff @(posedge clk) begin
     if (rst_n_sync) begin
       for (int k = 0; k < 4; k++) begin
-        assert (credit_count[k] <= 3'd4);
-        assert (!(req_valid[k] && credit_count[k] == 3'd0));
+        assert (credit_count[k] <= 4'd8);
+        assert (!(req_valid[k] && credit_count[k] == 4'd0));
       end
       assert ((req_valid & (req_valid - 4'd1)) == 4'd0);
       assert (dispatched == (|req_valid));

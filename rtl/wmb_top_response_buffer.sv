@@ -24,11 +24,13 @@ module wmb_top_response_buffer (
   logic         landing_free;
   logic         landing_clk;
   logic [275:0] landing;
-  logic [275:0] slot_head [3];
-  logic [2:0]   slot_clk;
-  logic [2:0]   write_slot;
-  logic [2:0]   read_slot;
-  logic [2:0]   stored;
+  localparam int SLOTS = 7;
+
+  logic [275:0] slot_head [SLOTS];
+  logic [SLOTS-1:0] slot_clk;
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] read_slot;
+  logic [SLOTS-1:0] stored;
   logic         stored_any;
   logic         stored_all;
   logic         pop_stored;
@@ -36,7 +38,7 @@ module wmb_top_response_buffer (
   logic         enqueue;
   logic [275:0] stored_head;
 
-  // The landing register and three slots hold the four responses that the
+  // The landing register and seven slots hold the eight responses that the
   // partition may send under its credits. The landing register keeps its
   // response while the slots are full, also in a cycle that pops one, so
   // that the slot enables do not wait for the pop. The partition
@@ -44,7 +46,7 @@ module wmb_top_response_buffer (
   // response before the held one has moved on in the next cycle.
   assign landing_full = landing_valid | landing_held;
   assign stored_any = stored[0];
-  assign stored_all = stored[2];
+  assign stored_all = stored[SLOTS-1];
   assign pop_stored = pop & stored_any;
   assign hold = landing_full & stored_all;
   assign landing_free = landing_full & ~stored_all;
@@ -81,34 +83,34 @@ module wmb_top_response_buffer (
   // than k responses are stored.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      stored <= 3'b000;
+      stored <= '0;
     end else if (enqueue && !pop_stored) begin
-      stored <= {stored[1:0], 1'b1};
+      stored <= {stored[SLOTS-2:0], 1'b1};
     end else if (pop_stored && !enqueue) begin
-      stored <= {1'b0, stored[2:1]};
+      stored <= {1'b0, stored[SLOTS-1:1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      write_slot <= 3'b001;
+      write_slot <= SLOTS'(1);
     end else if (enqueue) begin
-      write_slot <= {write_slot[1:0], write_slot[2]};
+      write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      read_slot <= 3'b001;
+      read_slot <= SLOTS'(1);
     end else if (pop_stored) begin
-      read_slot <= {read_slot[1:0], read_slot[2]};
+      read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
     end
   end
 
   // Copy the landed response into the free slot at the write pointer. The
   // copy is also made when the response leaves at once, and the pointer then
   // stays, so the enable needs no pop from the merge.
-  for (genvar k = 0; k < 3; k++) begin : gen_slot
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_slot
     wmb_clock_gate u_slot_gate (
       .clk        (clk),
       .enable     (landing_free & write_slot[k]),
@@ -127,7 +129,12 @@ module wmb_top_response_buffer (
   end
 
   // Offer the oldest stored response, else the landed one
-  assign stored_head = slot_head[0] | slot_head[1] | slot_head[2];
+  always_comb begin
+    stored_head = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      stored_head = stored_head | slot_head[k];
+    end
+  end
 
   assign candidate_valid = landing_full | stored_any;
   assign candidate = stored_any ? stored_head : landing;
@@ -141,7 +148,7 @@ module wmb_top_response_buffer (
     end
   end
 
-  // Check that the partition keeps to its four credits
+  // Check that the partition keeps to its eight credits
   always_ff @(posedge clk) begin
     if (rst_n_sync) begin
       assert (!(pop && !candidate_valid));

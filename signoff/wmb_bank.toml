@@ -70,7 +70,7 @@ reason = "asynchronous assertion, release through a two-flop synchronizer on the
 # Ring-side handshake and reset state into the core domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_reset_sync.rst_n_sync*", "u_ring_registers.config_toggle*", "u_ring_registers.counter_request*"]
+from = ["u_ring_reset_sync.rst_n_sync*", "u_ring_registers.config_toggle*", "u_ring_registers.counter_request*", "u_ring_registers.clear_corrected_toggle*", "u_ring_registers.clear_poisoned_toggle*"]
 reason = "single toggles and the ring's reset state, each through a two-flop synchronizer on clk"
 
 # Core-side acknowledge and reset state into the ring domain
@@ -79,11 +79,11 @@ scheme = "synchroniser"
 from = ["u_core_reset_sync.rst_n_sync*", "u_status.counter_ack*"]
 reason = "the core's reset state and the counter acknowledge, each through a two-flop synchronizer on ring_clk"
 
-# Configuration and counter clears, held by the ring while its toggle is synchronized
+# Configuration, held by the ring while its toggle is synchronized
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_registers.config_high_water*", "u_ring_registers.config_age_limit*", "u_ring_registers.clear_corrected*", "u_ring_registers.clear_poisoned*"]
-reason = "held while the configuration toggle or the counter request passes its synchronizer"
+from = ["u_ring_registers.config_high_water*", "u_ring_registers.config_age_limit*"]
+reason = "held while the configuration toggle passes its synchronizer"
 
 # Counter snapshots, held by the core until the ring toggles its request again
 [[crossing]]
