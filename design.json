@@ -63,7 +63,9 @@
       "+test=ring +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=shift +seed=10"
+      "+test=shift +seed=10",
+      "+test=stream +seed=11",
+      "+test=clear_drain +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

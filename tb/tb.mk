@@ -7,7 +7,7 @@ TB_PERIOD  := 0.8333
 TB_THREADS := 2
 TB_RUNS    := test=workload,seed=1 test=read_hit,seed=2 test=ordering,seed=3 test=resources,seed=4 \
               test=ecc,seed=5 test=core_reset,seed=6 test=ring,seed=7 test=random,seed=8 test=random,seed=9 \
-              test=shift,seed=10
+              test=shift,seed=10 test=stream,seed=11 test=clear_drain,seed=12
 
 # RTL as the design description lists it; before it exists, every RTL file with the packages first
 TB_RTL := $(shell if [ -f design.json ]; then \

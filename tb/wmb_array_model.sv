@@ -25,6 +25,7 @@ module wmb_array_model #(
 
   typedef struct {
     logic         write;
+    bit           credited;
     longint       ready_cycle;
     sector_addr_t addr;
     sector_t      data;
@@ -54,6 +55,7 @@ module wmb_array_model #(
     request_t     entry;
     longint       due;
     int           state;
+    bit           finished;
 
     cycle++;
     next_credit = 1'b0;
@@ -124,31 +126,44 @@ module wmb_array_model #(
           entry.data = array_peek(da_req_addr);
           log_event(da_req_addr, "F", '0, '0);
         end
+
+        // Return the credit as the request is taken, where the test asks for it
+        entry.credited = array_credit_on_take[BANK];
+        if (entry.credited) begin
+          due = cycle + array_credit_delay[BANK];
+          if (credit_due.size() > 0 && credit_due[$] > due) due = credit_due[$];
+          credit_due.push_back(due);
+        end
         request_queue.push_back(entry);
       end else if (da_req_valid !== 1'b0) begin
         fail($sformatf("bank %0d da_req_valid is unknown", BANK));
       end
 
-      // Finish the oldest request, in order
+      // Finish the oldest request, in order. Read data waits for array_answer_hold, which
+      // counts rising edges from time 0 as core_cycle does.
+      finished = 1'b0;
       if (request_queue.size() > 0 && request_queue[0].ready_cycle <= cycle) begin
-        if (!request_queue[0].write && response_credits > 0) begin
+        entry = request_queue[0];
+        if (!request_queue[0].write && response_credits > 0 && cycle >= array_answer_hold[BANK]) begin
           next_valid = 1'b1;
           next_data = request_queue[0].data;
           log_event(request_queue[0].addr, "D", '0, '0);
           if (!first_fill_return.exists(request_queue[0].addr)) begin
             first_fill_return[request_queue[0].addr] = core_cycle;
           end
+          array_answer_cycle[BANK] = cycle;
           response_credits--;
           void'(request_queue.pop_front());
-          due = cycle + array_credit_delay[BANK];
-          if (credit_due.size() > 0 && credit_due[$] > due) due = credit_due[$];
-          credit_due.push_back(due);
+          finished = 1'b1;
         end else if (request_queue[0].write) begin
           void'(request_queue.pop_front());
-          due = cycle + array_credit_delay[BANK];
-          if (credit_due.size() > 0 && credit_due[$] > due) due = credit_due[$];
-          credit_due.push_back(due);
+          finished = 1'b1;
         end
+      end
+      if (finished && !entry.credited) begin
+        due = cycle + array_credit_delay[BANK];
+        if (credit_due.size() > 0 && credit_due[$] > due) due = credit_due[$];
+        credit_due.push_back(due);
       end
 
       // Return one request credit a cycle

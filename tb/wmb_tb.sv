@@ -173,6 +173,7 @@ module wmb_tb;
   int unsigned  gen_read_percent;
   int unsigned  gen_idle_percent;
   sector_addr_t gen_pool [$];
+  bit           gen_fresh;
 
   // Response backpressure
   int unsigned  rsp_ready_percent;
@@ -199,6 +200,8 @@ module wmb_tb;
   longint       last_progress;
   bit           measure_on;
   longint       measured_accepts;
+  longint       window_stalls;
+  longint       window_first_stall;
   longint       stall_cycles;
   longint       reset_edge;
   longint       probe_latency [$];
@@ -228,6 +231,13 @@ module wmb_tb;
 
   function automatic void note(string message);
     $display("[%0d] %s: %s", core_cycle, test_name, message);
+  endfunction
+
+  // Count a failure and carry on, so that the later cases of the run are still measured;
+  // end_run then prints BENCH FAIL
+  function automatic void miss(string message);
+    error_count++;
+    $display("ERROR cycle %0d [%s]: %s", core_cycle, section_label, message);
   endfunction
 
   // Evidence that a section reached the condition it is after
@@ -367,6 +377,16 @@ module wmb_tb;
 
   function automatic item_t generate_item();
     sector_addr_t sector;
+
+    // Every request to a sector not touched before, every store partial
+    if (gen_fresh) begin
+      sector = fresh_sector(-1);
+      if ($urandom_range(99) < gen_read_percent) begin
+        return make_read(sector, 1'b0);
+      end
+      return make_store(sector, partial_mask(), random_data());
+    end
+
     if (gen_pool.size() == 0 || $urandom_range(99) < gen_idle_percent) begin
       return make_idle();
     end
@@ -630,6 +650,12 @@ module wmb_tb;
     if (judge && !core_window && noc_req_valid && noc_req_ready === 1'b0) begin
       stall_cycles++;
     end
+    if (measure_on && noc_req_ready !== 1'b1) begin
+      if (window_stalls == 0) begin
+        window_first_stall = core_cycle;
+      end
+      window_stalls++;
+    end
 
     // Request handshake
     if (current_valid && !current_done) begin
@@ -867,6 +893,16 @@ module wmb_tb;
     for (int b = 0; b < times(4); b++) begin
       array_latency[b] = latency;
       array_credit_delay[b] = credit_delay;
+      array_credit_on_take[b] = 1'b0;
+    end
+  endtask
+
+  // Request credit in the cycle after each request, read data in the cycle after that
+  task automatic set_fastest_arrays();
+    for (int b = 0; b < times(4); b++) begin
+      array_latency[b] = 1;
+      array_credit_delay[b] = 0;
+      array_credit_on_take[b] = 1'b1;
     end
   endtask
 
@@ -1044,33 +1080,73 @@ module wmb_tb;
   // ------------------------------------------------------------------
   // Tests
 
+  // Count the requests accepted in a window after a warm-up; noc_req_valid stays high throughout,
+  // so every cycle of the window must accept one
+  task automatic measure_window(input string figure, input int warmup, input int window);
+    real throughput;
+    wait_cycles(warmup);
+    measured_accepts = 0;
+    window_stalls = 0;
+    window_first_stall = 0;
+    measure_on = 1'b1;
+    wait_cycles(window);
+    measure_on = 1'b0;
+    throughput = 32.0 * real'(measured_accepts) / (real'(window) * period_ns);
+    note($sformatf("%0d requests accepted in %0d cycles after %0d cycles of warm-up, %0.5f a cycle",
+                   measured_accepts, window, warmup, real'(measured_accepts) / real'(window)));
+    $display("FIGURE %s %0.2f", figure, throughput);
+    if (window_stalls != 0) begin
+      miss($sformatf("noc_req_ready was 0 in %0d of the %0d cycles of the window, first at cycle %0d; %0.2f GB/s, not 38.40",
+                     window_stalls, window, window_first_stall, throughput));
+    end
+  endtask
+
   // Throughput under sustained masked stores
   task automatic test_workload();
-    real throughput;
-    longint window;
     set_latency(6, 0);
     make_pool(2048, -1);
     gen_read_percent = 10;
     gen_idle_percent = 0;
     begin_section("R6", "sustained stores with some reads, valid held high");
     generator_on = 1'b1;
-    wait_cycles(800);
-    window = 4000;
-    measured_accepts = 0;
-    stall_cycles = 0;
-    measure_on = 1'b1;
-    wait_cycles(int'(window));
-    measure_on = 1'b0;
-    throughput = 32.0 * real'(measured_accepts) / (real'(window) * period_ns);
-    note($sformatf("%0d requests accepted in %0d cycles", measured_accepts, window));
-    $display("FIGURE throughput_gbps %0.2f", throughput);
-
-    // One sector a cycle: with valid held high and responses taken at once, the port never stalls
-    if (stall_cycles != 0) begin
-      fail($sformatf("the NoC request port stalled %0d of %0d cycles under sustained requests", stall_cycles, window));
-    end
+    measure_window("throughput_gbps", 4000, 30000);
     note_pressure();
     generator_on = 1'b0;
+  endtask
+
+  // Full-rate streams of requests to sectors that no merge buffer holds
+  task automatic test_stream();
+    gen_fresh = 1'b1;
+    gen_idle_percent = 0;
+
+    begin_section("store rate", "partial stores to new sectors at full rate, fastest data arrays");
+    set_fastest_arrays();
+    gen_read_percent = 0;
+    generator_on = 1'b1;
+    measure_window("store_throughput_gbps", 4000, 30000);
+    generator_on = 1'b0;
+    wait_answered();
+    note_pressure();
+
+    begin_section("read rate", "reads of new sectors at full rate, data arrays of the workload");
+    set_latency(6, 0);
+    gen_read_percent = 100;
+    generator_on = 1'b1;
+    measure_window("read_throughput_gbps", 4000, 30000);
+    generator_on = 1'b0;
+    wait_answered();
+    note_pressure();
+
+    begin_section("fast read rate", "reads of new sectors at full rate, fastest data arrays");
+    set_fastest_arrays();
+    generator_on = 1'b1;
+    measure_window("fast_read_throughput_gbps", 2000, 10000);
+    generator_on = 1'b0;
+    wait_answered();
+    note_pressure();
+
+    gen_fresh = 1'b0;
+    set_latency(8, 0);
   endtask
 
   // Latency of a buffer read hit, folds, reads behind stores, reads across a fill merge
@@ -2230,6 +2306,238 @@ module wmb_tb;
     wait_answered();
   endtask
 
+  // Drain as software does it: stop the traffic, wait until OCCUPANCY of every bank reads 0,
+  // then reset the core. A write-back still waiting for a data-array credit holds the only copy
+  // of its stores, so the bank must not read 0 while one waits.
+  task automatic drain_round(input int stores [4]);
+    sector_addr_t x;
+    sector_addr_t sectors [$];
+    int           banks [$];
+    sector_t      expected [$];
+    bit           zero_seen [4];
+    int           waiting;
+    int           lost;
+    longint       start;
+    logic [15:0]  value;
+    frame_t       result;
+    bit           received;
+
+    // Partial stores to new sectors, with fills answered at once
+    set_fastest_arrays();
+    for (int b = 0; b < times(4); b++) begin
+      zero_seen[b] = (stores[b] == 0);
+    end
+    for (int i = 0; i < times(22); i++) begin
+      for (int b = 0; b < times(4); b++) begin
+        if (i < stores[b]) begin
+          x = fresh_sector(b);
+          push_store(x, partial_mask(), random_data());
+          sectors.push_back(x);
+          banks.push_back(b);
+        end
+      end
+    end
+    wait_sent();
+    wait_cycles(60);
+
+    // Return request credits 3,000 cycles after each request, and let entries age out at once
+    for (int b = 0; b < times(4); b++) begin
+      array_credit_delay[b] = 3000;
+    end
+    for (int b = 0; b < times(4); b++) begin
+      if (stores[b] != 0) begin
+        ring_send(ring_header(1'b1, b + 1, 1), 16'd1, 1'b1);
+        age_setting[b] = 1;
+      end
+    end
+    for (int b = 0; b < times(4); b++) begin
+      if (stores[b] != 0) begin
+        ring_collect(result, received);
+      end
+    end
+    note($sformatf("%0d, %0d, %0d and %0d partial stores in banks 0 to 3, age limit 1, request credits 3,000 cycles late",
+                   stores[0], stores[1], stores[2], stores[3]));
+
+    // Read OCCUPANCY of each bank until it reads 0, from 20 ring cycles on, so that no sample
+    // from before the stores is judged
+    start = core_cycle;
+    wait_ring_cycles(20);
+    while (!(zero_seen[0] && zero_seen[1] && zero_seen[2] && zero_seen[3]) && core_cycle - start < 15000) begin
+      for (int b = 0; b < times(4); b++) begin
+        if (!zero_seen[b]) begin
+          ring_read(b + 1, 4, value);
+          if (value == 16'd0) begin
+            zero_seen[b] = 1'b1;
+            waiting = 0;
+            foreach (sectors[i]) begin
+              if (banks[i] == b && array_peek(sectors[i]) !== ref_peek(sectors[i])) begin
+                waiting++;
+              end
+            end
+            note($sformatf("bank %0d OCCUPANCY reads 0 %0d cycles after the age limit was lowered, %0d of its %0d sectors not yet written back",
+                           b, core_cycle - start, waiting, stores[b]));
+            if (waiting != 0) begin
+              miss($sformatf("bank %0d OCCUPANCY reads 0 while %0d of its write-backs have not been sent on da%0d_req",
+                             b, waiting, b));
+            end
+          end
+        end
+      end
+    end
+    for (int b = 0; b < times(4); b++) begin
+      if (!zero_seen[b]) begin
+        fail($sformatf("bank %0d OCCUPANCY never read 0 in %0d cycles", b, core_cycle - start));
+      end
+    end
+
+    // Reset the core and look for every store in the data arrays
+    foreach (sectors[i]) begin
+      expected.push_back(ref_peek(sectors[i]));
+    end
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    lost = 0;
+    foreach (sectors[i]) begin
+      if (array_peek(sectors[i]) !== expected[i]) begin
+        lost++;
+      end
+    end
+    note($sformatf("%0d of %0d sectors lost by the core reset", lost, sectors.size()));
+    if (lost != 0) begin
+      miss($sformatf("%0d stored sectors lost by a core reset taken once OCCUPANCY of every bank had read 0", lost));
+    end
+    set_latency(8, 0);
+    for (int b = 0; b < times(4); b++) begin
+      if (stores[b] != 0) begin
+        ring_write(b + 1, 1, 16'd8);
+      end
+    end
+  endtask
+
+  // A write to CORRECTED or POISONED while the data array holds a fill with an error. Each fill
+  // returns d core cycles after the edge at which its bank's node samples the frame's last data
+  // byte; the node stores the write one ring cycle later, the core takes it within 8 cycles and
+  // counts the fill within 4, so for every d above 24 the counter must read 1.
+  task automatic test_clear_drain();
+    sector_addr_t sectors [4];
+    int           fills_before [4];
+    int           delay [4];
+    longint       sample_cycle [4];
+    longint       sample_edge;
+    longint       last_answer;
+    longint       start;
+    int           first_bit;
+    int           second_bit;
+    int           misses;
+    int           held;
+    logic [71:0]  flips;
+    frame_t       result;
+    bit           received;
+    string        name;
+    string        values;
+    string        missed;
+    int           drain_stores [4];
+
+    begin_section("counter clear", "clear written while a fill with an error is held, fill returned 25 to 40 cycles after the write");
+    set_latency(8, 0);
+    for (int counter = 2; counter <= times(3); counter++) begin
+      name = (counter == 2) ? "CORRECTED" : "POISONED";
+      misses = 0;
+      missed = "";
+      for (int group = 0; group < times(16); group++) begin
+
+        // Hold a fill with one error in word 0 in every bank; the store writes bytes 0 to 3
+        for (int b = 0; b < times(4); b++) begin
+          sectors[b] = fresh_sector(b);
+          first_bit = $urandom_range(71);
+          flips = 72'(1) << first_bit;
+          if (counter == 3) begin
+            do second_bit = $urandom_range(71); while (second_bit == first_bit);
+            flips = flips | (72'(1) << second_bit);
+          end
+          array_inject(sectors[b], 0, flips);
+          fills_before[b] = array_reads[b];
+          array_answer_hold[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+          push_store(sectors[b], 32'h0000_000F, random_data());
+        end
+        wait_sent();
+        start = core_cycle;
+        do begin
+          @(posedge clk);
+          held = 0;
+          for (int b = 0; b < times(4); b++) begin
+            if (array_reads[b] != fills_before[b]) held++;
+          end
+        end while (held < 4 && core_cycle - start < 200);
+        if (held < 4) begin
+          fail("a fill of the counter clear never reached its data array");
+        end
+
+        // Write the counter of every bank, the first 0 to 3 ring cycles after the fills were requested,
+        // and release each fill d cycles after its node sampled the frame's last data byte
+        wait_ring_cycles(group / 4);
+        for (int b = 0; b < times(4); b++) begin
+          ring_send(ring_header(1'b1, b + 1, counter), 16'($urandom), 1'b1);
+        end
+        last_answer = 0;
+        for (int b = 0; b < times(4); b++) begin
+          delay[b] = 25 + (group + 4 * b) % 16;
+          while (ring_tx_edges.size() <= b) @(posedge clk);
+          sample_edge = ring_tx_edges[b] + b + 3;
+          while (ring_cycle < sample_edge) @(posedge clk);
+          sample_cycle[b] = ring_edge_cycle[sample_edge % 256];
+          array_answer_hold[b] = sample_cycle[b] + delay[b] - 1;
+          if (sample_cycle[b] + delay[b] > last_answer) last_answer = sample_cycle[b] + delay[b];
+        end
+        for (int b = 0; b < times(4); b++) begin
+          ring_collect(result, received);
+          if (received && result.header !== (ring_header(1'b1, b + 1, counter) | 8'h80)) begin
+            fail($sformatf("ring write of %s of node %0d not claimed: header out %h", name, b + 1, result.header));
+          end
+        end
+        while (core_cycle < last_answer + 2) @(posedge clk);
+        for (int b = 0; b < times(4); b++) begin
+          array_answer_hold[b] = 0;
+          if (array_answer_cycle[b] != sample_cycle[b] + delay[b] - 1) begin
+            fail($sformatf("fill of sector %h reached bank %0d at cycle %0d, the test asked for cycle %0d", sectors[b], b,
+                           array_answer_cycle[b] + 1, sample_cycle[b] + delay[b]));
+          end
+        end
+
+        // Read the four counters 20 ring cycles later
+        wait_ring_cycles(20);
+        for (int b = 0; b < times(4); b++) begin
+          ring_send(ring_header(1'b0, b + 1, counter), 16'($urandom), 1'b1);
+        end
+        values = "";
+        for (int b = 0; b < times(4); b++) begin
+          ring_collect(result, received);
+          if (received && result.header !== (ring_header(1'b0, b + 1, counter) | 8'h80)) begin
+            fail($sformatf("ring read of %s of node %0d not claimed: header out %h", name, b + 1, result.header));
+          end
+          values = {values, $sformatf(" bank %0d d %0d: %0d,", b, delay[b], result.data)};
+          if (result.data !== 16'd1) begin
+            misses++;
+            missed = {missed, $sformatf(" %0d", delay[b])};
+          end
+        end
+        note($sformatf("%s written %0d ring cycles after the fill requests:%s", name, group / 4,
+                       values.substr(0, values.len() - 2)));
+      end
+      if (misses != 0) begin
+        miss($sformatf("%s read other than 1 in %0d of 64 cases with the fill returned more than 24 cycles after the write, at d =%s",
+                       name, misses, missed));
+      end
+    end
+
+    begin_section("drain", "OCCUPANCY while write-backs wait for data-array credits, then a core reset");
+    drain_stores = '{0, 12, 0, 0};
+    drain_round(drain_stores);
+    drain_stores = '{10, 14, 18, 22};
+    drain_round(drain_stores);
+  endtask
+
   // Random traffic over a small set of sectors
   task automatic test_random();
     int rounds;
@@ -2310,7 +2618,7 @@ module wmb_tb;
       period_ns = requested;
     end
     void'($urandom(seed));
-    cycle_limit = 60000;
+    cycle_limit = (test_name == "stream") ? 120000 : 60000;
     stall_limit = 8000;
 
     // Bench state
@@ -2343,6 +2651,7 @@ module wmb_tb;
     gen_read_percent = 10;
     gen_idle_percent = 0;
     gen_pool.delete();
+    gen_fresh = 1'b0;
     rsp_ready_percent = 100;
     rsp_block_until = 0;
     core_in_reset = 1'b1;
@@ -2358,6 +2667,8 @@ module wmb_tb;
     last_progress = 0;
     measure_on = 1'b0;
     measured_accepts = 0;
+    window_stalls = 0;
+    window_first_stall = 0;
     stall_cycles = 0;
     reset_edge = 0;
     probe_latency.delete();
@@ -2431,6 +2742,8 @@ module wmb_tb;
         "core_reset": test_core_reset();
         "ring":       test_ring();
         "random":     test_random();
+        "stream":     test_stream();
+        "clear_drain": test_clear_drain();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
