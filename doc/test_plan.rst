@@ -29,10 +29,14 @@ data-array models        One per bank (``tb/wmb_array_model.sv``). Eight request
                          requests taken and finished in order, a latency and a
                          credit-return delay that each test sets, a window in
                          which it returns no request credit at all, and an image
-                         into which tests inject errors. A write-back updates the
-                         image when it is taken, and a read takes its data then.
+                         into which tests inject errors. The credit is returned
+                         when a request finishes, or, where a test asks for it,
+                         when it is taken. Read data can be held until a set
+                         cycle. A write-back updates the image when it is taken,
+                         and a read takes its data then.
 NoC driver               Directed sequences and a random generator with a sector
-                         pool, a read share and idle cycles. Store masks mix whole
+                         pool, a read share and idle cycles, or with a sector not
+                         touched before for every request. Store masks mix whole
                          sectors, whole words, single bytes, empty masks and
                          random bytes. Address bits 4 to 0, and the mask and data
                          of reads, are random.
@@ -113,106 +117,117 @@ Runs
 Each run is one set of plusargs (``+test=NAME +seed=N``). ``make test`` runs
 them all in Verilator and ``make test-four-state`` in the four-state simulator.
 
-=======================  ===================================================  ===================
-Run                      Drives and checks                                    Covers
-=======================  ===================================================  ===================
-test=workload,seed=1     Stores at full rate with ``noc_req_valid`` held      R6, power activity
-                         high, random masks, random sectors from a pool of
-                         2,048 across the banks, 10% reads, array latency 6.
-                         Throughput is measured over 4,000 cycles after 800
-                         cycles of warm-up.
-test=read_hit,seed=2     A read of a filled entry in each bank with no other  R1, R4, latency
-                         traffic, both after a whole-sector store and after
-                         a fill. Two to nine back-to-back stores into one
-                         sector, stores alternating between two sectors of
-                         one bank, and store-read pairs, on filled and
-                         unfilled entries. Reads one, two and three cycles
-                         behind a store, on an absent, an unfilled and a
-                         filled entry, with idle cycles or requests to other
-                         sectors of the same bank or of another bank between
-                         them, and a store right behind the read. A read
-                         swept from 1 to 48 cycles behind a store miss
-                         across its fill merge, half of them with another
-                         store behind the read.
-test=ordering,seed=3     A store stream with 15% reads to six sectors a bank  R2, R3, R13, R17
-                         at a high-water mark of 3, then to 90 sectors of
-                         bank 0 at the default mark. Store, read, store to
-                         one sector with a 60-cycle fill, in eight patterns.
-                         Three reads waiting on one unfilled entry and a
-                         store swept from 0 to 64 cycles behind them in
-                         steps of one cycle. Reads and stores alternating on
-                         an unfilled entry, and eleven reads waiting on one
-                         fill. The R17 sequence in 24 variants. Four sectors
-                         of one bank reopened at once, in 16 rounds with
-                         fill latencies of 40 to 115 cycles and credit
-                         delays of 0 to 45 cycles.
-test=resources,seed=4    Twelve store misses and 34 reads in one bank with    R5, R14
-                         100-cycle fills, so that its pending-read table
-                         fills, for each bank in turn. 150 store misses to
-                         bank 1 with a 60-cycle credit return, so that the
-                         buffer fills (OCCUPANCY is read and printed). The
-                         NoC response port held low for 600 cycles, then
-                         ready 25% of cycles. The R14 sequence. Random
-                         latencies, credit delays and response backpressure.
-test=ecc,seed=5          Read misses of every single-bit error and of every   R7, counters
-                         double error whose syndrome is ``P`` (29 pairs,
-                         counted by the bench), each in every word of every
-                         bank, and random double errors. Fills of 40 sectors
-                         with single, double and ``P`` errors, after which
-                         CORRECTED and POISONED of each bank must equal the
-                         words that the bench injected, and read 0 after a
-                         write. Poisoned words held in 28 entries of every
-                         bank at once, stored over partially, read, then
-                         stored over whole before their write-back. Poisoned
-                         words written back, then a full-word store over
-                         each (the written-back image must hold ``code(data)
-                         ^ P``).
-test=core_reset,seed=6   Non-default HIGH_WATER, AGE_LIMIT and SCRATCH.       R8, R9, scan clocks
-                         Fills that correct errors, then random traffic with
-                         30-cycle fills and write-backs in flight. A core
-                         reset alone in mid-traffic, during which ring
-                         frames to nodes 0 and 1 must pass unchanged, then
-                         stores and reads to the resident sectors in the
-                         first cycles after it. The reference image is taken
-                         again from the data arrays. Configuration kept and
-                         counters 0 after it. A second core reset with
-                         responses held off and reads in flight. Last, 40
-                         cycles in scan mode with both resets asserted: each
-                         ``scan_clk_out`` bit must have a period of four
-                         ``clk`` cycles, half of it high, and rise one
-                         ``clk`` cycle after the bit below it, and all four
-                         must be 0 again once ``scan_mode`` falls.
-test=ring,seed=7         Every register of nodes 0 to 4 at reset, writes and  ring, R8
-                         read-backs, every writable bit read back in both
-                         polarities, writes to read-only registers, reads of
-                         registers 3 to 7 of node 0 and 6 and 7 of the banks
-                         (claimed, data not judged), frames to nodes 5 to 7
-                         and frames already done pass unchanged, frames back
-                         to back. OCCUPANCY against the stores and
-                         write-backs counted by the bench at a high-water
-                         mark of 10. Age limit lowered under idle entries.
-                         Every entry of every bank written back by age at an
-                         age limit of 16, below the high-water mark: never
-                         before 256 cycles after its last store, and within
-                         twice that. QUEUE while a bank is stalled. A ring
-                         reset alone in mid-traffic with a frame in flight
-                         and a frame sent during the reset, then a frame in
-                         the first ring cycle after it. Registers return to
-                         their defaults and the core loses nothing.
-test=random,seed=8       Six rounds of random traffic over pools of 8 to 64   all
-test=random,seed=9       sectors, random array latencies, credit delays,
-                         high-water marks, age limits, response backpressure
-                         and injected single errors.
-test=shift,seed=10       The ring reset released and the core reset held,     shift clocks, power
-                         then ``scan_mode`` and ``scan_en`` set at 200 ns     activity in shift
-                         and new random data on every ``scan_in`` bit each
-                         cycle for 6,000 cycles of 1.0 ns, with the NoC and
-                         ring inputs idle and ``ring_clk`` running. The RTL
-                         has no chains, so no output that depends on them is
-                         judged: the port checks and the data array models
-                         stand down. The four phases at ``scan_clk_out``
-                         must keep their order and rate throughout.
-=======================  ===================================================  ===================
+========================  ===================================================  ===================
+Run                       Drives and checks                                    Covers
+========================  ===================================================  ===================
+test=workload,seed=1      Stores at full rate with ``noc_req_valid`` held      R6, power activity
+                          high, random masks, random sectors from a pool of
+                          2,048 across the banks, 10% reads, array latency 6.
+                          Throughput is measured over 30,000 cycles after
+                          4,000 cycles of warm-up.
+test=read_hit,seed=2      A read of a filled entry in each bank with no other  R1, R4, latency
+                          traffic, both after a whole-sector store and after
+                          a fill. Two to nine back-to-back stores into one
+                          sector, stores alternating between two sectors of
+                          one bank, and store-read pairs, on filled and
+                          unfilled entries. Reads one, two and three cycles
+                          behind a store, on an absent, an unfilled and a
+                          filled entry, with idle cycles or requests to other
+                          sectors of the same bank or of another bank between
+                          them, and a store right behind the read. A read
+                          swept from 1 to 48 cycles behind a store miss
+                          across its fill merge, half of them with another
+                          store behind the read.
+test=ordering,seed=3      A store stream with 15% reads to six sectors a bank  R2, R3, R13, R17
+                          at a high-water mark of 3, then to 90 sectors of
+                          bank 0 at the default mark. Store, read, store to
+                          one sector with a 60-cycle fill, in eight patterns.
+                          Three reads waiting on one unfilled entry and a
+                          store swept from 0 to 64 cycles behind them in
+                          steps of one cycle. Reads and stores alternating on
+                          an unfilled entry, and eleven reads waiting on one
+                          fill. The R17 sequence in 24 variants. Four sectors
+                          of one bank reopened at once, in 16 rounds with
+                          fill latencies of 40 to 115 cycles and credit
+                          delays of 0 to 45 cycles.
+test=resources,seed=4     Twelve store misses and 34 reads in one bank with    R5, R14
+                          100-cycle fills, so that its pending-read table
+                          fills, for each bank in turn. 150 store misses to
+                          bank 1 with a 60-cycle credit return, so that the
+                          buffer fills (OCCUPANCY is read and printed). The
+                          NoC response port held low for 600 cycles, then
+                          ready 25% of cycles. The R14 sequence. Random
+                          latencies, credit delays and response backpressure.
+test=ecc,seed=5           Read misses of every single-bit error and of every   R7, counters
+                          double error whose syndrome is ``P`` (29 pairs,
+                          counted by the bench), each in every word of every
+                          bank, and random double errors. Fills of 40 sectors
+                          with single, double and ``P`` errors, after which
+                          CORRECTED and POISONED of each bank must equal the
+                          words that the bench injected, and read 0 after a
+                          write. Poisoned words held in 28 entries of every
+                          bank at once, stored over partially, read, then
+                          stored over whole before their write-back. Poisoned
+                          words written back, then a full-word store over
+                          each (the written-back image must hold ``code(data)
+                          ^ P``).
+test=core_reset,seed=6    Non-default HIGH_WATER, AGE_LIMIT and SCRATCH.       R8, R9, scan clocks
+                          Fills that correct errors, then random traffic with
+                          30-cycle fills and write-backs in flight. A core
+                          reset alone in mid-traffic, during which ring
+                          frames to nodes 0 and 1 must pass unchanged, then
+                          stores and reads to the resident sectors in the
+                          first cycles after it. The reference image is taken
+                          again from the data arrays. Configuration kept and
+                          counters 0 after it. A second core reset with
+                          responses held off and reads in flight. Last, 40
+                          cycles in scan mode with both resets asserted: each
+                          ``scan_clk_out`` bit must have a period of four
+                          ``clk`` cycles, half of it high, and rise one
+                          ``clk`` cycle after the bit below it, and all four
+                          must be 0 again once ``scan_mode`` falls.
+test=ring,seed=7          Every register of nodes 0 to 4 at reset, writes and  ring, R8
+                          read-backs, every writable bit read back in both
+                          polarities, writes to read-only registers, reads of
+                          registers 3 to 7 of node 0 and 6 and 7 of the banks
+                          (claimed, data not judged), frames to nodes 5 to 7
+                          and frames already done pass unchanged, frames back
+                          to back. OCCUPANCY against the stores and
+                          write-backs counted by the bench at a high-water
+                          mark of 10. Age limit lowered under idle entries.
+                          Every entry of every bank written back by age at an
+                          age limit of 16, below the high-water mark: never
+                          before 256 cycles after its last store, and within
+                          twice that. QUEUE while a bank is stalled. A ring
+                          reset alone in mid-traffic with a frame in flight
+                          and a frame sent during the reset, then a frame in
+                          the first ring cycle after it. Registers return to
+                          their defaults and the core loses nothing.
+test=random,seed=8        Six rounds of random traffic over pools of 8 to 64   all
+test=random,seed=9        sectors, random array latencies, credit delays,
+                          high-water marks, age limits, response backpressure
+                          and injected single errors.
+test=shift,seed=10        The ring reset released and the core reset held,     shift clocks, power
+                          then ``scan_mode`` and ``scan_en`` set at 200 ns     activity in shift
+                          and new random data on every ``scan_in`` bit each
+                          cycle for 6,000 cycles of 1.0 ns, with the NoC and
+                          ring inputs idle and ``ring_clk`` running. The RTL
+                          has no chains, so no output that depends on them is
+                          judged: the port checks and the data array models
+                          stand down. The four phases at ``scan_clk_out``
+                          must keep their order and rate throughout.
+test=stream,seed=11       Requests at full rate with ``noc_req_valid`` held    sustained rate
+                          high, each to a sector not touched before. Partial
+                          stores with the fastest data arrays, then reads
+                          with the workload's arrays, then reads with the
+                          fastest arrays. Each is measured over 30,000
+                          cycles after 4,000 of warm-up, the last over
+                          10,000 after 2,000.
+test=clear_drain,seed=12  A ring write to CORRECTED and to POISONED while a    counters, OCCUPANCY
+                          fill with an error is held, in 64 cases each. Two
+                          drains with write-backs waiting for late request
+                          credits, each ended by a core reset.
+========================  ===================================================  ===================
 
 Design review findings
 ----------------------
@@ -236,8 +251,8 @@ R4       test=read_hit    R4        a read timed across a fill merge that is nev
                                     (watchdog) or answered wrongly
 R5       test=resources   R5        a lost or wrong answer with the pending-read table full,
                                     the buffer full or responses held off, or a hang
-R6       test=workload    R6        figure ``throughput_gbps``, read against 38.4; the bench
-                                    does not judge it
+R6       test=workload    R6        a cycle of the 30,000-cycle window in which
+                                    ``noc_req_ready`` is 0 (figure ``throughput_gbps``)
 R7       test=ecc         R7        a double error with syndrome ``P`` read as clean, or a
                                     full-word store over poison that reads or writes back
                                     differently before and after the write-back
@@ -288,26 +303,109 @@ Fills take 60 to 100 cycles. A write-back of E2 before E fails the order
 check, and the section ends by comparing its 28 sectors with the reference
 image.
 
+Sustained rate and register cases
+---------------------------------
+
+These cases hold the block to rules that a short run does not reach: one
+sector a cycle, sustained, whatever the sequence of sectors and the data
+array's speed, a clear of an error counter taken by the core in time, and the
+drain of the merge buffers before a core reset. A window or sweep that fails
+prints its error line and the run carries on, so that every case of the run is
+measured. The run then ends with ``BENCH FAIL``.
+
+=================  ================  ==============  ==============================================
+Case               Run               Section         What fails the run
+=================  ================  ==============  ==============================================
+workload traffic   test=workload     R6              a cycle of the 30,000-cycle window in which
+                                                     ``noc_req_ready`` is 0
+stores             test=stream       store rate      the same, for partial stores to new sectors
+                                                     with the fastest data arrays
+reads              test=stream       read rate       the same, for reads of new sectors with the
+                                                     workload's data arrays
+fast reads         test=stream       fast read rate  the same over 10,000 cycles, for reads of new
+                                                     sectors with the fastest data arrays
+counter clear      test=clear_drain  counter clear   CORRECTED or POISONED other than 1 in any of
+                                                     its 64 cases
+drain              test=clear_drain  drain           OCCUPANCY 0 while a write-back of the bank has
+                                                     not been sent on ``da<k>_req``, or a stored
+                                                     sector missing from its data array after the
+                                                     core reset
+=================  ================  ==============  ==============================================
+
+The fastest data array returns the request credit in the cycle after the
+request and read data in the cycle after that. The workload's array returns
+read data and the credit seven cycles after the request. Each window follows
+a warm-up of 4,000 cycles (2,000 for the fast reads), in which the 64-entry
+request queue fills if dispatch loses cycles, so the window sees the sustained
+rate and not the queue's slack.
+
+In the counter clear, every bank holds the fill of a store with mask ``0x0F``
+to a new sector whose word 0 has a single-bit error (CORRECTED) or a double
+error (POISONED). The bench writes the counter of every bank, 0 to 3 ring
+cycles after the fills were requested. Let E be the ring edge at which the
+bank's node samples the frame's last data byte: the design takes the fill at
+the d-th rising edge of ``clk`` after E, and the counter is read 20 ring cycles
+later. The node stores the write one ring cycle (12 core cycles) after E, the
+core takes it within 8 core cycles, and a fill is counted within 4 cycles of
+its arrival, so the counter must read 1 for every d above 24. Each counter is
+swept over d from 25 to 40 in all four banks. The ring clock is not a whole
+multiple of ``clk``, so its edges also fall at a different point of the core
+cycle from one case to the next.
+
+The drain follows the integration notes. The bench sends partial stores to new
+sectors, first 12 in bank 1, then 10, 14, 18 and 22 in banks 0 to 3, and the
+data arrays answer the fills at once. 60 cycles later every request credit
+comes back 3,000 cycles after its request, and AGE_LIMIT of those banks is
+written to 1. From 20 ring cycles on, OCCUPANCY of each bank is read until it
+reads 0. At that read every store of the bank must have reached its data
+array, as the bench sees at ``da<k>_req``. Once every bank has read 0 the core
+is held in reset for five cycles, after which every sector must hold its
+stores in the data array.
+
+On the RTL of release 1.2 three runs fail, and the other nine pass:
+
+================  ==============  ===================================================
+Run               Case            Result on the release 1.2 RTL
+================  ==============  ===================================================
+test=workload     workload        0.98840 a cycle (37.96 GB/s), ``noc_req_ready`` 0
+                                  in 348 cycles
+test=stream       stores          0.98073 a cycle (37.66 GB/s), 578 cycles
+test=stream       reads           0.65640 a cycle (25.21 GB/s), 10,308 cycles
+test=stream       fast reads      0.82580 a cycle (31.71 GB/s), 1,742 cycles
+test=clear_drain  counter clear   CORRECTED 0 in 17 of 64 cases and POISONED in 9,
+                                  at d from 25 to 33
+test=clear_drain  drain           bank 1 reads 0 with 4 write-backs not sent, which
+                                  the core reset loses; banks 0 and 2 read 0 with
+                                  2 each not sent
+================  ==============  ===================================================
+
 Figures
 -------
 
-======================  =====================  ================================================
-Figure                  Run                    Definition
-======================  =====================  ================================================
-throughput_gbps         test=workload          32 bytes times the requests accepted in the
-                                               window, over the window's cycles times
-                                               ``+period_ns``
-read_hit_cycles         test=read_hit          worst of eight read hits: rising edge at which
-                                               ``noc_rsp_valid`` is first seen, less the edge
-                                               at which the read was accepted
-cycles                  every run              core cycles of the run
-======================  =====================  ================================================
+=========================  ================  ===========================================
+Figure                     Run               Definition
+=========================  ================  ===========================================
+throughput_gbps            test=workload     32 bytes times the requests accepted in the
+                                             window, over the window's cycles times
+                                             ``+period_ns``
+store_throughput_gbps      test=stream       the same, for the stores
+read_throughput_gbps       test=stream       the same, for the reads with the
+                                             workload's data arrays
+fast_read_throughput_gbps  test=stream       the same, for the reads with the fastest
+                                             data arrays
+read_hit_cycles            test=read_hit     worst of eight read hits: rising edge at
+                                             which ``noc_rsp_valid`` is first seen,
+                                             less the edge at which the read was
+                                             accepted
+cycles                     every run         core cycles of the run
+=========================  ================  ===========================================
 
 The interface allows a read hit at most 12 cycles, and the run fails above
-that. The workload run fails if the NoC request port stalls in any cycle of
-its window, since the block must take one sector a cycle (38.4 GB/s) while
-``noc_req_valid`` is held high and responses are taken at once. The figure is
-also a goal of the top's sign-off configuration.
+that. A throughput window fails if ``noc_req_ready`` is 0 in any of its
+cycles, since the block must take one sector a cycle (38.4 GB/s) while
+``noc_req_valid`` is held high and responses are taken at once. The top's
+sign-off holds ``throughput_gbps`` and ``read_throughput_gbps`` to at least
+38.4 (``bench_throughput_gbps`` and ``bench_read_throughput_gbps``).
 
 Four-state reset simulation
 ---------------------------
@@ -464,9 +562,9 @@ The bench does not judge whether a read miss that corrects a word counts in
 CORRECTED, which the interface leaves open, and it does not reach the
 saturation of the error counters. It does not shift data through the scan
 chains, which the scan shift simulation does, and it does not judge the timing
-of the scan ports (R15) or the chain structure (R16). It tests a ring write to
-a register in use only for the memory image, since the interface leaves free
-which requests see the new value.
+of the scan ports (R15) or the chain structure (R16). Apart from the counter
+clear, it tests a ring write to a register in use only for the memory image,
+since the interface leaves free which requests see the new value.
 
 Every test runs from the one initial block of ``wmb_tb``. The two-state
 simulator's compiler copies out a loop whose count is a constant, pass by
@@ -475,7 +573,7 @@ one C++ function of about 384,000 lines, whose compile took from 4 to 35
 minutes in earlier builds, depending on the machine's load, and 30 minutes
 15 s when measured again beside the new build. Each loop count in the bench is now written ``times(n)``, which adds
 a variable that is always 0, so every loop stays whole: the function has
-about 82,000 lines, and ``make test`` compiles the bench in 82 s and runs all
-ten tests in 23 s. Every test's log, apart from the simulator's own lines, is
+about 92,000 lines, and ``make test`` compiles the bench in 53 s and runs the
+twelve runs in 23 s. Every test's log, apart from the simulator's own lines, is
 the same as before the change, line for line (the same ten runs with the
 constant counts, built with loop copying turned off).

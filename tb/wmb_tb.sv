@@ -233,8 +233,8 @@ module wmb_tb;
     $display("[%0d] %s: %s", core_cycle, test_name, message);
   endfunction
 
-  // Count a failure and carry on, so that the later cases of the run are still measured;
-  // end_run then prints BENCH FAIL
+  // Count a failure and carry on, so that the later cases of the run are still measured.
+  // end_run then prints BENCH FAIL.
   function automatic void miss(string message);
     error_count++;
     $display("ERROR cycle %0d [%s]: %s", core_cycle, section_label, message);
@@ -378,7 +378,7 @@ module wmb_tb;
   function automatic item_t generate_item();
     sector_addr_t sector;
 
-    // Every request to a sector not touched before, every store partial
+    // Send every request to a new sector, every store partial
     if (gen_fresh) begin
       sector = fresh_sector(-1);
       if ($urandom_range(99) < gen_read_percent) begin
@@ -897,7 +897,7 @@ module wmb_tb;
     end
   endtask
 
-  // Request credit in the cycle after each request, read data in the cycle after that
+  // Return the request credit in the cycle after each request, and read data in the cycle after that
   task automatic set_fastest_arrays();
     for (int b = 0; b < times(4); b++) begin
       array_latency[b] = 1;
@@ -1080,8 +1080,8 @@ module wmb_tb;
   // ------------------------------------------------------------------
   // Tests
 
-  // Count the requests accepted in a window after a warm-up; noc_req_valid stays high throughout,
-  // so every cycle of the window must accept one
+  // Count the requests accepted in a window after a warm-up. noc_req_valid stays high, so every
+  // cycle of the window must accept one.
   task automatic measure_window(input string figure, input int warmup, input int window);
     real throughput;
     wait_cycles(warmup);
@@ -2306,9 +2306,9 @@ module wmb_tb;
     wait_answered();
   endtask
 
-  // Drain as software does it: stop the traffic, wait until OCCUPANCY of every bank reads 0,
-  // then reset the core. A write-back still waiting for a data-array credit holds the only copy
-  // of its stores, so the bank must not read 0 while one waits.
+  // Drain the banks as the integration notes ask, then reset the core. A write-back still waiting
+  // for a data-array credit holds the only copy of its stores, so its bank must not read 0 until
+  // it has been sent.
   task automatic drain_round(input int stores [4]);
     sector_addr_t x;
     sector_addr_t sectors [$];
@@ -2415,10 +2415,9 @@ module wmb_tb;
     end
   endtask
 
-  // A write to CORRECTED or POISONED while the data array holds a fill with an error. Each fill
-  // returns d core cycles after the edge at which its bank's node samples the frame's last data
-  // byte; the node stores the write one ring cycle later, the core takes it within 8 cycles and
-  // counts the fill within 4, so for every d above 24 the counter must read 1.
+  // Clear a counter while the data array holds a fill with an error. The fill returns d core
+  // cycles after the bank's node samples the frame's last data byte, and the counter must read 1
+  // for every d above 24.
   task automatic test_clear_drain();
     sector_addr_t sectors [4];
     int           fills_before [4];
@@ -2447,7 +2446,7 @@ module wmb_tb;
       missed = "";
       for (int group = 0; group < times(16); group++) begin
 
-        // Hold a fill with one error in word 0 in every bank; the store writes bytes 0 to 3
+        // Hold a fill with an error in word 0 in every bank, under a store of bytes 0 to 3
         for (int b = 0; b < times(4); b++) begin
           sectors[b] = fresh_sector(b);
           first_bit = $urandom_range(71);
