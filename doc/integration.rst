@@ -150,9 +150,9 @@ outputs for the hold time of its own registers after it.
 ======================================  ===============================  =======================================
 Ports                                   ``func`` (clk 1.2 GHz)           ``shift`` (clk 1.0 GHz)
 ======================================  ===============================  =======================================
-``noc_req_``, ``noc_rsp_``              450 ps in and out, ``clk``       1.6 ns, ``shift_clk0``, held still
-``da0_`` to ``da3_``                    330 ps in and out, ``clk``       1.6 ns, ``shift_clk<k>``, held still
-``ring_in_``, ``ring_out_``             4 ns, ``ring_clk``               1.6 ns, ``shift_clk0``, held still
+``noc_req_``, ``noc_rsp_``              450 ps in and out, ``clk``       1.6 ns, ``shift_clk0``
+``da0_`` to ``da3_``                    330 ps in and out, ``clk``       1.6 ns, ``shift_clk<k>``
+``ring_in_``, ``ring_out_``             4 ns, ``ring_clk``               1.6 ns, ``shift_clk0``
 ``scan_in``, ``scan_out``, core chains  333 ps, ``clk``                  1.6 ns, the chain's ``scan_clk_out[i]``
 ``scan_in``, ``scan_out``, ring chains  4 ns, ``ring_clk``               1.6 ns, the chain's ``scan_clk_out[i]``
 ``rst_n``, ``ring_rst_n``               at most 833 ps of wire to the    at most 833 ps of wire to the
@@ -160,12 +160,14 @@ Ports                                   ``func`` (clk 1.2 GHz)           ``shift
 ======================================  ===============================  =======================================
 
 The NoC budget allows for a distant router, and the data-array budget
-assumes banks that abut the north edge. In shift mode only the scan ports
-move; the other ports are held still and timed so only to keep the shift
-mode's paths bounded. The ring chains are bits ``16*i + 15`` and 74, the
-core chains all others; ``scan.rst`` gives each chain's phase. In ``func``
-the scan ports are timed on the clock of their chain's domain, though only
-shift mode uses them.
+assumes banks that abut the north edge. In shift mode the functional inputs
+must be held still, and their budgets only keep the shift mode's paths
+bounded. The functional outputs follow the chain contents and toggle in
+shift mode. Keep the data array and the NoC router from acting on them while
+the block shifts, and reset them with the block afterwards. The ring chains
+are bits ``16*i + 15`` and 74, the core chains all others; ``scan.rst``
+gives each chain's phase. In ``func`` the scan ports are timed on the clock
+of their chain's domain, though only shift mode uses them.
 
 Routing over the block
 ----------------------
@@ -354,12 +356,14 @@ Two points need care from the chip:
   no data-array request while its core reset is asserted.
 - A core reset drops every store still held in the merge buffers. If the
   data must survive, stop the traffic first and wait until the ``OCCUPANCY``
-  register of every bank reads 0, which takes about ``AGE_LIMIT`` x 16 core
-  cycles after the last store.
+  register of every bank reads 0. That takes at most 18 x ``AGE_LIMIT`` core
+  cycles after the last store, plus the time that the data array takes to
+  answer the fills and take the write-backs.
 
-A ring reset alone returns the configuration registers to their defaults and
-leaves the core running. The register ring itself (frames, node numbers and
-registers) is described in the interface document, section *Register ring*.
+A ring reset alone returns the configuration registers to their defaults,
+clears the ``CORRECTED`` and ``POISONED`` counts and leaves the core
+running. The register ring itself (frames, node numbers and registers) is
+described in the interface document, section *Register ring*.
 
 Scan access
 -----------

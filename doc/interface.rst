@@ -72,7 +72,7 @@ Port              Width  Dir   Meaning
 ================  =====  ====  ====================================================
 req_valid         1      in    one request this cycle; sent only with a credit
 req_write         1      in    1 store, 0 read
-req_addr          29     in    sector address
+req_addr          29     in    sector address, any of the 2^29 (the top sends each partition only its own bank's sectors)
 req_tag           12     in    tag
 req_mask          32     in    byte enables
 req_data          256    in    store data
@@ -194,7 +194,8 @@ reads. The requester must keep the tags of its outstanding reads distinct.
 
 The data array receives each sector that a store touched as a write-back, in
 time: when the bank's occupancy reaches the high-water mark, or when the entry
-has been idle for the age limit (ring registers 0 and 1).
+has had no store for the time that the age limit sets (ring registers
+``HIGH_WATER`` and ``AGE_LIMIT``).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -209,7 +210,8 @@ store, read, store to a sector that is not yet filled       the read sees the fi
 several reads waiting on one fill                           each sees exactly the stores accepted before it
 write-back chosen while stores to its sector are in flight  the write-back carries every store accepted before it was chosen; later stores open a new entry
 two banks answering in one cycle                            both are answered; the order at the NoC port is free
-ring write to a register the core is using                  the core takes the new value within 8 core cycles; which of the requests in flight see it is free
+ring write to a register the core is using                  the core takes the new value within 8 core cycles of the ring edge after the one at which
+                                                            the node samples the frame's last byte; which of the requests in flight see it is free
 ==========================================================  ==================================================
 
 Bank of a sector
@@ -249,33 +251,50 @@ Each node adds one ``ring_clk`` cycle, so a frame takes six cycles from
 bit is 0 and its node field equals the node's number. It then claims the frame:
 a write stores the data into the register, a read replaces the data bytes with
 the register's value, and either sets the done bit. A frame that leaves with
-done 0 was not claimed. A write to a read-only register is claimed and ignored.
+done 0 was not claimed. A write to a read-only register is claimed and changes
+nothing, except at CORRECTED and POISONED (below). A register that no table
+lists is claimed, reads as 0 and ignores writes.
 
 Registers of node 0 (``wmb_top``)
 
-=====  ==========  ======  ========  ===========================================
+=====  ==========  ======  ========  ==============================================================
 Reg    Name        Access  Reset     Meaning
-=====  ==========  ======  ========  ===========================================
+=====  ==========  ======  ========  ==============================================================
 0      SCRATCH     RW      0x0000    free for software
 1      ID          RO      0x574D    block identifier
-2      QUEUE       RO      0         request-queue occupancy, sampled
-=====  ==========  ======  ========  ===========================================
+2      QUEUE       RO      0         requests held in the top between the NoC port and dispatch, at
+                                     most 66, sampled
+=====  ==========  ======  ========  ==============================================================
 
 Registers of nodes 1 to 4 (``wmb_bank``)
 
-=====  ==========  ======  ==============  ====================================
+=====  ==========  ======  ==============  ==============================================================
 Reg    Name        Access  Reset           Meaning
-=====  ==========  ======  ==============  ====================================
-0      HIGH_WATER  RW      ENTRIES - 8     occupancy from which entries are written back
-1      AGE_LIMIT   RW      8               idle time before write-back, in units of 16 core cycles
-2      CORRECTED   RO      0               words corrected, saturating; any write clears it
-3      POISONED    RO      0               words poisoned, saturating; any write clears it
-4      OCCUPANCY   RO      0               valid entries, sampled
+=====  ==========  ======  ==============  ==============================================================
+0      HIGH_WATER  RW      ENTRIES - 8     occupancy from which filled entries are written back
+1      AGE_LIMIT   RW      8               an entry with no store for between 16 and 18 x AGE_LIMIT core
+                                           cycles (9 for 0) is written back once filled; reads do not count
+2      CORRECTED   RO      0               words that decode as ``01`` in fills and read misses, whether a
+                                           store then overwrites them or not, saturating
+3      POISONED    RO      0               words poisoned at a fill merge, saturating; an uncorrectable word
+                                           of a read miss shows only in its status
+4      OCCUPANCY   RO      0               sectors the bank holds, write-backs that wait in the bank for the
+                                           data array included, sampled
 5      ENTRIES     RO      ENTRIES         merge entries of the bank
-=====  ==========  ======  ==============  ====================================
+=====  ==========  ======  ==============  ==============================================================
 
-A write to CORRECTED or POISONED is claimed, and clears the counter. Counter
-values are sampled from the core domain and can be up to 16 ring cycles old.
+After ``AGE_LIMIT`` changes, by a write or a ring reset, an entry that is
+already idle is written back at most 18 x the new value core cycles later (9
+for 0). Write-backs under way when the occupancy falls below ``HIGH_WATER``
+still leave, so the occupancy may settle below the mark, by an amount that
+is free. ``OCCUPANCY`` reads 0 only when the bank holds no store, and it can
+exceed ``ENTRIES`` by up to the four write-backs in the data-array request
+queue.
+
+A write to CORRECTED or POISONED clears the count in the core within 8 core
+cycles of the ring edge after the one at which the node samples the frame's
+last byte. Counter values are sampled from the core domain and can be up to
+16 ring cycles old.
 
 Resets
 ------
@@ -285,19 +304,32 @@ domain. Each asserts at once and is released on the domain's own clock after
 two cycles of synchronization.
 
 While ``rst_n`` is asserted and for the synchronizer's two cycles after, no
-core port accepts a transfer: ``noc_req_ready`` is 0, no credit pulses are
-sent, and no request is sent to the data array. The data array's side of the
-``da_`` ports is reset by the same core reset and leaves reset no later than
-the partition. A core reset alone drops every request held in the top's queue,
-every store held in the merge buffers, and every read not yet answered. The
+core port accepts a transfer and no request is sent to the data array.
+``noc_req_ready``, ``da<k>_req_valid`` and ``da<k>_rsp_credit`` are 0 from
+the assertion of ``rst_n``. ``req_credit``, ``rsp_valid``, and
+``noc_rsp_valid`` with its tag, data and status keep their values from the
+assertion of ``rst_n`` to the next rising edge of ``clk``, and a response
+accepted at that edge is the correct answer to its read. After that edge no
+credit pulse or response is sent until the release. The data array's side of
+the ``da_`` ports is reset by the same core reset and leaves reset no later
+than the partition.
+
+A core reset alone drops every request held in the top's queue, every store
+held in the merge buffers, and every read not yet answered. The
 configuration registers keep their values. While the core domain of a node is
 in reset, the node passes every ring frame unchanged, and the error counters
-read as zero after it.
+read as zero after it. The node sees its core's reset through a two-flop
+synchronizer on ``ring_clk``, so for up to three ring cycles after ``rst_n``
+asserts, and after the core domain leaves reset, a node may either claim or
+pass a frame.
 
 A ring reset alone returns every ring register to its reset value and drops
-frames in flight. The core keeps running, and takes the default high-water
-mark and age limit within 8 core cycles. While ``ring_rst_n`` is asserted no
-ring port accepts a frame and ``ring_out_valid`` is 0.
+frames in flight. It also clears the CORRECTED and POISONED counts in the
+core. The core keeps running, and takes the default high-water mark and age
+limit within 8 core cycles. While ``ring_rst_n`` is asserted no ring port
+accepts a frame and ``ring_out_valid`` is 0. Bytes of a frame cut by a ring
+reset that arrive after its release leave as a frame of one or two bytes,
+which a node may mark claimed and which changes no register.
 
 Test ports
 ----------

@@ -277,11 +277,12 @@ FULL_MARKS_FILLED   ``test=read_hit``, back-to-back stores with random masks
 
 The ``WB_ANY_ORDER`` counterexample is not yet a bench test. The pattern
 with a whole-sector second store in the store, read, store section of
-``test=ordering`` sends the right requests, but with a 60-cycle fill, the default age limit of 128 cycles and the
-default high-water mark, the new entry is never chosen for write-back before
-the closed entry is filled. The case needs the same requests with a slow
-fill and a high-water mark or age limit low enough that the new entry is
-chosen while the closed entry waits. ``test=random`` may reach it by chance,
+``test=ordering`` sends the right requests, but with a 60-cycle fill, the
+default age limit of 8 (128 to 144 cycles) and the default high-water mark,
+the new entry is never chosen for write-back before the closed entry is
+filled. The case needs the same requests with a slow fill and a high-water
+mark or age limit low enough that the new entry is chosen while the closed
+entry waits. ``test=random`` may reach it by chance,
 but no run reports whether it did.
 
 Running the models

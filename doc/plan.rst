@@ -266,11 +266,16 @@ Write-backs
 ~~~~~~~~~~~
 
 An entry is written back when it is filled and the occupancy has reached the
-high-water mark (ring register ``HIGH_WATER``) or the entry has been idle for
-the age limit (``AGE_LIMIT``). The write-back is an operation from B1, so it
-reads the entry through the bypass and carries all stores that entered B1
-before it. The entry is closed for lookups from the cycle the write-back
-enters B1, and it is freed when the write-back leaves B4.
+high-water mark (ring register ``HIGH_WATER``) or the entry has aged past
+eight epochs. An epoch is 2 x ``AGE_LIMIT`` core cycles (one cycle for 0),
+counted on a tick that all entries share, and a store to the entry sets its
+age to 0. An entry is therefore chosen 16 to 18 x ``AGE_LIMIT`` core cycles
+after its last store. It keeps its age when ``AGE_LIMIT`` changes, so an
+idle entry is chosen at most nine epochs of the new limit later. The
+write-back is an operation from B1, so it reads the entry through the bypass
+and carries all stores that entered B1 before it. The entry is closed for
+lookups from the cycle the write-back enters B1, and it is freed when the
+write-back leaves B4.
 
 An entry opened behind a closed, unfilled entry is not chosen for write-back
 until the closed entry's write-back has been queued, even when stores have
@@ -481,11 +486,12 @@ reset is asserted, so that a synchronous reset reaches gated registers.
 
 While ``rst_n`` is asserted and until its synchronizer releases, no port of
 the core domain accepts a transfer and no data-array request is sent. The
-ring node passes ring frames unchanged while its core is in reset. A ring
-reset alone returns the configuration to its defaults and leaves the core
-running. A core reset alone drops the requests in the top's queue, the stores
-in the merge buffers and the unanswered reads. The visible effects of each reset
-are listed in the interface document, section *Resets*.
+ring node passes ring frames unchanged while its core is in reset, as a
+two-flop synchronizer on ``ring_clk`` sees it. A ring reset alone returns
+the configuration to its defaults, clears the error counts and leaves the
+core running. A core reset alone drops the requests in the top's queue, the
+stores in the merge buffers and the unanswered reads. The visible effects of
+each reset are listed in the interface document, section *Resets*.
 
 The top and the partitions synchronize the same ``rst_n`` separately, so
 their releases can differ by one cycle. The first request reaches a partition

@@ -85,17 +85,26 @@ registers                        ``head_ring`` and ``tail_ring``. They are in th
 Applying shift mode
 -------------------
 
-Hold these inputs during shift, as the bench does:
+During shift, hold the inputs as the bench does. The outputs are not held:
 
 ==================================  ==================================================
-Input                               Value in shift mode
+Port                                In shift mode
 ==================================  ==================================================
 ``clk``                             1.0 GHz (1000 ps in the shift constraints)
 ``rst_n``, ``ring_rst_n``           1, released before shift mode is entered
 ``ring_clk``                        not used (the bench holds it at 0)
 NoC and data-array inputs           held still (the bench holds them at 0)
 ``scan_mode``, ``scan_en``          1
+functional outputs                  follow the chain contents and toggle
 ==================================  ==================================================
+
+Every register behind a functional output is in a chain, and only the SRAM
+enables see ``scan_mode``, so ``da<k>_req_valid``, ``da<k>_req_write`` with
+its address and data, ``da<k>_rsp_credit``, ``noc_req_ready``,
+``noc_rsp_valid`` with its tag, data and status, and ``ring_out_valid`` with
+its data all move with the shifted bits. Keep the data array and the NoC
+router from acting on them while the block shifts, and reset them with the
+block afterwards.
 
 Shift clocks
 ~~~~~~~~~~~~

@@ -45,8 +45,8 @@ watchdog                 Fails a run that passes its cycle limit, or that has
                          requests waiting and neither accepts a request nor
                          answers a read for 8,000 cycles.
 final checks             After the traffic the age limits are set back to 8, the
-                         bench waits for the data arrays to fall quiet for the
-                         age limit plus 300 cycles, compares every touched sector
+                         bench waits for the data arrays to fall quiet for 16 x
+                         the age limit plus 300 cycles, compares every touched sector
                          of the four array images with the reference image (check
                          bits included), and reads OCCUPANCY of every bank, which
                          must be 0. Every read must have been answered once.
@@ -194,7 +194,7 @@ test=ring,seed=7         Every register of nodes 0 to 4 at reset, writes and  ri
                          Every entry of every bank written back by age at an
                          age limit of 16, below the high-water mark: never
                          before 256 cycles after its last store, and within
-                         twice that. QUEUE while a bank is stalled. A ring
+                         612 cycles. QUEUE while a bank is stalled. A ring
                          reset alone in mid-traffic with a frame in flight
                          and a frame sent during the reset, then a frame in
                          the first ring cycle after it. Registers return to
@@ -460,13 +460,13 @@ a data array held all eight requests, and how many write-backs left within 12
 cycles of a store to their sector, so that you can see the pressure it
 reached.
 
-The bench does not judge whether a read miss that corrects a word counts in
-CORRECTED, which the interface leaves open, and it does not reach the
-saturation of the error counters. It does not shift data through the scan
-chains, which the scan shift simulation does, and it does not judge the timing
-of the scan ports (R15) or the chain structure (R16). It tests a ring write to
-a register in use only for the memory image, since the interface leaves free
-which requests see the new value.
+The bench judges CORRECTED and POISONED only after fills. It prints
+CORRECTED after six corrected read misses without judging it, and it does
+not reach the saturation of the error counters. It does not shift data
+through the scan chains, which the scan shift simulation does, and it does
+not judge the timing of the scan ports (R15) or the chain structure (R16).
+It tests a ring write to a register in use only for the memory image, since
+the interface leaves free which requests see the new value.
 
 Every test runs from the one initial block of ``wmb_tb``. The two-state
 simulator's compiler copies out a loop whose count is a constant, pass by
