@@ -13,8 +13,8 @@ module wmb_bank #(
   // test
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out,
+  input  logic [16:0]  scan_in,
+  output logic [16:0]  scan_out,
 
   // requests from the top
   input  logic         req_valid,
@@ -121,6 +121,7 @@ module wmb_bank #(
   logic [11:0]  fifo_read_tag;
   logic [31:0]  fifo_read_mask;
   logic [255:0] fifo_read_data;
+  logic [3:0]   fifo_stores_waiting;
 
   wmb_bank_request_fifo u_request_fifo (
     .clk          (clk),
@@ -142,7 +143,8 @@ module wmb_bank #(
     .read_slot    (fifo_read_slot),
     .read_tag     (fifo_read_tag),
     .read_mask    (fifo_read_mask),
-    .read_data    (fifo_read_data)
+    .read_data    (fifo_read_data),
+    .stores_waiting (fifo_stores_waiting)
   );
 
   // Sector CAM
@@ -569,6 +571,8 @@ module wmb_bank #(
     .valid_count        (valid_count),
     .writeback_released (release_entry),
     .writeback_sent     (array_request_valid & da_req_write),
+    .stores_waiting     (fifo_stores_waiting),
+    .store_in_lookup    (store_load),
     .ring_rst_n_sync    (ring_rst_n_sync),
     .config_toggle      (config_toggle),
     .config_high_water  (config_high_water),

@@ -26,7 +26,10 @@ module wmb_bank_request_fifo (
   input  logic [2:0]   read_slot,
   output logic [11:0]  read_tag,
   output logic [31:0]  read_mask,
-  output logic [255:0] read_data
+  output logic [255:0] read_data,
+
+  // stores waiting here, for OCCUPANCY
+  output logic [3:0]   stores_waiting
 );
 
   localparam int SLOTS = 8;
@@ -142,6 +145,16 @@ module wmb_bank_request_fifo (
   assign read_tag  = slot_tag[read_slot];
   assign read_mask = slot_mask[read_slot];
   assign read_data = slot_data[read_slot];
+
+  // Count the stores among the waiting requests
+  always_comb begin
+    stores_waiting = '0;
+    for (int position = 0; position < SLOTS; position++) begin
+      if (4'(position) < waiting) begin
+        stores_waiting = stores_waiting + 4'(slot_write[issue_pointer + 3'(position)]);
+      end
+    end
+  end
 
   // Check that the top never sends without a free slot
   assert property (@(posedge clk) disable iff (!rst_n_sync) req_valid |-> waiting != 4'd8)

@@ -12,6 +12,8 @@ module wmb_bank_status #(
   input  logic [6:0]  valid_count,
   input  logic        writeback_released,
   input  logic        writeback_sent,
+  input  logic [3:0]  stores_waiting,
+  input  logic        store_in_lookup,
 
   // ring side, asynchronous
   input  logic        ring_rst_n_sync,
@@ -142,7 +144,8 @@ module wmb_bank_status #(
     end
   end
 
-  // Count write-backs whose entry is free but whose request waits for the array
+  // Count what the bank holds: its entries, write-backs whose entry is free but whose
+  // request waits for the array, and stores on their way from the request FIFO to an entry
   logic [2:0] writebacks_waiting;
   logic [6:0] occupancy;
 
@@ -154,7 +157,7 @@ module wmb_bank_status #(
     end
   end
 
-  assign occupancy = valid_count + 7'(writebacks_waiting);
+  assign occupancy = valid_count + 7'(writebacks_waiting) + 7'(stores_waiting) + 7'(store_in_lookup);
 
   // Answer each request toggle with a snapshot (handshake-qualified held data). The
   // snapshot changes only here, after the ring has taken the previous one and sent a

@@ -10,8 +10,8 @@ module wmb_top (
   // test
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [74:0]  scan_in,
-  output logic [74:0]  scan_out,
+  input  logic [86:0]  scan_in,
+  output logic [86:0]  scan_out,
   output logic [3:0]   scan_clk_out,
 
   // NoC requests
@@ -84,8 +84,8 @@ module wmb_top (
   logic         ring_rst_n_sync;
   logic [3:0]   bank_clk;
   logic [3:0]   bank_ring_clk;
-  logic [63:0]  bank_scan_in;
-  logic [63:0]  bank_scan_out;
+  logic [67:0]  bank_scan_in;
+  logic [67:0]  bank_scan_out;
 
   logic         room_if_idle;
   logic         room_if_accept;
@@ -332,8 +332,8 @@ module wmb_top (
     .ring_node_id   (3'd1),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[15:0]),
-    .scan_out       (bank_scan_out[15:0]),
+    .scan_in        (bank_scan_in[16:0]),
+    .scan_out       (bank_scan_out[16:0]),
     .req_valid      (req_valid[0]),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -369,8 +369,8 @@ module wmb_top (
     .ring_node_id   (3'd2),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[31:16]),
-    .scan_out       (bank_scan_out[31:16]),
+    .scan_in        (bank_scan_in[33:17]),
+    .scan_out       (bank_scan_out[33:17]),
     .req_valid      (req_valid[1]),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -406,8 +406,8 @@ module wmb_top (
     .ring_node_id   (3'd3),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[47:32]),
-    .scan_out       (bank_scan_out[47:32]),
+    .scan_in        (bank_scan_in[50:34]),
+    .scan_out       (bank_scan_out[50:34]),
     .req_valid      (req_valid[2]),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -443,8 +443,8 @@ module wmb_top (
     .ring_node_id   (3'd4),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (bank_scan_in[63:48]),
-    .scan_out       (bank_scan_out[63:48]),
+    .scan_in        (bank_scan_in[67:51]),
+    .scan_out       (bank_scan_out[67:51]),
     .req_valid      (req_valid[3]),
     .req_write      (req_write),
     .req_addr       (req_addr),

@@ -36,7 +36,7 @@ module wmb_top_response_buffer (
   logic         pop_stored;
   logic         hold;
   logic         enqueue;
-  logic [275:0] stored_head;
+  logic [275:0] offered;
 
   // The landing register and seven slots hold the eight responses that the
   // partition may send under its credits. The landing register keeps its
@@ -81,13 +81,24 @@ module wmb_top_response_buffer (
 
   // Count stored responses in a thermometer code. Bit k is set while more
   // than k responses are stored.
+  logic [SLOTS-1:0] stored_next;
+  logic [SLOTS-1:0] read_slot_next;
+
+  always_comb begin
+    stored_next = stored;
+    if (enqueue && !pop_stored) begin
+      stored_next = {stored[SLOTS-2:0], 1'b1};
+    end else if (pop_stored && !enqueue) begin
+      stored_next = {1'b0, stored[SLOTS-1:1]};
+    end
+    read_slot_next = pop_stored ? {read_slot[SLOTS-2:0], read_slot[SLOTS-1]} : read_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       stored <= '0;
-    end else if (enqueue && !pop_stored) begin
-      stored <= {stored[SLOTS-2:0], 1'b1};
-    end else if (pop_stored && !enqueue) begin
-      stored <= {1'b0, stored[SLOTS-1:1]};
+    end else begin
+      stored <= stored_next;
     end
   end
 
@@ -102,8 +113,27 @@ module wmb_top_response_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       read_slot <= SLOTS'(1);
-    end else if (pop_stored) begin
-      read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+    end else begin
+      read_slot <= read_slot_next;
+    end
+  end
+
+  // Select the offered response from a register of its own: the oldest stored one, else
+  // the landed one. Four copies each drive a quarter of the bits, because one select
+  // for all 276 bits of the eight sources took a tree of buffers that cost the merge
+  // register its setup time.
+  localparam int COPIES = 4;
+  localparam int SHARE = 276 / COPIES;
+
+  logic [COPIES-1:0][SLOTS:0] offer_select;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (!rst_n_sync) begin
+        offer_select[copy] <= {1'b1, SLOTS'(0)};
+      end else begin
+        offer_select[copy] <= {~stored_next[0], read_slot_next & {SLOTS{stored_next[0]}}};
+      end
     end
   end
 
@@ -125,19 +155,22 @@ module wmb_top_response_buffer (
       slot <= landing;
     end
 
-    assign slot_head[k] = slot & {276{read_slot[k]}};
+    assign slot_head[k] = slot;
   end
 
-  // Offer the oldest stored response, else the landed one
+  // Offer the selected response
   always_comb begin
-    stored_head = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      stored_head = stored_head | slot_head[k];
+    for (int copy = 0; copy < COPIES; copy++) begin
+      offered[copy*SHARE +: SHARE] = landing[copy*SHARE +: SHARE] & {SHARE{offer_select[copy][SLOTS]}};
+      for (int k = 0; k < SLOTS; k++) begin
+        offered[copy*SHARE +: SHARE] = offered[copy*SHARE +: SHARE]
+                                     | (slot_head[k][copy*SHARE +: SHARE] & {SHARE{offer_select[copy][k]}});
+      end
     end
   end
 
   assign candidate_valid = landing_full | stored_any;
-  assign candidate = stored_any ? stored_head : landing;
+  assign candidate = offered;
 
   // Return a credit for each response that leaves
   always_ff @(posedge clk) begin
@@ -153,6 +186,7 @@ module wmb_top_response_buffer (
     if (rst_n_sync) begin
       assert (!(pop && !candidate_valid));
       assert (!(landing_valid && landing_held));
+      assert (offer_select[0] == {~stored_any, read_slot & {SLOTS{stored_any}}});
     end
   end
 

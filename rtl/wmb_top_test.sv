@@ -5,9 +5,9 @@ module wmb_top_test (
   input  logic        ring_clk,
   input  logic        scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [74:0] scan_in,
+  input  logic [86:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [74:0] scan_out,
+  output logic [86:0] scan_out,
   output logic [3:0]  scan_clk_out,
 
   // clocks of the top's own flops
@@ -17,8 +17,8 @@ module wmb_top_test (
   // clock and chain pins of the partitions
   output logic [3:0]  bank_clk,
   output logic [3:0]  bank_ring_clk,
-  output logic [63:0] bank_scan_in,
-  input  logic [63:0] bank_scan_out
+  output logic [67:0] bank_scan_in,
+  input  logic [67:0] bank_scan_out
 );
 
   logic       divider_q0;
@@ -170,41 +170,41 @@ module wmb_top_test (
   wmb_top_scan_link u_bank0_scan_link (
     .core_clk  (bank_clk[0]),
     .ring_clk  (bank_ring_clk[0]),
-    .chain_in  (scan_in[15:0]),
-    .head      (bank_scan_in[15:0]),
-    .tail      (bank_scan_out[15:0]),
-    .chain_out (scan_out[15:0])
+    .chain_in  (scan_in[16:0]),
+    .head      (bank_scan_in[16:0]),
+    .tail      (bank_scan_out[16:0]),
+    .chain_out (scan_out[16:0])
   );
 
   wmb_top_scan_link u_bank1_scan_link (
     .core_clk  (bank_clk[1]),
     .ring_clk  (bank_ring_clk[1]),
-    .chain_in  (scan_in[31:16]),
-    .head      (bank_scan_in[31:16]),
-    .tail      (bank_scan_out[31:16]),
-    .chain_out (scan_out[31:16])
+    .chain_in  (scan_in[33:17]),
+    .head      (bank_scan_in[33:17]),
+    .tail      (bank_scan_out[33:17]),
+    .chain_out (scan_out[33:17])
   );
 
   wmb_top_scan_link u_bank2_scan_link (
     .core_clk  (bank_clk[2]),
     .ring_clk  (bank_ring_clk[2]),
-    .chain_in  (scan_in[47:32]),
-    .head      (bank_scan_in[47:32]),
-    .tail      (bank_scan_out[47:32]),
-    .chain_out (scan_out[47:32])
+    .chain_in  (scan_in[50:34]),
+    .head      (bank_scan_in[50:34]),
+    .tail      (bank_scan_out[50:34]),
+    .chain_out (scan_out[50:34])
   );
 
   wmb_top_scan_link u_bank3_scan_link (
     .core_clk  (bank_clk[3]),
     .ring_clk  (bank_ring_clk[3]),
-    .chain_in  (scan_in[63:48]),
-    .head      (bank_scan_in[63:48]),
-    .tail      (bank_scan_out[63:48]),
-    .chain_out (scan_out[63:48])
+    .chain_in  (scan_in[67:51]),
+    .head      (bank_scan_in[67:51]),
+    .tail      (bank_scan_out[67:51]),
+    .chain_out (scan_out[67:51])
   );
 
   // Leave the top's own chains to the layout flow, which stitches them
-  // between scan_in[74:64] and scan_out[74:64].
-  assign scan_out[74:64] = 11'd0;
+  // between scan_in[86:68] and scan_out[86:68].
+  assign scan_out[86:68] = 19'd0;
 
 endmodule
