@@ -26,7 +26,7 @@ set_load 10 [all_outputs]
 # Port groups
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -34,8 +34,8 @@ set from_top [get_ports [concat {req_valid req_write req_addr* req_tag* req_mask
 set to_top [get_ports [concat {req_credit rsp_valid rsp_tag* rsp_data* rsp_status*} $core_scan_out]]
 set from_array [get_ports {da_req_credit da_rsp_valid da_rsp_data*}]
 set to_array [get_ports {da_req_valid da_req_write da_req_addr* da_req_data* da_rsp_credit}]
-set from_ring [get_ports {ring_in_valid ring_in_data* ring_node_id* scan_in[15]}]
-set to_ring [get_ports {ring_out_valid ring_out_data* scan_out[15]}]
+set from_ring [get_ports {ring_in_valid ring_in_data* ring_node_id* scan_in[16]}]
+set to_ring [get_ports {ring_out_valid ring_out_data* scan_out[16]}]
 
 # Top-facing core ports
 set core [at_mean_arrival clk]

@@ -26,7 +26,7 @@ set_load 10 [all_outputs]
 # Port groups
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -44,10 +44,10 @@ set_input_delay {*}$core -max 1600 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 1600 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max 1600 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring -max 1600 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring -max 1600 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring -max 1600 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # Top-facing ports: the top's own flops run on phase 0, from 1 to 3 ns away
 # from this partition's phase

@@ -32,8 +32,8 @@ set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set chain 0} {$chain < 75} {incr chain} {
-  if {$chain == 74 || ($chain < 64 && $chain % 16 == 15)} {
+for {set chain 0} {$chain < 87} {incr chain} {
+  if {$chain == 86 || ($chain < 68 && $chain % 17 == 16)} {
     lappend ring_scan_in "scan_in\[$chain\]"
     lappend ring_scan_out "scan_out\[$chain\]"
   } else {

@@ -46,12 +46,12 @@ set noc_outputs [get_ports {noc_req_ready noc_rsp_valid noc_rsp_tag* noc_rsp_dat
 for {set phase 0} {$phase < 4} {incr phase} {
   set chain_in {}
   set chain_out {}
-  for {set chain [expr {16 * $phase}]} {$chain < 16 * $phase + 16} {incr chain} {
+  for {set chain [expr {17 * $phase}]} {$chain < 17 * $phase + 17} {incr chain} {
     lappend chain_in "scan_in\[$chain\]"
     lappend chain_out "scan_out\[$chain\]"
   }
   if {$phase == 0} {
-    for {set chain 64} {$chain < 75} {incr chain} {
+    for {set chain 68} {$chain < 87} {incr chain} {
       lappend chain_in "scan_in\[$chain\]"
       lappend chain_out "scan_out\[$chain\]"
     }

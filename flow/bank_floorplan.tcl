@@ -40,6 +40,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set rows [expr {round($core_height / $row_height)}]
   set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
 }
+
+# Keep a frozen core where the settings give one, and report the utilization it leaves
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  set rows [expr {round($core_height / $row_height)}]
+  set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
+  puts [format "frozen core: estimated utilization %.2f%% against the target %.0f%%" \
+    [expr {100.0 * ($placed_area + $taps * $tap_area) / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um, target utilization %.2f, area growth %.3f" \

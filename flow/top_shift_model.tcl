@@ -40,11 +40,11 @@ if {[info exists ::env(SHIFT_REPORT)]} {
   file delete $spef
   for {set phase 0} {$phase < 4} {incr phase} {
     set chains {}
-    for {set chain [expr {16 * $phase}]} {$chain < 16 * $phase + 16} {incr chain} {
+    for {set chain [expr {17 * $phase}]} {$chain < 17 * $phase + 17} {incr chain} {
       lappend chains $chain
     }
     if {$phase == 0} {
-      for {set chain 64} {$chain < 75} {incr chain} {
+      for {set chain 68} {$chain < 87} {incr chain} {
         lappend chains $chain
       }
     }

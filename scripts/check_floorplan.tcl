@@ -9,8 +9,8 @@ set targets {
     keepout_share 0.3333
     north_pins {da_*}
     memory_channel_um 10.0
-    chains 16
-    chain_clocks {clk 15 ring_clk 1}
+    chains 17
+    chain_clocks {clk 16 ring_clk 1}
     chain_max 650
   }
   wmb_top {
@@ -19,8 +19,8 @@ set targets {
     memory_channel_um 10.0
     partitions {u_bank0 u_bank1 u_bank2 u_bank3}
     partition_channel_um {0 12}
-    chains 11
-    chain_clocks {clk 10 ring_clk 1}
+    chains 19
+    chain_clocks {clk 18 ring_clk 1}
     chain_max 650
   }
 }

@@ -35,8 +35,8 @@ module wmb_tb;
   logic         ring_rst_n;
   logic         scan_mode;
   logic         scan_en;
-  logic [74:0]  scan_in;
-  wire  [74:0]  scan_out;
+  logic [86:0]  scan_in;
+  wire  [86:0]  scan_out;
   wire  [3:0]   scan_clk_out;
   logic         noc_req_valid;
   wire          noc_req_ready;
@@ -2063,7 +2063,7 @@ module wmb_tb;
       history[0] = scan_clk_out;
       @(posedge clk);
       #(drive_skew_ns);
-      scan_in = 75'({32'($urandom), 32'($urandom), 32'($urandom)});
+      scan_in = 87'({32'($urandom), 32'($urandom), 32'($urandom)});
     end
 
     // Each phase rises once in four clk cycles, a clk cycle after the one before it

@@ -11,6 +11,9 @@ set utilization 0.50
 set aspect_ratio 2.0
 # Placed cell area over the netlist's, from the first placement
 set area_growth 1.044
+# The outline frozen at 50% for the RTL of release 1.2, which the top's floorplan and the partition's die-area
+# limit hold. The request slots added since then fill it to about 54% at placement.
+set frozen_core {164.808 82.620}
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -63,8 +66,8 @@ set scan_port_in scan_in
 set scan_port_out scan_out
 set clock_through {ICGx*_ASAP7_75t_* CLK}
 set scan_chains {
-  clk      {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
-  ring_clk {15}
+  clk      {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+  ring_clk {16}
 }
 set scan_max_length 650
 set scan_phase "shift_clk<i> of u_bank<i>"

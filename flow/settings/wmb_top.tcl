@@ -58,7 +58,7 @@ set middle_pins {noc_*}
 set middle_width 230.0
 set clock_ports {clk ring_clk}
 set partition_pin_prefix da_
-set scan_chain_width 16
+set scan_chain_width 17
 
 # Power grid
 set rail_width 0.018
@@ -90,8 +90,8 @@ set scan_port_in scan_in
 set scan_port_out scan_out
 set clock_through {ICGx*_ASAP7_75t_* CLK AO22x*_ASAP7_75t_* A1}
 set scan_chains {
-  clk      {64 65 66 67 68 69 70 71 72 73}
-  ring_clk {74}
+  clk      {68 69 70 71 72 73 74 75 76 77 78 79 80 81 82 83 84 85}
+  ring_clk {86}
 }
 set scan_max_length 650
 set scan_phase shift_clk0

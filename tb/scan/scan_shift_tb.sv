@@ -4,7 +4,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = 17;
   localparam int MAX_CYCLES = 4096;
   localparam int MARGIN = 256;
   localparam int WINDOW = 64;

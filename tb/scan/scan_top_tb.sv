@@ -4,7 +4,7 @@
 
 module scan_top_tb;
 
-  localparam int CHAINS = 75;
+  localparam int CHAINS = 87;
   localparam int PHASES = 4;
   localparam int MAX_CYCLES = 4096;
   localparam int MARGIN = 256;
