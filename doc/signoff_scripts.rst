@@ -134,10 +134,11 @@ error is that edge less the phase-0 edge less ``i`` ns, taken for early and
 for late arrivals, and the larger of the two is judged. A model with no
 latency fails too, because it comes from a partition without a tree.
 
-By default the top's parasitics are estimated from the placement with clock
-wires on M5, as the flow estimates them. For the sign-off figure, run it on
-the final database with ``SLOT_PARASITICS=extracted``, which reads the SPEF
-of the top's sign-off run.
+``make signoff`` runs it with ``SLOT_PARASITICS=extracted``, which reads the
+SPEF of the top's sign-off run, and that is the figure the README gives. Run
+alone, ``make targets-slot`` estimates the top's parasitics from the
+placement with clock wires on M5, as the flow does, which serves between
+layouts only.
 
 Flat timing
 -----------
