@@ -4,11 +4,15 @@ Cunner-WMB design review
 The plan was reviewed against the Cunner-WMB block implementation
 specification before design work started. Each finding below was shown with a
 concrete failing case, and the plan (``plan.rst``) and the interface document
-(``interface.rst``) carry its fix. R1 to R12 come from the first review, R13
-to R16 from a later reading of the plan against the specification, R17
-from the pipeline model, R18 to R22 from the review of the work for release
-1.2 (the strip's area, the track alignment, the M6 bands and the views), and
-R23 from the first strip trial of that release.
+(``interface.rst``) carry its fix where it has one. R1 to R12 come from the
+first review, R13 to R16 from a later reading of the plan against the
+specification, R17 from the pipeline model, R18 to R22 from the review of the
+work for release 1.2 (the strip's area, the track alignment, the M6 bands and
+the views), and R23 from the first strip trial of that release. R24 to R27
+are the changes of the RTL at commit ``9d3cc0d`` that alter the architecture
+(request credits and FIFO depth, response credits and what a read reserves,
+the counter clear, what OCCUPANCY counts), and R28 to R30 the faults that
+the review of that change found.
 
 A finding is high when it loses or corrupts data or stops the block in
 operation, and medium when it blocks layout, timing or test. The last column
@@ -92,8 +96,9 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        bank of the queue head has no credit. Random banks then give 0.61 to
        0.80 sectors a cycle against 1.0 (38.4 GB/s).
      - high
-     - A four-entry request FIFO and four credits in each bank, which cover
-       the four-cycle credit loop. The credit reset values are stated.
+     - A request FIFO and request credits in each bank that cover the
+       four-cycle credit loop, eight of each since R24. The credit reset
+       values are stated.
      - ``test=workload`` (random sector addresses), figure
        ``throughput_gbps`` of at least 38.4
      - passes in ``make test`` and in the bench check of sign-off
@@ -346,3 +351,127 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        every partition at y = 51.84 um; the copy at 46.08 um printed
        ``u_bank1 M2 Y 90 nm off``; 43.20 um overflowed
        (``runs/top_place_4.rst``); the plan's 46 um stays open
+   * - R24
+     - Stores to new random sectors with partial masks arrive every cycle,
+       the data arrays return each request credit in the cycle after the
+       request and read data in the cycle after that, and responses are
+       taken at once. With four request credits and a four-entry FIFO the
+       credit loop of four cycles has no slack. The FIFO head waits in about
+       15% of cycles (behind aged fills 5%, aged write-backs 7%, a full
+       data-array request queue 3%), each wait returns its credit late, and
+       the next request for that bank stalls dispatch for all four banks.
+       ``noc_req_ready`` first falls 2,500 to 3,000 cycles in, and the rate
+       is 0.976 to 0.980 a cycle (37.5 GB/s) on every seed. The workload
+       traffic gives 0.98840 a cycle in ``test=workload`` and the store
+       stream 0.98073 in ``test=stream``.
+     - high
+     - Eight request credits and an eight-entry request FIFO in each
+       partition. The loop stays four cycles, so the head may wait four
+       cycles while its bank takes a request every cycle.
+     - ``test=workload,seed=1`` (30,000-cycle window), ``test=stream,seed=11``
+       (store rate)
+     - passes in ``make test``
+   * - R25
+     - Reads of random sectors arrive every cycle with distinct tags. A read
+       reserved one of four response credits before B1 and held it until its
+       answer left the top, so a read miss held it over the whole data-array
+       round trip (about 21 cycles at the top with the seven-cycle array),
+       and a partition answered four misses per round trip (16/21 = 0.76).
+       The rate was 0.853 to 0.859 a cycle with the fastest array and 0.62
+       with the seven-cycle array (0.76 with the banks in turn), and 0.38 at
+       20 cycles. ``test=stream`` gives 0.65640 and 0.82580.
+     - high
+     - A read miss gives its response credit back in B2, and its answer
+       takes one again when it enters B1 from the data-array response slot.
+       A read that waits for a fill keeps its credit, and the pending-read
+       table holds four, so four of the eight credits always return and the
+       fills behind an answer need none. Eight response credits in each
+       partition, and the top holds a landing register and seven slots for
+       each.
+     - ``test=stream,seed=11`` (read rate with the seven-cycle array, fast
+       read rate with the fastest array)
+     - passes in ``make test``
+   * - R26
+     - A store with mask ``0x0F`` to a new sector whose word 0 has a
+       single-bit error in the data array, whose fill the array holds. A
+       ring write to CORRECTED follows, and the fill returns ``d`` core
+       cycles after the ring edge E at which the node samples the frame's
+       last data byte. CORRECTED, read 20 ring cycles later, is 0 for every
+       ``d`` up to 29 to 31 and 1 from 32, where it must be 1 for every ``d``
+       above 24. The clear went to the core only with the next counter
+       request, up to three ring cycles later, and zeroed what the core had
+       counted since the write. POISONED fails the same way. ``test=clear_drain``
+       reads 0 in 17 of 64 cases of CORRECTED and 9 of POISONED.
+     - high
+     - Each clear flips a toggle of its own, which crosses to the core through
+       a two-flop synchronizer, and the core clears the counter at its edge.
+       The ring drops a snapshot whose request left before or with the clear,
+       and a ring reset holds both counters at zero in the core.
+     - ``test=clear_drain,seed=12`` (64 cases, ``d`` from 25 to 40 in every
+       bank)
+     - passes in ``make test``
+   * - R27
+     - 10 to 22 partial stores to new sectors of a bank, with the fills
+       answered at once. 60 cycles later the data array returns each request
+       credit 3,000 cycles after its request, and AGE_LIMIT is written to 1.
+       OCCUPANCY counted only valid CAM entries, and an entry is freed when
+       its write-back leaves B4, so it read 0 (32 to 38 times a run) while up
+       to four write-backs waited in the data-array request queue. A core
+       reset then lost them, and those sectors kept their old contents.
+     - high
+     - OCCUPANCY adds the write-backs whose entry is freed and whose request
+       still waits in the data-array request queue, so it can reach
+       ``ENTRIES`` + 4. HIGH_WATER still compares the valid CAM entries.
+     - ``test=clear_drain,seed=12`` (drain)
+     - passes in ``make test``
+   * - R28
+     - The data array of bank 0 answers reads at once but returns each
+       request credit 3,000 cycles after the request. Twelve reads of new
+       sectors of bank 0 are sent, eight leave on ``da0_req`` and four fill
+       the data-array request queue. A store of all 32 bytes to a new sector
+       of bank 0 follows and waits in the request FIFO, because its head
+       needs a queue slot. No entry is valid and no write-back waits, so
+       OCCUPANCY reads 0, and a core reset taken then, as the integration
+       notes allow, drops the store. A copy of the testbench on ``9d3cc0d``
+       shows it: OCCUPANCY reads 0 while the store is not in the array, and
+       the store is lost, while the same run without the reads keeps it. A
+       store for another bank held in the top's queue behind a bank stalled
+       this way is not counted either.
+     - high
+     - None yet. OCCUPANCY does not count requests in the top's queue or a
+       bank's request FIFO, and the interface document states it. Either the
+       drain must also wait for every read to be answered, or the count must
+       cover those requests.
+     - none in ``make test``
+     - open
+   * - R29
+     - The change adds 1,342 flops to the core domain of each partition
+       (four request slots of 330 bits, pointers, the clear synchronizers
+       and the waiting write-back count) and 4,464 to the top's own logic
+       (four response slots of 276 bits and pointers for each partition).
+       That is about 10,105 core flops in a partition's 15 core chains (674
+       each) and about 10,765 in the top's 10 (1,077 each), against at most
+       650. The scan ports of both levels kept their widths.
+     - medium
+     - Raise the chain counts to ``ceil(core flops / 600)`` from the first
+       synthesis of the new RTL: 17 core chains in a partition and 18 in the
+       top, which widens the top's ``scan_in`` and ``scan_out`` from 75 to
+       91 bits.
+     - ``make targets-chains-bank``, ``make targets-chains-top``, the scan
+       shift simulation
+     - open: the RTL's scan ports are unchanged
+   * - R30
+     - The 1,342 added flops of a partition are scan flops of 0.3645 um2
+       (``SDFHx1``), 489 um2 more in a core of 13,616 um2 whose placement
+       stood at 49.97%. That is about 53.6% before any added gates, against
+       50% within one outline step (0.341 points). Keeping 50% needs a core
+       about 7% larger, but the partition's die area of 14,155.5 um2 stands
+       at its goal of 14,156 um2, the top's 95,524 um2 at its goal of
+       95,525 um2, and ``ENTRIES`` is already at its lowest accepted value
+       of 40.
+     - medium
+     - None yet. The added storage must fit the frozen outline, or the
+       change be made in a way that needs fewer flops.
+     - ``make targets-area-bank`` on the new placement, the die-area goals
+       of both levels
+     - open
