@@ -358,7 +358,11 @@ Two points need care from the chip:
   data must survive, stop the traffic first and wait until the ``OCCUPANCY``
   register of every bank reads 0. That takes at most 18 x ``AGE_LIMIT`` core
   cycles after the last store, plus the time that the data array takes to
-  answer the fills and take the write-backs.
+  answer the fills and take the write-backs. Note that ``OCCUPANCY`` does
+  not count requests still waiting in the top's queue or in a bank's request
+  FIFO, and a store can wait there while the data array holds its request
+  credits and reads fill the bank's data-array request queue (design review
+  R28, open).
 
 A ring reset alone returns the configuration registers to their defaults,
 clears the ``CORRECTED`` and ``POISONED`` counts and leaves the core

@@ -127,8 +127,8 @@ at reset are:
 ==============================  ========  ===============
 Counter                         Held by   Value at reset
 ==============================  ========  ===============
-requests to a bank              top       4
-responses to the top            bank      4
+requests to a bank              top       8
+responses to the top            bank      8
 data-array requests             bank      8
 data-array responses            array     4
 ==============================  ========  ===============
@@ -193,9 +193,9 @@ the status is ``01``, and the status. Reads are answered in any order between
 reads. The requester must keep the tags of its outstanding reads distinct.
 
 The data array receives each sector that a store touched as a write-back, in
-time: when the bank's occupancy reaches the high-water mark, or when the entry
-has had no store for the time that the age limit sets (ring registers
-``HIGH_WATER`` and ``AGE_LIMIT``).
+time: when the number of entries that the bank's merge buffer holds reaches
+the high-water mark, or when the entry has had no store for the time that the
+age limit sets (ring registers ``HIGH_WATER`` and ``AGE_LIMIT``).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -271,7 +271,9 @@ Registers of nodes 1 to 4 (``wmb_bank``)
 =====  ==========  ======  ==============  ==============================================================
 Reg    Name        Access  Reset           Meaning
 =====  ==========  ======  ==============  ==============================================================
-0      HIGH_WATER  RW      ENTRIES - 8     occupancy from which filled entries are written back
+0      HIGH_WATER  RW      ENTRIES - 8     entries held in the merge buffer (valid CAM entries) from which
+                                           filled entries are written back; not OCCUPANCY, which also
+                                           counts write-backs that wait for the data array
 1      AGE_LIMIT   RW      8               an entry with no store for between 16 and 18 x AGE_LIMIT core
                                            cycles (9 for 0) is written back once filled; reads do not count
 2      CORRECTED   RO      0               words that decode as ``01`` in fills and read misses, whether a
@@ -285,11 +287,16 @@ Reg    Name        Access  Reset           Meaning
 
 After ``AGE_LIMIT`` changes, by a write or a ring reset, an entry that is
 already idle is written back at most 18 x the new value core cycles later (9
-for 0). Write-backs under way when the occupancy falls below ``HIGH_WATER``
-still leave, so the occupancy may settle below the mark, by an amount that
-is free. ``OCCUPANCY`` reads 0 only when the bank holds no store, and it can
-exceed ``ENTRIES`` by up to the four write-backs in the data-array request
-queue.
+for 0). Write-backs under way when the number of held entries falls below
+``HIGH_WATER`` still leave, so that number may settle below the mark, by an
+amount that is free.
+
+``OCCUPANCY`` counts the entries held in the merge buffer and the write-backs
+whose entry is free but whose request still waits in the data-array request
+queue, so it can exceed ``ENTRIES`` by up to four. It does not count requests
+that wait in the top's queue or in the bank's request FIFO. A store can wait
+there while OCCUPANCY reads 0, for example behind reads that fill the
+data-array request queue while the array holds its request credits.
 
 A write to CORRECTED or POISONED clears the count in the core within 8 core
 cycles of the ring edge after the one at which the node samples the frame's
