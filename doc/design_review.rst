@@ -447,10 +447,11 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
    * - R29
      - The change adds 1,342 flops to the core domain of each partition
        (four request slots of 330 bits, pointers, the clear synchronizers
-       and the waiting write-back count) and 4,464 to the top's own logic
-       (four response slots of 276 bits and pointers for each partition).
+       and the waiting write-back count) and 4,468 to the top's own logic
+       (four response slots of 276 bits and pointers for each partition, and
+       the wider request credit counters).
        That is about 10,105 core flops in a partition's 15 core chains (674
-       each) and about 10,765 in the top's 10 (1,077 each), against at most
+       each) and about 10,769 in the top's 10 (1,077 each), against at most
        650. The scan ports of both levels kept their widths.
      - medium
      - Raise the chain counts to ``ceil(core flops / 600)`` from the first

@@ -52,7 +52,7 @@ wmb_top   dispatch             bank hash, request credits for each bank, the bro
 wmb_top   response merge       a merge stage for banks 0 and 1, one for banks 2 and 3, a centre arbiter, the NoC response register
 wmb_top   ring node 0          top registers and the ring path to the partitions
 wmb_top   test control         shift clock divider, clock muxes, scan head and tail registers
-wmb_bank  input                south-edge request registers, four-entry request FIFO, request credits
+wmb_bank  input                south-edge request registers, eight-entry request FIFO, request credits
 wmb_bank  sector CAM           ``ENTRIES`` sector addresses with state and age, lookup against entries and operations in flight
 wmb_bank  merge buffer         five SRAMs and their port arbitration
 wmb_bank  syndrome unit        syndrome, single-bit correction, double-error detection and poison
@@ -142,14 +142,14 @@ Operations
    * - read
      - FIFO head
      - a pending-read slot, a response credit and a data-array request slot
-     - answered at B4, waits in the pending-read table, or is sent to the data array
+     - answered at B4, waits in the pending-read table, or is sent to the data array and gives its response credit back in B2
    * - fill merge
      - syndrome unit
      - nothing (the store that allocated the entry held the slot)
      - merges the corrected sector under the unwritten bytes and answers the first pending read
    * - read-miss answer
      - syndrome unit
-     - nothing (the read holds its credit)
+     - a response credit, taken as it enters B1
      - loads the response register
    * - pending-read answer
      - pending-read table
@@ -160,7 +160,7 @@ Operations
      - one data-array request slot, or two when a fill is held behind the entry
      - reads the entry through the bypass and queues the sector
 
-The request FIFO has four entries, one for each request credit that the top
+The request FIFO has eight entries, one for each request credit that the top
 holds for the bank. A credit is returned when a request leaves the FIFO for
 B1.
 
@@ -176,12 +176,17 @@ One operation enters B1 a cycle, in this order:
 3. The FIFO head, once the resources it may need are reserved.
 4. Any other waiting fill merge, read-miss answer or write-back.
 
-The order between operations of one class is free. The pending-read table
-has four slots, so a fill is followed by at most three answers. Eight were
-planned at first, but a read reserves a response credit before it enters B1 and holds it
-until its answer leaves B4, and the top gives each partition four response
-credits, so no more than four reads can ever wait. The other four slots could
-never fill, and were removed.
+The order between operations of one class is free. A read-miss answer enters
+only with a response credit. While an answer that has waited four cycles
+lacks one, the FIFO head waits as well, so that new reads cannot take the
+credits that come back.
+
+The pending-read table has four slots, so a fill is followed by at most three
+answers. A waiting read keeps its response credit, so at most four of the
+eight credits are held by reads that wait for a fill, and the other four
+always come back once the top has passed their responses on. The fill that
+answers the waiting reads needs no credit, so it never waits for them, even
+behind a read-miss answer in the data-array response slots.
 
 Lookup
 ~~~~~~
@@ -249,8 +254,9 @@ Fills and read misses from the data array pass through the syndrome unit in
 two registered stages (syndrome, then correction and poison) and then enter
 B1. The response path holds four sectors between the ``da_rsp_`` port and B1
 (the input register, the two syndrome stages and one waiting register). It
-may hold them while B1 is busy, and it returns a data-array response credit
-when a response enters B1.
+may hold them while B1 is busy or, for a read-miss answer, while no response
+credit is free, and the responses behind it wait in order. It returns a
+data-array response credit when a response enters B1.
 
 A read that meets an unfilled entry waits in the pending-read table. The fill
 merge answers the first waiting read at B4, and the pending-read answers of
@@ -513,7 +519,8 @@ with the test enable on ``scan_en``. In the RTL, ``scan_in`` is not read and
 
 A partition has 16 chains and the top's own logic has 11, each planned at 600
 flops or fewer against the limit of 650. The top's ``scan_in`` and
-``scan_out`` are 75 bits wide.
+``scan_out`` are 75 bits wide. The flops that the RTL of ``9d3cc0d`` adds need
+more chains in both levels (*Scan chains*).
 
 ===============================  ==================================  ===============
 Top scan bit                     Chain                               Shift clock
@@ -582,6 +589,17 @@ into ``A`` and fix the outline from it. If the floorplan keeps a margin
 between the die and the core, add it on each side. The five SRAMs with their
 10 um channels take 92 um of the 152.8 um width.
 
+The partition was frozen at 166.968 x 84.780 um (core 164.808 x 82.620 um,
+13,616 um2), where its release 1.2 placement stands at 49.97%, 6,804 um2 of
+cells, taps and SRAMs. The eight-entry request FIFO, the counter clear and
+the count of waiting write-backs add 1,342 flops, all of them scan flops of
+0.3645 um2 (``SDFHx1``), so at least 489 um2. In the frozen core that is
+about 53.6% before any gate that the wider selects add, against 50% within
+one outline step (0.341 points). Keeping 50% needs a core of about
+14,590 um2 and a die of about 15,100 um2, above the die-area goal of
+14,156 um2 (design review R30, open). Placed area and utilization of the
+RTL of ``9d3cc0d``: FIGURE-PENDING.
+
 Top outline
 ~~~~~~~~~~~
 
@@ -608,7 +626,11 @@ tracks on the top's      M1 to M6 in x, M1 to    M1 to M6, x and y
 
 The strip is sized by its wiring, not by its cells. Its 15,000 cells at the
 partition's mean cell area (0.18 um2) come to about 2,700 um2 and its six
-SRAMs to 1,400 um2, about 14% of the 29,500 um2 of the strip.
+SRAMs to 1,400 um2, about 14% of the 29,500 um2 of the strip. In release 1.2
+the strip's cells and taps fill 11.2% of its core outside the partitions and
+SRAMs (4,016 of 35,696 um2). The response buffers for eight responses a
+partition and the wider request credit counters add 4,468 scan flops, at least 1,629 um2, which gives about 15.8%.
+Cell area and strip utilization of the RTL of ``9d3cc0d``: FIGURE-PENDING.
 
 Strip height
 ~~~~~~~~~~~~
@@ -655,31 +677,35 @@ The plan's 46 um stays open.
 Scan chains
 ~~~~~~~~~~~
 
-The registers named in this plan come to about 6,600 flops at 64 entries,
-and about 8,000 with the request FIFO (four entries of 330 bits). The ring
-domain of a partition (ring node, configuration registers and sampled
-counters) is about 150 of these.
+You fix the number of chains at the first synthesis, as
+``ceil(core flops / 600)`` core chains and one ring chain for each level, and
+it may only rise after that. Any rise changes the width of the top's
+``scan_in`` and ``scan_out``. In release 1.2 a partition has 15 core chains
+of 584 or 585 flops and a ring chain of 122, and the top's own logic 10 core
+chains of 630 or 631 and a ring chain of 80.
 
-====================================  =============  =====================
-Chains                                Flops          Flops a chain
-====================================  =============  =====================
-13 core chains of a partition         about 7,850    about 604
-1 ring chain of a partition           about 150      about 150
-====================================  =============  =====================
+The RTL of ``9d3cc0d`` adds core flops to both levels and leaves the ring
+domains as they were:
 
-At 64 entries the core chains sit at the planned 600 flops and below the
-limit of 650, which allows about 8,450 core flops. You fix the number of
-chains at the first synthesis, as ``ceil(core flops / 600)`` core chains
-(13 at least) and one ring chain, and it may only rise after that. Note that
-each slot of the data-array request queue that holds a write-back adds about
-320 flops, and that a lower ``ENTRIES`` removes CAM flops. Both are settled
-by the first synthesis.
+=============================================  ========  =========
+Added registers                                Level     Flops
+=============================================  ========  =========
+four request FIFO slots of 330 bits            wmb_bank  1,320
+FIFO pointers, slot number in B2, credit bit   wmb_bank  13
+clear synchronizers and their edge registers   wmb_bank  6
+count of waiting write-backs                   wmb_bank  3
+four response slots of 276 bits, four banks    wmb_top   4,416
+response slot pointers, four banks             wmb_top   48
+request credit counters, one bit a bank        wmb_top   4
+=============================================  ========  =========
 
-The top's five core chains carry about 3,000 flops at 600 a chain. The top also
-needs storage for the sixteen responses that the banks' response credits
-stand for (four for each bank, 277 bits each, about 4,400 flops), so if they
-are held in flops the top needs more core chains than planned. Any rise
-changes the width of the top's ``scan_in`` and ``scan_out``.
+That gives about 8,763 + 1,342 = 10,105 core flops in a partition and
+6,301 + 4,468 = 10,769 in the top. At 600 a chain they need 17 and 18 core
+chains. The 15 and 10 chains of the RTL's scan ports would hold 674 and
+1,077 flops each, over the limit of 650 (design review R29, open). With 17
+and 18 core chains the top's ``scan_in`` and ``scan_out`` are
+4 x 18 + 18 + 1 = 91 bits wide. Flop counts of the synthesized netlists and
+the chain numbers set from them: FIGURE-PENDING.
 
 Credits
 ~~~~~~~
@@ -689,25 +715,56 @@ cycle in which the same credit can be used again. One sender can use a
 receiver at full rate when it holds at least as many credits as the loop is
 long.
 
-Requests to a bank (four credits). The top puts a request on the bus in cycle
+Requests to a bank (eight credits). The top puts a request on the bus in cycle
 ``n``, and B0 takes it at the end of that cycle. With the FIFO empty it enters
 B1 in cycle ``n+1`` and the credit register is loaded at its end. The pulse
 reaches the top's counter at the end of cycle ``n+2``, and in cycle ``n+3``
 the top can load the next request for that bank, which is on the bus in cycle
-``n+4``. The loop is four cycles, so four credits let one bank take a request
-every cycle. In-order dispatch from the queue head then does not wait on a
-credit, whatever the sequence of banks, as long as each bank drains its FIFO.
-With random banks each bank sees a quarter of the requests, and even when
-every store misses its B1 carries about 0.75 operations a cycle (the request,
-its fill and its write-back). With one credit per bank, the design review
-found 0.61 to 0.80 sectors a cycle.
+``n+4``. The loop is four cycles, so four credits would let one bank take a
+request every cycle only while its FIFO head never waits. The head does wait:
+behind a fill or write-back that has aged, and for a slot of the data-array
+request queue, about 15% of cycles under full-rate stores to new sectors.
+Each such cycle returns its credit a cycle late. With four credits the next
+request for that bank then stalls in-order dispatch for all four banks, and
+as requests arrive at the dispatch rate the cycle is never won back
+(design review R24). Eight credits cover the loop and four cycles of waiting
+at the head while its bank takes every request, and far more when the banks
+are mixed, so in-order dispatch from the queue head does not wait on a credit
+whatever the sequence of banks. With random banks each bank sees a quarter
+of the requests, and even when every store misses its B1 carries about 0.75
+operations a cycle (the request, its fill and its write-back).
 
-Responses to the top (four credits per bank). A read reserves its response
-credit when it enters B1, three cycles before B4 loads the response register.
-With the top returning the credit when the response leaves its slot, the loop
-is about seven cycles, so one bank can answer four reads in seven cycles and
-the four banks together about 2.3 a cycle. The NoC response port takes one a
-cycle, so the banks are not the limit.
+Responses to the top (eight credits a bank). A read reserves a response
+credit when it enters B1 in cycle ``n``. B4 loads the response register at the
+end of ``n+3`` and the top's landing register takes it at the end of ``n+4``.
+With nothing older stored, the response leaves in ``n+5`` and the top's credit
+register is loaded at its end. The partition registers the pulse at the end
+of ``n+6`` and its counter at the end of ``n+7``, so the credit can be used
+again in ``n+8``. The loop is eight cycles, and eight credits let one bank
+answer a read every cycle, which is the rate of the NoC response port.
+
+A read hit holds its credit over that loop. A read miss gives its credit back
+in B2, where it can be used again two cycles after it was taken, and its
+answer takes one again when it enters B1 from the data-array response slots.
+No credit is therefore held over the data-array round trip, which is about
+21 cycles at the top with an array that answers seven cycles after a request,
+and which with a held credit limited a bank to four misses a round trip
+(design review R25). A read that waits for a fill keeps its credit until it
+is answered, and the pending-read table limits those to four (see *Priority
+in B1*). The top holds the eight responses of each bank in a landing register
+and seven slots of 276 bits.
+
+Reads at one a cycle also need the data array to keep up. A partition keeps
+at most eight reads outstanding at the array (the outstanding-read FIFO and
+its eight request credits), so it answers at most eight reads per read round
+trip, while with random banks it must answer a quarter of a read a cycle on
+average, and more in bursts. Reads of random sectors were measured at 1.000
+sectors a cycle with data-array read latencies of 1 to 21 cycles, in
+30,000-cycle windows after 5,000 cycles of warm-up with the testbench's
+workload traffic. The block takes reads at one a cycle up to a data-array
+read latency of 21 cycles, which covers the test plan's workload array of
+about seven cycles. The testbench measures the seven-cycle array and the
+fastest array (``test=stream``), and no other latency in ``make test``.
 
 Data-array requests (eight credits). A partition sends at most one request a
 cycle. With registers at both ends of the port, the loop is about four cycles
@@ -721,7 +778,8 @@ Data-array responses (four credits). The four credits are the four sector
 registers between the port and B1. The loop from a response at the port to
 its credit at the array is about six cycles, so a partition takes up to 0.67
 responses a cycle against a mean need of about 0.25 fills a cycle plus read
-misses.
+misses. A read-miss answer that waits for a response credit keeps its sector
+register longer, so the responses behind it wait for the top as well.
 
 Budgets at the partition's south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -814,11 +872,14 @@ register (review finding R12), so no cycle is left for one.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1be9476``, after the runs that called for
+The RTL was frozen at commit ``1be9476``, after the runs that called for
 changes: the port registers, the paths shortened for the clock, the half merge
 output registers that the strip's congestion asked for, and the pending-read
-table sized to the response credits. A later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, named in its commit.
+table cut to four slots. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, named in its commit. The RTL was changed
+at commit ``9d3cc0d`` for one sector a cycle of stores and reads, the counter
+clear and OCCUPANCY (design review R24 to R27), and neither level has been
+laid out from it yet.
 
 The outlines at freeze, with the partition sized for 50% utilization at
 placement, are these.
