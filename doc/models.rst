@@ -39,10 +39,10 @@ Sizes
 Resource                           Design        Message model  Pipeline model
 =================================  ============  =============  ==============
 sectors                            2\ :sup:`29`  2              2
-merge entries                      64            3              3
-pending-read slots                 8             2              2
-request credits and FIFO entries   4             2              FIFO head only
-response credits                   4             2              2
+merge entries                      40            3              3
+pending-read slots                 4             2              2
+request credits and FIFO entries   8             2              FIFO head only
+response credits                   8             2              2
 data-array request queue slots     4             2              2
 data-array request credits         8             1              1
 data-array response slots          4             1              2
@@ -86,6 +86,11 @@ minutes and because the ordering of requests does not depend on them:
   does not show that the four-cycle rule prevents starvation, which is left
   unchecked.
 - Resets and the register ring.
+- The return of a read miss's response credit. Both models keep it until the
+  read is answered, while the design gives it back in B2 and takes one for
+  the answer when it enters B1 (design review R25). The deadlock that this
+  could bring, answers without a credit ahead of the fills that release the
+  waiting reads, is therefore not checked by the models.
 
 The pipeline model also leaves out the top, all of the request FIFO but its
 head, and NoC backpressure, since a response credit returns at B4. It leaves

@@ -518,9 +518,9 @@ at the ports by a short run:
    * - claim compare of pending slot 5 stuck at 0, and the index load of
        slot 4 stuck at 0 (``wmb_bank_pending_table.sv``)
      - top
-     - A read reserves one of the four response credits before it enters
-       B1, so no more than four reads wait at once and slots 4 to 7 of the
-       table are never used.
+     - In these runs a read held one of four response credits from B1
+       until its answer, so no more than four reads waited at once and slots
+       4 to 7 of the table were never used.
    * - bit 12 of ``snapshot_poisoned`` stuck at 0
      - top
      - It needs 4,096 poisoned words in one bank.
@@ -543,10 +543,9 @@ fold's stage 4 in ``u_bank3`` whose reset term ``~rst_n_sync`` is stuck at 1,
 which like the stuck enable only keeps the clock running.
 
 The pending-read table had eight slots when those function runs were made,
-while the response credits allow only four reads to wait at once, so half of
+while the four response credits allowed only four reads to wait at once, so half of
 its slots and their compare logic were never used; the table now has four
-slots, the number of response credits, and its slot 4 and 5 survivors are
-gone with them.
+slots, and its slot 4 and 5 survivors are gone with them.
 
 Limits of the testbench
 -----------------------
