@@ -5,7 +5,7 @@ source [file dirname [info script]]/targets_common.tcl
 set chain_max 650
 set chain_planned 600
 set partitions 4
-set partition_chains 16
+set partition_chains 17
 
 # Read a chain description into level, chains by number (clock, length, flops) and excluded registers
 proc read_chains {path} {

@@ -101,7 +101,7 @@ define scan_description_reject
 	@echo "rejected, as expected"
 endef
 
-# Drop the last flop line of partition chain 3, count 11 chains in a header of 12, add a line of an unknown
+# Drop the last flop line of partition chain 3, count 19 chains in a header of 20, add a line of an unknown
 # kind, and name a missing file
 scan-description-bad:
 	@rm -rf $(SCAN_DESCRIPTION_BAD)
@@ -110,8 +110,8 @@ scan-description-bad:
 	  END { if (!last) exit 1; for (n = 1; n <= NR; n++) if (n != last) print lines[n] }' \
 	  $(BANK_RESULTS)/scan_chains.txt > $(SCAN_DESCRIPTION_BAD)/bank_short_chain.txt
 	$(call scan_description_reject,short-chain,$(SCAN_DESCRIPTION_BAD)/bank_short_chain.txt,$(TOP_RESULTS)/scan_chains.txt,chain 3 gives length [0-9]+ and lists [0-9]+ flops)
-	@sed 's/^chains 11$$/chains 12/' $(TOP_RESULTS)/scan_chains.txt > $(SCAN_DESCRIPTION_BAD)/top_chain_count.txt
-	$(call scan_description_reject,chain-count,$(BANK_RESULTS)/scan_chains.txt,$(SCAN_DESCRIPTION_BAD)/top_chain_count.txt,the header gives 12 chains and the file lists 11)
+	@sed 's/^chains 19$$/chains 20/' $(TOP_RESULTS)/scan_chains.txt > $(SCAN_DESCRIPTION_BAD)/top_chain_count.txt
+	$(call scan_description_reject,chain-count,$(BANK_RESULTS)/scan_chains.txt,$(SCAN_DESCRIPTION_BAD)/top_chain_count.txt,the header gives 20 chains and the file lists 19)
 	@{ cat $(TOP_RESULTS)/scan_chains.txt; echo 'lockup 64 12 {u_scan_lockup}'; } > $(SCAN_DESCRIPTION_BAD)/top_unknown_line.txt
 	$(call scan_description_reject,unknown-line,$(BANK_RESULTS)/scan_chains.txt,$(SCAN_DESCRIPTION_BAD)/top_unknown_line.txt,:[0-9]+: cannot parse .lockup 64 12 )
 	$(call scan_description_reject,missing,$(SCAN_DESCRIPTION_BAD)/missing.txt,$(TOP_RESULTS)/scan_chains.txt,cannot read the chain description)

@@ -84,7 +84,7 @@ SCAN_TOP_SIMULATOR ?= $(SCAN_SIMULATOR)
 # Tie u_bank1's scan_in[3] low for the bad netlist, which cuts top chain 19 between its head register and
 # the partition
 SCAN_TOP_CUT := 1 3
-SCAN_TOP_CUT_CHAIN = $(shell expr 16 \* $(word 1,$(SCAN_TOP_CUT)) + $(word 2,$(SCAN_TOP_CUT)))
+SCAN_TOP_CUT_CHAIN = $(shell expr 17 \* $(word 1,$(SCAN_TOP_CUT)) + $(word 2,$(SCAN_TOP_CUT)))
 
 .PHONY: targets targets-area-bank targets-area-top targets-cells-bank targets-cells-top targets-chains-bank \
         targets-chains-top targets-slot targets-flat-timing targets-port-buffers targets-ir targets-scan-bank \
