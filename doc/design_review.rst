@@ -421,7 +421,8 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
      - high
      - OCCUPANCY adds the write-backs whose entry is freed and whose request
        still waits in the data-array request queue, so it can reach
-       ``ENTRIES`` + 4. HIGH_WATER still compares the valid CAM entries.
+       ``ENTRIES`` + 4 (``ENTRIES`` + 13 with the stores of R28). HIGH_WATER
+       still compares the valid CAM entries.
      - ``test=clear_drain,seed=12`` (drain)
      - passes in ``make test``
    * - R28
@@ -438,12 +439,15 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        store for another bank held in the top's queue behind a bank stalled
        this way is not counted either.
      - high
-     - None yet. OCCUPANCY does not count requests in the top's queue or a
-       bank's request FIFO, and the interface document states it. Either the
-       drain must also wait for every read to be answered, or the count must
-       cover those requests.
-     - none in ``make test``
-     - open
+     - OCCUPANCY also counts the stores that wait in the bank's request
+       FIFO and the store in B2 (RTL commit ``2eb65db``), so it reads 0 only
+       when the bank holds no store. The drain waits until QUEUE reads 0 and
+       then until OCCUPANCY of every bank reads 0, which covers the stores
+       held in the top's queue. HIGH_WATER still compares the valid CAM
+       entries.
+     - ``test=clear_drain,seed=12`` (a store held in the request FIFO behind
+       reads that fill the data-array request queue)
+     - case being added to ``test=clear_drain``
    * - R29
      - The change adds 1,342 flops to the core domain of each partition
        (four request slots of 330 bits, pointers, the clear synchronizers

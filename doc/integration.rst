@@ -354,15 +354,12 @@ Two points need care from the chip:
 - The data array's side of each ``da<k>_`` port must be reset by the same
   core reset and leave reset no later than the block does. The block sends
   no data-array request while its core reset is asserted.
-- A core reset drops every store still held in the merge buffers. If the
-  data must survive, stop the traffic first and wait until the ``OCCUPANCY``
-  register of every bank reads 0. That takes at most 18 x ``AGE_LIMIT`` core
-  cycles after the last store, plus the time that the data array takes to
-  answer the fills and take the write-backs. Note that ``OCCUPANCY`` does
-  not count requests still waiting in the top's queue or in a bank's request
-  FIFO, and a store can wait there while the data array holds its request
-  credits and reads fill the bank's data-array request queue (design review
-  R28, open).
+- A core reset drops every store still held in the top's queue and in the
+  banks. If the data must survive, stop the traffic, wait until the
+  ``QUEUE`` register reads 0, and then until the ``OCCUPANCY`` register of
+  every bank reads 0. That takes at most 18 x ``AGE_LIMIT`` core cycles
+  after the last store, plus the time that the data array takes to answer
+  the fills and reads and to take the write-backs.
 
 A ring reset alone returns the configuration registers to their defaults,
 clears the ``CORRECTED`` and ``POISONED`` counts and leaves the core

@@ -272,16 +272,16 @@ Registers of nodes 1 to 4 (``wmb_bank``)
 Reg    Name        Access  Reset           Meaning
 =====  ==========  ======  ==============  ==============================================================
 0      HIGH_WATER  RW      ENTRIES - 8     entries held in the merge buffer (valid CAM entries) from which
-                                           filled entries are written back; not OCCUPANCY, which also
-                                           counts write-backs that wait for the data array
+                                           filled entries are written back; compared with the valid
+                                           entries alone, not with OCCUPANCY
 1      AGE_LIMIT   RW      8               an entry with no store for between 16 and 18 x AGE_LIMIT core
                                            cycles (9 for 0) is written back once filled; reads do not count
 2      CORRECTED   RO      0               words that decode as ``01`` in fills and read misses, whether a
                                            store then overwrites them or not, saturating
 3      POISONED    RO      0               words poisoned at a fill merge, saturating; an uncorrectable word
                                            of a read miss shows only in its status
-4      OCCUPANCY   RO      0               sectors the bank holds, write-backs that wait in the bank for the
-                                           data array included, sampled
+4      OCCUPANCY   RO      0               stores the bank holds: merge entries, write-backs that wait for
+                                           the data array, and stores on their way to an entry, sampled
 5      ENTRIES     RO      ENTRIES         merge entries of the bank
 =====  ==========  ======  ==============  ==============================================================
 
@@ -291,12 +291,14 @@ for 0). Write-backs under way when the number of held entries falls below
 ``HIGH_WATER`` still leave, so that number may settle below the mark, by an
 amount that is free.
 
-``OCCUPANCY`` counts the entries held in the merge buffer and the write-backs
+``OCCUPANCY`` counts the entries held in the merge buffer, the write-backs
 whose entry is free but whose request still waits in the data-array request
-queue, so it can exceed ``ENTRIES`` by up to four. It does not count requests
-that wait in the top's queue or in the bank's request FIFO. A store can wait
-there while OCCUPANCY reads 0, for example behind reads that fill the
-data-array request queue while the array holds its request credits.
+queue, and the stores that wait in the bank's request FIFO or are in stage
+B2 of the bank pipeline (see the plan) on their way to an entry. It reads 0
+only when the bank holds no store. A store that folds into an entry can be
+counted twice for a short time, and the count can exceed ``ENTRIES`` by up to
+4 + 8 + 1 (the waiting write-backs, the FIFO's eight slots and the store in
+B2). Requests held in the top are counted by ``QUEUE``, not here.
 
 A write to CORRECTED or POISONED clears the count in the core within 8 core
 cycles of the ring edge after the one at which the node samples the frame's
