@@ -118,9 +118,9 @@ partition's own phase.
 ==================================================  =====  ======  ======
 Ports of ``wmb_bank``                               Mode   Input   Output
 ==================================================  =====  ======  ======
-``req_*``, ``rsp_*``, core chains 0 to 14           func   550     500
+``req_*``, ``rsp_*``, core chains 0 to 15           func   550     500
 ``ring_in_*``, ``ring_out_*``, ``ring_node_id``     func   4000    4000
-ring chain 15                                       func   4000    4000
+ring chain 16                                       func   4000    4000
 ``da_*``                                            func   330     330
 ``req_*``, ``rsp_*``, ring ports                    shift  3400    3400
 ``scan_in``, ``scan_out``                           shift  1600    1600
@@ -143,9 +143,9 @@ Ports of ``wmb_top``              Mode   Clock                Input  Output
 ``da0_*`` to ``da3_*``            func   ``clk``              330    330
 ``ring_in_*``, ``ring_out_*``     func   ``ring_clk``         4000   4000
 core chains                       func   ``clk``              333    333
-ring chains (15, 31, 47, 63, 74)  func   ``ring_clk``         4000   4000
-bits 16i to 16i+15                shift  ``scan_clk_out<i>``  1600   1600
-bits 64 to 74                     shift  ``scan_clk_out0``    1600   1600
+ring chains (16, 33, 50, 67, 86)  func   ``ring_clk``         4000   4000
+bits 17i to 17i+16                shift  ``scan_clk_out<i>``  1600   1600
+bits 68 to 86                     shift  ``scan_clk_out0``    1600   1600
 ``noc_*``, ring ports             shift  ``shift_clk0``       1600   1600
 ``da<i>_*``                       shift  ``shift_clk<i>``     1600   1600
 ================================  =====  ===================  =====  ======
@@ -188,18 +188,18 @@ clock mux. Those registers saw the edge 10 to 36 ps after the mean at SS,
 and sign-off's ``sdc`` check, which reads every budget against the mean,
 failed the ports (``runs/signoff_top_1.rst``, ``runs/signoff_top_2.rst``).
 
-The top's ``scan_in`` and ``scan_out`` are 75 bits wide. Bit ``16 * i + j``
-carries chain ``j`` of partition ``i``, bits 64 to 73 carry the top's core
-chains 0 to 9, and bit 74 carries the top's ring chain. In each partition,
-chains 0 to 14 hold the core flops and chain 15 the ring flops, because the
-two clock pins of a partition come through separate muxes and trees. Every
-partition chain starts and ends at a head and a tail register in the top
-(``u_test.u_bank<i>_scan_link``), clocked by the muxed clock of its chain, so
-no chain crosses a phase or a tree.
+The top's ``scan_in`` and ``scan_out`` are 87 bits wide. Bit ``17 * i + j``
+carries chain ``j`` of partition ``i`` (bits 0 to 67), bits 68 to 85 carry
+the top's core chains 0 to 17, and bit 86 carries the top's ring chain. In
+each partition, chains 0 to 15 hold the core flops and chain 16 the ring
+flops, because the two clock pins of a partition come through separate muxes
+and trees. Every partition chain starts and ends at a head and a tail
+register in the top (``u_test.u_bank<i>_scan_link``), clocked by the muxed
+clock of its chain, so no chain crosses a phase or a tree.
 
 In shift mode each scan bit is timed against the forwarded clock of its phase,
-as the tester sees it. The 16 bits of partition ``i`` are timed against
-``scan_clk_out[i]``, and the top's own 11 bits against ``scan_clk_out[0]``,
+as the tester sees it. The 17 bits of partition ``i`` are timed against
+``scan_clk_out[i]``, and the top's own 19 bits against ``scan_clk_out[0]``,
 because the top's core and ring flops both shift on phase 0. Inputs may change
 up to 1.6 ns after the rising edge of the forwarded clock, and outputs are
 valid 1.6 ns before its next rising edge. In functional mode the scan ports are

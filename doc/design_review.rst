@@ -157,11 +157,12 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
      - medium
      - 14 chains in each partition and 6 in the top were planned, fixed at
        the first synthesis and only allowed to rise. The first synthesis
-       set 16 in each partition (15 core, one ring) and 11 in the top.
+       set 16 in each partition (15 core, one ring) and 11 in the top, and
+       R29 raises them to 17 and 19.
      - chain check in CI on the stitched netlist
-     - passes: 15 chains of 585 flops and one of 122 in each partition,
-       10 of at most 630 and one of 80 in the top (chain script,
-       floorplan check in CI)
+     - passed in release 1.2: 15 chains of 585 flops and one of 122 in each
+       partition, 10 of at most 630 and one of 80 in the top (chain script,
+       floorplan check in CI); R29 covers the chains of the current RTL
    * - R12
      - From the queue at the die's centre to the B0 of the farthest bank is
        276 to 306 um, longer than a 300 um bound between registers.
@@ -225,14 +226,14 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        that no timing run models, and the chain loses a bit. Partition hold
        and a zero-delay shift simulation both pass.
      - medium
-     - Core and ring flops never share a chain. Chain 13 of each partition
+     - Core and ring flops never share a chain. Chain 16 of each partition
        holds its ring flops, and every chain has head and tail registers on
        the clock of its own pin.
      - chain and phase description (one clock pin for each chain), chain
        check
-     - built. Each chain of the chain description is on one clock pin,
-       and the shift simulation of the stitched partition passes all 16
-       chains
+     - built. In release 1.2 each chain of the chain description is on one
+       clock pin, and the shift simulation of the stitched partition passes
+       all 16 chains of that release
    * - R17
      - Store S0 opens entry E for sector X and a read waits on E's fill.
        Store S1 to X closes E and opens E2, whose fill is held behind E's
@@ -458,13 +459,15 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        each) and about 10,769 in the top's 10 (1,077 each), against at most
        650. The scan ports of both levels kept their widths.
      - medium
-     - Raise the chain counts to ``ceil(core flops / 600)`` from the first
-       synthesis of the new RTL: 17 core chains in a partition and 18 in the
-       top, which widens the top's ``scan_in`` and ``scan_out`` from 75 to
-       91 bits.
+     - 17 chains in a partition (16 core, one ring) and 19 in the top's own
+       logic (18 core, one ring), each at most 650 flops (about 632 and
+       605 a core chain from the RTL's flop counts).
+       The top's ``scan_in`` and ``scan_out`` are 87 bits, bit ``17*i + j``
+       for chain ``j`` of partition ``i`` and bits 68 to 86 for the top's own
+       chains (commits ``2eb65db``, ``08aea6b``).
      - ``make targets-chains-bank``, ``make targets-chains-top``, the scan
-       shift simulation
-     - open: the RTL's scan ports are unchanged
+       shift simulation of the rebuilt layout
+     - open until the layout run
    * - R30
      - The 1,342 added flops of a partition are scan flops of 0.3645 um2
        (``SDFHx1``), 489 um2 more in a core of 13,616 um2 whose placement

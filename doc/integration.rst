@@ -133,7 +133,7 @@ edge. The scan ports of each partition's chains
 lie on the south edge below that partition, those of the top's own core
 chains spread along the south edge in chain order, and the reset, ring,
 test and forwarded-clock pins on the south edge too. The top's LEF
-abstract (``make lef-top``) gives every pin's place: the 3,233 signal pins on
+abstract (``make lef-top``) gives every pin's place: the 3,257 signal pins on
 M5 at the die's edges, and the supply pins on the M9 and M8 straps (see
 *Power*).
 
@@ -165,7 +165,7 @@ must be held still, and their budgets only keep the shift mode's paths
 bounded. The functional outputs follow the chain contents and toggle in
 shift mode. Keep the data array and the NoC router from acting on them while
 the block shifts, and reset them with the block afterwards. The ring chains
-are bits ``16*i + 15`` and 74, the core chains all others; ``scan.rst``
+are bits 16, 33, 50, 67 and 86, the core chains all others; ``scan.rst``
 gives each chain's phase. In ``func`` the scan ports are timed on the clock
 of their chain's domain, though only shift mode uses them.
 
@@ -369,7 +369,7 @@ described in the interface document, section *Register ring*.
 Scan access
 -----------
 
-The block has 75 scan chains. For shift, set ``scan_mode`` and ``scan_en`` to
+The block has 87 scan chains. For shift, set ``scan_mode`` and ``scan_en`` to
 1 and run ``clk`` at 1.0 GHz. The block divides it into four 250 MHz shift
 clocks a quarter period apart, one for each partition, to spread the shift
 current. The divider starts at the first ``clk`` edge after ``scan_mode``
@@ -382,8 +382,8 @@ sampled at its rising edge, and outputs change after it.
 ==============================  ====================  ===============
 Scan bits                       Chains                Phase
 ==============================  ====================  ===============
-``16*i`` to ``16*i + 15``       partition ``i``       scan_clk_out[i]
-64 to 74                        the strip's logic     scan_clk_out[0]
+``17*i`` to ``17*i + 16``       partition ``i``       scan_clk_out[i]
+68 to 86                        the strip's logic     scan_clk_out[0]
 ==============================  ====================  ===============
 
 Chains invert, because the scan flop has only an inverting output. Each
@@ -391,8 +391,9 @@ partition chain has a head and a tail register in the strip, so you see it
 two bits longer than it is inside the partition. The chain and phase
 description gives the length, polarity and flop order of each chain. The
 layout writes it for each level as ``scan_chains.txt`` beside the level's
-database. The partition's chains hold 584 or 585 flops (core) and 122 (ring),
-and the top's own chains at most 631.
+database. The layout stitches every chain to at most 650 flops. The lengths
+of the partition's 16 core chains and its ring chain, and of the top's 18
+core chains and its ring chain: FIGURE-PENDING.
 
 Figures that are estimates
 --------------------------

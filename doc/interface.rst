@@ -57,8 +57,8 @@ ring_clk          1      in    ring clock, 100 MHz, asynchronous to ``clk``
 ring_rst_n        1      in    ring reset, asserted low, asynchronous assertion
 scan_mode         1      in    1 in shift mode; static in each mode
 scan_en           1      in    scan shift enable
-scan_in           75     in    chain inputs; see the chain and phase description
-scan_out          75     out   chain outputs
+scan_in           87     in    chain inputs; see the chain and phase description
+scan_out          87     out   chain outputs
 scan_clk_out      4      out   the four shift clocks, forwarded; 0 in functional mode
 ================  =====  ====  ====================================================
 
@@ -109,8 +109,8 @@ da_rsp_credit     1      out   one-cycle pulse: one response slot is free again
 Ring, clocks and test: ``ring_in_valid``, ``ring_in_data[7:0]``,
 ``ring_out_valid``, ``ring_out_data[7:0]``, ``ring_node_id[2:0]`` (static,
 tied by the top to 1 to 4 for ``u_bank0`` to ``u_bank3``), ``clk``, ``rst_n``,
-``ring_clk``, ``ring_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``.
+``ring_clk``, ``ring_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[16:0]`` and
+``scan_out[16:0]``.
 
 Transfers and credits
 ---------------------
@@ -360,14 +360,14 @@ an odd number of flops.
 =============  ==================================================  ===========================
 Bits           Chains                                              Clock
 =============  ==================================================  ===========================
-16i to 16i+14  core chains 0 to 14 of ``u_bank<i>`` (i = 0 to 3)   ``scan_clk_out[i]``
-16i+15         ring chain of ``u_bank<i>``                         ``scan_clk_out[i]``
-64 to 73       the top's own core chains                           ``scan_clk_out[0]``
-74             the top's own ring chain                            ``scan_clk_out[0]``
+17i to 17i+15  core chains 0 to 15 of ``u_bank<i>`` (i = 0 to 3)   ``scan_clk_out[i]``
+17i+16         ring chain 16 of ``u_bank<i>``                      ``scan_clk_out[i]``
+68 to 85       the top's own 18 core chains                        ``scan_clk_out[0]``
+86             the top's own ring chain                            ``scan_clk_out[0]``
 =============  ==================================================  ===========================
 
 Each partition chain starts and ends in a head and a tail register in the
 top, clocked from the same clock pin of that partition as the chain's flops,
 so a partition chain is two flops longer at the top's ports than inside the
-partition. At ``wmb_bank``, ``scan_in[15]`` and ``scan_out[15]`` carry the
+partition. At ``wmb_bank``, ``scan_in[16]`` and ``scan_out[16]`` carry the
 ring chain and the other bits the core chains.

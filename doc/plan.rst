@@ -517,22 +517,24 @@ output, so chains invert. Clock gates are ``ICGx1`` behind ``wmb_clock_gate``,
 with the test enable on ``scan_en``. In the RTL, ``scan_in`` is not read and
 ``scan_out`` is tied to 0.
 
-A partition has 16 chains and the top's own logic has 11, each planned at 600
-flops or fewer against the limit of 650. The top's ``scan_in`` and
-``scan_out`` are 75 bits wide. The flops that the RTL of ``9d3cc0d`` adds need
-more chains in both levels (*Scan chains*).
+A partition has 17 chains (16 core, one ring) and the top's own logic has 19
+(18 core, one ring), each at most 650 flops long (*Scan chains*). The top's
+``scan_in`` and ``scan_out`` are 87 bits wide.
 
 ===============================  ==================================  ===============
 Top scan bit                     Chain                               Shift clock
 ===============================  ==================================  ===============
-``16*i + j``, j from 0 to 14     chain ``j`` of ``u_bank<i>``, core  shift_clk<i>
-``16*i + 15``                    chain 15 of ``u_bank<i>``, ring     shift_clk<i>
-64 to 73                         top core chains                     shift_clk0
-74                               top ring chain                      shift_clk0
+``17*i + j``, j from 0 to 15     chain ``j`` of ``u_bank<i>``, core  shift_clk<i>
+``17*i + 16``                    chain 16 of ``u_bank<i>``, ring     shift_clk<i>
+68 to 85                         top core chains 0 to 17             shift_clk0
+86                               top ring chain                      shift_clk0
 ===============================  ==================================  ===============
 
-Chains 0 to 14 of a partition hold only flops clocked from its ``clk`` pin,
-and chain 15 only flops clocked from its ``ring_clk`` pin. Core and ring
+With ``i`` from 0 to 3 the partitions take bits 0 to 67, and the ring chains
+are bits 16, 33, 50, 67 and 86.
+
+Chains 0 to 15 of a partition hold only flops clocked from its ``clk`` pin,
+and chain 16 only flops clocked from its ``ring_clk`` pin. Core and ring
 flops never share a chain, because the two pins are driven through separate
 muxes and trees in the top and their edges may differ by up to 300 ps in
 shift mode. A link from one to the other would see that skew, which neither
@@ -540,11 +542,11 @@ level's timing models, and could lose a bit. The top's core and ring flops
 are kept apart for the same reason.
 
 Each partition chain has a head and a tail register in the top strip. The
-head register takes ``scan_in[16*i+j]`` and drives ``u_bank<i>.scan_in[j]``.
+head register takes ``scan_in[17*i+j]`` and drives ``u_bank<i>.scan_in[j]``.
 The tail register takes ``u_bank<i>.scan_out[j]`` and drives
-``scan_out[16*i+j]``. Both are plain flops, never swapped to scan flops, and
+``scan_out[17*i+j]``. Both are plain flops, never swapped to scan flops, and
 are clocked by the mux output that drives the partition pin of that chain
-(``clk`` for chains 0 to 14, ``ring_clk`` for chain 15). Each path from a
+(``clk`` for chains 0 to 15, ``ring_clk`` for chain 16). Each path from a
 top scan port into a partition chain, and back out, thus starts and ends at a
 register on that chain's phase in the top, and the scan ports are timed
 against that phase. From the tester's side each partition chain is two bits
@@ -629,8 +631,9 @@ partition's mean cell area (0.18 um2) come to about 2,700 um2 and its six
 SRAMs to 1,400 um2, about 14% of the 29,500 um2 of the strip. In release 1.2
 the strip's cells and taps fill 11.2% of its core outside the partitions and
 SRAMs (4,016 of 35,696 um2). The response buffers for eight responses a
-partition and the wider request credit counters add 4,468 scan flops, at least 1,629 um2, which gives about 15.8%.
-Cell area and strip utilization of the RTL of ``9d3cc0d``: FIGURE-PENDING.
+partition, their offer select registers and the wider request credit
+counters add 4,596 scan flops, at least 1,675 um2, which gives about 15.9%.
+Cell area and strip utilization of the current RTL: FIGURE-PENDING.
 
 Strip height
 ~~~~~~~~~~~~
@@ -677,15 +680,15 @@ The plan's 46 um stays open.
 Scan chains
 ~~~~~~~~~~~
 
-You fix the number of chains at the first synthesis, as
-``ceil(core flops / 600)`` core chains and one ring chain for each level, and
-it may only rise after that. Any rise changes the width of the top's
-``scan_in`` and ``scan_out``. In release 1.2 a partition has 15 core chains
-of 584 or 585 flops and a ring chain of 122, and the top's own logic 10 core
-chains of 630 or 631 and a ring chain of 80.
+Each level has one ring chain and as many core chains as keep every chain
+within the limit of 650 flops, planned at 600. The number was fixed at the
+first synthesis and may only rise, and any rise changes the width of the
+top's ``scan_in`` and ``scan_out``. In release 1.2 a partition has 15 core
+chains of 584 or 585 flops and a ring chain of 122, and the top's own logic
+10 core chains of 630 or 631 and a ring chain of 80.
 
-The RTL of ``9d3cc0d`` adds core flops to both levels and leaves the ring
-domains as they were:
+Against release 1.2 the current RTL adds core flops to both levels and
+leaves the ring domains as they were:
 
 =============================================  ========  =========
 Added registers                                Level     Flops
@@ -697,15 +700,20 @@ count of waiting write-backs                   wmb_bank  3
 four response slots of 276 bits, four banks    wmb_top   4,416
 response slot pointers, four banks             wmb_top   48
 request credit counters, one bit a bank        wmb_top   4
+response offer select, four copies of 8 bits,  wmb_top   128
+four buffers
 =============================================  ========  =========
 
 That gives about 8,763 + 1,342 = 10,105 core flops in a partition and
-6,301 + 4,468 = 10,769 in the top. At 600 a chain they need 17 and 18 core
-chains. The 15 and 10 chains of the RTL's scan ports would hold 674 and
-1,077 flops each, over the limit of 650 (design review R29, open). With 17
-and 18 core chains the top's ``scan_in`` and ``scan_out`` are
-4 x 18 + 18 + 1 = 91 bits wide. Flop counts of the synthesized netlists and
-the chain numbers set from them: FIGURE-PENDING.
+6,301 + 4,596 = 10,897 in the top. The 15 and 10 core chains of release 1.2
+would hold about 674 and 1,090 flops each, over the limit (design review
+R29). A partition has 16 core chains of about 632 flops and the top's own
+logic 18 of about 605, both above the planned 600 and within the limit. A
+partition chain then has about 18 flops in hand, and a partition can take up
+to 295 more core flops (16 x 650 - 10,105) before it needs a 17th core
+chain. The top's ``scan_in`` and ``scan_out`` are 4 x 17 + 18 + 1 = 87 bits
+wide, numbered as in *Test*. Flop counts of the synthesized netlists:
+FIGURE-PENDING. Chain lengths of the layout: FIGURE-PENDING.
 
 Credits
 ~~~~~~~
@@ -752,7 +760,8 @@ and which with a held credit limited a bank to four misses a round trip
 (design review R25). A read that waits for a fill keeps its credit until it
 is answered, and the pending-read table limits those to four (see *Priority
 in B1*). The top holds the eight responses of each bank in a landing register
-and seven slots of 276 bits.
+and seven slots of 276 bits. It offers the oldest through a registered
+one-hot select, kept in four copies that each drive a quarter of the bits.
 
 Reads at one a cycle also need the data array to keep up. A partition keeps
 at most eight reads outstanding at the array (the outstanding-read FIFO and
@@ -878,8 +887,10 @@ output registers that the strip's congestion asked for, and the pending-read
 table cut to four slots. A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, named in its commit. The RTL was changed
 at commit ``9d3cc0d`` for one sector a cycle of stores and reads, the counter
-clear and OCCUPANCY (design review R24 to R27), and neither level has been
-laid out from it yet.
+clear and OCCUPANCY (design review R24 to R27), and at commit ``2eb65db``
+for the stores that OCCUPANCY missed, the scan ports of the added flops
+(R28, R29) and the top's response select, which missed setup at the top's
+global route. Neither level has been laid out from the current RTL yet.
 
 The outlines at freeze, with the partition sized for 50% utilization at
 placement, are these.

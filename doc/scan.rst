@@ -1,11 +1,11 @@
 Scan chains and shift mode
 ==========================
 
-``wmb_top`` has 75 scan chains, one for each bit of ``scan_in`` and
+``wmb_top`` has 87 scan chains, one for each bit of ``scan_in`` and
 ``scan_out``. Every register is a scan flop (``SDFHx1_ASAP7_75t_R``) except
 those listed under *Registers left out of scan*. The four partitions
-``u_bank0`` to ``u_bank3`` have 16 chains each, and the top's own logic has
-11. In shift mode ``clk`` runs at 1.0 GHz, and the top divides it into four
+``u_bank0`` to ``u_bank3`` have 17 chains each, and the top's own logic has
+19. In shift mode ``clk`` runs at 1.0 GHz, and the top divides it into four
 250 MHz shift clocks a quarter period apart, one for each partition, to spread
 the shift current (the Cunner-WMB block implementation specification, section
 *Floorplan and test*). Each shift clock leaves the block on
@@ -18,41 +18,42 @@ The figures in this document come from the RTL (``rtl/wmb_top_test.sv``,
 writes beside each level's database (``build/<level>/pnr/scan_chains.txt``)
 and the top's scan shift bench (``tb/scan/scan_top_tb.sv``). The same data in
 machine-readable form, chain by chain, is in ``doc/scan_description.txt``
-(see *Description file*).
+(see *Description file*). The committed copy describes the 75 chains of the
+release 1.2 layout until the layout of the current RTL has been run and the
+file written again.
 
 Chains
 ------
 
-Top chain ``16*i + j`` is chain ``j`` of ``u_bank<i>``. It starts at a head
-register and ends at a tail register in the top
+Top chain ``17*i + j`` is chain ``j`` of ``u_bank<i>`` (bits 0 to 67). It
+starts at a head register and ends at a tail register in the top
 (``u_test.u_bank<i>_scan_link``), which run on the partition's clock pin of
 that chain, so at the top's ports it is two flops longer than inside the
-partition. Chains 0 to 14 of a partition hold the flops of its ``clk``
-domain, and chain 15 those of its ``ring_clk`` domain. The top's own chains
-are bits 64 to 73 (``clk`` domain) and 74 (``ring_clk`` domain). In shift
+partition. Chains 0 to 15 of a partition hold the flops of its ``clk``
+domain, and chain 16 those of its ``ring_clk`` domain. The top's own chains
+are bits 68 to 85 (``clk`` domain) and 86 (``ring_clk`` domain). In shift
 mode both clock pins of partition ``i`` carry ``shift_clk<i>``, and the
 top's own flops shift on ``shift_clk0``, so each chain runs on exactly one
 phase.
 
-==================================  ==============================  ============  ===================  ======  ========  ======
-Top bits (i = 0 to 3)               Chain                           Domain        Forwarded clock      Length  Polarity  Lockup
-==================================  ==============================  ============  ===================  ======  ========  ======
-``16i`` to ``16i+14``, except the   ``u_bank<i>`` core chains,      ``clk``       ``scan_clk_out[i]``  586     true      none
-three below                         584 flops with head and tail
-``16i+4``, ``16i+9``, ``16i+14``    ``u_bank<i>`` core chains 4,    ``clk``       ``scan_clk_out[i]``  587     inverted  none
-                                    9 and 14, 585 flops with head
-                                    and tail
-``16i+15``                          ``u_bank<i>`` ring chain 15,    ``ring_clk``  ``scan_clk_out[i]``  124     true      none
-                                    122 flops with head and tail
-64 to 72                            top core chains                 ``clk``       ``scan_clk_out[0]``  630     true      none
-73                                  top core chain                  ``clk``       ``scan_clk_out[0]``  631     inverted  none
-74                                  top ring chain                  ``ring_clk``  ``scan_clk_out[0]``  80      true      none
-==================================  ==============================  ============  ===================  ======  ========  ======
+=========================  ====================================  ============  ===================  ======
+Top bits (i = 0 to 3)      Chain                                 Domain        Forwarded clock      Lockup
+=========================  ====================================  ============  ===================  ======
+``17i`` to ``17i+15``      ``u_bank<i>`` core chains 0 to 15,    ``clk``       ``scan_clk_out[i]``  none
+                           with head and tail
+``17i+16``                 ``u_bank<i>`` ring chain 16, with     ``ring_clk``  ``scan_clk_out[i]``  none
+                           head and tail
+68 to 85                   top core chains 0 to 17               ``clk``       ``scan_clk_out[0]``  none
+86                         top ring chain                        ``ring_clk``  ``scan_clk_out[0]``  none
+=========================  ====================================  ============  ===================  ======
 
-The length is the number of flops between ``scan_in`` and ``scan_out``, and
-the longest chain (bit 73) sets a full load or unload at 631 shift cycles,
-2.524 us at 4 ns. The chains hold 42,049 flops in all: 8,885 in each
-partition, 128 head and tail registers, and 6,381 in the top's own chains.
+The length of a chain is the number of flops between ``scan_in`` and
+``scan_out``. The layout stitches every chain to at most 650 flops, so a
+partition chain is at most 652 long at the top's ports, and the longest chain
+sets a full load or unload at up to 652 shift cycles (2.608 us at 4 ns). The
+partition chains take 136 head and tail registers in all. The length and
+polarity of each chain, the longest chain and the flop totals of both levels:
+FIGURE-PENDING.
 
 The scan flop has only an inverted output, so every flop inverts the data it
 passes on. Polarity gives ``scan_out`` against the bit shifted in: a chain of
@@ -76,7 +77,7 @@ reset synchronizers       32     Two-flop ``wmb_reset_sync`` with an asynchronou
                                  and ``ring_rst_n`` high during shift.
 shift clock divider       2      ``u_test.divider_q0`` and ``divider_q1`` make the shift clocks, so
                                  in a chain they would shift the clocks that move the chain.
-chain head and tail       128    ``u_test.u_bank<i>_scan_link.head_core[j]``, ``tail_core[j]``,
+chain head and tail       136    ``u_test.u_bank<i>_scan_link.head_core[j]``, ``tail_core[j]``,
 registers                        ``head_ring`` and ``tail_ring``. They are in the shift path, at
                                  the first and last position of each partition chain, but are
                                  plain flops without a ``scan_en`` select.
@@ -169,7 +170,7 @@ Shifting
 ~~~~~~~~
 
 The scan bits of partition ``i`` are timed against ``scan_clk_out[i]``, and
-the top's own bits 64 to 74 against ``scan_clk_out[0]``. The shift
+the top's own bits 68 to 86 against ``scan_clk_out[0]``. The shift
 constraints set 1.6 ns of input and output delay, and 0 as the minimum, on
 every scan port, counted from the mean arrival of the forwarded clock at its
 port.
@@ -262,12 +263,12 @@ length differs from its flop lines, a missing head or tail register, scan
 bits that are not covered once each, a shift clock without its forwarded
 copy, or a lockup latch in either netlist. ``make scan-description-bad``
 shows it failing on a partition description with the last flop line of chain
-3 removed, a top description whose header gives 12 chains, a top description
-with an extra line of an unknown kind, and a missing file.
+3 removed, a top description whose header gives one chain more than it
+lists, a top description with an extra line of an unknown kind, and a
+missing file.
 
 ``make targets-scan-top`` checks the same chains by simulation. It shifts
-random data through all 75 chains of both final netlists at once and passed
-with ``SCAN PASS: 75 chains`` (887 cycles, seed 1), with ``scan_clk_out[i]``
-rising ``i`` ns after ``scan_clk_out[0]`` every 4.0 ns. The lengths,
-polarities and phases in the description file were compared with the chain
-list of that run and agree.
+random data through all 87 chains of both final netlists at once, and passes
+only with ``SCAN PASS: 87 chains``. It has not yet run on the layout of the
+current RTL: FIGURE-PENDING. On the release 1.2 layout it passed all 75
+chains of that layout (887 cycles, seed 1).

@@ -45,7 +45,7 @@ Target                     Measures                                            L
                            level and workload
 ``targets-scan-bank``      length and polarity of each partition chain, by     as the chain description gives them
                            simulation
-``targets-scan-top``       length, polarity and clock of all 75 chains at the  as the chain and phase description
+``targets-scan-top``       length, polarity and clock of all 87 chains at the  as the chain and phase description
                            top's ports, by simulation of both final netlists   gives them
 ``targets-tracks``         the track grids of each partition on M1 to M6, in   every partition track on a top track,
                            X and Y, against the top's                          at the top's pitch
@@ -113,7 +113,7 @@ Chain lengths
 ``scripts/chain_targets.tcl`` reads the chain description that the layout
 writes beside its scan-stitched database (``scan_chains.txt``). It checks
 that every chain lists as many flops as its length, and judges each chain.
-At the top, the partition chain ``16*i+j`` is chain ``j`` of ``u_bank<i>``
+At the top, the partition chain ``17*i+j`` is chain ``j`` of ``u_bank<i>``
 with the head and tail register of ``u_test.u_bank<i>_scan_link`` added, so
 it is two flops longer. The script finds both registers among the top's
 excluded registers and fails if either is missing.
@@ -404,7 +404,7 @@ The netlist is the partition's final netlist once the layout writes it
 Scan shift simulation of the top
 --------------------------------
 
-``make targets-scan-top`` shifts random data through all 75 chains of the
+``make targets-scan-top`` shifts random data through all 87 chains of the
 top at once. The netlist is the top's final netlist with the partition's
 final netlist linked in under ``u_bank0`` to ``u_bank3``, about 176,000
 cells besides fill and taps. The bench (``tb/scan/scan_top_tb.sv``) drives
@@ -418,11 +418,11 @@ waits 250 ps, samples ``scan_out`` of the chains of clock ``i`` and drives
 their next ``scan_in`` bit.
 
 ``scan_prepare.py top`` writes the bench's chain list from the two chain
-descriptions of the flow. Bit ``16i+j`` is chain ``j`` of ``u_bank<i>`` on
+descriptions of the flow. Bit ``17i+j`` is chain ``j`` of ``u_bank<i>`` on
 ``scan_clk_out[i]``, two flops longer than the partition's description gives
 it because of its head and tail register. The two registers are alike, so
 together they leave the chain's polarity as the partition's inversions give
-it. Bits 64 to 74 are the top's own chains on ``scan_clk_out[0]``, as the
+it. Bits 68 to 86 are the top's own chains on ``scan_clk_out[0]``, as the
 top's description gives them. The step fails if a head or tail register is
 missing from the top's excluded registers, if the chains do not cover the
 scan bits from 0 on, if the two netlists define a module of the same name,
@@ -457,11 +457,13 @@ Verilator builds the same bench too, with
 
 For the bad input, ``make targets-bad`` copies the top's netlist with
 ``u_bank1.scan_in[3]`` tied low (``scan_prepare.py cut-boundary``), which cuts
-chain 19 between its head register and the partition. The bench must fail
-chain 19.
+top chain 20 (17 x 1 + 3) between its head register and the partition. The
+bench must fail that chain alone.
 
-The table gives the figures of a run with seed 1 on the flow's final
-netlists. The same run on the sign-off copies
+The run on the layout of the current RTL: FIGURE-PENDING. The table gives the
+figures of release 1.2's run with seed 1 on its final netlists, whose top has
+75 chains, bits ``16i+j`` for the partitions and 64 to 74 for its own. The
+same run on the sign-off copies
 (``build/signoff/<level>/layout/final.v``) and a build in Verilator gave
 the same lines.
 
@@ -516,7 +518,7 @@ port buffers     a copy of the top's final netlist made at run time,       ``noc
 IR drop          ``tests/cases/targets_ir_report.json``, 1.0% on VDD       partition VDD
 scan shift       a copy of the netlist made at run time, with chain 3's    chain 3
                  flop 100 fed a constant
-scan shift, top  a copy of the top's netlist made at run time, with        chain 19
+scan shift, top  a copy of the top's netlist made at run time, with        chain 20
                  ``u_bank1``'s ``scan_in[3]`` tied low
 track grids      release 1.1's top DEF (``TRACKS_BAD_DEF``)                ``u_bank0`` M4 Y 24 nm and
                                                                            M6 Y 8 nm off
