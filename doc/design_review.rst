@@ -478,8 +478,11 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        95,525 um2, and ``ENTRIES`` is already at its lowest accepted value
        of 40.
      - medium
-     - None yet. The added storage must fit the frozen outline, or the
-       change be made in a way that needs fewer flops.
+     - None. The outline stays frozen at 166.968 x 84.780 um (core
+       164.808 x 82.620 um), because the partition's locked die-area limit
+       (14,156 um2) and the top's floorplan hold it. The partition's
+       utilization at placement becomes about 54% against the
+       specification's 50%, a listed miss of the utilization target.
      - ``make targets-area-bank`` on the new placement, the die-area goals
        of both levels
-     - open
+     - miss, figure from the layout run: FIGURE-PENDING

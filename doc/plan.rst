@@ -591,16 +591,25 @@ into ``A`` and fix the outline from it. If the floorplan keeps a margin
 between the die and the core, add it on each side. The five SRAMs with their
 10 um channels take 92 um of the 152.8 um width.
 
-The partition was frozen at 166.968 x 84.780 um (core 164.808 x 82.620 um,
-13,616 um2), where its release 1.2 placement stands at 49.97%, 6,804 um2 of
-cells, taps and SRAMs. The eight-entry request FIFO, the counter clear and
-the count of waiting write-backs add 1,342 flops, all of them scan flops of
-0.3645 um2 (``SDFHx1``), so at least 489 um2. In the frozen core that is
-about 53.6% before any gate that the wider selects add, against 50% within
-one outline step (0.341 points). Keeping 50% needs a core of about
-14,590 um2 and a die of about 15,100 um2, above the die-area goal of
-14,156 um2 (design review R30, open). Placed area and utilization of the
-RTL of ``9d3cc0d``: FIGURE-PENDING.
+The partition's outline stays frozen at 166.968 x 84.780 um (core
+164.808 x 82.620 um, 13,616 um2), where the release 1.2 placement stands at
+49.97%, 6,804 um2 of cells, taps and SRAMs. The eight-entry request FIFO,
+the counter clear and the count of waiting write-backs add 1,342 flops, all
+of them scan flops of 0.3645 um2 (``SDFHx1``), so at least 489 um2. In the
+frozen core that is about 53.6% before any gate that the wider selects add,
+so the partition's utilization at placement is about 54%, against the
+specification's 50% within one outline step (0.341 points). This is a listed
+miss of the utilization target (design review R30).
+
+The outline is kept because the partition's die-area limit and the top's
+floorplan hold it. Keeping 50% needs a core of about 14,590 um2 and a die of
+about 15,100 um2, above the partition's locked die-area limit of 14,156 um2,
+at which the frozen die of 14,155.5 um2 stands. The top places the four
+partitions on the steps of its track grids (*Floorplan*) in a die of
+95,524 um2, at its sign-off goal of 95,525 um2, so a larger partition would
+also grow the top's die. ``ENTRIES`` is already at its lowest accepted value
+of 40, so the merge buffer cannot give the area back. Placed area and
+utilization of the current RTL in the frozen outline: FIGURE-PENDING.
 
 Top outline
 ~~~~~~~~~~~
