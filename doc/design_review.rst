@@ -157,11 +157,12 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
      - medium
      - 14 chains in each partition and 6 in the top were planned, fixed at
        the first synthesis and only allowed to rise. The first synthesis
-       set 16 in each partition (15 core, one ring) and 11 in the top.
+       set 16 in each partition (15 core, one ring) and 11 in the top, and
+       R29 raises them to 17 and 19.
      - chain check in CI on the stitched netlist
-     - passes: 15 chains of 585 flops and one of 122 in each partition,
-       10 of at most 630 and one of 80 in the top (chain script,
-       floorplan check in CI)
+     - passed in release 1.2: 15 chains of 585 flops and one of 122 in each
+       partition, 10 of at most 630 and one of 80 in the top (chain script,
+       floorplan check in CI); R29 covers the chains of the current RTL
    * - R12
      - From the queue at the die's centre to the B0 of the farthest bank is
        276 to 306 um, longer than a 300 um bound between registers.
@@ -225,14 +226,14 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        that no timing run models, and the chain loses a bit. Partition hold
        and a zero-delay shift simulation both pass.
      - medium
-     - Core and ring flops never share a chain. Chain 13 of each partition
+     - Core and ring flops never share a chain. Chain 16 of each partition
        holds its ring flops, and every chain has head and tail registers on
        the clock of its own pin.
      - chain and phase description (one clock pin for each chain), chain
        check
-     - built. Each chain of the chain description is on one clock pin,
-       and the shift simulation of the stitched partition passes all 16
-       chains
+     - built. In release 1.2 each chain of the chain description is on one
+       clock pin, and the shift simulation of the stitched partition passes
+       all 16 chains of that release
    * - R17
      - Store S0 opens entry E for sector X and a read waits on E's fill.
        Store S1 to X closes E and opens E2, whose fill is held behind E's
@@ -421,7 +422,8 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
      - high
      - OCCUPANCY adds the write-backs whose entry is freed and whose request
        still waits in the data-array request queue, so it can reach
-       ``ENTRIES`` + 4. HIGH_WATER still compares the valid CAM entries.
+       ``ENTRIES`` + 4 (``ENTRIES`` + 13 with the stores of R28). HIGH_WATER
+       still compares the valid CAM entries.
      - ``test=clear_drain,seed=12`` (drain)
      - passes in ``make test``
    * - R28
@@ -438,12 +440,15 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        store for another bank held in the top's queue behind a bank stalled
        this way is not counted either.
      - high
-     - None yet. OCCUPANCY does not count requests in the top's queue or a
-       bank's request FIFO, and the interface document states it. Either the
-       drain must also wait for every read to be answered, or the count must
-       cover those requests.
-     - none in ``make test``
-     - open
+     - OCCUPANCY also counts the stores that wait in the bank's request
+       FIFO and the store in B2 (RTL commit ``2eb65db``), so it reads 0 only
+       when the bank holds no store. The drain waits until QUEUE reads 0 and
+       then until OCCUPANCY of every bank reads 0, which covers the stores
+       held in the top's queue. HIGH_WATER still compares the valid CAM
+       entries.
+     - ``test=clear_drain,seed=12`` (a store held in the request FIFO behind
+       reads that fill the data-array request queue)
+     - case being added to ``test=clear_drain``
    * - R29
      - The change adds 1,342 flops to the core domain of each partition
        (four request slots of 330 bits, pointers, the clear synchronizers
@@ -454,13 +459,15 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        each) and about 10,769 in the top's 10 (1,077 each), against at most
        650. The scan ports of both levels kept their widths.
      - medium
-     - Raise the chain counts to ``ceil(core flops / 600)`` from the first
-       synthesis of the new RTL: 17 core chains in a partition and 18 in the
-       top, which widens the top's ``scan_in`` and ``scan_out`` from 75 to
-       91 bits.
+     - 17 chains in a partition (16 core, one ring) and 19 in the top's own
+       logic (18 core, one ring), each at most 650 flops (about 632 and
+       605 a core chain from the RTL's flop counts).
+       The top's ``scan_in`` and ``scan_out`` are 87 bits, bit ``17*i + j``
+       for chain ``j`` of partition ``i`` and bits 68 to 86 for the top's own
+       chains (commits ``2eb65db``, ``08aea6b``).
      - ``make targets-chains-bank``, ``make targets-chains-top``, the scan
-       shift simulation
-     - open: the RTL's scan ports are unchanged
+       shift simulation of the rebuilt layout
+     - open until the layout run
    * - R30
      - The 1,342 added flops of a partition are scan flops of 0.3645 um2
        (``SDFHx1``), 489 um2 more in a core of 13,616 um2 whose placement
@@ -471,8 +478,11 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        95,525 um2, and ``ENTRIES`` is already at its lowest accepted value
        of 40.
      - medium
-     - None yet. The added storage must fit the frozen outline, or the
-       change be made in a way that needs fewer flops.
+     - None. The outline stays frozen at 166.968 x 84.780 um (core
+       164.808 x 82.620 um), because the partition's locked die-area limit
+       (14,156 um2) and the top's floorplan hold it. The partition's
+       utilization at placement becomes about 54% against the
+       specification's 50%, a listed miss of the utilization target.
      - ``make targets-area-bank`` on the new placement, the die-area goals
        of both levels
-     - open
+     - miss, figure from the layout run: FIGURE-PENDING

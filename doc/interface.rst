@@ -57,8 +57,8 @@ ring_clk          1      in    ring clock, 100 MHz, asynchronous to ``clk``
 ring_rst_n        1      in    ring reset, asserted low, asynchronous assertion
 scan_mode         1      in    1 in shift mode; static in each mode
 scan_en           1      in    scan shift enable
-scan_in           75     in    chain inputs; see the chain and phase description
-scan_out          75     out   chain outputs
+scan_in           87     in    chain inputs; see the chain and phase description
+scan_out          87     out   chain outputs
 scan_clk_out      4      out   the four shift clocks, forwarded; 0 in functional mode
 ================  =====  ====  ====================================================
 
@@ -109,8 +109,8 @@ da_rsp_credit     1      out   one-cycle pulse: one response slot is free again
 Ring, clocks and test: ``ring_in_valid``, ``ring_in_data[7:0]``,
 ``ring_out_valid``, ``ring_out_data[7:0]``, ``ring_node_id[2:0]`` (static,
 tied by the top to 1 to 4 for ``u_bank0`` to ``u_bank3``), ``clk``, ``rst_n``,
-``ring_clk``, ``ring_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``.
+``ring_clk``, ``ring_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[16:0]`` and
+``scan_out[16:0]``.
 
 Transfers and credits
 ---------------------
@@ -272,16 +272,16 @@ Registers of nodes 1 to 4 (``wmb_bank``)
 Reg    Name        Access  Reset           Meaning
 =====  ==========  ======  ==============  ==============================================================
 0      HIGH_WATER  RW      ENTRIES - 8     entries held in the merge buffer (valid CAM entries) from which
-                                           filled entries are written back; not OCCUPANCY, which also
-                                           counts write-backs that wait for the data array
+                                           filled entries are written back; compared with the valid
+                                           entries alone, not with OCCUPANCY
 1      AGE_LIMIT   RW      8               an entry with no store for between 16 and 18 x AGE_LIMIT core
                                            cycles (9 for 0) is written back once filled; reads do not count
 2      CORRECTED   RO      0               words that decode as ``01`` in fills and read misses, whether a
                                            store then overwrites them or not, saturating
 3      POISONED    RO      0               words poisoned at a fill merge, saturating; an uncorrectable word
                                            of a read miss shows only in its status
-4      OCCUPANCY   RO      0               sectors the bank holds, write-backs that wait in the bank for the
-                                           data array included, sampled
+4      OCCUPANCY   RO      0               stores the bank holds: merge entries, write-backs that wait for
+                                           the data array, and stores on their way to an entry, sampled
 5      ENTRIES     RO      ENTRIES         merge entries of the bank
 =====  ==========  ======  ==============  ==============================================================
 
@@ -291,12 +291,14 @@ for 0). Write-backs under way when the number of held entries falls below
 ``HIGH_WATER`` still leave, so that number may settle below the mark, by an
 amount that is free.
 
-``OCCUPANCY`` counts the entries held in the merge buffer and the write-backs
+``OCCUPANCY`` counts the entries held in the merge buffer, the write-backs
 whose entry is free but whose request still waits in the data-array request
-queue, so it can exceed ``ENTRIES`` by up to four. It does not count requests
-that wait in the top's queue or in the bank's request FIFO. A store can wait
-there while OCCUPANCY reads 0, for example behind reads that fill the
-data-array request queue while the array holds its request credits.
+queue, and the stores that wait in the bank's request FIFO or are in stage
+B2 of the bank pipeline (see the plan) on their way to an entry. It reads 0
+only when the bank holds no store. A store that folds into an entry can be
+counted twice for a short time, and the count can exceed ``ENTRIES`` by up to
+4 + 8 + 1 (the waiting write-backs, the FIFO's eight slots and the store in
+B2). Requests held in the top are counted by ``QUEUE``, not here.
 
 A write to CORRECTED or POISONED clears the count in the core within 8 core
 cycles of the ring edge after the one at which the node samples the frame's
@@ -358,14 +360,14 @@ an odd number of flops.
 =============  ==================================================  ===========================
 Bits           Chains                                              Clock
 =============  ==================================================  ===========================
-16i to 16i+14  core chains 0 to 14 of ``u_bank<i>`` (i = 0 to 3)   ``scan_clk_out[i]``
-16i+15         ring chain of ``u_bank<i>``                         ``scan_clk_out[i]``
-64 to 73       the top's own core chains                           ``scan_clk_out[0]``
-74             the top's own ring chain                            ``scan_clk_out[0]``
+17i to 17i+15  core chains 0 to 15 of ``u_bank<i>`` (i = 0 to 3)   ``scan_clk_out[i]``
+17i+16         ring chain 16 of ``u_bank<i>``                      ``scan_clk_out[i]``
+68 to 85       the top's own 18 core chains                        ``scan_clk_out[0]``
+86             the top's own ring chain                            ``scan_clk_out[0]``
 =============  ==================================================  ===========================
 
 Each partition chain starts and ends in a head and a tail register in the
 top, clocked from the same clock pin of that partition as the chain's flops,
 so a partition chain is two flops longer at the top's ports than inside the
-partition. At ``wmb_bank``, ``scan_in[15]`` and ``scan_out[15]`` carry the
+partition. At ``wmb_bank``, ``scan_in[16]`` and ``scan_out[16]`` carry the
 ring chain and the other bits the core chains.
