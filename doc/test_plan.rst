@@ -226,7 +226,9 @@ test=stream,seed=11       Requests at full rate with ``noc_req_valid`` held    s
 test=clear_drain,seed=12  A ring write to CORRECTED and to POISONED while a    counters, OCCUPANCY
                           fill with an error is held, in 64 cases each. Two
                           drains with write-backs waiting for late request
-                          credits, each ended by a core reset.
+                          credits, and two with whole-sector stores held
+                          behind reads of bank 0, each ended by a core
+                          reset.
 ========================  ===================================================  ===================
 
 Design review findings
@@ -326,10 +328,13 @@ fast reads         test=stream       fast read rate  the same over 10,000 cycles
                                                      sectors with the fastest data arrays
 counter clear      test=clear_drain  counter clear   CORRECTED or POISONED other than 1 in any of
                                                      its 64 cases
-drain              test=clear_drain  drain           OCCUPANCY 0 while a write-back of the bank has
-                                                     not been sent on ``da<k>_req``, or a stored
-                                                     sector missing from its data array after the
-                                                     core reset
+drain              test=clear_drain  drain           OCCUPANCY 0 while a sector stored to the bank
+                                                     has not been written on ``da<k>_req``, or a
+                                                     stored sector missing from its data array after
+                                                     the core reset
+held stores        test=clear_drain  drain           the same, for stores held behind reads of bank
+                                                     0, or a stall that does not hold them, or QUEUE
+                                                     0 at its first read with 12 stores held
 =================  ================  ==============  ==============================================
 
 The fastest data array returns the request credit in the cycle after the
@@ -352,15 +357,34 @@ swept over d from 25 to 40 in all four banks. The ring clock is not a whole
 multiple of ``clk``, so its edges also fall at a different point of the core
 cycle from one case to the next.
 
-The drain follows the integration notes. The bench sends partial stores to new
-sectors, first 12 in bank 1, then 10, 14, 18 and 22 in banks 0 to 3, and the
-data arrays answer the fills at once. 60 cycles later every request credit
-comes back 3,000 cycles after its request, and AGE_LIMIT of those banks is
-written to 1. From 20 ring cycles on, OCCUPANCY of each bank is read until it
-reads 0. At that read every store of the bank must have reached its data
-array, as the bench sees at ``da<k>_req``. Once every bank has read 0 the core
-is held in reset for five cycles, after which every sector must hold its
-stores in the data array.
+The drain follows the integration notes. The bench reads QUEUE until it reads
+0, waits 20 ring cycles so that no OCCUPANCY sample predates the empty queue,
+and then reads OCCUPANCY of every bank until each has read 0. At that read
+every sector stored to the bank must have reached its data array, as the bench
+sees at ``da<k>_req``. Once every bank has read 0 the core is held in reset
+for five cycles, after which every sector must hold its stores in the data
+array.
+
+In the first two drains the bench sends partial stores to new sectors, first
+12 in bank 1, then 10, 14, 18 and 22 in banks 0 to 3, and the data arrays
+answer the fills at once. 60 cycles later every request credit comes back
+3,000 cycles after its request, and AGE_LIMIT of those banks is written to 1.
+
+In the last two, the data array of bank 0 answers reads at once but returns
+each request credit 3,000 cycles after its request. Twelve reads of new
+sectors of bank 0 stall it. Eight are sent on ``da0_req`` and four fill the
+data-array request queue, so no further request leaves the bank's request
+FIFO. Whole-sector stores to new sectors of bank 0 follow, one in the first
+drain and 12 in the second, where the four that find the request FIFO full
+wait in the top's queue with a store for bank 1 behind them. The drain starts
+20 cycles after the last store is accepted, and the case fails unless exactly
+eight reads have then been sent and no store written. In the second drain
+QUEUE must read more than 0 at its first read. With ``+drain_without_queue``
+the bench skips the QUEUE reads, and the second drain then fails, because
+bank 1 reads 0 while its store waits in the top's queue. On the RTL of
+``9d3cc0d``, whose OCCUPANCY does not count the stores in the request FIFO,
+the first drain fails. Bank 0 reads 0 while its store waits, and the core
+reset loses it.
 
 On the RTL of release 1.2 three runs fail, and the other nine pass:
 
@@ -377,6 +401,8 @@ test=clear_drain  counter clear   CORRECTED 0 in 17 of 64 cases and POISONED in 
 test=clear_drain  drain           bank 1 reads 0 with 4 write-backs not sent, which
                                   the core reset loses; banks 0 and 2 read 0 with
                                   2 each not sent
+test=clear_drain  held stores     bank 0 reads 0 with its one held store not
+                                  written, which the core reset loses
 ================  ==============  ===================================================
 
 Figures
@@ -574,6 +600,6 @@ minutes in earlier builds, depending on the machine's load, and 30 minutes
 15 s when measured again beside the new build. Each loop count in the bench is now written ``times(n)``, which adds
 a variable that is always 0, so every loop stays whole: the function has
 about 92,000 lines, and ``make test`` compiles the bench in 53 s and runs the
-twelve runs in 23 s. Every test's log, apart from the simulator's own lines, is
+twelve runs in about 27 s. Every test's log, apart from the simulator's own lines, is
 the same as before the change, line for line (the same ten runs with the
 constant counts, built with loop copying turned off).

@@ -27,6 +27,7 @@ module wmb_tb;
   longint      stall_limit;
   real         shift_period_ns;
   bit          shift_on;
+  bit          drain_without_queue;
 
   // Ports of the design
   logic         clk;
@@ -2306,27 +2307,107 @@ module wmb_tb;
     wait_answered();
   endtask
 
-  // Drain the banks as the integration notes ask, then reset the core. A write-back still waiting
-  // for a data-array credit holds the only copy of its stores, so its bank must not read 0 until
-  // it has been sent.
-  task automatic drain_round(input int stores [4]);
-    sector_addr_t x;
-    sector_addr_t sectors [$];
-    int           banks [$];
+  // Drain as the integration notes ask, then reset the core. QUEUE is read until it reads 0, and
+  // OCCUPANCY of every bank from 20 ring cycles later until each has read 0, because a sample can
+  // be 16 ring cycles old and one taken before the top's queue emptied misses the requests in it.
+  task automatic drain_and_reset(input sector_addr_t sectors [$], input int banks [$], output logic [15:0] first_queue);
     sector_t      expected [$];
     bit           zero_seen [4];
+    int           stored [4];
     int           waiting;
     int           lost;
     longint       start;
     logic [15:0]  value;
+
+    start = core_cycle;
+    first_queue = 16'd0;
+    for (int b = 0; b < times(4); b++) begin
+      zero_seen[b] = 1'b0;
+      stored[b] = 0;
+    end
+    foreach (banks[i]) begin
+      stored[banks[i]]++;
+    end
+
+    // Wait for the top's queue to empty
+    if (drain_without_queue) begin
+      note("drain without reading QUEUE (+drain_without_queue)");
+    end else begin
+      ring_read(0, 2, value);
+      first_queue = value;
+      while (value != 16'd0 && core_cycle - start < 15000) begin
+        ring_read(0, 2, value);
+      end
+      if (value != 16'd0) begin
+        fail($sformatf("QUEUE never read 0 in %0d cycles of the drain", core_cycle - start));
+      end
+      note($sformatf("QUEUE reads 0 %0d cycles after the drain began, %0d at its first read", core_cycle - start,
+                     first_queue));
+    end
+    wait_ring_cycles(20);
+
+    // Read OCCUPANCY of every bank until it reads 0. A bank that reads 0 must have written every
+    // sector stored to it to its data array.
+    while (!(zero_seen[0] && zero_seen[1] && zero_seen[2] && zero_seen[3]) && core_cycle - start < 15000) begin
+      for (int b = 0; b < times(4); b++) begin
+        if (!zero_seen[b]) begin
+          ring_read(b + 1, 4, value);
+          if (value == 16'd0) begin
+            zero_seen[b] = 1'b1;
+            waiting = 0;
+            foreach (sectors[i]) begin
+              if (banks[i] == b && array_peek(sectors[i]) !== ref_peek(sectors[i])) begin
+                waiting++;
+              end
+            end
+            note($sformatf("bank %0d OCCUPANCY reads 0 %0d cycles after the drain began, %0d of its %0d stored sectors not yet written",
+                           b, core_cycle - start, waiting, stored[b]));
+            if (waiting != 0) begin
+              miss($sformatf("bank %0d OCCUPANCY reads 0 while %0d of its stored sectors have not been written on da%0d_req",
+                             b, waiting, b));
+            end
+          end
+        end
+      end
+    end
+    for (int b = 0; b < times(4); b++) begin
+      if (!zero_seen[b]) begin
+        fail($sformatf("bank %0d OCCUPANCY never read 0 in %0d cycles", b, core_cycle - start));
+      end
+    end
+
+    // Reset the core and look for every store in the data arrays
+    foreach (sectors[i]) begin
+      expected.push_back(ref_peek(sectors[i]));
+    end
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    lost = 0;
+    foreach (sectors[i]) begin
+      if (array_peek(sectors[i]) !== expected[i]) begin
+        lost++;
+      end
+    end
+    note($sformatf("%0d of %0d sectors lost by the core reset", lost, sectors.size()));
+    if (lost != 0) begin
+      miss($sformatf("%0d stored sectors lost by a core reset taken once QUEUE and the OCCUPANCY of every bank had read 0",
+                     lost));
+    end
+  endtask
+
+  // A write-back still waiting for a data-array credit holds the only copy of its stores, so its
+  // bank must not read 0 until it has been sent
+  task automatic drain_round(input int stores [4]);
+    sector_addr_t x;
+    sector_addr_t sectors [$];
+    int           banks [$];
+    logic [15:0]  first_queue;
     frame_t       result;
     bit           received;
 
     // Partial stores to new sectors, with fills answered at once
     set_fastest_arrays();
-    for (int b = 0; b < times(4); b++) begin
-      zero_seen[b] = (stores[b] == 0);
-    end
     for (int i = 0; i < times(22); i++) begin
       for (int b = 0; b < times(4); b++) begin
         if (i < stores[b]) begin
@@ -2358,61 +2439,71 @@ module wmb_tb;
     note($sformatf("%0d, %0d, %0d and %0d partial stores in banks 0 to 3, age limit 1, request credits 3,000 cycles late",
                    stores[0], stores[1], stores[2], stores[3]));
 
-    // Read OCCUPANCY of each bank until it reads 0, from 20 ring cycles on, so that no sample
-    // from before the stores is judged
-    start = core_cycle;
-    wait_ring_cycles(20);
-    while (!(zero_seen[0] && zero_seen[1] && zero_seen[2] && zero_seen[3]) && core_cycle - start < 15000) begin
-      for (int b = 0; b < times(4); b++) begin
-        if (!zero_seen[b]) begin
-          ring_read(b + 1, 4, value);
-          if (value == 16'd0) begin
-            zero_seen[b] = 1'b1;
-            waiting = 0;
-            foreach (sectors[i]) begin
-              if (banks[i] == b && array_peek(sectors[i]) !== ref_peek(sectors[i])) begin
-                waiting++;
-              end
-            end
-            note($sformatf("bank %0d OCCUPANCY reads 0 %0d cycles after the age limit was lowered, %0d of its %0d sectors not yet written back",
-                           b, core_cycle - start, waiting, stores[b]));
-            if (waiting != 0) begin
-              miss($sformatf("bank %0d OCCUPANCY reads 0 while %0d of its write-backs have not been sent on da%0d_req",
-                             b, waiting, b));
-            end
-          end
-        end
-      end
-    end
-    for (int b = 0; b < times(4); b++) begin
-      if (!zero_seen[b]) begin
-        fail($sformatf("bank %0d OCCUPANCY never read 0 in %0d cycles", b, core_cycle - start));
-      end
-    end
-
-    // Reset the core and look for every store in the data arrays
-    foreach (sectors[i]) begin
-      expected.push_back(ref_peek(sectors[i]));
-    end
-    core_reset_assert();
-    wait_cycles(4);
-    core_reset_release();
-    lost = 0;
-    foreach (sectors[i]) begin
-      if (array_peek(sectors[i]) !== expected[i]) begin
-        lost++;
-      end
-    end
-    note($sformatf("%0d of %0d sectors lost by the core reset", lost, sectors.size()));
-    if (lost != 0) begin
-      miss($sformatf("%0d stored sectors lost by a core reset taken once OCCUPANCY of every bank had read 0", lost));
-    end
+    drain_and_reset(sectors, banks, first_queue);
     set_latency(8, 0);
     for (int b = 0; b < times(4); b++) begin
       if (stores[b] != 0) begin
         ring_write(b + 1, 1, 16'd8);
       end
     end
+  endtask
+
+  // Hold whole-sector stores to new sectors of bank 0 behind its reads. Its data array answers at
+  // once but returns each request credit 3,000 cycles after the request, so eight reads hold every
+  // credit and four more fill the bank's four-slot data-array request queue. B1 needs a slot there,
+  // so the stores wait in the bank's request FIFO, and those past its eight slots wait in the top's
+  // queue, where a store for bank 1 can wait behind them.
+  task automatic drain_behind_reads(input int stores, input bit other_bank);
+    sector_addr_t x;
+    sector_addr_t sectors [$];
+    int           banks [$];
+    int           reads_before;
+    int           held;
+    logic [15:0]  first_queue;
+
+    // Twelve reads of new sectors, then the stores
+    set_fastest_arrays();
+    array_credit_delay[0] = 3000;
+    reads_before = array_reads[0];
+    for (int i = 0; i < times(12); i++) begin
+      push_read(fresh_sector(0));
+    end
+    wait_sent();
+    wait_cycles(20);
+    for (int i = 0; i < stores; i++) begin
+      x = fresh_sector(0);
+      push_store(x, '1, random_data());
+      sectors.push_back(x);
+      banks.push_back(0);
+    end
+    if (other_bank) begin
+      x = fresh_sector(1);
+      push_store(x, '1, random_data());
+      sectors.push_back(x);
+      banks.push_back(1);
+    end
+    wait_sent();
+    wait_cycles(20);
+
+    // Check that the stall holds every store
+    held = 0;
+    foreach (sectors[i]) begin
+      if (array_peek(sectors[i]) !== ref_peek(sectors[i])) begin
+        held++;
+      end
+    end
+    note($sformatf("behind 12 reads, %0d sent on da0_req: %0d whole-sector stores to bank 0 and %0d to bank 1, %0d of them not yet written",
+                   array_reads[0] - reads_before, stores, other_bank, held));
+    if (array_reads[0] - reads_before != 8 || held != sectors.size()) begin
+      fail("the reads no longer stall bank 0 with its stores held");
+    end
+
+    drain_and_reset(sectors, banks, first_queue);
+    if (other_bank && !drain_without_queue && first_queue == 16'd0) begin
+      fail($sformatf("QUEUE read 0 at the start of the drain, with %0d stores for bank 0 held where its request FIFO has 8 slots",
+                     stores));
+    end
+    set_latency(8, 0);
   endtask
 
   // Clear a counter while the data array holds a fill with an error. The fill returns d core
@@ -2535,6 +2626,10 @@ module wmb_tb;
     drain_round(drain_stores);
     drain_stores = '{10, 14, 18, 22};
     drain_round(drain_stores);
+
+    begin_section("drain", "stores held in the request FIFO and the top's queue behind reads, then a core reset");
+    drain_behind_reads(1, 1'b0);
+    drain_behind_reads(12, 1'b1);
   endtask
 
   // Random traffic over a small set of sectors
@@ -2602,6 +2697,7 @@ module wmb_tb;
     period_ns = 0.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    drain_without_queue = $test$plusargs("drain_without_queue");
     begin
       real requested;
       requested = 0.8333;
