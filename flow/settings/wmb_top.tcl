@@ -36,7 +36,7 @@ set memory_channel 14.0
 # The two halves of the row meet back to back; the clock ports stand in the gap between them
 set memory_middle_gap 6.0
 # A corridor under the row for the wires of the NoC pins beside it
-set memory_edge_gap 2.70
+set memory_edge_gap 5.40
 
 # Queue memories from west to east
 set macro_slots {
