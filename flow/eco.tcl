@@ -125,41 +125,6 @@ proc add_port_buffer {bterm} {
   $inst setDoNotTouch 1
   return $name
 }
-# Each mode holds scan_en and scan_mode constant, so design-rule repair never sees the slew of the trees
-# behind them, while sign-off judges slew on every net: it read the scan enable tree's inverters up to
-# 366 ps against the cells' 320 ps limit where the router saw none. Repair once more with the case
-# analysis of every mode lifted, then set it again as each mode's constraints give it.
-proc held_ports {} {
-  set held {}
-  dict for {mode path} $::env(MODE_SDCS) {
-    set file [open $path r]
-    foreach {line value port} [regexp -all -inline -line {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]} [read $file]] {
-      lappend held $mode $value $port
-    }
-    close $file
-  }
-  if {[llength $held] == 0} {
-    error "no set_case_analysis on a port in the modes' constraints"
-  }
-  return $held
-}
-
-# Run a script with the case analysis on ports lifted in every mode, then set it again
-proc with_case_lifted {script} {
-  set held [held_ports]
-  foreach {mode value port} $held {
-    set_mode $mode
-    unset_case_analysis [get_ports $port]
-  }
-  set result [uplevel 1 $script]
-  foreach {mode value port} $held {
-    set_mode $mode
-    set_case_analysis $value [get_ports $port]
-  }
-  set_mode [lindex [dict keys $::env(MODE_SDCS)] 0]
-  return $result
-}
-
 proc repair_design_rules {} {
   repair_design -slew_margin $::eco_slew_margin
   with_case_lifted {

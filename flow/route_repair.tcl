@@ -18,12 +18,15 @@ set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1
 puts "routed: $setup_misses ends miss setup, $hold_misses miss hold"
 run_hook route_repair_options
 
-# Keep the level's margin under every slew limit, where its settings give one, because sign-off's
-# extraction reads slews a little above the router's
+# Keep the level's margin under every slew limit, where its settings give one, also on the trees behind the
+# ports that the modes hold constant
 set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
 if {$hold_misses > 0 || $setup_misses > 0 || $slew_margin > 0} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
+  with_case_lifted {
+    repair_design -slew_margin $slew_margin
+  }
   repair_timing -setup {*}$late_setup_options
   repair_timing -hold -hold_margin [expr {$hold_margin / 2}] {*}$late_hold_options
   detailed_placement

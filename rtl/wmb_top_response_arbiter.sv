@@ -54,7 +54,10 @@ module wmb_top_response_arbiter (
   // Fill the output register first, and the spare while the output waits
   assign output_free = ~output_valid | noc_rsp_ready;
   assign output_load = output_free & (spare_valid | take);
-  assign spare_load = take & ~output_free;
+
+  // Load the spare on every take, since it is read only while marked valid. Its clock gate then does
+  // not wait for noc_rsp_ready, which misses setup at that gate's early clock.
+  assign spare_load = take;
   assign output_next = spare_valid ? spare : incoming;
 
   always_ff @(posedge clk) begin

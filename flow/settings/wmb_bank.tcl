@@ -120,7 +120,7 @@ set input_hold_setup_room 60.0
 # Routing
 # Horizontal wires cross the memory row on M6 alone, which the keep-out bands already thin, so M6 keeps less in reserve
 set route_adjustments {M2 0.20 M3 0.20 M4 0.20 M5 0.20 M6 0.10}
-# Sign-off read eight pins of the partition for the 0.32 ns limit at 0.329 ns at SS, where the router had
-# them under the limit: keep 10% below it on the extracted routes
+# Sign-off read eight inverters of the scan enable tree at 0.329 ns at SS against the 0.32 ns limit, which
+# repair never saw under the modes' case analysis: repair on the extracted routes keeps 10% under each limit
 set route_slew_margin 10
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
