@@ -178,10 +178,12 @@ set input_hold_setup_room 60.0
 # there swaps thousands of cells to faster ones and pads their neighbours. Extracted routes settle the rest.
 set route_setup_margin 0.0
 set route_hold_margin -20.0
-# A fresh global route after the repairs gets more rounds. The few tracks that it may still leave over the
-# strip's SRAM row go on to detailed routing, whose violation count must end at 0.
+# A fresh global route after the repairs gets more rounds. The few tracks that it may still leave, over the
+# strip's SRAM row and at the mouths of the channels between the partitions, go on to detailed routing, whose
+# violation count must end at 0. The tops of the current RTL left 16 to 27 tracks from one netlist to the
+# next, and detailed routing cleared 21 to no violation.
 set route_rounds 200
-set route_overflow_limit 20
+set route_overflow_limit 30
 # Hold back more of the lower layers, where wires reach cell pins, and less of M6 and M7, which carry straight
 # trunks: over the SRAM row M6 is the strip's only east-west layer
 set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
@@ -190,5 +192,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # ECO on the routed database. Sign-off read the first 51.84 um top up to 4.4 ps worse in hold at FF than
 # the router did, on a scan input and on a path between two of the strip's registers, where the router had
 # +3.6 ps: pad the ends under the clock stage's hold margin to it again. There were 81 such ends (14 in
-# the functional mode, 67 in shift), the data-array ports left aside, which no cell can pad.
-set eco_hold_margin 6.0
+# the functional mode, 67 in shift), the data-array ports left aside, which no cell can pad. Flat timing of
+# the first top of the current RTL read a scan input of the strip at -2.8 ps in hold at FF, where this
+# stage had padded it to 6 ps in the router's timer, so the margin is 10 ps.
+set eco_hold_margin 10.0
