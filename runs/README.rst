@@ -56,6 +56,16 @@ wmb_top/route_6           wmb_top   GDS                 40       +10.9   0      
 wmb_top/signoff_8         wmb_top   --only, record      40       +9.2    0       +0.7 FF          n/a         n/a  3844.0         `signoff_top_5 <signoff_top_5.rst>`_
 wmb_bank/release_1_2      wmb_bank  sign-off, PASS      40       +41.7   0       +1.3 FF          0           0    6145.5         `release_1_2 <release_1_2.rst>`_
 wmb_top/release_1_2       wmb_top   sign-off, OPEN      40       +9.2    0       +0.7 FF          n/a         0    3844.0         `release_1_2 <release_1_2.rst>`_
+wmb_bank/place_3          wmb_bank  final, 50% core     40       +21.6   0       +4.3 FF                                          `top_place_5 <top_place_5.rst>`_
+wmb_top/place_5           wmb_top   global route        40       -14.5                            29          n/a                 `top_place_5 <top_place_5.rst>`_
+wmb_bank/route_3          wmb_bank  final               40       +24.8   0       +4.0 FF                                          `top_place_5 <top_place_5.rst>`_
+wmb_top/place_6_trials    wmb_top   routing, 3 trials   40       n/a     n/a     n/a              10 to 31    0    n/a            `top_place_5 <top_place_5.rst>`_
+wmb_bank/signoff_7        wmb_bank  sign-off, FAIL el.  40                                        n/a                             `top_place_5 <top_place_5.rst>`_
+wmb_top/route_7           wmb_top   final               40       -7.9    -7.9    -4.9 FF          16          0                   `top_place_5 <top_place_5.rst>`_
+wmb_top/signoff_9         wmb_top   --only, FAIL sl.    40       -11.1   -11.1   +5.0             n/a         n/a                 `top_place_5 <top_place_5.rst>`_
+wmb_bank/route_4          wmb_bank  GDS                 40       +24.8   0       +8.4 FF          0           0    6858.5         `top_place_5 <top_place_5.rst>`_
+wmb_bank/signoff_8        wmb_bank  --only, PASS        40       +26.0   0       +7.2             n/a         n/a  6858.5         `top_place_5 <top_place_5.rst>`_
+wmb_top/route_8           wmb_top   ECO                 40       +6.9    0       -12.7 FF         27          0                   `top_place_5 <top_place_5.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
