@@ -485,4 +485,8 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        specification's 50%, a listed miss of the utilization target.
      - ``make targets-area-bank`` on the new placement, the die-area goals
        of both levels
-     - miss, figure from the layout run: FIGURE-PENDING
+     - miss: on the release 1.3 layout the partition stands at 54.6% at
+       detailed placement, 53.9% in the floorplan check of the
+       scan-stitched placement and 59.5% final, and the dies at
+       14,155.5 um2 and 95,524 um2 (``runs/release_1_3.rst``);
+       ``make targets-area-bank``: FIGURE-SIGNOFF

@@ -391,9 +391,12 @@ partition chain has a head and a tail register in the strip, so you see it
 two bits longer than it is inside the partition. The chain and phase
 description gives the length, polarity and flop order of each chain. The
 layout writes it for each level as ``scan_chains.txt`` beside the level's
-database. The layout stitches every chain to at most 650 flops. The lengths
-of the partition's 16 core chains and its ring chain, and of the top's 18
-core chains and its ring chain: FIGURE-PENDING.
+database. The layout stitches every chain to at most 650 flops. In the
+release 1.3 layout (``runs/release_1_3.rst``) the partition's 16 core chains
+hold 631 or 632 flops and its ring chain 122, so you see them 633, 634 and
+124 bits long. The top's 18 core chains hold 604 or 605 flops and its ring
+chain 80. The chain numbers and polarities are in ``doc/scan.rst``
+(*Chains*).
 
 Figures that are estimates
 --------------------------

@@ -608,8 +608,17 @@ at which the frozen die of 14,155.5 um2 stands. The top places the four
 partitions on the steps of its track grids (*Floorplan*) in a die of
 95,524 um2, at its sign-off goal of 95,525 um2, so a larger partition would
 also grow the top's die. ``ENTRIES`` is already at its lowest accepted value
-of 40, so the merge buffer cannot give the area back. Placed area and
-utilization of the current RTL in the frozen outline: FIGURE-PENDING.
+of 40, so the merge buffer cannot give the area back.
+
+In the release 1.3 layout (``runs/release_1_3.rst``) the placed partition
+holds 7,440.1 um2 of cells, taps and SRAMs (6,200.2, 69.5 and 1,170.4 um2),
+54.6% of the core. That is the flow's ``FIGURE utilization_pct`` line in
+``detail_place.log``, which divides the same sum by the core area as the
+floorplan check does. The placer's own summary line in that log reads
+54.7%. The floorplan check of CI (``make ci-check-floorplan``) reads the
+scan-stitched placement, before the repair of detailed placement, at 53.9%.
+After the clock tree, the hold buffers and routing the partition stands at
+59.5% (6,858.5 um2 of cells, ``final.log``).
 
 Top outline
 ~~~~~~~~~~~
@@ -642,7 +651,12 @@ the strip's cells and taps fill 11.2% of its core outside the partitions and
 SRAMs (4,016 of 35,696 um2). The response buffers for eight responses a
 partition, their offer select registers and the wider request credit
 counters add 4,596 scan flops, at least 1,675 um2, which gives about 15.9%.
-Cell area and strip utilization of the current RTL: FIGURE-PENDING.
+In the release 1.3 layout (``runs/release_1_3.rst``) the strip's 36,904
+cells take 6,349.1 um2, and with the taps they fill 18.3% of the same
+35,696 um2 (6,520.9 um2, ``final.log``). At detailed placement, before the
+clock tree and the hold buffers, they fill 15.8% (5,644.9 um2). The hold
+buffers are 8.7% of the top's cell area in the flow's final report, above
+the specification's 8%, which is a miss.
 
 Strip height
 ~~~~~~~~~~~~
@@ -721,8 +735,15 @@ logic 18 of about 605, both above the planned 600 and within the limit. A
 partition chain then has about 18 flops in hand, and a partition can take up
 to 295 more core flops (16 x 650 - 10,105) before it needs a 17th core
 chain. The top's ``scan_in`` and ``scan_out`` are 4 x 17 + 18 + 1 = 87 bits
-wide, numbered as in *Test*. Flop counts of the synthesized netlists:
-FIGURE-PENDING. Chain lengths of the layout: FIGURE-PENDING.
+wide, numbered as in *Test*.
+
+In release 1.3 the synthesized netlists hold 10,233 flops in a partition and
+11,115 in the top (``synth.log`` of each level). The layout
+(``scan_chains.txt``, ``runs/release_1_3.rst``) stitches 10,105 of the
+partition's into 16 core chains of 631 or 632 flops and 10,889 of the top's
+into 18 core chains of 604 or 605, with ring chains of 122 and 80. The
+partition's core count is the estimate's, and the top's is 8 below it. The
+other flops are the registers left out of scan (``doc/scan.rst``).
 
 Credits
 ~~~~~~~

@@ -51,9 +51,29 @@ The length of a chain is the number of flops between ``scan_in`` and
 ``scan_out``. The layout stitches every chain to at most 650 flops, so a
 partition chain is at most 652 long at the top's ports, and the longest chain
 sets a full load or unload at up to 652 shift cycles (2.608 us at 4 ns). The
-partition chains take 136 head and tail registers in all. The length and
-polarity of each chain, the longest chain and the flop totals of both levels:
-FIGURE-PENDING.
+partition chains take 136 head and tail registers in all.
+
+The release 1.3 layout (``runs/release_1_3.rst``) stitches the chains below,
+as each level's ``scan_chains.txt`` gives them. The length is counted at the
+top's ports, with the length inside the partition in parentheses.
+
+==========================================================  =========  ========
+Chains                                                      Length     Polarity
+==========================================================  =========  ========
+``u_bank<i>`` core chains 0, 2, 4, 6, 9, 11 and 13          633 (631)  inverted
+``u_bank<i>`` core chains 1, 3, 5, 7, 8, 10, 12, 14 and 15  634 (632)  true
+``u_bank<i>`` ring chain 16                                 124 (122)  true
+top core chain 0 (bit 68)                                   604        true
+top core chains 1 to 17 (bits 69 to 85)                     605        inverted
+top ring chain (bit 86)                                     80         true
+==========================================================  =========  ========
+
+The longest chains are the partitions' chains of 634, so a full load or
+unload takes 634 shift cycles (2.536 us). A partition has 10,233 flops:
+10,105 in its core chains, 122 in its ring chain and six in its reset
+synchronizers. The top's own logic has 11,115: 10,889 in its core chains,
+80 in its ring chain and the 146 registers left out of scan listed below.
+The block has 52,047 flops, of which 51,877 are scan flops.
 
 The scan flop has only an inverted output, so every flop inverts the data it
 passes on. Polarity gives ``scan_out`` against the bit shifted in: a chain of
@@ -270,5 +290,5 @@ missing file.
 ``make targets-scan-top`` checks the same chains by simulation. It shifts
 random data through all 87 chains of both final netlists at once, and passes
 only with ``SCAN PASS: 87 chains``. It has not yet run on the layout of the
-current RTL: FIGURE-PENDING. On the release 1.2 layout it passed all 75
+current RTL: FIGURE-SIGNOFF. On the release 1.2 layout it passed all 75
 chains of that layout (887 cycles, seed 1).
