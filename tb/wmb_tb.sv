@@ -18,6 +18,9 @@ module wmb_tb;
   localparam real SHIFT_START_NS = 200.0;
   localparam int  SHIFT_CYCLES   = 6000;
 
+  // Fills of each kind a bank takes in the ecc run's high count, four counted words each
+  localparam int  HIGH_COUNT_SECTORS = 1040;
+
   // Run settings
   string       test_name;
   int unsigned seed;
@@ -846,6 +849,25 @@ module wmb_tb;
     end
     if (node >= 1 && node <= 4 && register == 1) begin
       age_setting[node - 1] = value;
+    end
+  endtask
+
+  // Write one register of every bank with frames back to back
+  task automatic ring_write_banks(input int register, input logic [15:0] value);
+    frame_t result;
+    bit     received;
+    for (int b = 0; b < times(4); b++) begin
+      ring_send(ring_header(1'b1, b + 1, register), value, 1'b1);
+    end
+    for (int b = 0; b < times(4); b++) begin
+      ring_collect(result, received);
+      if (received && (result.header !== (ring_header(1'b1, b + 1, register) | 8'h80) || result.data !== value)) begin
+        fail($sformatf("ring write of node %0d register %0d not claimed: frame out %h %h", b + 1, register,
+                       result.header, result.data));
+      end
+      if (register == 1) begin
+        age_setting[b] = value;
+      end
     end
   endtask
 
@@ -1846,6 +1868,35 @@ module wmb_tb;
     wait_ring_cycles(20);
     ring_read(1, 2, value);
     note($sformatf("bank 0 CORRECTED reads %0d after 6 corrected read misses (not judged)", value));
+
+    // Fills whose four words all carry single errors or all double errors, to take both
+    // counters past bit 12
+    begin_section("counters", "CORRECTED and POISONED past 4,096 words in every bank");
+    ring_write_banks(2, 16'h0000);
+    ring_write_banks(3, 16'h0000);
+    wait_ring_cycles(20);
+    set_fastest_arrays();
+    for (int k = 0; k < times(8 * HIGH_COUNT_SECTORS); k++) begin
+      x = fresh_sector(k % 4);
+      for (int w = 0; w < times(4); w++) begin
+        a = $urandom_range(71);
+        if (k % 8 < 4) begin
+          array_inject(x, w, 72'(1) << a);
+        end else begin
+          do b2 = $urandom_range(71); while (b2 == a);
+          array_inject(x, w, (72'(1) << a) | (72'(1) << b2));
+        end
+      end
+      push_store(x, partial_mask(), random_data());
+    end
+    wait_answered();
+    wait_cycles(100);
+    wait_ring_cycles(20);
+    for (int b = 0; b < times(4); b++) begin
+      ring_expect(b + 1, 2, 16'(4 * HIGH_COUNT_SECTORS), "CORRECTED after 4,160 corrected fill words");
+      ring_expect(b + 1, 3, 16'(4 * HIGH_COUNT_SECTORS), "POISONED after 4,160 poisoned fill words");
+    end
+    set_latency(8, 0);
   endtask
 
   // Core reset alone in mid-traffic
@@ -1854,6 +1905,7 @@ module wmb_tb;
     sector_addr_t resident [$];
     logic [15:0] value;
     frame_t      result;
+    bit          received;
 
     begin_section("R8", "configuration before the core reset");
     for (int b = 0; b < times(4); b++) begin
@@ -1977,6 +2029,60 @@ module wmb_tb;
     wait_cycles(300);
     generator_on = 1'b0;
     set_latency(8, 0);
+    wait_answered();
+
+    // The core domain is held in reset over one ring edge, and a read of CORRECTED or
+    // POISONED reaches its node at the fifth ring edge after the one before rst_n falls,
+    // more than three ring cycles after the core domain leaves reset. The counters must
+    // read 0 there, though the bank counted an error just before the reset. Each counter
+    // of each bank takes three resets, at ring edges of each residue modulo 3.
+    begin_section("R9", "CORRECTED and POISONED read just after 24 core resets of 11 cycles");
+    for (int trial = 0; trial < times(24); trial++) begin
+      int           node;
+      int           register;
+      int           first;
+      sector_addr_t sector;
+      node = 1 + (trial / 3) % 4;
+      register = 2 + trial / 12;
+
+      // Count one corrected and one poisoned word in the bank
+      sector = fresh_sector(node - 1);
+      array_inject(sector, 0, 72'(1) << $urandom_range(71));
+      first = $urandom_range(71);
+      array_inject(sector, 1, (72'(1) << first) | (72'(1) << ((first + 1 + $urandom_range(70)) % 72)));
+      push_store(sector, partial_mask(), random_data());
+      wait_sent();
+      wait_cycles(60 + $urandom_range(11));
+
+      // Queue the read so that its header reaches the node at edge e + 5
+      do begin
+        @(posedge ring_clk);
+        #(2.0);
+      end while ((ring_cycle + 1) % 3 != trial % 3);
+      for (int pad = 0; pad < 4 - node; pad++) begin
+        ring_tx.push_back({2'b00, 8'($urandom)});
+      end
+      ring_send(ring_header(1'b0, node, register), 16'($urandom), 1'b1);
+
+      // Hold rst_n low from 5.5 ns after edge e for 9.5 ns
+      @(posedge ring_clk);
+      #(5.5);
+      rst_n = 1'b0;
+      #(9.5);
+      rst_n = 1'b1;
+      ring_collect(result, received);
+      if (!received) begin
+        continue;
+      end
+      if (result.header !== (ring_header(1'b0, node, register) | 8'h80)) begin
+        fail($sformatf("node %0d passed a read of register %0d more than three ring cycles after its core domain left reset",
+                       node, register));
+      end else if (result.data !== 16'h0000) begin
+        fail($sformatf("bank %0d %s reads %0d just after a core reset, expected 0", node - 1,
+                       register == 2 ? "CORRECTED" : "POISONED", result.data));
+      end
+    end
+    note($sformatf("%0d core resets in all", core_resets));
   endtask
 
   // Each forwarded shift clock has a period of four clk cycles, half of it high, and
@@ -2095,6 +2201,7 @@ module wmb_tb;
     int          distinct;
     int          early;
     int          late;
+    int unsigned writes_by_bank [4];
 
     begin_section("ring", "registers of node 0");
     ring_expect(0, 1, 16'h574D, "ID");
@@ -2203,6 +2310,33 @@ module wmb_tb;
     end
     if (value == 16'd0) begin
       fail("bank 2 wrote back every entry below its high-water mark with an age limit of 0xFFFF");
+    end
+
+    // A mark of one high bit over a small value (0x2004, say) is far above what a bank
+    // holds, and the small value alone far below it, so a mark bit lost on its way to
+    // the core shows as write-backs
+    note("high-water marks of one high bit and 4, with 12 or more filled entries a bank");
+    ring_write_banks(0, 16'hFFFF);
+    sectors.delete();
+    for (int i = 0; i < times(48); i++) begin
+      sectors.push_back(fresh_sector(i % 4));
+      push_store(sectors[i], partial_mask(), random_data());
+    end
+    wait_answered();
+    wait_cycles(200);
+    for (int b = 0; b < times(4); b++) begin
+      writes_by_bank[b] = array_writes[b];
+    end
+    for (int bit_index = 5; bit_index < times(16); bit_index++) begin
+      ring_write_banks(0, 16'((1 << bit_index) | 4));
+      wait_cycles(60);
+      for (int b = 0; b < times(4); b++) begin
+        if (array_writes[b] != writes_by_bank[b]) begin
+          fail($sformatf("bank %0d wrote back %0d entries at HIGH_WATER 0x%04h with AGE_LIMIT 0xFFFF", b,
+                         array_writes[b] - writes_by_bank[b], (1 << bit_index) | 4));
+          writes_by_bank[b] = array_writes[b];
+        end
+      end
     end
 
     // The entries have been idle far longer than 16 cycles, so an age limit of 1 starts write-backs
