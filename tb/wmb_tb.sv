@@ -2042,8 +2042,10 @@ module wmb_tb;
       int           register;
       int           first;
       sector_addr_t sector;
+      string        counter_name;
       node = 1 + (trial / 3) % 4;
       register = 2 + trial / 12;
+      counter_name = (register == 2) ? "CORRECTED" : "POISONED";
 
       // Count one corrected and one poisoned word in the bank
       sector = fresh_sector(node - 1);
@@ -2078,8 +2080,8 @@ module wmb_tb;
         fail($sformatf("node %0d passed a read of register %0d more than three ring cycles after its core domain left reset",
                        node, register));
       end else if (result.data !== 16'h0000) begin
-        fail($sformatf("bank %0d %s reads %0d just after a core reset, expected 0", node - 1,
-                       register == 2 ? "CORRECTED" : "POISONED", result.data));
+        fail($sformatf("bank %0d %s reads %0d just after a core reset, expected 0", node - 1, counter_name,
+                       result.data));
       end
     end
     note($sformatf("%0d core resets in all", core_resets));
@@ -2357,42 +2359,54 @@ module wmb_tb;
     end
 
     // Below the high-water mark an entry leaves only by age: never before it has been
-    // idle for AGE_LIMIT x 16 cycles. Every entry of every bank takes part.
-    note("write-backs by age of every entry, age limit 16");
-    for (int b = 0; b < times(4); b++) begin
-      ring_write(b + 1, 1, 16'd1);
-    end
-    wait_arrays_quiet();
-    for (int b = 0; b < times(4); b++) begin
-      ring_write(b + 1, 0, 16'd100);
-      ring_write(b + 1, 1, 16'd16);
-    end
-    sectors.delete();
-    for (int i = 0; i < 4 * entries; i++) begin
-      sectors.push_back(fresh_sector(i % 4));
-      push_store(sectors[i], (i % 3 == 0) ? partial_mask() : '1, random_data());
-    end
-    wait_answered();
-    wait_cycles(2 * 16 * 16 + 200);
-    early = 0;
-    late = 0;
-    foreach (sectors[i]) begin
-      if (!first_writeback_cycle.exists(sectors[i])) begin
-        late++;
-      end else if (first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]] < 16 * 16) begin
-        early++;
-        if (early <= 4) begin
-          fail($sformatf("sector %h written back %0d cycles after its store, before the age limit of 256 cycles",
-                         sectors[i], first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]]));
-        end
-      end else if (first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]] > 2 * 16 * 16 + 100) begin
-        late++;
+    // idle for AGE_LIMIT x 16 cycles. Every entry of every bank takes part, twice. The
+    // second round stores to each first-round sector with bits 0 to 27 inverted, which
+    // keeps its bank, so each entry holds both values of those address bits.
+    for (int round = 0; round < times(2); round++) begin
+      note($sformatf("write-backs by age of every entry, age limit 16, round %0d", round + 1));
+      for (int b = 0; b < times(4); b++) begin
+        ring_write(b + 1, 1, 16'd1);
       end
-    end
-    note($sformatf("%0d sectors in %0d entries a bank: %0d written back before the age limit, %0d not within twice it",
-                   sectors.size(), entries, early, late));
-    if (late != 0) begin
-      fail($sformatf("%0d sectors not written back within twice the age limit", late));
+      wait_arrays_quiet();
+      for (int b = 0; b < times(4); b++) begin
+        ring_write(b + 1, 0, 16'd100);
+        ring_write(b + 1, 1, 16'd16);
+      end
+      if (round == 0) begin
+        sectors.delete();
+        for (int i = 0; i < 4 * entries; i++) begin
+          sectors.push_back(fresh_sector(i % 4));
+        end
+      end else begin
+        foreach (sectors[i]) begin
+          sectors[i] = sectors[i] ^ 29'h0FFF_FFFF;
+        end
+      end
+      foreach (sectors[i]) begin
+        push_store(sectors[i], (i % 3 == 0) ? partial_mask() : '1, random_data());
+      end
+      wait_answered();
+      wait_cycles(2 * 16 * 16 + 200);
+      early = 0;
+      late = 0;
+      foreach (sectors[i]) begin
+        if (!first_writeback_cycle.exists(sectors[i])) begin
+          late++;
+        end else if (first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]] < 16 * 16) begin
+          early++;
+          if (early <= 4) begin
+            fail($sformatf("sector %h written back %0d cycles after its store, before the age limit of 256 cycles",
+                           sectors[i], first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]]));
+          end
+        end else if (first_writeback_cycle[sectors[i]] - last_store_cycle[sectors[i]] > 2 * 16 * 16 + 100) begin
+          late++;
+        end
+      end
+      note($sformatf("%0d sectors in %0d entries a bank: %0d written back before the age limit, %0d not within twice it",
+                     sectors.size(), entries, early, late));
+      if (late != 0) begin
+        fail($sformatf("%0d sectors not written back within twice the age limit", late));
+      end
     end
     for (int b = 0; b < times(4); b++) begin
       ring_write(b + 1, 0, 16'(entries - 8));
