@@ -2077,10 +2077,10 @@ module wmb_tb;
         continue;
       end
       if (result.header !== (ring_header(1'b0, node, register) | 8'h80)) begin
-        fail($sformatf("node %0d passed a read of register %0d more than three ring cycles after its core domain left reset",
+        miss($sformatf("node %0d passed a read of register %0d more than three ring cycles after its core domain left reset",
                        node, register));
       end else if (result.data !== 16'h0000) begin
-        fail($sformatf("bank %0d %s reads %0d just after a core reset, expected 0", node - 1, counter_name,
+        miss($sformatf("bank %0d %s reads %0d just after a core reset, expected 0", node - 1, counter_name,
                        result.data));
       end
     end
@@ -2334,7 +2334,7 @@ module wmb_tb;
       wait_cycles(60);
       for (int b = 0; b < times(4); b++) begin
         if (array_writes[b] != writes_by_bank[b]) begin
-          fail($sformatf("bank %0d wrote back %0d entries at HIGH_WATER 0x%04h with AGE_LIMIT 0xFFFF", b,
+          miss($sformatf("bank %0d wrote back %0d entries at HIGH_WATER 0x%04h with AGE_LIMIT 0xFFFF", b,
                          array_writes[b] - writes_by_bank[b], (1 << bit_index) | 4));
           writes_by_bank[b] = array_writes[b];
         end
