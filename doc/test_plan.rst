@@ -170,7 +170,11 @@ test=ecc,seed=5           Read misses of every single-bit error and of every   R
                           stored over whole before their write-back. Poisoned
                           words written back, then a full-word store over
                           each (the written-back image must hold ``code(data)
-                          ^ P``).
+                          ^ P``). Last, fills of 1,040 sectors a bank whose
+                          four words carry single errors and of 1,040 whose
+                          four words carry double errors, after which
+                          CORRECTED and POISONED of each bank must read
+                          4,160.
 test=core_reset,seed=6    Non-default HIGH_WATER, AGE_LIMIT and SCRATCH.       R8, R9, scan clocks
                           Fills that correct errors, then random traffic with
                           30-cycle fills and write-backs in flight. A core
@@ -180,12 +184,15 @@ test=core_reset,seed=6    Non-default HIGH_WATER, AGE_LIMIT and SCRATCH.       R
                           first cycles after it. The reference image is taken
                           again from the data arrays. Configuration kept and
                           counters 0 after it. A second core reset with
-                          responses held off and reads in flight. Last, 40
+                          responses held off and reads in flight. Then 40
                           cycles in scan mode with both resets asserted: each
                           ``scan_clk_out`` bit must have a period of four
                           ``clk`` cycles, half of it high, and rise one
                           ``clk`` cycle after the bit below it, and all four
-                          must be 0 again once ``scan_mode`` falls.
+                          must be 0 again once ``scan_mode`` falls. Last, 24
+                          core resets of 11 cycles, each just after a bank
+                          counted errors, with a read of CORRECTED or
+                          POISONED right after each, which must read 0.
 test=ring,seed=7          Every register of nodes 0 to 4 at reset, writes and  ring, R8
                           read-backs, every writable bit read back in both
                           polarities, writes to read-only registers, reads of
@@ -194,15 +201,20 @@ test=ring,seed=7          Every register of nodes 0 to 4 at reset, writes and  r
                           and frames already done pass unchanged, frames back
                           to back. OCCUPANCY against the stores and
                           write-backs counted by the bench at a high-water
-                          mark of 10. Age limit lowered under idle entries.
-                          Every entry of every bank written back by age at an
-                          age limit of 16, below the high-water mark: never
-                          before 256 cycles after its last store, and within
-                          612 cycles. QUEUE while a bank is stalled. A ring
-                          reset alone in mid-traffic with a frame in flight
-                          and a frame sent during the reset, then a frame in
-                          the first ring cycle after it. Registers return to
-                          their defaults and the core loses nothing.
+                          mark of 10. HIGH_WATER stepped through one high bit
+                          and 4 (``0x0024`` to ``0x8004``) while every bank
+                          holds 12 or more filled entries at AGE_LIMIT
+                          ``0xFFFF``, with no write-back allowed. Age limit
+                          lowered under idle entries. Every entry of every
+                          bank written back by age at an age limit of 16,
+                          below the high-water mark: never before 256 cycles
+                          after its last store, and within 612 cycles, in two
+                          rounds whose sectors differ in bits 0 to 27. QUEUE
+                          while a bank is stalled. A ring reset alone in
+                          mid-traffic with a frame in flight and a frame sent
+                          during the reset, then a frame in the first ring
+                          cycle after it. Registers return to their defaults
+                          and the core loses nothing.
 test=random,seed=8        Six rounds of random traffic over pools of 8 to 64   all
 test=random,seed=9        sectors, random array latencies, credit delays,
                           high-water marks, age limits, response backpressure
@@ -310,10 +322,12 @@ Sustained rate and register cases
 
 These cases hold the block to rules that a short run does not reach: one
 sector a cycle, sustained, whatever the sequence of sectors and the data
-array's speed, a clear of an error counter taken by the core in time, and the
-drain of the merge buffers before a core reset. A window or sweep that fails
-prints its error line and the run carries on, so that every case of the run is
-measured. The run then ends with ``BENCH FAIL``.
+array's speed, a clear of an error counter taken by the core in time, the
+drain of the merge buffers before a core reset, error counts past 4,096,
+counters read right at the end of a core reset, and high-water marks of one
+high bit. A window or sweep that fails prints its error line and the run
+carries on, so that every case of the run is measured. The run then ends with
+``BENCH FAIL``.
 
 =================  ================  ==============  ==============================================
 Case               Run               Section         What fails the run
@@ -328,6 +342,12 @@ fast reads         test=stream       fast read rate  the same over 10,000 cycles
                                                      sectors with the fastest data arrays
 counter clear      test=clear_drain  counter clear   CORRECTED or POISONED other than 1 in any of
                                                      its 64 cases
+high counts        test=ecc          counters        CORRECTED or POISONED of a bank other than
+                                                     4,160 after its 8,320 counted words
+counters after a   test=core_reset   R9              CORRECTED or POISONED other than 0 in any of
+short core reset                                     the 24 reads, or a read that the node passes
+high-water bits    test=ring         ring            a write-back at any of the 11 marks of one
+                                                     high bit and 4
 drain              test=clear_drain  drain           OCCUPANCY 0 while a sector stored to the bank
                                                      has not been written on ``da<k>_req``, or a
                                                      stored sector missing from its data array after
@@ -356,6 +376,26 @@ its arrival, so the counter must read 1 for every d above 24. Each counter is
 swept over d from 25 to 40 in all four banks. The ring clock is not a whole
 multiple of ``clk``, so its edges also fall at a different point of the core
 cycle from one case to the next.
+
+A core reset clears the error counters, which then read 0 (interface,
+*Resets*). The short resets test this right at the end of a reset. Before each,
+the bank under test fills a new sector with a single-bit error in word 0 and a
+double error in word 1, so both counters count. Let e be a ring edge: rst_n
+falls 5.5 ns after e and rises 9.5 ns later, so the core domain is in reset
+over exactly one ring edge and leaves it at most 17 ns after e. The read
+reaches the node at edge e + 5, more than three ring cycles after that, where
+the node must claim it and the counter must read 0. Each counter of each bank
+takes three resets, with e at ring edges of each residue modulo 3 (counted from
+the start of the run). The bank takes a new counter sample every three ring
+cycles, so in one of the three resets the last sample from before the reset
+arrives just as the node sees the reset, and a bank that lets that sample
+through shows the old count at e + 5.
+
+A high-water mark of one high bit and 4 (``0x2004``, say) is far above the 40
+to 64 entries of a bank, so entries below it leave only by age, and a mark
+that loses its high bit on the way to the core becomes 4. Each mark is held
+for 60 cycles after it is written, with AGE_LIMIT at ``0xFFFF``, and any
+write-back fails the case.
 
 The drain follows the integration notes. The bench reads QUEUE until it reads
 0, waits 20 ring cycles so that no OCCUPANCY sample predates the empty queue,
@@ -497,12 +537,6 @@ wmb_bank   100% of 712   99.1% of 224  27 of 30 (90%)      18 of 20 (90%)      1
 wmb_top    100% of 935   99.4% of 310  27 of 30 (90%)      19 of 20 (95%)      12.6 s
 =========  ============  ============  ==================  ==================  ==========
 
-Function runs with ``--only lock,design,bench,coverage,mutants`` on commits
-``b0dc574`` and ``b2c4359``, before the pending-read table was sized at four
-slots and the shift workload run was added, gave the same coverage and the
-top 26 of 30 and 18 of 20; the table of survivors below was traced on those
-runs.
-
 The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. The last column is the simulation time of the
 ten runs as sign-off reports it, against its limit of 40 seconds. No
@@ -510,10 +544,27 @@ coverage exclusion is used. The two branches left at both levels are the
 saturation of the CORRECTED and POISONED counters, which needs 65,536
 counted words, far more than a short run reaches.
 
-The survivors were traced in the RTL, and four of them (``high_water[13]``,
-the ``age_limit`` toggle compare, pending slots 4 and 5 and
-``counter_request``) also in the mutated netlist. None of them can be caught
-at the ports by a short run:
+The mutant check alone (``--only mutants``), on the RTL of release 1.3 with the
+current bench, gives:
+
+=========  ===============  ================  ==============================
+Level      Mutants, all     Mutants, control  Survivors
+=========  ===============  ================  ==============================
+wmb_bank   28 of 30 (93%)   18 of 20 (90%)    CAM entry 27 clock gate,
+                                              write-back number bit 1, CAM
+                                              entry 12 clock gate, age-limit
+                                              toggle compare
+wmb_top    28 of 30 (93%)   19 of 20 (95%)    fold stage 4 clock gate and
+                                              ``counter_request`` of
+                                              ``u_bank3``, core-ready
+                                              synchronizer of ``u_bank1``
+=========  ===============  ================  ==============================
+
+One more mutant of the top's draw was proved to change no output and was
+replaced.
+
+Each survivor was traced in the RTL, and ``counter_request`` also in the
+mutated netlist. None of them can be caught at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -522,56 +573,54 @@ at the ports by a short run:
    * - Mutant
      - Level
      - Why no run catches it
-   * - enable of a clock gate stuck at 1 (``wmb_clock_gate.sv:14``, state
-       of CAM entries 12 and 27, fold stage 4)
-     - both
-     - The gated registers load only under their own select terms, so a
-       clock that never stops changes nothing.
-   * - ``high_water[13]`` inverted in ``wmb_bank_status``
+   * - enable of the state clock gate of CAM entries 12 and 27 stuck at 1
+       (``wmb_clock_gate.sv:14``)
      - bank
-     - The register keeps its value through a feedback path, so the bit
-       toggles every cycle. The high-water compare then holds in every other
-       cycle, which only delays write-backs by a cycle.
-   * - bit 1 of the write-back number inverted (``wmb_bank_control.sv:449``)
+     - The state registers load only under their own selects, and the gate
+       already opens for each of them (``may_update``). A clock that never
+       stops adds only ticks of the age count of a free entry, which the
+       entry's allocation clears.
+   * - reset term ``~rst_n_sync`` of the clock gate of fold stage 4 stuck at
+       1, in ``u_bank3``
+     - top
+     - Stage 4 then loads the store data and mask of B3 in every cycle, not
+       only after a store. B4 uses them only for a store, which always
+       follows the load by one cycle, because B3 and B4 do not stall. A fill
+       merges the fill data under the entry's mask, and a write-back masks
+       the store bytes out.
+   * - bit 1 of the write-back number inverted (``wmb_bank_control.sv:457``)
      - bank
-     - The numbers still differ for every write-back that waits for its
-       data, so each sector finds its own slot.
-   * - toggle compare inverted for ``age_limit`` (``wmb_bank_status.sv:79``)
+     - The number of a write-back becomes the count of write-backs before it
+       plus twice the cycle's parity, modulo 4. A write-back waits for its
+       data from B2 to B5, three cycles, and any two numbers given within
+       three cycles still differ, so each data sector reaches its own queue
+       entry.
+   * - toggle compare inverted for ``age_limit`` (``wmb_bank_status.sv:99``)
      - bank
-     - The core then copies the ring's age limit in every cycle but one.
+     - The core then copies the ring's age limit in every cycle but the one
+       after each toggle edge, so it takes a new value two cycles sooner.
        Only the hold time of the crossing changes, which a zero-delay
        simulation cannot see.
-   * - claim compare of pending slot 5 stuck at 0, and the index load of
-       slot 4 stuck at 0 (``wmb_bank_pending_table.sv``)
-     - top
-     - In these runs a read held one of four response credits from B1
-       until its answer, so no more than four reads waited at once and slots
-       4 to 7 of the table were never used.
-   * - bit 12 of ``snapshot_poisoned`` stuck at 0
-     - top
-     - It needs 4,096 poisoned words in one bank.
    * - ``counter_request`` inverted in ``wmb_bank_ring_registers``
+       (``wmb_bank_ring_registers.sv:96``)
      - top
-     - The ring and the core see the same inverted toggle, and the handshake
-       works in either polarity.
+     - In the mutated netlist the inverted output also feeds the register's
+       own hold path, so the request changes in ring cycles without an
+       answer too. The core takes a snapshot at each change it sees and the
+       ring takes one at each answer. In a zero-delay simulation every
+       snapshot is whole at the edge at which the ring takes it, so the
+       counters still read as the runs expect. What is lost is the
+       snapshot's stability across the crossing, which only timing can
+       show.
    * - core-ready synchronizer stuck at 1 where ``visible_occupancy`` is
-       cleared
+       cleared (``wmb_bank_ring_registers.sv:109``)
      - top
-     - OCCUPANCY cannot be read while the core is in reset, because the node
-       then passes every frame, and the first snapshot after the reset
-       replaces the value.
-
-In the release runs the partition left the same three survivors as the
-function runs: the clock gate of CAM entry 27, ``high_water[13]`` and bit 1
-of the write-back number. The top's survivors there were the ``snapshot_poisoned[12]``,
-``counter_request`` and core-ready rows above, and one clock gate of the
-fold's stage 4 in ``u_bank3`` whose reset term ``~rst_n_sync`` is stuck at 1,
-which like the stuck enable only keeps the clock running.
-
-The pending-read table had eight slots when those function runs were made,
-while the four response credits allowed only four reads to wait at once, so half of
-its slots and their compare logic were never used; the table now has four
-slots, and its slot 4 and 5 survivors are gone with them.
+     - The clear is lost only in ring cycles in which the node sees its
+       core in reset and passes every frame. A counter answer in that time
+       still writes 0. A reset too short to hold an answer leaves the last
+       sample from before the reset readable until the next answer, three
+       ring cycles at most, and OCCUPANCY is a sample that can be up to 16
+       ring cycles old, so no read can tell.
 
 Limits of the testbench
 -----------------------
@@ -583,9 +632,14 @@ a data array held all eight requests, and how many write-backs left within 12
 cycles of a store to their sector, so that you can see the pressure it
 reached.
 
-The bench judges CORRECTED and POISONED only after fills. It prints
-CORRECTED after six corrected read misses without judging it, and it does
-not reach the saturation of the error counters. It does not shift data
+The bench judges CORRECTED and POISONED after fills and after core resets.
+It prints CORRECTED after six corrected read misses without judging it. It
+takes each counter of each bank to 4,160, so bits 13 to 15 and the saturation
+of the counters are never reached. A read within 16 ring cycles of a write to
+CORRECTED or POISONED is not judged, because the interface allows it a sample
+from before the clear. The RTL reads 0 there at once, but the bench does not
+hold it to that, so a design that kept showing the old count until its next
+sample would pass. It does not shift data
 through the scan chains, which the scan shift simulation does, and it does
 not judge the timing of the scan ports (R15) or the chain structure (R16).
 Apart from the counter clear, it tests a ring write to a register in use only
@@ -599,7 +653,7 @@ one C++ function of about 384,000 lines, whose compile took from 4 to 35
 minutes in earlier builds, depending on the machine's load, and 30 minutes
 15 s when measured again beside the new build. Each loop count in the bench is now written ``times(n)``, which adds
 a variable that is always 0, so every loop stays whole: the function has
-about 92,000 lines, and ``make test`` compiles the bench in 53 s and runs the
-twelve runs in about 27 s. Every test's log, apart from the simulator's own lines, is
+about 92,000 lines, and ``make test`` compiles the bench in 54 to 60 s and
+runs the twelve runs in about 29 s. Every test's log, apart from the simulator's own lines, is
 the same as before the change, line for line (the same ten runs with the
 constant counts, built with loop copying turned off).
