@@ -127,7 +127,7 @@ run_targets "chain targets" {
     set ends {}
     foreach name [dict get $top excluded] {
       if {[regexp {u_bank([0-9]+)_scan_link\.(head|tail)_(core\[([0-9]+)\]|ring)} $name -> bank end kind bit]} {
-        set chain [expr {$kind eq "ring" ? 15 : $bit}]
+        set chain [expr {$kind eq "ring" ? $partition_chains - 1 : $bit}]
         dict lappend ends "$bank $chain" $end
       }
     }

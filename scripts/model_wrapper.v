@@ -14,8 +14,8 @@ module wmb_top_model_wrapper (
   input         ring_clk;
   input         scan_mode;
   input         scan_en;
-  input  [74:0] scan_in;
-  output [74:0] scan_out;
+  input  [86:0] scan_in;
+  output [86:0] scan_out;
   output [3:0]  scan_clk_out;
 
   wmb_top u_top (
