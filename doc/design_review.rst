@@ -11,8 +11,9 @@ work for release 1.2 (the strip's area, the track alignment, the M6 bands and
 the views), and R23 from the first strip trial of that release. R24 to R27
 are the changes of the RTL at commit ``9d3cc0d`` that alter the architecture
 (request credits and FIFO depth, response credits and what a read reserves,
-the counter clear, what OCCUPANCY counts), and R28 to R30 the faults that
-the review of that change found.
+the counter clear, what OCCUPANCY counts), R28 to R30 the faults that
+the review of that change found, and R31 the release 1.3 layout's miss of
+the hold-buffer target.
 
 A finding is high when it loses or corrupts data or stops the block in
 operation, and medium when it blocks layout, timing or test. The last column
@@ -467,7 +468,9 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        chains (commits ``2eb65db``, ``08aea6b``).
      - ``make targets-chains-bank``, ``make targets-chains-top``, the scan
        shift simulation of the rebuilt layout
-     - open until the layout run
+     - passes on the release 1.3 layout: at most 632 flops a partition
+       chain, 605 a top chain and 634 through the top's head and tail
+       registers; SCAN PASS on 17 and 87 chains (``runs/release_1_3.rst``)
    * - R30
      - The 1,342 added flops of a partition are scan flops of 0.3645 um2
        (``SDFHx1``), 489 um2 more in a core of 13,616 um2 whose placement
@@ -489,4 +492,18 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        detailed placement, 53.9% in the floorplan check of the
        scan-stitched placement and 59.5% final, and the dies at
        14,155.5 um2 and 95,524 um2 (``runs/release_1_3.rst``);
-       ``make targets-area-bank``: FIGURE-SIGNOFF
+       ``make targets-area-bank`` fails at 54.64% placed against 50%
+   * - R31
+     - The top of the current RTL holds eight response slots of 276 bits for
+       each partition under eight clock gates, and the chains, stitched by
+       location, cross between those gates' domains every few flops. Each
+       crossing is a scan-in path between two gated branches, and the
+       release 1.3 top has 8,417 hold cells, 8.74% of its cell area, about
+       4,340 of them on the slots' scan inputs and about 1,360 on the NoC
+       request inputs into ``u_ingress``.
+     - medium
+     - None in release 1.3. Stitching each chain's flops by clock gate
+       before location would take the slots' scan-in paths off the gated
+       branches' skew; it was not tried.
+     - ``make targets-cells-top``
+     - miss: 8.742% against the specification's 8% (``runs/release_1_3.rst``)

@@ -289,6 +289,5 @@ missing file.
 
 ``make targets-scan-top`` checks the same chains by simulation. It shifts
 random data through all 87 chains of both final netlists at once, and passes
-only with ``SCAN PASS: 87 chains``. It has not yet run on the layout of the
-current RTL: FIGURE-SIGNOFF. On the release 1.2 layout it passed all 75
-chains of that layout (887 cycles, seed 1).
+only with ``SCAN PASS: 87 chains``. On the release 1.3 layout it passed all
+87 chains (890 cycles, seed 1, ``runs/release_1_3.rst``).

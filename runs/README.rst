@@ -66,6 +66,8 @@ wmb_top/signoff_9         wmb_top   --only, FAIL sl.    40       -11.1   -11.1  
 wmb_bank/route_4          wmb_bank  GDS                 40       +24.8   0       +8.4 FF          0           0    6858.5         `top_place_5 <top_place_5.rst>`_
 wmb_bank/signoff_8        wmb_bank  --only, PASS        40       +26.0   0       +7.2             n/a         n/a  6858.5         `top_place_5 <top_place_5.rst>`_
 wmb_top/route_8           wmb_top   ECO                 40       +6.9    0       -12.7 FF         27          0                   `top_place_5 <top_place_5.rst>`_
+wmb_bank/release_1_3      wmb_bank  sign-off, PASS      40       +26.0   0       +7.2 FF          0           0    6858.5         `release_1_3 <release_1_3.rst>`_
+wmb_top/release_1_3       wmb_top   sign-off, FAIL rec  40       +5.6    0       +7.8 FF          17, then 0  0    6349.1         `release_1_3 <release_1_3.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
@@ -100,7 +102,12 @@ slack; the top was rebuilt with the ECO and clock balance set against
 sign-off's timing, and its ``--only`` row recorded the figures of the new
 layout (`signoff_top_5 <signoff_top_5.rst>`_). The release 1.2 rows come
 from one ``make signoff`` on a fresh clone of ``c959422`` and from the
-``--release`` runs on its layouts (`release_1_2 <release_1_2.rst>`_). Run
+``--release`` runs on its layouts (`release_1_2 <release_1_2.rst>`_). The
+release 1.3 rows come from one ``make signoff`` on a fresh clone of
+``27125df``: the partition's row is its run with ``--record`` on the same
+layouts, and the top's fails only on the record and levels checks that its
+new figures and the partition's first run set off, beside the two ``tool:``
+rows (`release_1_3 <release_1_3.rst>`_). Run
 folders lie under ``build/``. The Vt trials of `synth-vt
 <synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
 table.
