@@ -63,10 +63,15 @@ again whole on the same layouts with ``--record`` (``--out
 build/signoff/wmb_bank-record``): SIGNOFF PASS, 28 passed, with its 19
 figures written to ``runs/signoff.csv``. The top's figures were written by
 a run of ``--only bench,size,placement,routing,power,slack,exceptions
---record`` on the same layouts (``--out build/signoff/wmb_top-record``). A
-whole run of the top against the recorded figures, with the partition's
-passing run in place for its levels check, was not made; so the top's
-levels and record checks have not been seen to pass on this layout.
+--record`` on the same layouts (``--out build/signoff/wmb_top-record``),
+which passed all seven of its checks and wrote 18 figures. It did not
+rewrite the top's ``timed_endpoints``, which no check of that run gives, so
+that row of ``runs/signoff.csv`` still holds release 1.2's 35,150 against
+the whole run's 53,582. A whole run of the top against the recorded
+figures, with the partition's passing run in place for its levels check,
+was not made; so the top's levels and record checks have not been seen to
+pass on this layout, and its record check would still fail on
+``timed_endpoints``.
 
 Every other check of both levels passed but the top's two items on rows of
 ``signoff/pending`` whose reason starts with ``tool:``, tried again with
