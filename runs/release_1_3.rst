@@ -66,12 +66,8 @@ a run of ``--only bench,size,placement,routing,power,slack,exceptions
 --record`` on the same layouts (``--out build/signoff/wmb_top-record``),
 which passed all seven of its checks and wrote 18 figures. It did not
 rewrite the top's ``timed_endpoints``, which no check of that run gives, so
-that row of ``runs/signoff.csv`` still holds release 1.2's 35,150 against
-the whole run's 53,582. A whole run of the top against the recorded
-figures, with the partition's passing run in place for its levels check,
-was not made; so the top's levels and record checks have not been seen to
-pass on this layout, and its record check would still fail on
-``timed_endpoints``.
+that row of ``runs/signoff.csv`` held release 1.2's 35,150 until the whole
+run below wrote the 53,582 of this layout.
 
 Every other check of both levels passed but the top's two items on rows of
 ``signoff/pending`` whose reason starts with ``tool:``, tried again with
@@ -174,10 +170,27 @@ timed on clk``), and ``make check-views`` passes.
 ``make targets-bad`` ran afterwards in the same clone at ``6f2460e``, on the
 same layouts, and every script rejected its bad input.
 
+Whole runs on the recorded figures
+----------------------------------
+
+At commit ``6f2460e`` (the clone brought up to it, with ``runs/signoff.csv``
+as the record runs wrote it), both levels were run whole again on the same
+layouts: the partition into ``build/signoff/wmb_bank``, so that the top's
+levels check reads it, and the top with ``--record`` into
+``build/signoff/wmb_top-final``, which also writes its ``timed_endpoints``.
+Their bench is that of ``6f2460e``, with the checks for surviving mutants:
+
+.. code-block:: text
+
+   SIGNOFF PASS wmb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN wmb_top (not signed off): 27 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's record check compared its figures and passed; it catches
+28 of 30 mutants and 18 of 20 in control logic, the top 28 of 30 and 19 of 20.
+
 Not run
 -------
 
-- A whole run of the top with the recorded figures (above).
 - ``--release`` on either level. The top would fail on the two ``tool:``
   items, as in every release before.
 - The stitching by clock gate for the top's hold buffers.

@@ -35,5 +35,5 @@ wmb_top,period_ns,0.8333
 wmb_top,power_mw,256.461
 wmb_top,setup_slack_ns,0.00562
 wmb_top,synth_cells,18662
-wmb_top,timed_endpoints,35150
+wmb_top,timed_endpoints,53582
 wmb_top,wire_length_um,777076
