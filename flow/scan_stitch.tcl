@@ -55,14 +55,50 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order one strip of flops up its west half and down its east half
-proc strip_order {flops} {
+# Order flops up their west half and down their east half
+proc serpentine {flops} {
   set by_x [lsort -integer -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
   set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
   return [lmap item [concat $up $down] {lindex $item 0}]
 }
+
+# Order one strip of flops. With scan_group_by_gate, the flops that share a clock net (one clock gate, or
+# the ungated clock) follow each other, so that a chain crosses between gated branches of the tree once
+# for each group in its strip rather than at every step, and those crossings are the only scan-in paths
+# that see the skew between branches. The groups go from west to east by their mean x, each one
+# serpentine, every second one reversed, so that a group ends near where the next begins.
+proc strip_order {flops} {
+  if {!$::scan_group_by_gate} {
+    return [serpentine $flops]
+  }
+  set groups [dict create]
+  foreach item $flops {
+    dict lappend groups [lindex $item 3] $item
+  }
+  set by_mean {}
+  dict for {key items} $groups {
+    set sum 0
+    foreach item $items {
+      incr sum [lindex $item 1]
+    }
+    lappend by_mean [list $key [expr {double($sum) / [llength $items]}]]
+  }
+  set order {}
+  set reverse 0
+  foreach entry [lsort -real -index 1 $by_mean] {
+    set part [serpentine [dict get $groups [lindex $entry 0]]]
+    if {$reverse} {
+      set part [lreverse $part]
+    }
+    lappend order {*}$part
+    set reverse [expr {!$reverse}]
+  }
+  incr ::scan_group_count [dict size $groups]
+  return $order
+}
+set scan_group_count 0
 
 # Find a port's net, made where the port has none
 proc port_net {name} {
@@ -129,7 +165,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $flops_by_clock $root]} {
     error "scan flop [$inst getName] is clocked from '$root', which has no chains"
   }
-  dict lappend flops_by_clock $root [list $inst {*}[center $inst]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend flops_by_clock $root [list $inst {*}[center $inst] [$clock_net getName]]
 }
 
 # Give every register that stays out of the chains its reason
@@ -234,6 +271,9 @@ foreach item $left_out {
 }
 close $out
 puts "scan: [dict size $chains] chains, [llength $left_out] registers left out, description in $path"
+if {$scan_group_by_gate} {
+  puts "scan: flops grouped by clock net, $scan_group_count groups in [dict size $chains] chains"
+}
 
 run_hook scan_stitch
 write_db $results/5_stitch.odb

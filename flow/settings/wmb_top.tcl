@@ -94,6 +94,9 @@ set scan_chains {
   ring_clk {86}
 }
 set scan_max_length 650
+# Stitch the flops of one clock net (one clock gate) after each other within each strip, so that scan-in
+# paths cross between gated branches of the tree once a group, not at every step (hold buffers)
+set scan_group_by_gate 1
 set scan_phase shift_clk0
 set scan_exclude {
   *u_test.divider_q* "shift clock divider"
