@@ -216,6 +216,53 @@ proc count_misses {side} {
   return $count
 }
 
+# A clock gate whose enable comes from an input port sees the clock far ahead of the mean arrival that the
+# input budgets count from, and timing repair has nothing left to take from a path of a port buffer and one
+# gate. Where such an enable still misses the setup margin, delay the gate's own clock by one buffer on its
+# clock pin, if hold on the enable has room for it (eco_gate_hold_room, ps). The registers under the gate
+# move with it, so their outputs lose what the enable gains; the repairs below mend any hold that this
+# takes away. On the first top stitched by clock gate, sign-off read the response port's output gate 1.5 ps
+# short, with 190 ps of hold on its enable and 96 ps of setup on the outputs that the gate clocks.
+if {![info exists eco_gate_clock_buffer]} {
+  set eco_gate_clock_buffer ""
+}
+if {![info exists eco_gate_hold_room]} {
+  set eco_gate_hold_room 50.0
+}
+if {![info exists clock_gate_cells]} {
+  set clock_gate_cells {ICGx*_ASAP7_75t_*}
+}
+proc delay_gate_clocks {} {
+  set delayed {}
+  if {$::eco_gate_clock_buffer eq ""} {
+    return $delayed
+  }
+  foreach inst [$::block getInsts] {
+    if {![matches_any [[$inst getMaster] getName] $::clock_gate_cells]} {
+      continue
+    }
+    set name [$inst getName]
+    set enable [get_pins $name/ENA]
+    set setup [get_property $enable slack_max]
+    if {$setup >= $::eco_setup_margin || [get_property $enable slack_min] < $::eco_gate_hold_room} {
+      continue
+    }
+    # The gate is kept from the repairs; free it for the insertion alone
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell $::eco_gate_clock_buffer -load_pins [get_pins $name/CLK] \
+      -buffer_name gate_clock_delay -net_name gate_clock_delay
+    $inst setDoNotTouch $kept
+    lappend delayed [format "%s (enable %.1f ps)" $name $setup]
+  }
+  if {[llength $delayed]} {
+    estimate_parasitics -placement
+  }
+  return $delayed
+}
+set delayed_gates [delay_gate_clocks]
+puts "FIGURE eco_gate_clock_buffers [llength $delayed_gates][expr {[llength $delayed_gates] ? ": [join $delayed_gates {, }]" : ""}]"
+
 # Repair, route the changed nets and extract them again; a second round mends what the new wires moved
 if {![info exists eco_rounds]} {
   set eco_rounds 3

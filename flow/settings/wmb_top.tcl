@@ -199,3 +199,6 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # the first top of the current RTL read a scan input of the strip at -2.8 ps in hold at FF, where this
 # stage had padded it to 6 ps in the router's timer, so the margin is 10 ps.
 set eco_hold_margin 10.0
+# One buffer in front of a clock gate's clock pin where its enable, from an input port, misses the ECO's
+# setup margin (flow/eco.tcl)
+set eco_gate_clock_buffer BUFx2_ASAP7_75t_R
