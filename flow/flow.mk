@@ -87,9 +87,10 @@ TOP_BLOCK_VIEWS = $(BANK_RESULTS)/views/wmb_bank.lef $(BANK_RESULTS)/views/wmb_b
 $(eval $(call level_stages,wmb_top,$(TOP_RESULTS),$(FLOW)/settings/wmb_top.tcl,top,$(TOP_BLOCK_VIEWS)))
 
 # Stages from the clock tree to the final database, timed in every mode. $(1) results folder, $(2) level,
-# $(3) database, $(4) stage script, $(5) previous database, $(6) more inputs
+# $(3) database, $(4) stage script, $(5) previous database, $(6) more inputs, each also made first, so that a
+# partition view of any corner is brought up to date before a top stage reads it
 define routed_stage
-$(1)/$(3).sum: $(1)/$(5).odb FORCE
+$(1)/$(3).sum: $(1)/$(5).odb $(6) FORCE
 	$$(call write_sums,$$@,$(FLOW)/$(4).tcl $(FLOW_COMMON_$(2)) $(FLOW)/settings/$(2).tcl $$(filter-out func shift,$$(MODE_SDCS_$(2))) $(6) $(1)/$(5).odb,$(PNR))
 $(1)/$(3).odb: $(1)/$(3).sum
 	$$(call run_stage,$(1),$(2),$(4),$(1)/$(5).odb)
