@@ -70,9 +70,11 @@ set scan_chains {
   ring_clk {16}
 }
 set scan_max_length 650
-# Stitch the flops of one clock net (one clock gate) after each other within each strip, so that scan-in
-# paths cross between gated branches of the tree once a group, not at every step (hold buffers)
-set scan_group_by_gate 1
+# Stitch the flops of one clock net (one clock gate) after each other within each strip (1), or by location
+# alone (0). Grouping cut the hold cells of both levels to 2.8% and 5.2% of cell area, but the top's tree
+# built on that placement left five port registers 93 ps after the mean at SS, which sign-off's port skew
+# check fails (runs/scan_gate_1.rst); the release layouts stitch by location.
+set scan_group_by_gate 0
 set scan_phase "shift_clk<i> of u_bank<i>"
 set scan_exclude {
   DFFASRHQNx1_* "asynchronous reset, reset synchronizer"
