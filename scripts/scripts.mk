@@ -199,3 +199,10 @@ check-views-bad: $(VIEW_CHECK_FILES)
 	else \
 	  grep -q 'names .* files outside the views' $(VIEW_CHECK_LOGS)/bad_wmb_top_func_SS.log && echo "view check rejected the unresolved constraints, as expected"; \
 	fi
+
+# Where hold repair spends its cells: each level's hold cells sorted by the pin that they pad (a diagnosis,
+# not a target; the hold-buffer area target is targets-cells-*)
+.PHONY: hold-cells
+hold-cells:
+	$(PYTHON_EXE) $(ROOT)/scripts/hold_cells_by_pin.py $(BANK_RESULTS)/12_final.v
+	$(PYTHON_EXE) $(ROOT)/scripts/hold_cells_by_pin.py $(TOP_RESULTS)/12_final.v
