@@ -502,8 +502,15 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        4,340 of them on the slots' scan inputs and about 1,360 on the NoC
        request inputs into ``u_ingress``.
      - medium
-     - None in release 1.3. Stitching each chain's flops by clock gate
-       before location would take the slots' scan-in paths off the gated
-       branches' skew; it was not tried.
-     - ``make targets-cells-top``
-     - miss: 8.742% against the specification's 8% (``runs/release_1_3.rst``)
+     - None in the release layout. The flow can stitch each strip's flops by
+       clock gate (``scan_group_by_gate``), which takes the slots' scan-in
+       paths off the gated branches' skew. A layout of both levels built so
+       met the target, but its top failed sign-off's port skew check, so the
+       release layout stays stitched by location (``runs/scan_gate_1.rst``).
+     - ``make targets-cells-top``, ``make hold-cells``
+     - miss: 8.742% against the specification's 8% on the release layout
+       (``runs/release_1_3.rst``). Stitched by clock gate: top 2.766%
+       (2,245 hold cells, 200 on scan inputs, against 5,523), partition
+       5.232%, partition SIGNOFF PASS, top SIGNOFF FAIL on
+       ``clocks:port_skew`` (five port registers 93 ps after the mean at SS
+       against 41.7 ps), ``runs/scan_gate_1.rst``

@@ -68,6 +68,9 @@ wmb_bank/signoff_8        wmb_bank  --only, PASS        40       +26.0   0      
 wmb_top/route_8           wmb_top   ECO                 40       +6.9    0       -12.7 FF         27          0                   `top_place_5 <top_place_5.rst>`_
 wmb_bank/release_1_3      wmb_bank  sign-off, PASS      40       +26.0   0       +7.2 FF          0           0    6858.5         `release_1_3 <release_1_3.rst>`_
 wmb_top/release_1_3       wmb_top   sign-off, FAIL rec  40       +5.6    0       +7.8 FF          17, then 0  0    6349.1         `release_1_3 <release_1_3.rst>`_
+wmb_bank/scan_gate_1      wmb_bank  sign-off, PASS      40       +30.2   0       +11.2 FF         0           0    6706.3         `scan_gate_1 <scan_gate_1.rst>`_
+wmb_top/scan_gate_1       wmb_top   --only, FAIL sl.    40       -1.5    -1.5    n/a              27          0    6154.6         `scan_gate_1 <scan_gate_1.rst>`_
+wmb_top/scan_gate_2       wmb_top   sign-off, FAIL clk  40       +4.6    0       +3.3 FF          27          0    6154.6         `scan_gate_1 <scan_gate_1.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
@@ -107,7 +110,9 @@ release 1.3 rows come from one ``make signoff`` on a fresh clone of
 ``27125df``: the partition's row is its run with ``--record`` on the same
 layouts, and the top's fails only on the record and levels checks that its
 new figures and the partition's first run set off, beside the two ``tool:``
-rows (`release_1_3 <release_1_3.rst>`_). Run
+rows (`release_1_3 <release_1_3.rst>`_). The scan_gate rows are layouts
+stitched by clock gate, which the release does not use (`scan_gate_1
+<scan_gate_1.rst>`_). Run
 folders lie under ``build/``. The Vt trials of `synth-vt
 <synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
 table.
