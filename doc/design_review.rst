@@ -388,8 +388,8 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        A read that waits for a fill keeps its credit, and the pending-read
        table holds four, so four of the eight credits always return and the
        fills behind an answer need none. Eight response credits in each
-       partition, and the top holds a landing register and seven slots for
-       each.
+       partition, and the top holds eight response slots of 276 bits for
+       each, written straight from the partition's pins.
      - ``test=stream,seed=11`` (read rate with the seven-cycle array, fast
        read rate with the fastest array)
      - passes in ``make test``
@@ -448,8 +448,9 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        held in the top's queue. HIGH_WATER still compares the valid CAM
        entries.
      - ``test=clear_drain,seed=12`` (a store held in the request FIFO behind
-       reads that fill the data-array request queue)
-     - case being added to ``test=clear_drain``
+       reads that fill the data-array request queue, and twelve stores with
+       one for bank 1 held in the top's queue behind them)
+     - passes in ``make test``
    * - R29
      - The change adds 1,342 flops to the core domain of each partition
        (four request slots of 330 bits, pointers, the clear synchronizers

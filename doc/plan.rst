@@ -774,7 +774,7 @@ operations a cycle (the request, its fill and its write-back).
 
 Responses to the top (eight credits a bank). A read reserves a response
 credit when it enters B1 in cycle ``n``. B4 loads the response register at the
-end of ``n+3`` and the top's landing register takes it at the end of ``n+4``.
+end of ``n+3`` and a response slot of the top takes it at the end of ``n+4``.
 With nothing older stored, the response leaves in ``n+5`` and the top's credit
 register is loaded at its end. The partition registers the pulse at the end
 of ``n+6`` and its counter at the end of ``n+7``, so the credit can be used
@@ -789,8 +789,8 @@ No credit is therefore held over the data-array round trip, which is about
 and which with a held credit limited a bank to four misses a round trip
 (design review R25). A read that waits for a fill keeps its credit until it
 is answered, and the pending-read table limits those to four (see *Priority
-in B1*). The top holds the eight responses of each bank in a landing register
-and seven slots of 276 bits. It offers the oldest through a registered
+in B1*). The top holds the eight responses of each bank in eight slots of 276 bits,
+each written straight from the partition's pins. It offers the oldest through a registered
 one-hot select, kept in four copies that each drive a quarter of the bits.
 
 Reads at one a cycle also need the data array to keep up. A partition keeps
@@ -800,9 +800,15 @@ trip, while with random banks it must answer a quarter of a read a cycle on
 average, and more in bursts. Reads of random sectors were measured at 1.000
 sectors a cycle with data-array read latencies of 1 to 21 cycles, in
 30,000-cycle windows after 5,000 cycles of warm-up with the testbench's
-workload traffic. The block takes reads at one a cycle up to a data-array
-read latency of 21 cycles, which covers the test plan's workload array of
-about seven cycles. The testbench measures the seven-cycle array and the
+workload traffic. The block takes reads of sectors that no merge entry
+holds at one a cycle up to a data-array read latency of 21 cycles, which
+covers the test plan's workload array of about seven cycles. A read that
+waits for its sector's fill keeps its response credit and a pending-read
+slot until the fill merges, so traffic in which each partial store to a new
+sector is read in the next cycle keeps one a cycle only up to a latency of
+about 11 cycles: measured with read data L cycles after each request, 1.000
+sectors a cycle up to L = 11, 0.997 to 1.000 at 12 to 14 and 0.955 to 0.966
+at 21 (runs/read_after_store_1.rst). The testbench measures the seven-cycle array and the
 fastest array (``test=stream``), and no other latency in ``make test``.
 
 Data-array requests (eight credits). A partition sends at most one request a
@@ -893,13 +899,13 @@ Cycle  At the end of the cycle
 6      B2, merge buffer SRAM read
 7      B3, SRAM output registers
 8      B4, response register
-9      response landing register of the top
+9      a response slot of the top
 10     half merge output register, under its pair of partitions
 11     NoC response register
 =====  ===========================================================
 
 ``noc_rsp_valid`` is first 1 in cycle 12, so a read hit takes 12 cycles, the
-target. The response landing register of the top took one of the plan's
+target. The response slot of the top took one of the plan's
 two spare cycles, and the half merge output register took the other. That register was added because the first global routes of the top
 overflowed in the strip (review finding R10). Without it the four response
 buffers were one cycle from the NoC response register, the placer pulled all

@@ -73,6 +73,11 @@ wmb_top/scan_gate_1       wmb_top   --only, FAIL sl.    40       -1.5    -1.5   
 wmb_top/scan_gate_2       wmb_top   sign-off, FAIL clk  40       +4.6    0       +3.3 FF          27          0    6154.6         `scan_gate_1 <scan_gate_1.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
+The throughput of traffic in which each partial store to a new sector is
+read in the next cycle, against the data array's read latency, is recorded
+in `read_after_store_1 <read_after_store_1.rst>`_ (testbench runs, no
+layout).
+
 Flat timing across both levels is recorded in `flat_1 <flat_1.rst>`_ (first
 run), `flat_2 <flat_2.rst>`_ and `flat_3 <flat_3.rst>`_ (earlier final
 layouts, in the router's timer) and `flat_4 <flat_4.rst>`_ (the layouts that
