@@ -47,7 +47,8 @@ modes = ["func"]
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.33]
 
-# outline at RTL freeze: 166.968 x 84.780 um, sized for 50% utilization
+# outline for 50% utilization: 14,156 um2 at RTL freeze; the RTL of release 1.3 adds 1,342 scan flops a
+# partition and needs about 15,450 um2 at 50%, with room here for one outline step
 [[goal]]
 figure = "die_area_um2"
-max = 14156
+max = 15700
