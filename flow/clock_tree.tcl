@@ -125,6 +125,55 @@ foreach item $memory_clock_pins {
   $iterm connect [dict get $memory_buffers [$inst getName]]
 }
 detailed_placement
+
+# Keep each memory's clock buffer on a row that spans the core, where the settings ask for it. A row that a
+# memory's halo cuts ends at the halo, with rail vias on one side only: a clock buffer placed at that end
+# drew its current along 3.4 um of rail to the nearest strap and dropped 6.9 mV (0.98% of VDD).
+proc full_row_y {x y} {
+  set core [$::block getCoreArea]
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$core xMin] || [$box xMax] < [$core xMax]} {
+      continue
+    }
+    if {$best eq "" || abs([$box yMin] - $y) < abs($best - $y)} {
+      set best [$box yMin]
+    }
+  }
+  return $best
+}
+proc on_full_row {inst} {
+  lassign [$inst getLocation] x y
+  return [expr {[full_row_y $x $y] == $y}]
+}
+if {[info exists memory_buffer_full_rows] && $memory_buffer_full_rows} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    dict for {name net} $memory_buffers {
+      set buffer [[$net getFirstOutput] getInst]
+      if {[on_full_row $buffer]} {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      set row_y [full_row_y $x $y]
+      $buffer setLocation $x [expr {$row_y + ($row_y > $y ? 1 : -1) * $pass * [[$buffer getMaster] getHeight]}]
+      puts [format "clock tree: %s moved from a cut row at y %.3f to a full row near y %.3f" [$buffer getName] \
+        [expr {$y / double($dbu)}] [expr {$row_y / double($dbu)}]]
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+    detailed_placement
+  }
+  dict for {name net} $memory_buffers {
+    set buffer [[$net getFirstOutput] getInst]
+    if {![on_full_row $buffer]} {
+      error "clock tree: [$buffer getName] is still on a row that a memory's halo cuts"
+    }
+  }
+}
 check_placement
 
 # Report the trees

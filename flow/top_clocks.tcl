@@ -238,7 +238,10 @@ if {[info exists array_hold_balance] && $array_hold_balance} {
 
 # Clock each memory ahead of the registers that write it, because its inputs need 50 ps of hold. Move
 # the input of the memory's clock buffer up the tree, one buffer at a time, until the memory leads the
-# registers by the settings' margin at every corner.
+# registers by the settings' margin at every corner. The buffer moves with it to the side of the tree
+# buffer that it joins, so that the long wire to the memory hangs on its own output: left beside the
+# memory, it hung 6 to 10 tree levels of wire on the trunk nets and put the port registers of the NoC
+# ingress 40 ps behind those of the response arbiter at SS.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master_name} {
     continue
@@ -259,11 +262,62 @@ foreach inst [$block getInsts] {
     set upper [[[$driver getInst] findITerm A] getNet]
     $buffer_input disconnect
     $buffer_input connect $upper
+    [$buffer getInst] setLocation {*}[[$driver getInst] getLocation]
     incr moves
     estimate_parasitics -placement
     set lag [eval $lag_script]
   }
   puts [format "clock balance: %s clocked %d buffers higher, %.1f ps behind its aim" [$inst getName] $moves $lag]
+}
+
+# Report the spread of each clock's registers on port paths about their mean, in functional mode at every
+# timing corner, which sign-off holds to 5% of the period: the port budgets count from that mean
+proc port_register_pins {clock} {
+  set_mode func
+  set registers [dict create]
+  foreach cell [all_registers -rise_clock $clock -edge_triggered -cells] {
+    if {[get_property $cell ref_name] ni [list $::macro_master_name {*}$::blocks]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set found [dict create]
+  set ends [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $name]} {
+      dict set found $name 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $found] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] != 1} {
+      error "port register $name has no clock pin CLK"
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} {
+    error "no register of $clock on a port path"
+  }
+  return $pins
+}
+
+foreach clock $clock_ports {
+  set port_pins [port_register_pins $clock]
+  foreach corner $timing_corners {
+    set times {}
+    foreach pin $port_pins {
+      lappend times [midpoint [edge_arrival $pin func_$corner]]
+    }
+    set centre [mean $times]
+    puts [format "FIGURE port_register_spread %s %s %.1f to %+.1f ps about the mean of %.1f ps, %d registers" \
+      $clock $corner [expr {[tcl::mathfunc::min {*}$times] - $centre}] [expr {[tcl::mathfunc::max {*}$times] - $centre}] \
+      $centre [llength $times]]
+  }
 }
 
 # Report the slots at every corner

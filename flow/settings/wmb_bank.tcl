@@ -11,9 +11,6 @@ set utilization 0.50
 set aspect_ratio 2.0
 # Placed cell area over the netlist's, from the first placement
 set area_growth 1.044
-# The outline frozen at 50% for the RTL of release 1.2, which the top's floorplan and the partition's die-area
-# limit hold. The request slots added since then fill it to about 54% at placement.
-set frozen_core {164.808 82.620}
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -70,11 +67,9 @@ set scan_chains {
   ring_clk {16}
 }
 set scan_max_length 650
-# Stitch the flops of one clock net (one clock gate) after each other within each strip (1), or by location
-# alone (0). Grouping cut the hold cells of both levels to 2.8% and 5.2% of cell area, but the top's tree
-# built on that placement left five port registers 93 ps after the mean at SS, which sign-off's port skew
-# check fails (runs/scan_gate_1.rst); the release layouts stitch by location.
-set scan_group_by_gate 0
+# Stitch the flops of one clock net (one clock gate) after each other within each strip, so that a chain
+# crosses between gated branches of the tree once a group, not every few flops (design review R31)
+set scan_group_by_gate 1
 set scan_phase "shift_clk<i> of u_bank<i>"
 set scan_exclude {
   DFFASRHQNx1_* "asynchronous reset, reset synchronizer"
@@ -113,6 +108,8 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_max_skew 40.0
 set macro_clock_pins {rclk wclk}
+# Each memory's clock buffer on a row that spans the core, not on one that a memory's halo cuts
+set memory_buffer_full_rows 1
 
 # Repair after the tree, both modes at the slow and fast corners
 set timing_corners {SS FF}

@@ -94,11 +94,9 @@ set scan_chains {
   ring_clk {86}
 }
 set scan_max_length 650
-# Stitch the flops of one clock net (one clock gate) after each other within each strip (1), or by location
-# alone (0). Grouping cut the hold cells of both levels to 2.8% and 5.2% of cell area, but the top's tree
-# built on that placement left five port registers 93 ps after the mean at SS, which sign-off's port skew
-# check fails (runs/scan_gate_1.rst); the release layouts stitch by location.
-set scan_group_by_gate 0
+# Stitch the flops of one clock net (one clock gate) after each other within each strip, so that a chain
+# crosses between gated branches of the tree once a group, not every few flops (design review R31)
+set scan_group_by_gate 1
 set scan_phase shift_clk0
 set scan_exclude {
   *u_test.divider_q* "shift clock divider"
@@ -202,6 +200,5 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # stage had padded it to 6 ps in the router's timer, so the margin is 10 ps.
 set eco_hold_margin 10.0
 # One buffer in front of a clock gate's clock pin where its enable, from an input port, misses the ECO's
-# setup margin (flow/eco.tcl). The layout stitched by clock gate needed it (runs/scan_gate_1.rst); the
-# release layout, stitched by location, does not, so it is left out (empty).
-set eco_gate_clock_buffer ""
+# setup margin (flow/eco.tcl); a gate whose enable meets it is left alone
+set eco_gate_clock_buffer BUFx2_ASAP7_75t_R
