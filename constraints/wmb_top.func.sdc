@@ -88,3 +88,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # their own clock in each level. Bound their wires to one core period and drop removal.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Each partition's Liberty model gives its reset pins a setup against its clock pin from which the
+# partition's own clock insertion (up to 303 ps at SS) is taken off, while the bound above ignores clock
+# latency, so at the pin the reset's path inside the partition would be left that much unbounded. Bound
+# the top's part to 833 ps less that insertion, so that the whole path from the port to each partition's
+# synchronizer stays within 833 ps, as flat timing of both netlists checks it.
+set_max_delay 530 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
+  -to [get_pins {u_bank*/rst_n u_bank*/ring_rst_n}]

@@ -145,6 +145,11 @@ if {$port_buffer_cell ne ""} {
         set logic 1
       }
     }
+    # An output port's net carries its driver alone: a repeater that also feeds a cell of the block
+    # (a chain's last flop whose output the logic reads, say) leaves the port without a buffer of its own
+    if {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} {
+      set logic 1
+    }
     if {$logic} {
       lappend port_buffers [add_port_buffer $bterm]
     }
@@ -206,14 +211,48 @@ proc abutted_end {path} {
   }
   return 0
 }
-proc count_misses {side} {
+proc count_misses {side {margin 0.0}} {
   set count 0
-  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_count 1 -slack_max $margin] {
     if {![abutted_end $path]} {
       incr count
     }
   }
   return $count
+}
+
+# Setup repair keeps the hold cells, so on a path that still misses the setup margin give each delay cell the
+# next faster one where hold at its output keeps the hold margin in every mode and corner. A NoC request
+# input that the clock stage had padded with six hold cells stayed 0.7 ps short of setup at SS in the
+# router's timer after three rounds, with 27 ps of hold to spare at FF.
+if {![info exists eco_delay_cell_steps]} {
+  set eco_delay_cell_steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+}
+proc speed_up_delay_cells {} {
+  set quicker {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+      continue
+    }
+    set step [lsearch -exact $::eco_delay_cell_steps $kind]
+    if {$step < 0 || $step == [llength $::eco_delay_cell_steps] - 1} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set setup [get_property $output slack_max]
+    if {$setup >= $::eco_setup_margin} {
+      continue
+    }
+    set faster [lindex $::eco_delay_cell_steps [expr {$step + 1}]]_ASAP7_75t_$vt
+    replace_cell $inst $faster
+    if {[get_property $output slack_min] < $::eco_hold_margin || [get_property $output slack_max] <= $setup} {
+      replace_cell $inst $master
+    } else {
+      lappend quicker [format "%s %s (%.1f ps)" [$inst getName] $faster [get_property $output slack_max]]
+    }
+  }
+  return $quicker
 }
 
 # A clock gate whose enable comes from an input port sees the clock far ahead of the mean arrival that the
@@ -267,16 +306,21 @@ puts "FIGURE eco_gate_clock_buffers [llength $delayed_gates][expr {[llength $del
 if {![info exists eco_rounds]} {
   set eco_rounds 3
 }
+# Another round follows while an end has less setup slack than this (ps). The final stage's extraction of
+# the filled layout read the top's NoC inputs 1.1 ps worse than the ECO's last round had.
+if {![info exists eco_round_setup_margin]} {
+  set eco_round_setup_margin 0.0
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
-    set setup_misses [count_misses max]
+    set setup_misses [count_misses max $eco_round_setup_margin]
     set hold_misses [count_misses min]
     # Count slew misses with the case analysis lifted too: the first round repairs on placement estimates
     # around the new port buffers, under which the scan enable tree passed and its extracted wires did not
     set slew_misses [with_case_lifted {
       sta::max_slew_violation_count
     }]
-    puts "ECO round $round: $setup_misses ends miss setup, $hold_misses miss hold, $slew_misses pins miss slew"
+    puts "ECO round $round: $setup_misses ends under the round setup margin, $hold_misses miss hold, $slew_misses pins miss slew"
     if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
       break
     }
@@ -286,6 +330,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "FIGURE eco_round_${round}_port_buffers_faster [llength $faster][expr {[llength $faster] ? ": [join $faster {, }]" : ""}]"
   repair_design_rules
   repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
+  set quicker [speed_up_delay_cells]
+  puts "FIGURE eco_round_${round}_delay_cells_faster [llength $quicker][expr {[llength $quicker] ? ": [join $quicker {, }]" : ""}]"
   repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options
   # Hold repair may size a buffer into a delay cell on a long wire, as on the scan enable tree, whose
   # pins sign-off then read up to 509 ps against the 320 ps limit; swap those back and mend slew again

@@ -199,6 +199,10 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # the first top of the current RTL read a scan input of the strip at -2.8 ps in hold at FF, where this
 # stage had padded it to 6 ps in the router's timer, so the margin is 10 ps.
 set eco_hold_margin 10.0
+# Rounds of repair, routing and extraction. The last round's changes are timed only by the final stage,
+# so the rounds go on past the one whose faster delay cells bring the last setup misses back
+set eco_rounds 5
+set eco_round_setup_margin 3.0
 # One buffer in front of a clock gate's clock pin where its enable, from an input port, misses the ECO's
 # setup margin (flow/eco.tcl); a gate whose enable meets it is left alone
 set eco_gate_clock_buffer BUFx2_ASAP7_75t_R
