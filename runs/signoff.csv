@@ -5,19 +5,19 @@ wmb_bank,bench_read_hit_cycles,12
 wmb_bank,bench_read_throughput_gbps,38.4
 wmb_bank,bench_store_throughput_gbps,38.4
 wmb_bank,bench_throughput_gbps,38.4
-wmb_bank,cell_area_um2,6858.48
-wmb_bank,core_area_um2,13616.4
-wmb_bank,die_area_um2,14155.5
+wmb_bank,cell_area_um2,6673.35
+wmb_bank,core_area_um2,14929.9
+wmb_bank,die_area_um2,15494.5
 wmb_bank,excepted_endpoints,336
 wmb_bank,exceptions,16
-wmb_bank,hold_slack_ns,0.007225
+wmb_bank,hold_slack_ns,0.010754
 wmb_bank,max_delays_ns,0.833
 wmb_bank,period_ns,0.8333
-wmb_bank,power_mw,49.7878
-wmb_bank,setup_slack_ns,0.026004
+wmb_bank,power_mw,49.8625
+wmb_bank,setup_slack_ns,0.026903
 wmb_bank,synth_cells,30715
 wmb_bank,timed_endpoints,43150
-wmb_bank,wire_length_um,248542
+wmb_bank,wire_length_um,273756
 wmb_top,bench_cycles,35461
 wmb_top,bench_fast_read_throughput_gbps,38.4
 wmb_top,bench_read_hit_cycles,12
