@@ -469,49 +469,57 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        chains (commits ``2eb65db``, ``08aea6b``).
      - ``make targets-chains-bank``, ``make targets-chains-top``, the scan
        shift simulation of the rebuilt layout
-     - passes on the release 1.3 layout: at most 632 flops a partition
+     - passes on the release 1.4 layout: at most 632 flops a partition
        chain, 605 a top chain and 634 through the top's head and tail
-       registers; SCAN PASS on 17 and 87 chains (``runs/release_1_3.rst``)
+       registers; SCAN PASS on 17 and 87 chains (``runs/release_1_4.rst``)
    * - R30
      - The 1,342 added flops of a partition are scan flops of 0.3645 um2
-       (``SDFHx1``), 489 um2 more in a core of 13,616 um2 whose placement
-       stood at 49.97%. That is about 53.6% before any added gates, against
-       50% within one outline step (0.341 points). Keeping 50% needs a core
-       about 7% larger, but the partition's die area of 14,155.5 um2 stands
-       at its goal of 14,156 um2, the top's 95,524 um2 at its goal of
-       95,525 um2, and ``ENTRIES`` is already at its lowest accepted value
-       of 40.
+       (``SDFHx1``), 489 um2 more in the core of 13,616 um2 that the RTL
+       freeze had sized for 50%. In that outline the placement stands at
+       about 54%, against 50% within one outline step. ``ENTRIES`` is
+       already at its lowest accepted value of 40, so the merge buffer cannot
+       give the area back.
      - medium
-     - None. The outline stays frozen at 166.968 x 84.780 um (core
-       164.808 x 82.620 um), because the partition's locked die-area limit
-       (14,156 um2) and the top's floorplan hold it. The partition's
-       utilization at placement becomes about 54% against the
-       specification's 50%, a listed miss of the utilization target.
+     - The floorplan sizes the partition for 50% from its netlist again:
+       core 172.800 x 86.400 um, die 174.960 x 88.560 um (15,494.5 um2),
+       under the partition's die-area limit of 15,700 um2. The top widens its
+       row to match (die 731.376 x 140.400 um, channels 10.512 um). In the
+       larger core the memory row's halo cuts a row 0.03 um deep, and a row
+       that a halo cuts ends with rail vias on one side only; each memory's
+       clock buffer is kept on a row that spans the core
+       (``memory_buffer_full_rows``), since one at such an open end read
+       0.98% VDD drop against 0.8% in the first layout of this outline.
      - ``make targets-area-bank`` on the new placement, the die-area goals
-       of both levels
-     - miss: on the release 1.3 layout the partition stands at 54.6% at
-       detailed placement, 53.9% in the floorplan check of the
-       scan-stitched placement and 59.5% final, and the dies at
-       14,155.5 um2 and 95,524 um2 (``runs/release_1_3.rst``);
-       ``make targets-area-bank`` fails at 54.64% placed against 50%
+       of both levels, the partition's ``ir`` check
+     - passes on the release 1.4 layout: 50.03% at detailed placement
+       (within 0.326 points), 53.0% final, dies 15,494.5 um2 and
+       102,685 um2 within their goals, partition VDD drop 0.619%
+       (``runs/release_1_4.rst``)
    * - R31
      - The top of the current RTL holds eight response slots of 276 bits for
-       each partition under eight clock gates, and the chains, stitched by
-       location, cross between those gates' domains every few flops. Each
-       crossing is a scan-in path between two gated branches, and the
-       release 1.3 top has 8,417 hold cells, 8.74% of its cell area, about
-       4,340 of them on the slots' scan inputs and about 1,360 on the NoC
-       request inputs into ``u_ingress``.
+       each partition under eight clock gates. Chains stitched by location
+       cross between those gates' domains every few flops, and each crossing
+       is a scan-in path between two gated branches: stitched so, the top
+       needed 8,417 hold cells, 8.74% of its cell area, about 4,340 of them
+       on the slots' scan inputs and about 1,360 on the NoC request inputs.
+       Stitched by clock gate, a first layout met the target, but the top
+       failed sign-off's port skew check with five port registers 93 ps
+       after the mean at SS against 41.7 ps (``runs/scan_gate_1.rst``). On
+       the placement of the larger partition the clock stage showed a cause:
+       the queue SRAMs' clock buffers, moved 6 to 10 levels up the tree for
+       the SRAMs' hold and left beside the SRAMs, hung long wires on the
+       trunk nets and spread the ``clk`` port registers to -45.2 to +33.0 ps
+       about their mean at SS, from -11.0 to +13.5 ps after the tree. The
+       93 ps of the first layout was not traced on its own placement.
      - medium
-     - None in the release layout. The flow can stitch each strip's flops by
-       clock gate (``scan_group_by_gate``), which takes the slots' scan-in
-       paths off the gated branches' skew. A layout of both levels built so
-       met the target, but its top failed sign-off's port skew check, so the
-       release layout stays stitched by location (``runs/scan_gate_1.rst``).
-     - ``make targets-cells-top``, ``make hold-cells``
-     - miss: 8.742% against the specification's 8% on the release layout
-       (``runs/release_1_3.rst``). Stitched by clock gate: top 2.766%
-       (2,245 hold cells, 200 on scan inputs, against 5,523), partition
-       5.232%, partition SIGNOFF PASS, top SIGNOFF FAIL on
-       ``clocks:port_skew`` (five port registers 93 ps after the mean at SS
-       against 41.7 ps), ``runs/scan_gate_1.rst``
+     - The flow stitches each strip's flops by clock gate
+       (``scan_group_by_gate``). A queue SRAM's clock buffer that moves up
+       the tree moves beside the tree buffer it joins, so the wire to the
+       SRAM hangs on its own output, and the clock stage reports the spread
+       of each clock's port registers (``FIGURE port_register_spread``):
+       -14.9 to +14.2 ps about the mean at SS on the same placement.
+     - ``make targets-cells-top``, ``make hold-cells``, sign-off's
+       ``clocks:port_skew``
+     - passes on the release 1.4 layout: hold cells 5.526% of the top's
+       cell area and 4.889% of the partition's, port skew 30.3 ps at SS
+       against 41.7 ps (``runs/release_1_4.rst``)

@@ -512,7 +512,8 @@ Test
 Every flop is a scan flop except the two divider flops, the reset
 synchronizer flops, and the scan head and tail registers of the top. The flow
 swaps flops to ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitches the
-chains by location after a first global placement. ``SDFHx1`` has only a QN
+chains after a first global placement, by location within strips, with the
+flops of one clock gate after each other (design review R31). ``SDFHx1`` has only a QN
 output, so chains invert. Clock gates are ``ICGx1`` behind ``wmb_clock_gate``,
 with the test enable on ``scan_en``. In the RTL, ``scan_in`` is not read and
 ``scan_out`` is tied to 0.
@@ -591,34 +592,21 @@ into ``A`` and fix the outline from it. If the floorplan keeps a margin
 between the die and the core, add it on each side. The five SRAMs with their
 10 um channels take 92 um of the 152.8 um width.
 
-The partition's outline stays frozen at 166.968 x 84.780 um (core
-164.808 x 82.620 um, 13,616 um2), where the release 1.2 placement stands at
-49.97%, 6,804 um2 of cells, taps and SRAMs. The eight-entry request FIFO,
-the counter clear and the count of waiting write-backs add 1,342 flops, all
-of them scan flops of 0.3645 um2 (``SDFHx1``), so at least 489 um2. In the
-frozen core that is about 53.6% before any gate that the wider selects add,
-so the partition's utilization at placement is about 54%, against the
-specification's 50% within one outline step (0.341 points). This is a listed
-miss of the utilization target (design review R30).
+The partition of the current RTL is sized from its own netlist in the same
+way (design review R30). The floorplan counts 5,947.5 um2 of cells with the
+flops taken as scan flops and 1,170.4 um2 of SRAMs, multiplies the cells by
+the placement growth of 1.044 and adds the taps, which gives a core of
+172.800 x 86.400 um (320 rows, 14,929.9 um2) and a die of 174.960 x 88.560 um
+(15,494.5 um2), under the partition's die-area limit of 15,700 um2.
 
-The outline is kept because the partition's die-area limit and the top's
-floorplan hold it. Keeping 50% needs a core of about 14,590 um2 and a die of
-about 15,100 um2, above the partition's locked die-area limit of 14,156 um2,
-at which the frozen die of 14,155.5 um2 stands. The top places the four
-partitions on the steps of its track grids (*Floorplan*) in a die of
-95,524 um2, at its sign-off goal of 95,525 um2, so a larger partition would
-also grow the top's die. ``ENTRIES`` is already at its lowest accepted value
-of 40, so the merge buffer cannot give the area back.
-
-In the release 1.3 layout (``runs/release_1_3.rst``) the placed partition
-holds 7,440.1 um2 of cells, taps and SRAMs (6,200.2, 69.5 and 1,170.4 um2),
-54.6% of the core. That is the flow's ``FIGURE utilization_pct`` line in
-``detail_place.log``, which divides the same sum by the core area as the
-floorplan check does. The placer's own summary line in that log reads
-54.7%. The floorplan check of CI (``make ci-check-floorplan``) reads the
-scan-stitched placement, before the repair of detailed placement, at 53.9%.
-After the clock tree, the hold buffers and routing the partition stands at
-59.5% (6,858.5 um2 of cells, ``final.log``).
+In the release 1.4 layout (``runs/release_1_4.rst``) the placed partition
+holds 7,469.4 um2 of cells, taps and SRAMs (6,227.5, 71.5 and 1,170.4 um2),
+50.03% of the core, within one outline step (0.326 points) of the
+specification's 50% (``make targets-area-bank``). That is the flow's
+``FIGURE utilization_pct`` line in ``detail_place.log``, which divides the
+same sum by the core area as the floorplan check does. After the clock tree,
+the hold buffers and routing the partition stands at 53.0% (6,673.4 um2 of
+cells, ``final.log``).
 
 Top outline
 ~~~~~~~~~~~
@@ -627,21 +615,22 @@ The die is four partitions and three 10 um channels wide, and one partition
 plus the strip tall. From the estimate that is 4 x 152.82 + 3 x 10 = 641.3 um
 by 76.41 + 46 = 122.4 um. The channels stay within the 12 um limit.
 
-As built, with the partition at its frozen 166.968 x 84.780 um:
+As built, with the partition at 166.968 x 84.780 um up to release 1.3 and
+at 174.960 x 88.560 um from release 1.4:
 
-=======================  ======================  ======================
-Outline                  Release 1.1             Release 1.2
-=======================  ======================  ======================
-die                      700.920 x 152.820 um    699.192 x 136.620 um
-die area                 107,115 um2             95,524 um2
-strip height             68.04 um                51.84 um
-channels                 11.016 um               10.440 um
-partition origins, x     0, 177.984, ...         0, 177.408, 354.816,
-                                                 532.224 um
-partition origins, y     68.04 um                51.84 um
-tracks on the top's      M1 to M6 in x, M1 to    M1 to M6, x and y
+=======================  ======================  ======================  ======================
+Outline                  Release 1.1             Releases 1.2, 1.3       Release 1.4
+=======================  ======================  ======================  ======================
+die                      700.920 x 152.820 um    699.192 x 136.620 um    731.376 x 140.400 um
+die area                 107,115 um2             95,524 um2              102,685 um2
+strip height             68.04 um                51.84 um                51.84 um
+channels                 11.016 um               10.440 um               10.512 um
+partition origins, x     0, 177.984, ...         0, 177.408, 354.816,    0, 185.472, 370.944,
+                                                 532.224 um              556.416 um
+partition origins, y     68.04 um                51.84 um                51.84 um
+tracks on the top's      M1 to M6 in x, M1 to    M1 to M6, x and y       M1 to M6, x and y
                          M3 in y
-=======================  ======================  ======================
+=======================  ======================  ======================  ======================
 
 
 The strip is sized by its wiring, not by its cells. Its 15,000 cells at the
@@ -651,12 +640,12 @@ the strip's cells and taps fill 11.2% of its core outside the partitions and
 SRAMs (4,016 of 35,696 um2). The response buffers for eight responses a
 partition, their offer select registers and the wider request credit
 counters add 4,596 scan flops, at least 1,675 um2, which gives about 15.9%.
-In the release 1.3 layout (``runs/release_1_3.rst``) the strip's 36,904
-cells take 6,349.1 um2, and with the taps they fill 18.3% of the same
-35,696 um2 (6,520.9 um2, ``final.log``). At detailed placement, before the
-clock tree and the hold buffers, they fill 15.8% (5,644.9 um2). The hold
-buffers are 8.7% of the top's cell area in the flow's final report, above
-the specification's 8%, which is a miss.
+In the release 1.4 layout (``runs/release_1_4.rst``) the top's 33,190
+cells take 6,283.3 um2, and with the taps they fill 17.3% of the strip's
+37,424.5 um2 of core outside the partitions and SRAMs (6,462.9 um2,
+``final.log``). At detailed placement, before the clock tree and the hold
+buffers, they fill 15.2% (5,692.0 um2). The hold buffers are 5.5% of the
+top's cell area in the flow's final report, under the specification's 8%.
 
 Strip height
 ~~~~~~~~~~~~
@@ -737,9 +726,9 @@ to 295 more core flops (16 x 650 - 10,105) before it needs a 17th core
 chain. The top's ``scan_in`` and ``scan_out`` are 4 x 17 + 18 + 1 = 87 bits
 wide, numbered as in *Test*.
 
-In release 1.3 the synthesized netlists hold 10,233 flops in a partition and
+In release 1.4 the synthesized netlists hold 10,233 flops in a partition and
 11,115 in the top (``synth.log`` of each level). The layout
-(``scan_chains.txt``, ``runs/release_1_3.rst``) stitches 10,105 of the
+(``scan_chains.txt``, ``runs/release_1_4.rst``) stitches 10,105 of the
 partition's into 16 core chains of 631 or 632 flops and 10,889 of the top's
 into 18 core chains of 604 or 605, with ring chains of 122 and 80. The
 partition's core count is the estimate's, and the top's is 8 below it. The

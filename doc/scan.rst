@@ -18,9 +18,7 @@ The figures in this document come from the RTL (``rtl/wmb_top_test.sv``,
 writes beside each level's database (``build/<level>/pnr/scan_chains.txt``)
 and the top's scan shift bench (``tb/scan/scan_top_tb.sv``). The same data in
 machine-readable form, chain by chain, is in ``doc/scan_description.txt``
-(see *Description file*). The committed copy describes the 75 chains of the
-release 1.2 layout until the layout of the current RTL has been run and the
-file written again.
+(see *Description file*).
 
 Chains
 ------
@@ -53,7 +51,7 @@ partition chain is at most 652 long at the top's ports, and the longest chain
 sets a full load or unload at up to 652 shift cycles (2.608 us at 4 ns). The
 partition chains take 136 head and tail registers in all.
 
-The release 1.3 layout (``runs/release_1_3.rst``) stitches the chains below,
+The release 1.4 layout (``runs/release_1_4.rst``) stitches the chains below,
 as each level's ``scan_chains.txt`` gives them. The length is counted at the
 top's ports, with the length inside the partition in parentheses.
 
@@ -289,5 +287,5 @@ missing file.
 
 ``make targets-scan-top`` checks the same chains by simulation. It shifts
 random data through all 87 chains of both final netlists at once, and passes
-only with ``SCAN PASS: 87 chains``. On the release 1.3 layout it passed all
-87 chains (890 cycles, seed 1, ``runs/release_1_3.rst``).
+only with ``SCAN PASS: 87 chains``. On the release 1.4 layout it passed all
+87 chains (890 cycles, seed 1, ``runs/release_1_4.rst``).

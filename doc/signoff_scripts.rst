@@ -460,8 +460,8 @@ For the bad input, ``make targets-bad`` copies the top's netlist with
 top chain 20 (17 x 1 + 3) between its head register and the partition. The
 bench must fail that chain alone.
 
-On the release 1.3 layout it passed all 87 chains (890 random bits, seed 1,
-``runs/release_1_3.rst``). The table gives the
+On the release 1.4 layout it passed all 87 chains (890 random bits, seed 1,
+``runs/release_1_4.rst``). The table gives the
 figures of release 1.2's run with seed 1 on its final netlists, whose top has
 75 chains, bits ``16i+j`` for the partitions and 64 to 74 for its own. The
 same run on the sign-off copies

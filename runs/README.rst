@@ -71,6 +71,12 @@ wmb_top/release_1_3       wmb_top   sign-off, FAIL rec  40       +5.6    0      
 wmb_bank/scan_gate_1      wmb_bank  sign-off, PASS      40       +30.2   0       +11.2 FF         0           0    6706.3         `scan_gate_1 <scan_gate_1.rst>`_
 wmb_top/scan_gate_1       wmb_top   --only, FAIL sl.    40       -1.5    -1.5    n/a              27          0    6154.6         `scan_gate_1 <scan_gate_1.rst>`_
 wmb_top/scan_gate_2       wmb_top   sign-off, FAIL clk  40       +4.6    0       +3.3 FF          27          0    6154.6         `scan_gate_1 <scan_gate_1.rst>`_
+wmb_bank/route_5          wmb_bank  sign-off, FAIL ir   40       +26.9   0       +10.8 FF         0           0    6673.4         `rebuild_1 <rebuild_1.rst>`_
+wmb_bank/route_6          wmb_bank  sign-off, PASS      40       +26.9   0       +10.8 FF         0           0    6673.4         `rebuild_1 <rebuild_1.rst>`_
+wmb_top/route_9           wmb_top   sign-off, OPEN      40       +7.6    0       +7.7 FF          10          0    6210.6         `rebuild_1 <rebuild_1.rst>`_
+wmb_top/route_10          wmb_top   sign-off, OPEN      40       +0.6    0       +8.0 FF          2           0    6283.3         `rebuild_1 <rebuild_1.rst>`_
+wmb_bank/release_1_4      wmb_bank  sign-off, PASS      40       +26.9   0       +10.8 FF         0           0    6673.4         `release_1_4 <release_1_4.rst>`_
+wmb_top/release_1_4       wmb_top   sign-off, FAIL rec  40       +0.6    0       +8.0 FF          2           0    6283.3         `release_1_4 <release_1_4.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 The throughput of traffic in which each partial store to a new sector is
@@ -116,8 +122,15 @@ release 1.3 rows come from one ``make signoff`` on a fresh clone of
 layouts, and the top's fails only on the record and levels checks that its
 new figures and the partition's first run set off, beside the two ``tool:``
 rows (`release_1_3 <release_1_3.rst>`_). The scan_gate rows are layouts
-stitched by clock gate, which the release does not use (`scan_gate_1
-<scan_gate_1.rst>`_). Run
+stitched by clock gate on the outline of the RTL freeze (`scan_gate_1
+<scan_gate_1.rst>`_). The partition's route_5 and route_6 rows and the top's route_9 and
+route_10 rows are the layouts of the 50% outline (`rebuild_1 <rebuild_1.rst>`_): the first partition failed on IR
+drop alone, and the first top was open on the two ``tool:`` rows but failed
+two of the project's own scripts. The release 1.4 rows come from one
+``make signoff`` on a fresh clone of ``b9775b0``; the top's fails only on
+the record check, against the figures committed before its layout was
+built, beside the two ``tool:`` rows, and its route_10 row is the run with
+``--record`` on the same layout (`release_1_4 <release_1_4.rst>`_). Run
 folders lie under ``build/``. The Vt trials of `synth-vt
 <synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
 table.
