@@ -71,7 +71,7 @@ proc swap_long_delay_cells {} {
   if {[info exists ::hold_cells]} {
     foreach inst [$::block getInsts] {
       set master [[$inst getMaster] getName]
-      if {[regexp {^hold(_input)?[0-9]+$} [$inst getName]] || ![matches_any $master $::hold_cells]} {
+      if {[regexp {^hold(_input|_pad)?[0-9]+$} [$inst getName]] || ![matches_any $master $::hold_cells]} {
         continue
       }
       set length 0
@@ -302,6 +302,68 @@ proc delay_gate_clocks {} {
 set delayed_gates [delay_gate_clocks]
 puts "FIGURE eco_gate_clock_buffers [llength $delayed_gates][expr {[llength $delayed_gates] ? ": [join $delayed_gates {, }]" : ""}]"
 
+# Hold repair works from its worst end, and at the top that is a data-array port, which no cell can pad: on
+# the first top of the 50% outline the later rounds added no hold cell. Where a level names eco_pad_cell,
+# pad each end that is not abutted and stays under its hold margin with that delay cell at its pin, if its
+# setup slack has eco_pad_setup_room (ps) for it; the rounds then go on while such an end is left. An end
+# whose path starts at an input port may need more (eco_input_hold_margin, ps), since the port budgets count
+# from the register nearest the mean clock arrival, and with the partitions' registers in view that one
+# lies elsewhere.
+if {![info exists eco_pad_cell]} {
+  set eco_pad_cell ""
+}
+if {![info exists eco_pad_setup_room]} {
+  set eco_pad_setup_room 60.0
+}
+if {![info exists eco_input_hold_margin]} {
+  set eco_input_hold_margin $eco_hold_margin
+}
+proc ends_to_pad {} {
+  set ends {}
+  if {$::eco_pad_cell eq ""} {
+    return $ends
+  }
+  set widest [expr {max($::eco_hold_margin, $::eco_input_hold_margin)}]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_count 1 -slack_max $widest] {
+    if {[abutted_end $path]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
+    if {$slack >= ($from_port ? $::eco_input_hold_margin : $::eco_hold_margin)} {
+      continue
+    }
+    set end [get_property $path endpoint]
+    set name [get_full_name $end]
+    if {[llength [get_ports -quiet $name]] > 0} {
+      puts "hold pad: port $name left to repair ([format %.1f $slack] ps)"
+      continue
+    }
+    set setup [get_property $end slack_max]
+    if {$setup < $::eco_setup_margin + $::eco_pad_setup_room} {
+      puts "hold pad: $name has [format %.1f $setup] ps of setup, too little for a delay cell"
+      continue
+    }
+    lappend ends [list $end [format "%s (%.1f ps)" $name $slack]]
+  }
+  return $ends
+}
+proc pad_hold_ends {} {
+  set padded {}
+  set ends [ends_to_pad]
+  foreach end $ends {
+    insert_buffer -buffer_cell $::eco_pad_cell -load_pins [lindex $end 0] -buffer_name hold_pad -net_name hold_pad_net
+    lappend padded [lindex $end 1]
+  }
+  if {[llength $ends]} {
+    estimate_parasitics -placement
+  }
+  return $padded
+}
+proc count_hold_misses {} {
+  return [expr {[count_misses min] + [llength [ends_to_pad]]}]
+}
+
 # Repair, route the changed nets and extract them again; a second round mends what the new wires moved
 if {![info exists eco_rounds]} {
   set eco_rounds 3
@@ -314,7 +376,7 @@ if {![info exists eco_round_setup_margin]} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     set setup_misses [count_misses max $eco_round_setup_margin]
-    set hold_misses [count_misses min]
+    set hold_misses [count_hold_misses]
     # Count slew misses with the case analysis lifted too: the first round repairs on placement estimates
     # around the new port buffers, under which the scan enable tree passed and its extracted wires did not
     set slew_misses [with_case_lifted {
@@ -333,6 +395,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set quicker [speed_up_delay_cells]
   puts "FIGURE eco_round_${round}_delay_cells_faster [llength $quicker][expr {[llength $quicker] ? ": [join $quicker {, }]" : ""}]"
   repair_timing -hold -hold_margin $eco_hold_margin {*}$late_hold_options
+  set padded [pad_hold_ends]
+  puts "FIGURE eco_round_${round}_hold_pads [llength $padded][expr {[llength $padded] ? ": [join $padded {, }]" : ""}]"
   # Hold repair may size a buffer into a delay cell on a long wire, as on the scan enable tree, whose
   # pins sign-off then read up to 509 ps against the 320 ps limit; swap those back and mend slew again
   set swapped [swap_long_delay_cells]

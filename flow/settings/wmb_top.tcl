@@ -199,6 +199,13 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # the first top of the current RTL read a scan input of the strip at -2.8 ps in hold at FF, where this
 # stage had padded it to 6 ps in the router's timer, so the margin is 10 ps.
 set eco_hold_margin 10.0
+# Hold repair stops at the data-array ports, which no cell can pad; pad the ends that stay under the margin
+# with one delay cell a round (flow/eco.tcl). Scan inputs of the strip's merge slots that the router timed at
+# +11.2 and +11.9 ps at FF read -0.9 and -0.6 ps in flat timing of the first top of the 50% outline: there the
+# port budgets count from a partition's register 5.9 ps before the top's reference, and sign-off's extraction
+# put the slots' late gated branch 5.9 ps later. Ends behind an input port keep 12 ps more.
+set eco_pad_cell HB1xp67_ASAP7_75t_R
+set eco_input_hold_margin 22.0
 # Rounds of repair, routing and extraction. The last round's changes are timed only by the final stage,
 # so the rounds go on past the one whose faster delay cells bring the last setup misses back
 set eco_rounds 5
