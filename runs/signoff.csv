@@ -24,16 +24,16 @@ wmb_top,bench_read_hit_cycles,12
 wmb_top,bench_read_throughput_gbps,38.4
 wmb_top,bench_store_throughput_gbps,38.4
 wmb_top,bench_throughput_gbps,38.4
-wmb_top,cell_area_um2,6283.31
+wmb_top,cell_area_um2,6288.31
 wmb_top,core_area_um2,100807
 wmb_top,die_area_um2,102685
 wmb_top,excepted_endpoints,94
 wmb_top,exceptions,12
-wmb_top,hold_slack_ns,0.008044
+wmb_top,hold_slack_ns,0.008774
 wmb_top,max_delays_ns,1.363
 wmb_top,period_ns,0.8333
-wmb_top,power_mw,258.169
-wmb_top,setup_slack_ns,0.000606
+wmb_top,power_mw,258.2
+wmb_top,setup_slack_ns,0.000722
 wmb_top,synth_cells,18662
 wmb_top,timed_endpoints,53582
-wmb_top,wire_length_um,816358
+wmb_top,wire_length_um,816392
