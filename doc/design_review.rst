@@ -469,9 +469,9 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        chains (commits ``2eb65db``, ``08aea6b``).
      - ``make targets-chains-bank``, ``make targets-chains-top``, the scan
        shift simulation of the rebuilt layout
-     - passes on the release 1.4 layout: at most 632 flops a partition
+     - passes on the release 1.5 layout: at most 632 flops a partition
        chain, 605 a top chain and 634 through the top's head and tail
-       registers; SCAN PASS on 17 and 87 chains (``runs/release_1_4.rst``)
+       registers; SCAN PASS on 17 and 87 chains (``runs/release_1_5.rst``)
    * - R30
      - The 1,342 added flops of a partition are scan flops of 0.3645 um2
        (``SDFHx1``), 489 um2 more in the core of 13,616 um2 that the RTL
@@ -491,7 +491,8 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        0.98% VDD drop against 0.8% in the first layout of this outline.
      - ``make targets-area-bank`` on the new placement, the die-area goals
        of both levels, the partition's ``ir`` check
-     - passes on the release 1.4 layout: 50.03% at detailed placement
+     - passes on the release 1.5 layout, whose partition and outlines are
+       release 1.4's: 50.03% at detailed placement
        (within 0.326 points), 53.0% final, dies 15,494.5 um2 and
        102,685 um2 within their goals, partition VDD drop 0.619%
        (``runs/release_1_4.rst``)
@@ -520,6 +521,6 @@ to date as results come in. Runs named ``test=NAME`` are testbench runs
        -14.9 to +14.2 ps about the mean at SS on the same placement.
      - ``make targets-cells-top``, ``make hold-cells``, sign-off's
        ``clocks:port_skew``
-     - passes on the release 1.4 layout: hold cells 5.526% of the top's
-       cell area and 4.889% of the partition's, port skew 30.3 ps at SS
-       against 41.7 ps (``runs/release_1_4.rst``)
+     - passes on the release 1.5 layout: hold cells 5.549% of the top's
+       cell area and 4.889% of the partition's, port skew 30.4 ps at SS
+       against 41.7 ps (``runs/release_1_5.rst``)

@@ -640,11 +640,11 @@ the strip's cells and taps fill 11.2% of its core outside the partitions and
 SRAMs (4,016 of 35,696 um2). The response buffers for eight responses a
 partition, their offer select registers and the wider request credit
 counters add 4,596 scan flops, at least 1,675 um2, which gives about 15.9%.
-In the release 1.4 layout (``runs/release_1_4.rst``) the top's 33,190
-cells take 6,283.3 um2, and with the taps they fill 17.3% of the strip's
-37,424.5 um2 of core outside the partitions and SRAMs (6,462.9 um2,
+In the release 1.5 layout (``runs/release_1_5.rst``) the top's 33,237
+cells take 6,288.3 um2, and with the taps they fill 17.3% of the strip's
+37,424.5 um2 of core outside the partitions and SRAMs (6,467.9 um2,
 ``final.log``). At detailed placement, before the clock tree and the hold
-buffers, they fill 15.2% (5,692.0 um2). The hold buffers are 5.5% of the
+buffers, they fill 15.2% (5,692.0 um2). The hold buffers are 5.6% of the
 top's cell area in the flow's final report, under the specification's 8%.
 
 Strip height

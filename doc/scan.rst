@@ -51,7 +51,8 @@ partition chain is at most 652 long at the top's ports, and the longest chain
 sets a full load or unload at up to 652 shift cycles (2.608 us at 4 ns). The
 partition chains take 136 head and tail registers in all.
 
-The release 1.4 layout (``runs/release_1_4.rst``) stitches the chains below,
+The release 1.5 layout (``runs/release_1_5.rst``), whose chains are those of
+release 1.4, stitches the chains below,
 as each level's ``scan_chains.txt`` gives them. The length is counted at the
 top's ports, with the length inside the partition in parentheses.
 
@@ -287,5 +288,5 @@ missing file.
 
 ``make targets-scan-top`` checks the same chains by simulation. It shifts
 random data through all 87 chains of both final netlists at once, and passes
-only with ``SCAN PASS: 87 chains``. On the release 1.4 layout it passed all
-87 chains (890 cycles, seed 1, ``runs/release_1_4.rst``).
+only with ``SCAN PASS: 87 chains``. On the release 1.5 layout it passed all
+87 chains (890 cycles, seed 1, ``runs/release_1_5.rst``).

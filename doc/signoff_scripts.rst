@@ -460,8 +460,8 @@ For the bad input, ``make targets-bad`` copies the top's netlist with
 top chain 20 (17 x 1 + 3) between its head register and the partition. The
 bench must fail that chain alone.
 
-On the release 1.4 layout it passed all 87 chains (890 random bits, seed 1,
-``runs/release_1_4.rst``). The table gives the
+On the release 1.5 layout it passed all 87 chains (890 random bits, seed 1,
+``runs/release_1_5.rst``). The table gives the
 figures of release 1.2's run with seed 1 on its final netlists, whose top has
 75 chains, bits ``16i+j`` for the partitions and 64 to 74 for its own. The
 same run on the sign-off copies
@@ -538,48 +538,45 @@ M6 bands         a copy of the top's final DEF made at run time, with one  ``u_b
 Results
 -------
 
-The figures below were read in release 1.2's ``make signoff`` on a fresh
-clone of commit ``c959422`` (``runs/release_1_2.rst``): the partition and
-the top as rebuilt there, with the final netlists, parasitics and reports of
-its whole sign-off runs (``build/signoff/wmb_bank``,
+The figures below were read on the release 1.5 layouts (``runs/release_1_5.rst``):
+the partition and the top with the final netlists, parasitics and reports
+of their whole sign-off runs (``build/signoff/wmb_bank``,
 ``build/signoff/wmb_top``) and of the shift-workload runs
-(``build/signoff/wmb_bank-shift``, ``build/signoff/wmb_top-shift``). The
-partition's figures are those of releases 1.0 and 1.1, its layout being
-byte-identical. ``make targets-bad`` ran in the same clone afterwards, on
-the same layouts (``runs/release_1_2.rst``).
+(``build/signoff/wmb_bank-shift``, ``build/signoff/wmb_top-shift``), in the
+working tree; the clean clone of ``0846697`` rebuilt the same layouts byte
+for byte and ran the same scripts (``make -k targets SLOT_PARASITICS=extracted``).
 
 =======================  ==========================================  ==========  ==========================================
 Target                   Figure                                      Verdict     Measured on
 =======================  ==========================================  ==========  ==========================================
-partition utilization    49.97% placed (band 49.66 to 50.34%);       pass        ``6_detail.odb``, then ``12_final.odb``
-                         54.24% final: clock tree +0.95, hold
-                         buffers +3.35, repair +0.19, resized
-                         -0.06, removed -0.16 points
-partition SLVT share     3.73% of 38,463 instances                   pass        ``12_final.odb``
-partition hold buffers   7.430% of the cell area (5,946 buffers)     pass        the same
-top channels             10.440 um, all three                        pass        top ``12_final.odb``
-top SLVT share           5.96% of 23,213 instances                   pass        the same
-top hold buffers         4.985% of the cell area (2,760 buffers)     pass        the same
-partition chains         15 of 584 or 585 flops, 1 of 122            pass        ``scan_chains.txt`` of the partition
-top chains               own 631 at most, partition chains with      pass        ``scan_chains.txt`` of both levels
-                         head and tail 587 at most
-shift clock slots        94.1 ps at SS, 72.4 ps at FF, worst         pass        top ``12_final.odb``, estimated wires
-flat timing              setup +37.8 ps at SS; hold -11.1 ps at FF   **fail**    final netlists and SPEF of both runs
-                         in the functional mode (243 ends at
-                         ``u_ingress``), +0.8 ps at FF in shift,
-                         +4.9 ps and +24.3 ps at SS
-port buffers             3,228 switching ports buffered, 5 quiet     pass        ``build/signoff/wmb_top/layout/final.v``
+partition utilization    50.03% placed (within 0.326 points);        pass        ``6_detail.odb``, then ``12_final.odb``
+                         53.02% final: clock tree +0.92, hold
+                         buffers +2.19, repair +0.31, resized
+                         -0.11, removed -0.32 points
+partition SLVT share     3.41% of 39,046 instances                   pass        ``12_final.odb``
+partition hold buffers   4.889% of the cell area (4,139 buffers)     pass        the same
+top channels             10.512 um, all three                        pass        top ``12_final.odb``
+top SLVT share           6.64% of 33,237 instances                   pass        the same
+top hold buffers         5.549% of the cell area (4,632 buffers)     pass        the same
+partition chains         16 of 631 or 632 flops, 1 of 122            pass        ``scan_chains.txt`` of the partition
+top chains               own 605 at most, partition chains with      pass        ``scan_chains.txt`` of both levels
+                         head and tail 634 at most
+shift clock slots        100.2 ps at SS, 74.0 ps at FF, worst        pass        top sign-off parasitics (extracted)
+flat timing              functional setup +5.0 ps at SS; hold        pass        final netlists and SPEF of both runs
+                         +8.8 ps at FF and +37.8 ps at SS in both
+                         modes
+port buffers             3,252 switching ports buffered, 5 quiet     pass        ``build/signoff/wmb_top/layout/final.v``
                          ports excluded, 0 unbuffered                            and the partition's
-IR drop at 1.25 times    func: partition 0.775%, top 1.858%, sum     pass        reports of both levels and workloads
-                         2.633%; shift: 0.186%, 0.663%, 0.841%
+IR drop at 1.25 times    func: partition 0.774%, top 1.890%, sum     pass        reports of both levels and workloads
+                         2.648%; shift: 0.240%, 0.677%, 0.917%
                          (the worse rail of each figure)
-partition scan shift     16 chains of the described length and       pass        partition ``12_final.v``, seed 1
+partition scan shift     17 chains of the described length and       pass        partition ``12_final.v``, seed 1
                          polarity
-top scan shift           75 chains of the described length,          pass        both final netlists, seed 1
+top scan shift           87 chains of the described length,          pass        both final netlists, seed 1
                          polarity and clock
 track alignment          48 of 48 grids (4 partitions, M1 to M6,     pass        top ``12_final.def``, the partition's
                          x and y) on the top's                                   ``12_final.def`` and abstract
-M6 bands                 450 of 1,325 tracks free across the die     pass        top ``12_final.def``, both abstracts,
-                         over each partition (34.0%), on the top's               the partition's ``12_final.def``
+M6 bands                 465 of 1,384 tracks free across the die     pass        top ``12_final.def``, both abstracts,
+                         over each partition (33.6%), on the top's               the partition's ``12_final.def``
                          grid; partition metal 64 nm clear
 =======================  ==========================================  ==========  ==========================================

@@ -77,6 +77,9 @@ wmb_top/route_9           wmb_top   sign-off, OPEN      40       +7.6    0      
 wmb_top/route_10          wmb_top   sign-off, OPEN      40       +0.6    0       +8.0 FF          2           0    6283.3         `rebuild_1 <rebuild_1.rst>`_
 wmb_bank/release_1_4      wmb_bank  sign-off, PASS      40       +26.9   0       +10.8 FF         0           0    6673.4         `release_1_4 <release_1_4.rst>`_
 wmb_top/release_1_4       wmb_top   sign-off, FAIL rec  40       +0.6    0       +8.0 FF          2           0    6283.3         `release_1_4 <release_1_4.rst>`_
+wmb_top/route_11          wmb_top   sign-off, OPEN      40       +0.7    0       +8.8 FF          2           0    6288.3         `hold_pad_1 <hold_pad_1.rst>`_
+wmb_bank/release_1_5      wmb_bank  sign-off, PASS      40       +26.9   0       +10.8 FF         0           0    6673.4         `release_1_5 <release_1_5.rst>`_
+wmb_top/release_1_5       wmb_top   sign-off, OPEN      40       +0.7    0       +8.8 FF          2           0    6288.3         `release_1_5 <release_1_5.rst>`_
 ========================  ========  ==================  =======  ======  ======  ===============  ==========  ===  =============  ======================================
 
 The throughput of traffic in which each partial store to a new sector is
@@ -130,7 +133,11 @@ two of the project's own scripts. The release 1.4 rows come from one
 ``make signoff`` on a fresh clone of ``b9775b0``; the top's fails only on
 the record check, against the figures committed before its layout was
 built, beside the two ``tool:`` rows, and its route_10 row is the run with
-``--record`` on the same layout (`release_1_4 <release_1_4.rst>`_). Run
+``--record`` on the same layout (`release_1_4 <release_1_4.rst>`_). The
+top's route_11 row is the same outline with the ECO's hold pads, run whole
+with ``--record`` (`hold_pad_1 <hold_pad_1.rst>`_), and the release 1.5
+rows come from one ``make signoff`` on a fresh clone of ``0846697``, which
+rebuilt both layouts byte for byte (`release_1_5 <release_1_5.rst>`_). Run
 folders lie under ``build/``. The Vt trials of `synth-vt
 <synth-vt.rst>`_ ran on an earlier state of the RTL and are not in the
 table.
